@@ -1,0 +1,329 @@
+Pontoise-TSP interface
+======================
+
+The block has one clock, one reset, a west link from the receive AFE, an east
+link to the touch processor and the scan ports. Every port is registered at
+the pin, with no logic between the port and its flop. All signals are
+sampled and driven on the rising edge of ``clk_core``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - west
+     - 120 MHz core clock (25 MHz in scan shift)
+   * - ``rst_core_n``
+     - in
+     - west
+     - reset, active low, asserted asynchronously, at least 2 cycles
+   * - ``afe_valid``
+     - in
+     - west
+     - a transfer is offered
+   * - ``afe_cfg``
+     - in
+     - west
+     - the transfer is a configuration packet, else a sample beat
+   * - ``afe_data[95:0]``
+     - in
+     - west
+     - eight 12-bit samples, or a packet
+   * - ``afe_ready``
+     - out
+     - west
+     - the block accepts a transfer in this cycle
+   * - ``tp_valid``
+     - out
+     - east
+     - a word is sent in this cycle
+   * - ``tp_kind``
+     - out
+     - east
+     - 0 for a row word, 1 for a readback word
+   * - ``tp_tag[11:0]``
+     - out
+     - east
+     - row tag or readback tag
+   * - ``tp_data[63:0]``
+     - out
+     - east
+     - the word
+   * - ``scan_en``
+     - in
+     - west
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - west
+     - test mode, 0 in function
+   * - ``scan_in[7:0]``
+     - in
+     - west
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - east
+     - scan chain outputs
+
+West link
+---------
+
+A transfer takes place in each cycle in which ``afe_valid`` and ``afe_ready``
+are both high. ``afe_valid`` may be high in any cycle, and the AFE must hold
+the transfer until it is accepted. ``afe_ready`` does not depend on
+``afe_valid`` in the same cycle.
+
+A sample beat (``afe_cfg`` low) carries channel 8b+j in bits 12j+11 to 12j,
+where b is the beat's position in its instant (0 to 3, counted from the start
+of the burst). A burst of N instants is 4N beats.
+
+``afe_ready`` is low in these cycles only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cause
+     - Cycles
+   * - reset
+     - while ``rst_core_n`` is low, and until the third rising edge of
+       ``clk_core`` after it rises
+   * - burst-start packet accepted in cycle c (first priming step)
+     - c + 1
+   * - LANES = 4, sample beat accepted in cycle c
+     - c + 1
+   * - last sample beat of a burst accepted in cycle 0
+     - 1 to 4 at LANES = 8, 1 to 5 at LANES = 4
+   * - request queue full (see Configuration requests)
+     - each cycle that starts with 4 requests queued, or 4 readback words owed
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is one transfer with ``afe_cfg`` high. Bits that a
+packet does not use are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Field
+     - Bits
+     - Use
+   * - opcode
+     - [95:92]
+     - 1 burst start, 2 register write, 3 register read, 4 memory write,
+       5 memory read; any other value is a bad packet
+   * - memory
+     - [91:90]
+     - 0 frame I, 1 frame Q, 2 baseline, 3 image
+   * - address
+     - [88:80]
+     - register address in [87:80], memory word address in [88:80]
+   * - tag
+     - [79:68]
+     - returned with the readback word
+   * - data
+     - [63:0]
+     - register data in [31:0], memory data in [63:0], row index in [5:0]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Packet
+     - Effect
+   * - burst start
+     - Opens a burst for the row in [5:0] (0 to 55) and takes BURST_LENGTH,
+       NCO_START and NCO_STEP. A row above 55 is rejected (STATUS.ROW_REJECTED)
+       and changes nothing else.
+   * - register write
+     - Writes the register at once.
+   * - register read
+     - Takes the register's value at once and queues a readback word.
+   * - memory write
+     - Queues a write of the 64-bit word.
+   * - memory read
+     - Queues a read, whose word is returned as a readback word.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Bits that a register does not define read 0.
+A write to a read-only register is ignored. A read or write of an address
+that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x54535001
+     - block identifier
+   * - 0x01
+     - LANES
+     - RO
+     - 8
+     - [3:0] number of demodulator lanes
+   * - 0x02
+     - CONTROL
+     - RW
+     - 0
+     - [0] AVERAGE: average each row with its previous image
+   * - 0x03
+     - BURST_LENGTH
+     - RW
+     - 256
+     - [10:0] instants in a burst, 64 to 1024. A write outside that range is
+       rejected, keeps the old value and sets STATUS.LENGTH_REJECTED.
+   * - 0x04
+     - NCO_START
+     - RW
+     - 0
+     - [15:0] drive phase of the first instant
+   * - 0x05
+     - NCO_STEP
+     - RW
+     - 0
+     - [15:0] drive phase step per instant
+   * - 0x06
+     - STATUS
+     - RW1C
+     - 0
+     - [0] LENGTH_REJECTED, [1] BURST_ABANDONED, [2] ROW_REJECTED,
+       [3] BAD_PACKET (sticky, write 1 to clear); [4] BURST_OPEN (read-only)
+   * - 0x07
+     - DROPPED_BEATS
+     - RC
+     - 0
+     - [15:0] sample beats accepted outside a burst, saturating at 65,535.
+       Any write clears it.
+   * - 0x40 to 0x60
+     - PHASE_CODE_0 to PHASE_CODE_32
+     - RW
+     - 0
+     - [9:0] phase code of value v at address 0x40 + v
+
+When registers take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* BURST_LENGTH, NCO_START and NCO_STEP are taken by each accepted burst-start
+  packet. A write during a burst reaches the next burst.
+* CONTROL.AVERAGE and PHASE_CODE_0 to 32 are taken at each row's snapshot. A
+  write accepted before a burst's last sample beat reaches that row. A write
+  accepted after it reaches the next row, because ``afe_ready`` stays low until
+  the snapshot has been taken.
+
+Configuration requests
+~~~~~~~~~~~~~~~~~~~~~~
+
+Register reads, memory writes and memory reads enter a request queue of 4
+entries and are performed in the order in which they were accepted. A register
+read takes its value when it is accepted. A memory access is performed only
+outside a row's memory window, which runs from the row's snapshot to its last
+image write (cycle 4 to about cycle 52 after the last beat). Each read owes one
+readback word, and at most 4 can be owed at a time. ``afe_ready`` is low in
+any cycle that starts with 4 requests queued or 4 readback words owed, so no
+request is ever lost and the AFE waits instead.
+
+The outcome is fixed by the order of acceptance on the west link:
+
+* A memory access accepted before a row's last sample beat is performed
+  before any of that row's memory accesses.
+* A memory access accepted after a row's last sample beat is performed after
+  all of that row's memory accesses.
+* Memory accesses among themselves, and register reads among themselves, are
+  performed in the order of acceptance, so a read after a write of the same
+  word returns the new data.
+
+East link
+---------
+
+The east link has no backpressure, and the touch processor takes every word.
+``tp_kind``, ``tp_tag`` and ``tp_data`` are zero in every cycle in which
+``tp_valid`` is low.
+
+A row is sent as 8 row words on consecutive cycles, word 0 first, 45 cycles
+after the handshake of the burst's last sample beat (46 at LANES = 4). Word w
+holds channels 4w to 4w+3, channel 4w+m in bits 16m+15 to 16m.
+
+.. list-table:: Row tag
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:6]
+     - row index
+   * - [5:4]
+     - 0
+   * - [3]
+     - 1 when the row was averaged with its previous image
+   * - [2:0]
+     - word index
+
+A readback word has ``tp_kind`` = 1, the request's tag, and the register value
+(zero-extended) or the memory word as data. Readback words leave in the order
+of their requests, in cycles that no row word uses, so a readback never delays
+a row.
+
+Collisions and their outcome
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - register write to a phase code or CONTROL while a row uses it
+     - The row uses the copy taken at its snapshot. Writes accepted before the
+       row's last sample beat reach it, later ones reach the next row.
+   * - register write to BURST_LENGTH, NCO_START or NCO_STEP during a burst
+     - Reaches the next burst-start packet.
+   * - memory write to a word that a row reads or writes
+     - Ordered by acceptance against the row's last sample beat, as above.
+   * - memory access against the row schedule
+     - Waits in the request queue until the row's memory window ends. The
+       row's schedule never moves.
+   * - readback against a row on the east port
+     - The row words are sent on their cycles; the readback word waits.
+   * - full request queue or 4 readback words owed
+     - ``afe_ready`` is low until there is room. Nothing is dropped.
+   * - packet during priming
+     - At LANES = 8 and 4, the cycle after a burst-start packet accepts
+       nothing. A packet in the second priming cycle is handled normally.
+   * - packet during flush
+     - Not accepted: ``afe_ready`` is low until the snapshot.
+   * - burst-start packet inside a burst
+     - The open burst is abandoned with no output and no memory write, the new
+       burst starts from its first beat, and STATUS.BURST_ABANDONED is set.
+   * - burst-start packet with a row above 55
+     - Rejected, STATUS.ROW_REJECTED is set, an open burst continues.
+   * - sample beat outside a burst
+     - Accepted, dropped and counted in DROPPED_BEATS.
+   * - BURST_LENGTH write outside 64 to 1024
+     - Rejected, the old value stays, STATUS.LENGTH_REJECTED is set.
+   * - unknown opcode or register address
+     - Ignored (a read returns 0), STATUS.BAD_PACKET is set.
+   * - first frame after reset
+     - A row is averaged only once its own image has been written since the
+       reset. Until then tag bit 3 is 0 and the row is not averaged.
+   * - reset during a row
+     - The row is lost. Words already sent stay sent, and no further word of
+       it is sent. Queued requests and owed readback words are dropped.

@@ -1,0 +1,439 @@
+Pontoise-TSP specification
+==========================
+
+Pontoise-TSP is the receive signal processor of a 32-Rx by 56-Tx touch
+controller for industrial and automotive displays. It takes sample beats from
+the receive AFE on its west edge, demodulates every Rx channel against the Tx
+drive, rebuilds each row from its channel differences and sends the finished
+row to the touch processor on its east edge. It is one hard macro in IHP
+SG13G2, level and top module ``tsp``, with one clock (``clk_core``, 120 MHz)
+and four 512x64 single-port SRAMs.
+
+The ports, packets, registers and the outcome of every collision are given in
+the interface description (``doc/interface.rst``). This document gives the
+function, the arithmetic, the timing of a row, the clocking and the floorplan.
+
+Data flow
+---------
+
+A row is one burst of N sample instants. N is the BURST_LENGTH register (64 to
+1024). Each instant is four 96-bit beats of eight 12-bit two's-complement
+samples, and beat b carries channels 8b to 8b+7 (channel 8b+j in bits
+12j+11 to 12j). Every burst begins with a burst-start packet, which carries the
+row index (0 to 55). Sample beats outside a burst are accepted, dropped and
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 70
+
+   * - Step
+     - Unit
+     - Function
+   * - 1
+     - link receiver (``tsp_link_rx``)
+     - The beat register is the pin register and loads ``afe_data`` on the
+       west handshake. ``afe_ready`` is a flop computed one cycle ahead from
+       the step schedule, so an accepted sample beat enters the demodulator in
+       the next cycle and never waits. Configuration packets (``afe_cfg``
+       high) go to the configuration unit.
+   * - 2
+     - demodulator control (``tsp_demod_ctrl``)
+     - Holds ``demod_advance``, the one registered step enable. A step is a
+       sample beat accepted at the pins (one step at 8 lanes, two at 4 lanes),
+       or one of the two priming steps after a burst-start packet, or one of
+       the two flush steps after the burst's last beat.
+   * - 3
+     - drive NCO (``tsp_nco``)
+     - 16-bit phase accumulator stepped once an instant. Its cos/sin pair is
+       registered, broadcast and copied into a register inside each lane.
+   * - 4
+     - differencer (``tsp_differencer``)
+     - Forms the 33 values of an instant from its 32 samples.
+   * - 5
+     - demodulator lanes (``tsp_demod_lane``)
+     - LANES lanes and one edge lane multiply each value by cos and sin and
+       accumulate I and Q in 29-bit accumulators held in flops.
+   * - 6
+     - burst close and snapshot (``tsp_snapshot``)
+     - Takes the 66 accumulators, rounded, into a shift register that feeds
+       the reintegration one value a cycle.
+   * - 7
+     - frame writer (``tsp_frame_writer``)
+     - Writes the rounded raw I and Q of the row into the frame memories.
+   * - 8, 9
+     - reintegration (``tsp_reint``, ``tsp_phase_table``)
+     - Pass 1 projects each value onto its phase and forms the running sum.
+       Pass 2 spreads the closing error, subtracts the baseline, averages with
+       the previous image and saturates.
+   * - 10
+     - memory scheduler (``tsp_mem_sched``)
+     - Fixed row schedule for the four memories. Configuration accesses use
+       only cycles outside a row's memory window.
+   * - 11
+     - configuration (``tsp_config``)
+     - Registers, the request queue and readback.
+   * - 12
+     - east transmitter (``tsp_tx_east``)
+     - Registered outputs. Row words have priority over readback words.
+
+Arithmetic
+----------
+
+Every rounding in the block is add-half-then-shift with an arithmetic shift:
+``rnd(x, n) = (x + 2**(n-1)) >> n`` for a signed x. No result below wraps,
+because each width holds the largest magnitude that the inputs allow.
+
+Differences
+~~~~~~~~~~~
+
+For the samples x0 to x31 of one instant, the 33 values are:
+
+* v0 = x0 (12 bits, sign-extended to 13),
+* vk = xk - x(k-1) for k = 1 to 31 (13 bits),
+* v32 = x31 (12 bits, sign-extended to 13).
+
+Value v goes to lane ``v mod LANES`` and bank entry ``v div LANES`` of that
+lane, for v = 0 to 31. Value 32 goes to the edge lane. At LANES = 4 a beat is
+processed in two steps, samples 0 to 3 first, and the differencer keeps the
+last channel of the previous step.
+
+Drive NCO
+~~~~~~~~~
+
+Instant i of a burst (i = 0 to N-1) uses the phase
+``phase(i) = (NCO_START + i * NCO_STEP) mod 65536`` with NCO_START and
+NCO_STEP as captured at the burst-start packet. Its table index is
+``phase(i)[15:10]``. The table holds ``cos[j] = floor(31 cos(2 pi j / 64) + 0.5)``
+and ``sin[j] = floor(31 sin(2 pi j / 64) + 0.5)`` for j = 0 to 63 (6-bit signed,
+-31 to 31).
+
+Demodulation
+~~~~~~~~~~~~
+
+Each value is multiplied by the instant's pair (13 x 6 bits, 19-bit products)
+and summed over the burst:
+
+* ``I[v] = sum over i of v(i) * cos(i)``, ``Q[v] = sum over i of v(i) * sin(i)``.
+
+The accumulators are 29 bits wide. The largest magnitude is
+1024 x 4095 x 31 = 129,991,680, below 2**27. The first instant of a burst
+loads the accumulators instead of adding.
+
+Snapshot and frame memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At burst close each accumulator is rounded to 16 bits:
+``FI[v] = rnd(I[v], 13)`` and ``FQ[v] = rnd(Q[v], 13)``. The largest magnitude is
+15,868, so no saturation is needed. The snapshot register holds bits 28 to 13
+and the round bit 12 of each accumulator (17 bits), and the addition of the
+round bit is done as each value leaves it.
+
+The frame writer stores FI and FQ of row r in the frame I and frame Q memories
+at word address ``9r + w`` (w = 0 to 8). Word w holds values 4w to 4w+3, value
+4w+m in bits 16m+15 to 16m. Word 8 holds value 32 in bits 15 to 0 and zeros
+above it.
+
+Projection and running sum (pass 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each value v has a 10-bit phase code (register PHASE_CODE_v). The quarter-wave
+table holds ``T[j] = floor(511 sin(pi j / 512) + 0.5)`` for j = 0 to 256
+(T[256] = 511). For a code a, with quadrant ``q = a[9:8]`` and ``j = a[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``trig(a)``
+     - T[j]
+     - T[256-j]
+     - -T[j]
+     - -T[256-j]
+
+The coefficients are ``C[v] = trig((code_v + 256) mod 1024)`` (cosine) and
+``S[v] = trig(code_v)`` (sine), 10-bit signed. Pass 1 then forms:
+
+* the projection ``p[v] = rnd(FI[v] * C[v] + FQ[v] * S[v], 9)`` (18 bits),
+* the running sum ``S_k = p[0] + ... + p[k]`` for k = 0 to 31 (24 bits),
+* the closing error ``e = S_31 - p[32]`` (24 bits).
+
+Spreading and output (pass 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing error is spread linearly over the row, which is the least-squares
+fit for differences of equal noise. The division by 31 is a multiplication by
+the rounded reciprocal ``R = floor(2**20 / 31 + 0.5) = 33825``:
+
+* ``corr_k = rnd(k * e * R, 20)`` for k = 0 to 31,
+* ``y_k = S_k - corr_k``.
+
+Then, with ``B_k`` the baseline and ``M_k`` the previous image of channel k
+(16-bit signed, from the baseline and image memories at word ``8r + k div 4``,
+bits ``16(k mod 4)+15`` to ``16(k mod 4)``):
+
+* ``d_k = y_k - B_k``,
+* ``a_k = rnd(d_k + M_k, 1)`` when the row is averaged, else ``a_k = d_k``,
+* ``out_k = min(max(a_k, -32768), 32767)``.
+
+A row is averaged when CONTROL.AVERAGE is set and the row's image has been
+written since the last reset (its image-valid flag, see Memories). Both are
+taken at the row's snapshot. The result word w (w = 0 to 7) holds ``out_4w`` to
+``out_4w+3``, channel 4w+m in bits 16m+15 to 16m. The same word is written back
+to the image memory at ``8r + w``.
+
+Burst framing
+-------------
+
+A burst-start packet with a row index of 0 to 55 opens a burst. It captures
+BURST_LENGTH, NCO_START and NCO_STEP and issues two priming steps, which carry
+the start phase and its cos/sin pair into the lane copies before the first
+sample beat. The burst closes after its 4N-th sample beat. Two flush steps then
+carry the last beat through the differences, products and accumulate stages,
+and the snapshot is taken in the next cycle.
+
+A burst-start packet that arrives while a burst is open abandons that burst.
+Nothing of the abandoned burst reaches the east port or the memories, the new
+burst starts from its first beat, and STATUS.BURST_ABANDONED is set. A
+burst-start packet with a row index above 55 is rejected and sets
+STATUS.ROW_REJECTED, and an open burst continues.
+
+Demodulator pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The demodulator has three stages behind the beat register: differences,
+products and accumulate. Every stage register and every accumulator moves on
+``demod_advance`` and on nothing else. A lane's accumulators form a rotating
+bank of 32/LANES entries for each component. On every step the entry at the
+head takes its sum (or its load in the first instant) and moves to the tail,
+so every accumulator flop is written on every step. A tag travels with each
+beat through the stages and marks the first instant (load) and the last step
+of an instant (the edge lane adds only then). Because loading begins with the
+first instant, the bank position of every value is fixed for the burst
+whatever the number of steps before it.
+
+``demod_advance`` drives the enable of every clock gate of the demodulator and
+accumulators through buffers only, and is itself a flop. Every path that it
+starts therefore ends within one cycle, with no multicycle exception.
+
+Size parameter
+~~~~~~~~~~~~~~
+
+LANES is 8 (one beat a step) or 4 (two steps a beat). The block is built at
+LANES = 8. At LANES = 4 ``afe_ready`` is low in the cycle after each accepted
+sample beat, so the AFE's FIFO is throttled to one beat every two cycles. The
+AFE delivers one beat every four cycles on average.
+
+.. list-table:: Throughput of a 256-instant burst
+   :header-rows: 1
+
+   * - LANES
+     - Cycles from first to last beat, inclusive
+     - Cycles x LANES
+   * - 8
+     - 1,024
+     - 8,192
+   * - 4
+     - 2,047
+     - 8,188
+
+Row timing
+----------
+
+Cycle 0 is the cycle of the west handshake of a burst's last sample beat. The
+row latency is counted from cycle 0 to the cycle in which ``tp_valid`` is high
+with word 0. It is 45 cycles at LANES = 8 and 46 at LANES = 4, for every row,
+whatever the traffic or configuration, because the schedule is a fixed count
+with no arbitration inside it. The limit is 48. Words 1 to 7 follow on
+consecutive cycles.
+
+.. list-table:: Row schedule at LANES = 8 (LANES = 4 adds one cycle from the snapshot on)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - 0
+     - the beat register loads the last beat
+   * - 1 to 3
+     - differences, products, accumulate (the two flush steps are cycles 2 and 3)
+   * - 4
+     - snapshot load
+   * - 5 to 37
+     - pass 1: value v leaves the snapshot at 5 + v, frame words written as
+       each group of four values is complete
+   * - 38 to 39
+     - S_31, then p[32] and e
+   * - 40
+     - e x R formed, baseline word 0 read issued
+   * - 41 to 43
+     - pass 2 for word 0: correction, baseline captured, average, saturate
+   * - 44
+     - word 0 in the east output register
+   * - 45 to 52
+     - words 0 to 7 on the east port, image words written back
+
+``afe_ready`` is low in cycles 1 to 4 (1 to 5 at LANES = 4), so every packet
+accepted after a burst's last beat is processed after that row's snapshot.
+The shortest burst (64 instants, 256 beats) takes 260 cycles with its priming
+and flush steps, so one reintegration engine serves every row and a row's
+memory window never overlaps the next row's.
+
+Memories
+--------
+
+All four memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind the wrapper
+``tsp_sram_512x64``, which ties the BIST pins off, ties A_DLY to 1 and holds
+A_MEN low while ``scan_en`` or ``test_mode`` is high, so scan never writes a
+memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Address
+     - Row use
+   * - ``u_mem_frame_i``
+     - FI of each row, 4 values a word
+     - 9r + w (504 words)
+     - 9 writes in pass 1
+   * - ``u_mem_frame_q``
+     - FQ of each row
+     - 9r + w
+     - 9 writes in pass 1
+   * - ``u_mem_baseline``
+     - baselines, 16-bit signed, 4 channels a word
+     - 8r + w (448 words)
+     - 8 reads from cycle 40
+   * - ``u_mem_image``
+     - previous result of each row
+     - 8r + w
+     - 8 reads in pass 1, 8 writes in pass 2
+
+A read is registered by flops at the memory's output pins in the cycle after
+it is issued. The memory window of a row runs from its snapshot to its last
+image write. Configuration accesses are performed only outside it.
+
+The memories are not cleared by reset. Each row has an image-valid flag,
+cleared by reset and set when the row's last image word is written back. A row
+is averaged only when its flag is set, so a row is never averaged with an image
+that was not written since reset, whatever the order of the rows after reset.
+Baselines must be written by configuration before rows are valid. Leaving test
+mode requires a reset and a baseline reload.
+
+Clocks, reset and modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clock
+     - ``clk_core`` on its port, 8.333 ns in mode ``func``, 40 ns in mode ``shift``
+   * - Uncertainty
+     - setup 0.25 ns, hold 0.05 ns, every mode
+   * - Derate
+     - 5% early and late on cells and nets
+   * - Corners
+     - slow_1p08V_125C (setup and hold), typ_1p20V_25C, fast_1p32V_m40C (hold)
+   * - Mode ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - Mode ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1, reset synchronizer bypassed, every clock gate open
+
+``rst_core_n`` is active low. Its assertion clears every control flop at once,
+through the asynchronous clear of the reset synchronizer ``tsp_reset_sync``
+(two flops), and its release reaches the logic two rising edges later. It must
+be held low for at least 2 cycles of ``clk_core``. A shorter pulse still clears
+the control state, but it can end while the synchronizer is releasing, and
+two cycles make the release clean. A reset clears the burst state, the request
+and readback queues, every register (to its reset value) and every image-valid
+flag. A row whose output has not finished is lost, and words already sent stay
+sent. ``afe_ready`` is low during reset and rises in the cycle after the
+logic leaves reset, so no transfer is accepted while the logic behind the port
+is in reset.
+
+Scan is full. Every flop is a scan flop, in 8 chains of about 800 flops,
+stitched by location, ``scan_in`` on the west edge and ``scan_out`` on the
+east edge. All flops use the rising edge of one clock, so chains need no
+lockup latches. No chain ends on the reset synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+The demodulator and accumulator registers (differences, cos/sin lane copies,
+products, accumulators) sit behind ``tsp_clock_gate`` instances (an
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable) whose enable pin is
+driven by ``demod_advance`` through buffers only. The requirement is 85% of
+those flops, and the design gates all of them. The other registers are gated
+by their own load enables. The clock tree starts at the west pin and runs
+along the middle of the die, and each gate is placed beside the registers
+that it drives.
+
+Floorplan
+---------
+
+Utilization is (standard cells + macros) over the core area, with the scan
+netlist, at the floorplan, and starts at 53%. The outline is about 2:1 with
+the long side east-west, and the flow computes it from the synthesized area.
+
+* The SRAMs (784.48 x 191.34 um each) stand in two rows along the north and
+  south edges, flush with the core edge and ending near the east edge. The
+  north row holds ``u_mem_frame_i`` (west) and ``u_mem_baseline`` (east) in
+  R0, the south row ``u_mem_frame_q`` and ``u_mem_image`` in MX, so that all
+  pin edges face the middle band. Each has a halo of about 15 um.
+* A row about 20 um deep along each SRAM pin edge is kept for the read-capture
+  flops, write drivers and hold delay.
+* The middle band carries the datapath from west to east: the link receiver,
+  differencer and NCO at the west edge, the lanes as horizontal strips, the
+  reintegration east of them with pass 2 beside the baseline and image pins,
+  and the east output registers at the east edge.
+* West pins follow the strips that take them, and the clock enters in the
+  middle of the west edge.
+* Power: Metal1 followpins, Metal5 horizontal straps (dense over the SRAMs,
+  crossing their Metal4 supply pins), TopMetal1 vertical straps over the whole
+  core as the block's supply pins. Signals use Metal1 to Metal5. TopMetal2
+  stays empty for the chip.
+
+Sizes
+~~~~~
+
+.. list-table:: Estimate at LANES = 8, before the first synthesis
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Other cells
+   * - demodulator (differences, cos/sin copies, products, 66 x 29 accumulators)
+     - 2,350
+     - 9,500
+   * - snapshot (66 x 17)
+     - 1,120
+     - 1,200
+   * - reintegration (running sums 32 x 24, image prefetch 8 x 64, pipeline)
+     - 1,450
+     - 5,500
+   * - memory read capture (4 x 64)
+     - 260
+     - 300
+   * - link, configuration, NCO, scheduler, east
+     - 1,300
+     - 3,500
+   * - hold delay on SRAM inputs (about 300 pins)
+     -
+     - 500
+   * - total
+     - about 6,500
+     - about 20,500
+
+The kit has no full-adder cell, so arithmetic costs more cells than on other
+kits. With scan, a flop takes about 64 um2 and other cells about 11 um2, so
+standard cells take about 650,000 um2 and the four SRAMs 600,410 um2. At 53%
+the core is about 2.36 mm2 (about 2,170 x 1,085 um). The middle band is then
+1,085 - 2 x (191.34 + 15) = 672 um tall.

@@ -1,0 +1,14 @@
+# tsp layout constraints
+
+set ::tsp_period 8.333
+set ::tsp_scan_in_max 3.3
+set ::tsp_scan_out_max 4.2
+source constraints/tsp_clock.sdc
+source constraints/tsp_ports.sdc
+
+# Test controls
+# The flow times scan_en and test_mode as data at the function period, so that
+# shift paths get hold repair and the enable gets a buffer tree.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 3.3 $test_controls
+set_input_delay {*}$outside -min 0.1 $test_controls

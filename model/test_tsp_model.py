@@ -1,0 +1,334 @@
+# Reference model self-tests
+
+import math
+import os
+import sys
+import unittest
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tsp_model as m  # noqa: E402
+
+ONES = (1 << 96) - 1
+
+
+def constant_burst(model, row, samples, instants=64):
+    model.accept(1, m.register_write(m.REG_BURST_LENGTH, instants))
+    model.accept(1, m.burst_start(row))
+    rows = []
+    for _ in range(instants):
+        for beat in m.instant_beats(samples):
+            rows += model.accept(0, beat)[0]
+    return rows
+
+
+def zero_baselines(model, row):
+    for w in range(m.ROW_WORDS):
+        model.accept(1, m.memory_write(m.BASELINE, 8 * row + w, 0))
+
+
+def half_up(fraction):
+    return math.floor(fraction + Fraction(1, 2))
+
+
+class Tables(unittest.TestCase):
+
+    def test_reciprocal(self):
+        self.assertEqual(m.RECIPROCAL, 33825)
+
+    def test_nco_table(self):
+        # 31 cos(22.5 deg) = 28.64, 31 sin(22.5 deg) = 11.86, 31 cos(45 deg) = 21.92
+        self.assertEqual((m.NCO_COS[0], m.NCO_SIN[0]), (31, 0))
+        self.assertEqual((m.NCO_COS[4], m.NCO_SIN[4]), (29, 12))
+        self.assertEqual((m.NCO_COS[8], m.NCO_SIN[8]), (22, 22))
+        self.assertEqual((m.NCO_COS[16], m.NCO_SIN[16]), (0, 31))
+        self.assertEqual((m.NCO_COS[32], m.NCO_SIN[32]), (-31, 0))
+        self.assertEqual((m.NCO_COS[48], m.NCO_SIN[48]), (0, -31))
+        self.assertEqual((m.NCO_COS[36], m.NCO_SIN[36]), (-29, -12))
+
+    def test_quarter_table(self):
+        # 511 sin(pi/512) = 3.135, 511 sin(pi/4) = 361.33
+        self.assertEqual(len(m.QUARTER), 257)
+        self.assertEqual(m.QUARTER[0], 0)
+        self.assertEqual(m.QUARTER[1], 3)
+        self.assertEqual(m.QUARTER[128], 361)
+        self.assertEqual(m.QUARTER[255], 511)
+        self.assertEqual(m.QUARTER[256], 511)
+
+    def test_coefficients(self):
+        self.assertEqual(m.coefficients(0), (511, 0))
+        self.assertEqual(m.coefficients(256), (0, 511))
+        self.assertEqual(m.coefficients(512), (-511, 0))
+        self.assertEqual(m.coefficients(768), (0, -511))
+        self.assertEqual(m.coefficients(128), (361, 361))
+        self.assertEqual(m.coefficients(1), (511, 3))
+        self.assertEqual(m.coefficients(1023), (511, -3))
+
+    def test_nco_phase(self):
+        self.assertEqual(m.nco_index(0xFC00, 0, 5), 63)
+        self.assertEqual(m.nco_index(0xFC00, 0x0400, 1), 0)
+        self.assertEqual(m.nco_index(0x1234, 0x8001, 2), 0x1236 >> 10)
+
+
+class Rounding(unittest.TestCase):
+
+    def test_add_half_then_shift(self):
+        self.assertEqual(m.rnd(61440, 13), 8)
+        self.assertEqual(m.rnd(-61440, 13), -7)
+        self.assertEqual(m.rnd(4095, 13), 0)
+        self.assertEqual(m.rnd(4096, 13), 1)
+        self.assertEqual(m.rnd(-4096, 13), 0)
+        self.assertEqual(m.rnd(-4097, 13), -1)
+        self.assertEqual(m.rnd(3, 1), 2)
+        self.assertEqual(m.rnd(-3, 1), -1)
+        self.assertEqual(m.rnd(-1, 1), 0)
+
+    def test_saturation(self):
+        self.assertEqual(m.saturate16(32767), 32767)
+        self.assertEqual(m.saturate16(32768), 32767)
+        self.assertEqual(m.saturate16(-32768), -32768)
+        self.assertEqual(m.saturate16(-32769), -32768)
+
+    def test_differences(self):
+        samples = [3 * k - 40 for k in range(32)]
+        values = m.differences(samples)
+        self.assertEqual(len(values), 33)
+        self.assertEqual(values[0], -40)
+        self.assertEqual(values[1:32], [3] * 31)
+        self.assertEqual(values[32], 53)
+
+
+class RowArithmetic(unittest.TestCase):
+
+    def test_single_channel_row(self):
+        # x0 = 100 for 64 instants at cos 31: I0 = 198400, I1 = -198400
+        # FI0 = (198400 + 4096) >> 13 = 24, FI1 = -24, p0 = (24 * 511 + 256) >> 9 = 24
+        model = m.TspModel()
+        zero_baselines(model, 7)
+        samples = [100] + [0] * 31
+        rows = constant_burst(model, 7, samples)
+        self.assertEqual(len(rows), 1)
+        row = rows[0]
+        self.assertEqual(row.frame_i[:3], [24, -24, 0])
+        self.assertEqual(row.frame_q, [0] * 33)
+        self.assertEqual(row.projections[:2], [24, -24])
+        self.assertEqual(row.error, 0)
+        self.assertEqual(row.words, [24] + [0] * 7)
+        self.assertEqual(row.tags, [(7 << 6) | w for w in range(8)])
+        self.assertEqual(model.memories[m.FRAME_I][63], 24 | (0xFFE8 << 16))
+        self.assertEqual(model.memories[m.FRAME_I][71], 0)
+        self.assertEqual(model.memories[m.IMAGE][56], 24)
+
+    def test_closing_error_spread(self):
+        # x31 = 100 only, code 512 on value 32: p31 = 24, p32 = -24, e = 48
+        model = m.TspModel()
+        zero_baselines(model, 3)
+        model.accept(1, m.register_write(m.REG_PHASE_CODE + 32, 512))
+        samples = [0] * 31 + [100]
+        row = constant_burst(model, 3, samples)[0]
+        self.assertEqual(row.projections[31:], [24, -24])
+        self.assertEqual(row.error, 48)
+        for k in range(32):
+            correction = half_up(Fraction(k * 48 * 33825, 2**20))
+            expected = (24 if k == 31 else 0) - correction
+            self.assertEqual(row.out[k], expected, f"channel {k}")
+        self.assertEqual(row.out[1], -2)
+        self.assertEqual(row.out[16], -25)
+        self.assertEqual(row.out[31], -24)
+
+    def test_baseline_average_and_saturation(self):
+        model = m.TspModel()
+        model.accept(1, m.register_write(m.REG_CONTROL, 1))
+        baseline = [-32768, 32767, 0, -5]
+        model.accept(1, m.memory_write(m.BASELINE, 8 * 9, m.pack16(baseline)))
+        for w in range(1, 8):
+            model.accept(1, m.memory_write(m.BASELINE, 8 * 9 + w, 0))
+        samples = [100] + [0] * 31
+        first = constant_burst(model, 9, samples)[0]
+        self.assertFalse(first.averaged)
+        # 24 + 32768 saturates, 0 - 32767 does not, -24 - 0, 0 + 5
+        self.assertEqual(first.out[:4], [32767, -32767, 0, 5])
+        self.assertEqual(first.out[4:], [0] * 28)
+        self.assertEqual(first.tags[0] & 8, 0)
+        self.assertEqual(m.unpack16(model.memories[m.IMAGE][72]), [32767, -32767, 0, 5])
+
+        model.accept(1, m.memory_write(m.IMAGE, 72, m.pack16([-1, -4, 3, -6])))
+        second = constant_burst(model, 9, samples)[0]
+        self.assertTrue(second.averaged)
+        self.assertEqual(second.tags[2], (9 << 6) | 8 | 2)
+        # (32792 - 1 + 1) >> 1, (-32767 - 4 + 1) >> 1, (0 + 3 + 1) >> 1, (5 - 6 + 1) >> 1
+        self.assertEqual(second.out[:4], [16396, -16385, 2, 0])
+
+
+class Framing(unittest.TestCase):
+
+    def test_beats_outside_a_burst(self):
+        model = m.TspModel()
+        for _ in range(5):
+            model.accept(0, 0x123)
+        model.accept(1, m.register_read(m.REG_DROPPED_BEATS, 1))
+        model.accept(1, m.register_write(m.REG_DROPPED_BEATS, 0))
+        model.accept(1, m.register_read(m.REG_DROPPED_BEATS, 2))
+        self.assertEqual([r.data for r in model.readbacks], [5, 0])
+
+    def test_dropped_beats_saturate(self):
+        model = m.TspModel()
+        for _ in range(65537):
+            model.accept(0, 0)
+        self.assertEqual(model.read_register(m.REG_DROPPED_BEATS), 65535)
+
+    def test_abandon_and_reject(self):
+        model = m.TspModel()
+        zero_baselines(model, 4)
+        model.accept(1, m.burst_start(4))
+        model.accept(0, 0x777)
+        model.accept(1, m.burst_start(60))
+        self.assertEqual(model.read_register(m.REG_STATUS), m.ROW_REJECTED | m.BURST_OPEN)
+        model.accept(1, m.burst_start(4))
+        self.assertEqual(model.read_register(m.REG_STATUS),
+                         m.ROW_REJECTED | m.BURST_ABANDONED | m.BURST_OPEN)
+        rows = []
+        for _ in range(256):
+            for beat in m.instant_beats([0] * 32):
+                rows += model.accept(0, beat)[0]
+        for _ in range(3):
+            model.accept(0, 0)
+        self.assertEqual(len(rows), 1)
+        self.assertEqual(model.dropped_beats, 3)
+        model.accept(1, m.register_write(m.REG_STATUS, m.BURST_ABANDONED | m.BURST_OPEN))
+        self.assertEqual(model.read_register(m.REG_STATUS), m.ROW_REJECTED)
+
+    def test_burst_length_limits(self):
+        model = m.TspModel()
+        results = []
+        for value in (63, 64, 1024, 1025):
+            model.accept(1, m.register_write(m.REG_BURST_LENGTH, value))
+            results.append((model.burst_length, model.status & m.LENGTH_REJECTED))
+        self.assertEqual(results, [(256, 1), (64, 1), (1024, 1), (1024, 1)])
+        model.accept(1, m.register_write(m.REG_STATUS, 0xFFFFFFFF))
+        model.accept(1, m.register_write(m.REG_BURST_LENGTH, 64))
+        self.assertEqual((model.burst_length, model.status), (64, 0))
+
+    def test_registers(self):
+        model = m.TspModel(lanes=4)
+        model.accept(1, m.register_write(m.REG_ID, 5, ONES))
+        model.accept(1, m.register_write(m.REG_CONTROL, 0xFFFFFFFE, ONES))
+        model.accept(1, m.register_write(m.REG_NCO_STEP, 0xABCD1234, ONES))
+        model.accept(1, m.register_write(m.REG_PHASE_CODE + 32, 0xFFFF, ONES))
+        self.assertEqual(model.status, 0)
+        model.accept(1, m.register_write(0x61, 1))
+        self.assertEqual(model.status, m.BAD_PACKET)
+        model.accept(1, m.register_write(m.REG_STATUS, m.BAD_PACKET))
+        for address, tag in ((0, 1), (1, 2), (2, 3), (5, 4), (0x60, 5), (0x3F, 6)):
+            model.accept(1, m.register_read(address, tag, ONES))
+        data = [(r.tag, r.data, r.lanes) for r in model.readbacks]
+        self.assertEqual(data, [(1, 0x54535001, False), (2, 4, True), (3, 0, False),
+                                (4, 0x1234, False), (5, 0x3FF, False), (6, 0, False)])
+        self.assertEqual(model.status, m.BAD_PACKET)
+        for opcode in (0, 6, 15):
+            model.accept(1, m.register_write(m.REG_STATUS, 0xF))
+            model.accept(1, m.raw_packet(opcode))
+            self.assertEqual(model.status, m.BAD_PACKET)
+
+    def test_unused_packet_bits_are_ignored(self):
+        packet = m.memory_read(m.IMAGE, 0x1FF, 0xABC, ONES)
+        self.assertEqual((packet >> 92, (packet >> 90) & 3, (packet >> 80) & 0x1FF),
+                         (5, 3, 0x1FF))
+        self.assertEqual(packet & ((1 << 68) - 1), (1 << 68) - 1)
+        self.assertEqual(m.burst_start(55, ONES) & 0x3F, 55)
+
+
+class WhenRegistersTakeEffect(unittest.TestCase):
+
+    def run_rows(self, writes_in_burst):
+        model = m.TspModel()
+        zero_baselines(model, 1)
+        samples = [(37 * k) % 200 - 100 for k in range(32)]
+        model.accept(1, m.register_write(m.REG_BURST_LENGTH, 64))
+        model.accept(1, m.burst_start(1))
+        rows = []
+        for instant in range(64):
+            for b, beat in enumerate(m.instant_beats(samples)):
+                if instant == 63 and b == 2:
+                    for packet in writes_in_burst:
+                        model.accept(1, packet)
+                rows += model.accept(0, beat)[0]
+        return model, rows[0]
+
+    def test_nco_registers_reach_the_next_burst(self):
+        samples = [(37 * k) % 200 - 100 for k in range(32)]
+        writes = [m.register_write(m.REG_NCO_START, 0x4000),
+                  m.register_write(m.REG_NCO_STEP, 0x0400)]
+        _, row = self.run_rows(writes)
+        zero = [0] * 8
+        expected = m.compute_row(1, [samples] * 64, 0, 0, [0] * 33, zero, None, False)
+        self.assertEqual(row.words, expected.words)
+
+    def test_phase_code_in_last_instant_reaches_the_row(self):
+        samples = [(37 * k) % 200 - 100 for k in range(32)]
+        writes = [m.register_write(m.REG_PHASE_CODE + 5, 300)]
+        model, row = self.run_rows(writes)
+        codes = [0] * 33
+        codes[5] = 300
+        expected = m.compute_row(1, [samples] * 64, 0, 0, codes, [0] * 8, None, False)
+        self.assertEqual(row.words, expected.words)
+        self.assertNotEqual(row.words, m.compute_row(1, [samples] * 64, 0, 0, [0] * 33,
+                                                     [0] * 8, None, False).words)
+
+
+class MemoryOrder(unittest.TestCase):
+
+    def test_accesses_against_a_row(self):
+        model = m.TspModel()
+        zero_baselines(model, 2)
+        model.accept(1, m.memory_write(m.FRAME_I, 18, 0x1111))
+        model.accept(1, m.memory_read(m.FRAME_I, 18, 0x10))
+        model.accept(1, m.register_write(m.REG_BURST_LENGTH, 64))
+        model.accept(1, m.burst_start(2))
+        samples = [100] + [0] * 31
+        for instant in range(64):
+            for b, beat in enumerate(m.instant_beats(samples)):
+                if instant == 63 and b == 3:
+                    model.accept(1, m.memory_write(m.BASELINE, 16, m.pack16([4, 0, 0, 0])))
+                model.accept(0, beat)
+        model.accept(1, m.memory_read(m.FRAME_I, 18, 0x11))
+        model.accept(1, m.memory_read(m.IMAGE, 16, 0x12))
+        data = [r.data for r in model.readbacks]
+        self.assertEqual(data[0], 0x1111)
+        self.assertEqual(data[1], 24 | (0xFFE8 << 16))
+        self.assertEqual(m.unpack16(data[2]), [20, 0, 0, 0])
+
+    def test_image_valid_flags_and_reset(self):
+        model = m.TspModel()
+        model.accept(1, m.register_write(m.REG_CONTROL, 1))
+        zero_baselines(model, 0)
+        samples = [10] * 32
+        self.assertFalse(constant_burst(model, 0, samples)[0].averaged)
+        self.assertTrue(constant_burst(model, 0, samples)[0].averaged)
+        model.reset(quiet=True)
+        model.accept(1, m.register_write(m.REG_CONTROL, 1))
+        row = constant_burst(model, 0, samples)[0]
+        self.assertFalse(row.averaged)
+        self.assertEqual(row.tags[0] & 8, 0)
+
+    def test_unknown_memory_after_reset(self):
+        model = m.TspModel()
+        model.accept(1, m.memory_write(m.IMAGE, 5, 1))
+        model.accept(1, m.memory_write(m.IMAGE, 6, 2))
+        model.accept(1, m.memory_read(m.IMAGE, 6, 0))
+        model.accept(1, m.memory_write(m.IMAGE, 7, 3))
+        model.settle()
+        model.reset(quiet=True)
+        self.assertEqual(model.read_memory(m.IMAGE, 5), 1)
+        with self.assertRaises(m.UnknownMemory):
+            model.read_memory(m.IMAGE, 7)
+        model.accept(1, m.memory_write(m.IMAGE, 8, 4))
+        model.reset(quiet=False)
+        self.assertEqual(model.read_memory(m.IMAGE, 6), 2)
+        with self.assertRaises(m.UnknownMemory):
+            model.read_memory(m.IMAGE, 8)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)

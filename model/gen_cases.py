@@ -1,0 +1,936 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tsp_model as m  # noqa: E402
+
+COMMAND = "python3 model/gen_cases.py tests/cases"
+
+OP_TRANSFER = 0
+OP_RESET = 1
+OP_ARM = 2
+OP_MARK = 3
+OP_DRAIN = 4
+OP_REPEAT = 5
+OP_BEGIN = 6
+OP_END = 15
+
+FLAG_ROW = 1
+FLAG_MEASURE_FIRST = 2
+FLAG_MEASURE_LAST = 4
+
+READBACK_LANES = 1
+
+SINE = [round(2047 * math.sin(2 * math.pi * j / 1024)) for j in range(1024)]
+
+
+class Lcg:
+    """64-bit LCG, so the cases do not depend on the Python version."""
+
+    def __init__(self, seed):
+        self.state = (seed * 0x9E3779B97F4A7C15 + 1) & ((1 << 64) - 1)
+
+    def bits(self, count):
+        value = 0
+        for _ in range((count + 31) // 32):
+            self.state = (self.state * 6364136223846793005 + 1442695040888963407) & ((1 << 64) - 1)
+            value = (value << 32) | (self.state >> 32)
+        return value & ((1 << count) - 1)
+
+    def below(self, limit):
+        return self.bits(32) % limit
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, numerator, denominator):
+        return self.below(denominator) < numerator
+
+    def choice(self, items):
+        return items[self.below(len(items))]
+
+    def noise(self, spread):
+        return sum(self.between(-spread, spread) for _ in range(3)) // 3
+
+
+def clip12(x):
+    return min(max(x, -2048), 2047)
+
+
+def clip16(x):
+    return min(max(x, -32768), 32767)
+
+
+# Sample patterns
+
+def touch_instants(rng, count, start, step, amplitudes, phases, noise=6):
+    instants = []
+    for i in range(count):
+        theta = ((start + i * step) % 65536) >> 6
+        samples = []
+        for k in range(m.CHANNELS):
+            wave = (amplitudes[k] * SINE[(theta + phases[k] + 256) % 1024]) >> 11
+            samples.append(clip12(wave + rng.noise(noise)))
+        instants.append(samples)
+    return instants
+
+
+def random_instants(rng, count, limit=2047):
+    return [[rng.between(-limit - 1, limit) for _ in range(m.CHANNELS)] for _ in range(count)]
+
+
+def constant_instants(samples, count):
+    return [list(samples) for _ in range(count)]
+
+
+def panel(rng, base=900, spread=400):
+    amplitudes = [base + rng.between(-spread, spread) for _ in range(m.CHANNELS)]
+    phases = [(k * 7 + rng.between(0, 40)) % 1024 for k in range(m.CHANNELS)]
+    return amplitudes, phases
+
+
+def touched(amplitudes, centre, width, depth):
+    result = list(amplitudes)
+    for k in range(m.CHANNELS):
+        distance = abs(k - centre)
+        if distance < width:
+            result[k] = result[k] * (width * 8 - depth * (width - distance)) // (width * 8)
+    return result
+
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = Lcg(seed)
+        self.model = m.TspModel()
+        self.entries = []
+        self.row_words = []
+        self.readbacks = []
+        self.next_tag = 1
+        self.estimate = 0
+        self.in_segment = False
+        self.counts = {"bursts": 0, "beats": 0, "packets": 0, "resets": 0}
+
+    # Stimulus entries
+
+    def emit(self, op, param=0, flags=0, cfg=0, data=0):
+        if param >> 20:
+            raise ValueError("parameter does not fit 20 bits")
+        self.entries.append((op, param, flags, cfg, data))
+
+    def transfer(self, cfg, data, gap=0, flags=0):
+        rows, readbacks = self.model.accept(cfg, data)
+        if rows:
+            flags |= FLAG_ROW
+            for row in rows:
+                self.row_words += list(zip(row.tags, row.words))
+        for readback in readbacks:
+            self.readbacks.append((READBACK_LANES if readback.lanes else 0, readback.tag,
+                                   readback.data))
+        self.emit(OP_TRANSFER, gap, flags, cfg, data)
+        self.estimate += 2 * (gap + 1) + (10 if rows else 0)
+        if cfg:
+            self.counts["packets"] += 1
+            if (data >> 92) in (m.OP_MEMORY_WRITE, m.OP_MEMORY_READ):
+                self.estimate += 60
+        else:
+            self.counts["beats"] += 1
+        return rows
+
+    def filler(self):
+        return 0 if self.rng.chance(1, 4) else self.rng.bits(96)
+
+    def tag(self):
+        tag = self.next_tag
+        self.next_tag = self.next_tag % 0xFFF + 1
+        return tag
+
+    # Packets
+
+    def write_register(self, address, value, gap=0):
+        self.transfer(1, m.register_write(address, value, self.filler()), gap)
+
+    def read_register(self, address, gap=0):
+        self.transfer(1, m.register_read(address, self.tag(), self.filler()), gap)
+
+    def write_memory(self, memory, address, word, gap=0):
+        self.transfer(1, m.memory_write(memory, address, word, self.filler()), gap)
+
+    def read_memory(self, memory, address, gap=0):
+        self.transfer(1, m.memory_read(memory, address, self.tag(), self.filler()), gap)
+
+    def start(self, row, gap=0):
+        self.counts["bursts"] += 1
+        self.transfer(1, m.burst_start(row, self.filler()), gap)
+
+    def write_codes(self, codes):
+        for v, code in enumerate(codes):
+            self.write_register(m.REG_PHASE_CODE + v, code | (self.rng.bits(22) << 10))
+
+    def write_baselines(self, row, values, gap=0):
+        for w in range(m.ROW_WORDS):
+            self.write_memory(m.BASELINE, 8 * row + w, m.pack16(values[4 * w:4 * w + 4]), gap)
+
+    # Bursts
+
+    def burst(self, row, instants, gap=0, start_gap=0, inserts=None, flags=None):
+        """Send a burst. gap is a number or a function of the beat index;
+        inserts maps a beat index to actions sent before that beat."""
+        self.start(row, start_gap)
+        beats = [beat for samples in instants for beat in m.instant_beats(samples)]
+        rows = []
+        for index, beat in enumerate(beats):
+            for action in (inserts or {}).get(index, []):
+                action()
+            beat_gap = gap(index) if callable(gap) else gap
+            beat_flags = (flags or {}).get(index, 0)
+            rows += self.transfer(0, beat, beat_gap, beat_flags)
+        return rows
+
+    def beats(self, instants, gap=0, count=None):
+        beats = [beat for samples in instants for beat in m.instant_beats(samples)]
+        for beat in beats[:count]:
+            self.transfer(0, beat, gap)
+
+    # Control entries
+
+    def drain(self, idle=16):
+        self.emit(OP_DRAIN, idle)
+        self.estimate += 4 * 80 + idle
+        self.model.settle()
+
+    def reset(self, length=2):
+        if self.in_segment:
+            raise ValueError("a fixed reset inside a reset segment")
+        self.drain()
+        self.emit(OP_RESET, length)
+        self.estimate += length + 4
+        self.counts["resets"] += 1
+        self.model.reset(quiet=True)
+
+    def arm(self, earliest, latest):
+        self.emit(OP_ARM, 0, 0, 0, earliest | (latest << 20))
+        self.estimate += latest + 8
+        self.in_segment = True
+        self.counts["resets"] += 1
+
+    def mark(self):
+        self.emit(OP_MARK)
+        self.in_segment = False
+        self.model.reset(quiet=False)
+
+    def repeat(self, beat, count):
+        for _ in range(count):
+            rows, readbacks = self.model.accept(0, beat)
+            if rows or readbacks:
+                raise ValueError("repeated beats must be dropped")
+        self.emit(OP_REPEAT, count, 0, 0, beat)
+        self.estimate += 2 * count
+        self.counts["beats"] += count
+
+    def prologue(self):
+        self.emit(OP_RESET, 4)
+        self.estimate += 8
+        self.read_register(m.REG_LANES)
+        self.read_register(m.REG_ID)
+        self.drain()
+
+    # Row planning
+
+    def preview(self, row, instants, start, step, codes):
+        return m.compute_row(row, instants, start, step, codes, [0] * 8, None, False)
+
+    def baseline_near(self, preview, spread=40):
+        return [clip16(y + self.rng.between(-spread, spread)) for y in preview.y]
+
+    def baseline_limits(self, preview, image_words=None):
+        """Baselines that put each channel's result on or just past a limit."""
+        if image_words is None:
+            previous = [0] * m.CHANNELS
+            targets = (32767, 32768, 32769, -32768, -32769, -32770, 0)
+        else:
+            previous = [value for word in image_words for value in m.unpack16(word)]
+            targets = (65533, 65534, 65535, -65536, -65537, -65538, 1, -1)
+        values = []
+        for k, y in enumerate(preview.y):
+            choices = [y + previous[k] - target for target in targets
+                       if -32768 <= y + previous[k] - target <= 32767]
+            values.append(choices[k % len(choices)] if choices else clip16(y))
+        return values
+
+    # Output files
+
+    def write(self, folder):
+        if self.in_segment:
+            raise ValueError("reset segment left open")
+        self.emit(OP_END)
+        watchdog = 2 * self.estimate + 4000
+        begin = (OP_BEGIN, 0, 0, 0,
+                 watchdog | (len(self.row_words) << 32) | (len(self.readbacks) << 64))
+        header = f"// Generated by {COMMAND}\n"
+        with open(os.path.join(folder, self.name + ".stim"), "w") as stream:
+            stream.write(header)
+            for op, param, flags, cfg, data in [begin] + self.entries:
+                stream.write(f"{op:x}{param:05x}{(flags << 1) | cfg:02x}{data:024x}\n")
+        with open(os.path.join(folder, self.name + ".rows"), "w") as stream:
+            stream.write(header)
+            for tag, data in self.row_words:
+                stream.write(f"{tag:04x}{data:016x}\n")
+        with open(os.path.join(folder, self.name + ".rdbk"), "w") as stream:
+            stream.write(header)
+            for flags, tag, data in self.readbacks:
+                stream.write(f"{flags:x}{tag:04x}{data:016x}\n")
+        return watchdog
+
+
+# Tuning helpers for arithmetic corners
+
+def projection_ties(case, frame_i, frame_q, codes, values, negative):
+    codes = list(codes)
+    for v in values:
+        candidates = []
+        for code in range(1024):
+            c, s = m.coefficients(code)
+            x = frame_i[v] * c + frame_q[v] * s
+            if x & 0x1FF == 0x100 and (x < 0) == negative:
+                candidates.append(code)
+        if candidates:
+            codes[v] = case.rng.choice(candidates)
+    return codes
+
+
+def tune_closing_error(case, frame_i, frame_q, codes, target):
+    codes = list(codes)
+
+    def contribution(v, code):
+        c, s = m.coefficients(code)
+        sign = -1 if v == m.CHANNELS else 1
+        return sign * m.rnd(frame_i[v] * c + frame_q[v] * s, 9)
+
+    def error():
+        return m.project(frame_i, frame_q, codes)[2]
+
+    # Approach the target one code at a time
+    for _ in range(400):
+        if abs(error() - target) < 64:
+            break
+        v = case.rng.below(m.VALUES)
+        base = error() - contribution(v, codes[v])
+        codes[v] = min(range(1024), key=lambda code: abs(base + contribution(v, code) - target))
+
+    # Close the last steps with pairs of codes, since one code moves the error in steps of 3 or more
+    for v in range(m.VALUES):
+        moves = {}
+        for code in range(1024):
+            moves.setdefault(contribution(v, code) - contribution(v, codes[v]), code)
+        for u in range(m.VALUES):
+            if u == v:
+                continue
+            need = target - error()
+            for code in range(1024):
+                rest = need - (contribution(u, code) - contribution(u, codes[u]))
+                if rest in moves:
+                    codes[u] = code
+                    codes[v] = moves[rest]
+                    if error() != target:
+                        raise RuntimeError("closing error tuning is inconsistent")
+                    return codes
+    raise RuntimeError(f"closing error {target} not reached")
+
+
+def tie_instants(case, count):
+    """Differences of 32 times an odd number at cos 30 and sin 6 put every
+    accumulator of a 64-instant burst on a rounding tie."""
+    samples = []
+    x = 32 * case.rng.choice([-5, -3, -1, 1, 3, 5])
+    for _ in range(m.CHANNELS):
+        samples.append(x)
+        step = 32 * case.rng.choice([-3, -1, 1, 3])
+        x = x + step if -1900 < x + step < 1900 else x - step
+    return constant_instants(samples, count)
+
+
+def extreme_instants(count, sign=1, rng=None):
+    samples = [2047 if k % 2 == 0 else -2048 for k in range(m.CHANNELS)]
+    if rng is not None:
+        samples[20:] = [rng.between(-2048, 2047) for _ in range(12)]
+    if sign < 0:
+        samples = [-1 - s for s in samples]
+    return constant_instants(samples, count)
+
+
+# Runs
+
+def workload():
+    case = Case("workload", 1)
+    rng = case.rng
+    case.prologue()
+    rows = list(range(14))
+    start, step = 0x0000, 0x0800
+    codes = [(300 + 9 * v + rng.between(0, 20)) % 1024 for v in range(m.VALUES)]
+    amplitudes, phases = panel(rng)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    for row in rows:
+        calibration = case.preview(row, touch_instants(Lcg(row), 64, start, step, amplitudes,
+                                                       phases), start, step, codes)
+        case.write_baselines(row, case.baseline_near(calibration, 12))
+    case.write_register(m.REG_CONTROL, 1)
+    case.drain()
+
+    # Measure one 256-instant burst with valid held high
+    case.write_register(m.REG_BURST_LENGTH, 256)
+    instants = touch_instants(rng, 256, start, step, amplitudes, phases)
+    flags = {0: FLAG_MEASURE_FIRST, 1023: FLAG_MEASURE_LAST}
+    case.burst(0, instants, flags=flags)
+    case.write_register(m.REG_BURST_LENGTH, 64)
+
+    # Stream three frames of rows with a moving touch
+    for frame in range(3):
+        for row in rows:
+            centre = (4 * frame + row) % m.CHANNELS
+            frame_amplitudes = touched(amplitudes, centre, 4, 5 if row % 3 else 0)
+            instants = touch_instants(rng, 64, start, step, frame_amplitudes, phases)
+            inserts = {}
+            if row % 5 == 2:
+                inserts[rng.between(1, 250)] = [lambda: case.read_register(m.REG_STATUS)]
+            case.burst(row, instants, inserts=inserts)
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.read_register(m.REG_STATUS)
+    case.drain()
+    return case
+
+
+def pacing():
+    case = Case("pacing", 2)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x1234, 0x0C40
+    codes = [rng.below(1024) for _ in range(m.VALUES)]
+    amplitudes, phases = panel(rng, 1200, 500)
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    rows = list(range(20, 28))
+    for row in rows:
+        calibration = case.preview(row, touch_instants(Lcg(100 + row), 64, start, step,
+                                                       amplitudes, phases), start, step, codes)
+        case.write_baselines(row, case.baseline_near(calibration, 200))
+    case.write_register(m.REG_CONTROL, 1)
+    case.drain()
+
+    # Paced, one beat in four cycles
+    for row in rows:
+        instants = touch_instants(rng, 64, start, step, touched(amplitudes, row, 3, 6), phases)
+        case.burst(row, instants, gap=3, start_gap=3)
+
+    # Clumped, valid always high
+    for row in rows:
+        instants = touch_instants(rng, 64, start, step, amplitudes, phases)
+        case.burst(row, instants)
+
+    # Irregular, with long pauses before the last beat
+    for row in rows:
+        instants = touch_instants(rng, 64, start, step, touched(amplitudes, 31 - row, 5, 7),
+                                  phases)
+        pause = rng.between(20, 90)
+        case.burst(row, instants, start_gap=rng.between(0, 9),
+                   gap=lambda index, pause=pause: pause if index == 255 else
+                   rng.choice([0, 0, 0, 1, 2, 3, 5, 8]))
+    case.read_register(m.REG_STATUS)
+    case.drain()
+    return case
+
+
+def config():
+    case = Case("config", 3)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x0400, 0x0A00
+    codes = [rng.below(1024) for _ in range(m.VALUES)]
+    amplitudes, phases = panel(rng, 1000, 600)
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    for row in range(10, 18):
+        case.write_baselines(row, [rng.between(-3000, 3000) for _ in range(32)])
+    case.drain()
+
+    def frame():
+        return touch_instants(rng, 64, 0, step, touched(amplitudes, rng.below(32), 4, 6),
+                              phases, 12)
+
+    # Register reads and writes in mid-burst
+    inserts = {
+        5: [lambda: case.write_register(m.REG_NCO_START, 0x9C00 | 0xABCD0000),
+            lambda: case.write_register(m.REG_NCO_STEP, 0x1C40)],
+        6: [lambda: case.read_register(m.REG_NCO_START),
+            lambda: case.read_register(m.REG_STATUS)],
+        100: [lambda: case.write_register(m.REG_BURST_LENGTH, 96),
+              lambda: case.read_register(m.REG_BURST_LENGTH)],
+        130: [lambda: case.write_register(m.REG_PHASE_CODE + 3, 700),
+              lambda: case.write_register(m.REG_CONTROL, 1)],
+        131: [lambda: case.read_register(m.REG_PHASE_CODE + 3)],
+    }
+    case.burst(10, frame(), inserts=inserts)
+
+    # Packets in the second priming cycle and right after flush
+    case.start(11)
+    case.write_register(m.REG_PHASE_CODE + 7, 0x155)
+    case.read_register(m.REG_STATUS)
+    case.beats(touch_instants(rng, 96, 0x9C00, 0x1C40, amplitudes, phases))
+    case.write_register(m.REG_PHASE_CODE + 8, 0x2AA)
+    case.read_register(m.REG_PHASE_CODE + 8)
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.start(12)
+    case.read_memory(m.BASELINE, 8 * 12 + 3)
+    case.beats(frame())
+    case.start(13, gap=2)
+    case.write_memory(m.IMAGE, 8 * 13, 0x1234)
+    case.beats(frame())
+
+    # DR-4: a phase code in the last instant, then a back-to-back burst
+    last = 255
+    inserts = {
+        last - 2: [lambda: case.write_register(m.REG_PHASE_CODE + 20, 0x3C1)],
+        last: [lambda: case.write_register(m.REG_PHASE_CODE + 32, 0x0F0),
+               lambda: case.write_register(m.REG_CONTROL, 0)],
+    }
+    case.burst(14, frame(), inserts=inserts)
+    case.write_register(m.REG_PHASE_CODE + 21, 0x111)
+    case.burst(15, frame())
+    case.burst(14, frame(), start_gap=1)
+
+    # Readbacks against row words during reintegration
+    case.write_register(m.REG_CONTROL, 1)
+    case.burst(16, frame())
+    case.read_register(m.REG_ID)
+    case.read_register(m.REG_CONTROL, gap=20)
+    for gap in (12, 0, 0, 0, 0, 0, 1, 0, 2):
+        case.read_register(m.REG_PHASE_CODE + rng.below(33), gap=gap)
+    case.burst(17, frame())
+    for gap in (30, 0, 0):
+        case.read_memory(m.FRAME_I, 9 * 17 + rng.below(9), gap=gap)
+        case.read_register(m.REG_STATUS)
+    for gap in (2, 0, 0, 0, 0, 0):
+        case.read_memory(m.IMAGE, 8 * 17 + rng.below(8), gap=gap)
+    case.drain()
+
+    # Projection ties, then a closing error on a rounding tie
+    case.write_register(m.REG_BURST_LENGTH, 256)
+    case.write_register(m.REG_NCO_START, 0)
+    case.write_register(m.REG_NCO_STEP, 0x0400)
+    case.write_register(m.REG_CONTROL, 0)
+    big = touch_instants(rng, 256, 0, 0x0400, [1900 - 30 * k for k in range(32)],
+                         [(512 * k + 90 + 5 * k) % 1024 for k in range(32)], 3)
+    preview = case.preview(10, big, 0, 0x0400, [0] * 33)
+    tied = projection_ties(case, preview.frame_i, preview.frame_q, codes, range(0, 33, 2), False)
+    tied = projection_ties(case, preview.frame_i, preview.frame_q, tied, range(1, 33, 2), True)
+    case.write_codes(tied)
+    case.burst(10, big)
+    tuned = tune_closing_error(case, preview.frame_i, preview.frame_q, codes, 32768)
+    case.write_codes(tuned)
+    case.burst(11, big)
+    tuned = tune_closing_error(case, preview.frame_i, preview.frame_q, codes, -32768)
+    case.write_codes(tuned)
+    case.burst(12, big)
+
+    # Results on and past the output limits, plain and averaged
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    instants = frame()
+    preview = case.preview(13, instants, 0, step, codes)
+    case.write_baselines(13, case.baseline_limits(preview))
+    case.burst(13, instants)
+    case.write_register(m.REG_CONTROL, 1)
+    instants = frame()
+    preview = case.preview(13, instants, 0, step, codes)
+    image = case.model.memories[m.IMAGE][8 * 13:8 * 13 + 8]
+    case.write_baselines(13, case.baseline_limits(preview, image))
+    case.burst(13, instants)
+    case.drain()
+
+    # Status, unknown packets and undefined bits
+    case.read_register(m.REG_STATUS)
+    case.write_register(m.REG_STATUS, 0xFFFFFFE0)
+    case.read_register(m.REG_STATUS)
+    case.write_register(m.REG_ID, 0xFFFFFFFF)
+    case.write_register(m.REG_LANES, 0)
+    case.read_register(m.REG_ID)
+    case.read_register(m.REG_LANES)
+    case.read_register(m.REG_STATUS)
+    for address in (0x08, 0x3F, 0x61, 0xFF):
+        case.read_register(address)
+        case.read_register(m.REG_STATUS)
+        case.write_register(m.REG_STATUS, m.BAD_PACKET)
+        case.write_register(address, 0xFFFFFFFF)
+        case.read_register(m.REG_STATUS)
+        case.write_register(m.REG_STATUS, m.BAD_PACKET | 0xFFFFFF00)
+    for opcode in (0, 6, 7, 15):
+        case.transfer(1, m.raw_packet(opcode, rng.bits(92)))
+        case.read_register(m.REG_STATUS)
+        case.write_register(m.REG_STATUS, 0xF)
+    case.write_register(m.REG_CONTROL, 0xFFFFFFFF)
+    case.write_register(m.REG_NCO_START, 0xFFFFFFFF)
+    case.write_register(m.REG_PHASE_CODE + 32, 0xFFFFFFFF)
+    for address in (m.REG_CONTROL, m.REG_NCO_START, m.REG_PHASE_CODE + 32, m.REG_STATUS):
+        case.read_register(address)
+    case.drain()
+    return case
+
+
+def memory():
+    case = Case("memory", 4)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x2000, 0x0600
+    codes = [rng.below(1024) for _ in range(m.VALUES)]
+    amplitudes, phases = panel(rng, 800, 300)
+    rows = list(range(40, 46))
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    case.write_register(m.REG_CONTROL, 1)
+    for row in rows:
+        calibration = case.preview(row, touch_instants(Lcg(200 + row), 64, start, step,
+                                                       amplitudes, phases), start, step, codes)
+        case.write_baselines(row, case.baseline_near(calibration, 300))
+        for w in range(m.FRAME_WORDS):
+            case.write_memory(m.FRAME_I, 9 * row + w, rng.bits(64))
+            case.write_memory(m.FRAME_Q, 9 * row + w, rng.bits(64))
+        for w in range(m.ROW_WORDS):
+            case.write_memory(m.IMAGE, 8 * row + w, rng.bits(64))
+    for address in (0, 447, 448, 503, 504, 511):
+        for memory in range(4):
+            case.write_memory(memory, address, rng.bits(64))
+    case.read_memory(m.IMAGE, 511)
+    case.drain()
+
+    def frame():
+        return touch_instants(rng, 64, start, step, touched(amplitudes, rng.below(32), 3, 6),
+                              phases)
+
+    def random_access(row):
+        memory = rng.below(4)
+        if memory < 2:
+            address = 9 * row + rng.below(9)
+        else:
+            address = 8 * row + rng.below(8)
+        if rng.chance(1, 2):
+            case.read_memory(memory, address)
+        else:
+            case.write_memory(memory, address, rng.bits(64))
+
+    for rnd in range(3):
+        for index, row in enumerate(rows):
+            base = 8 * row
+            inserts = {
+                0: [lambda row=row: case.read_memory(m.FRAME_I, 9 * row + 2),
+                    lambda row=row: case.read_memory(m.FRAME_Q, 9 * row + 8)],
+                37: [lambda row=row: random_access(row) for _ in range(6)],
+                200: [lambda base=base: case.write_memory(m.BASELINE, base + 3,
+                                                          rng.bits(64) & 0x0FFF0FFF0FFF0FFF),
+                      lambda base=base: case.read_memory(m.BASELINE, base + 3)],
+                253: [lambda base=base: case.write_memory(m.IMAGE, base + 5, rng.bits(64)),
+                      lambda base=base: case.read_memory(m.IMAGE, base + 5),
+                      lambda base=base: case.write_memory(m.IMAGE, base + 6, 0)],
+            }
+            case.burst(row, frame(), inserts=inserts)
+
+            # Requests back to back while the row holds the memories and the east port
+            following = rows[(index + 1) % len(rows)]
+            for w in (0, 8, 4):
+                case.read_memory(m.FRAME_I, 9 * row + w)
+                case.read_memory(m.FRAME_Q, 9 * row + w)
+            case.read_memory(m.IMAGE, base)
+            case.write_memory(m.IMAGE, base + 7, rng.bits(64))
+            case.read_memory(m.IMAGE, base + 7)
+            case.read_register(m.REG_STATUS)
+            case.write_memory(m.BASELINE, 8 * following + 1, rng.bits(64) & 0x00FF00FF00FF00FF)
+            case.read_memory(m.BASELINE, 8 * following + 1)
+            case.write_memory(m.FRAME_I, 9 * row + 3, rng.bits(64))
+            case.write_memory(m.FRAME_Q, 9 * row + 3, rng.bits(64))
+            case.read_memory(m.FRAME_I, 9 * row + 3)
+            case.read_memory(rng.below(4), rng.choice([0, 511, 448, 504]))
+            case.write_memory(rng.below(4), rng.choice([0, 511, 448, 504]), rng.bits(64))
+            if rnd == 1:
+                case.drain(0)
+    case.drain()
+    return case
+
+
+def framing():
+    case = Case("framing", 5)
+    rng = case.rng
+    case.prologue()
+    rows = (0, 1, 5, 30, 54, 55)
+    for row in rows:
+        case.write_baselines(row, [rng.between(-20000, 20000) for _ in range(32)])
+    case.read_memory(m.BASELINE, 0)
+
+    # DR-5: the first burst after reset starts at a phase of its own
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, 0x5A00)
+    case.write_register(m.REG_NCO_STEP, 0x0D00)
+    codes = [rng.below(1024) for _ in range(m.VALUES)]
+    case.write_codes(codes)
+    case.burst(5, random_instants(rng, 64, 1500))
+    end_phase = (0x5A00 + 64 * 0x0D00) % 65536
+    case.write_register(m.REG_NCO_START, (end_phase + 0x8000) % 65536)
+    case.write_register(m.REG_NCO_STEP, 0xF300)
+    case.burst(30, random_instants(rng, 64, 1500))
+
+    # DR-1: only the last instant is non-zero
+    case.write_register(m.REG_NCO_START, 0x0C00)
+    case.write_register(m.REG_NCO_STEP, 0x2400)
+    instants = constant_instants([0] * 32, 63) + random_instants(rng, 1)
+    case.burst(54, instants)
+    instants = constant_instants([0] * 32, 63) + [[2047 if k % 3 else -2048 for k in range(32)]]
+    case.burst(55, instants, gap=1)
+
+    # Rounding ties in every accumulator
+    case.write_register(m.REG_NCO_START, 0x0800)
+    case.write_register(m.REG_NCO_STEP, 0)
+    case.burst(0, tie_instants(case, 64))
+    case.burst(1, tie_instants(case, 64))
+
+    # DR-8: burst-length limits
+    for value in (63, 64, 1024, 1025):
+        case.write_register(m.REG_BURST_LENGTH, value)
+        case.read_register(m.REG_BURST_LENGTH)
+        case.read_register(m.REG_STATUS)
+        case.write_register(m.REG_STATUS, m.LENGTH_REJECTED)
+    for value in (0, 1, 1536, 2047):
+        case.write_register(m.REG_BURST_LENGTH, value)
+    case.read_register(m.REG_BURST_LENGTH)
+    case.read_register(m.REG_STATUS)
+    case.write_register(m.REG_STATUS, 0xF)
+    case.write_register(m.REG_NCO_START, 0)
+    case.write_register(m.REG_NCO_STEP, 0x8000)
+    big = [samples if i % 2 == 0 else [-1 - s for s in samples]
+           for i, samples in enumerate(extreme_instants(1024, rng=rng))]
+    preview = case.preview(55, big, 0, 0x8000, [0] * 33)
+    tuned = tune_closing_error(case, preview.frame_i, preview.frame_q, [0] * 33, -131072)
+    case.write_codes(tuned)
+    case.burst(55, big)
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_STEP, 0x0000)
+    case.write_codes([512] * 33)
+    case.burst(0, extreme_instants(64, -1))
+    case.write_codes(codes)
+    case.write_register(m.REG_NCO_STEP, 0x0D00)
+
+    # Second review (c): burst-start packets inside an open burst
+    for position in (0, 1, 4 * 7 + 2, 4 * 64 - 1):
+        case.start(rng.choice(rows))
+        case.beats(random_instants(rng, 64, 600), count=position)
+        case.burst(rng.choice(rows), random_instants(rng, 64, 900), start_gap=rng.below(3))
+        case.read_register(m.REG_STATUS)
+        case.write_register(m.REG_STATUS, m.BURST_ABANDONED)
+    case.start(1)
+    case.start(1)
+    case.start(1)
+    case.burst(1, random_instants(rng, 64, 2047))
+
+    # Rejected rows inside and outside a burst
+    inserts = {100: [lambda: case.start(56), lambda: case.start(63)],
+               101: [lambda: case.read_register(m.REG_STATUS)]}
+    case.burst(30, random_instants(rng, 64, 1000), inserts=inserts)
+    case.read_register(m.REG_STATUS)
+    case.write_register(m.REG_STATUS, m.ROW_REJECTED | m.BURST_ABANDONED)
+    case.start(62)
+    case.beats(random_instants(rng, 2, 100), count=5)
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.read_register(m.REG_STATUS)
+    case.write_register(m.REG_DROPPED_BEATS, 0)
+    case.read_register(m.REG_DROPPED_BEATS)
+
+    # Dropped-beat counter saturation
+    case.repeat(m.pack_beat([5, -5, 7, -7, 9, -9, 11, -11]), 65534)
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.repeat(0, 3)
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.write_register(m.REG_DROPPED_BEATS, 0xFFFFFFFF)
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.burst(55, random_instants(rng, 64, 2047), gap=lambda index: index % 2)
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.drain()
+    return case
+
+
+def first_frame():
+    case = Case("first_frame", 6)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x0100, 0x0900
+    codes = [(600 + 5 * v + rng.between(0, 30)) % 1024 for v in range(m.VALUES)]
+    amplitudes, phases = panel(rng)
+
+    def setup():
+        case.write_register(m.REG_BURST_LENGTH, 64)
+        case.write_register(m.REG_NCO_START, start)
+        case.write_register(m.REG_NCO_STEP, step)
+        case.write_codes(codes)
+        case.write_register(m.REG_CONTROL, 1)
+
+    def frame(row):
+        return touch_instants(rng, 64, start, step, touched(amplitudes, row % 32, 3, 4), phases)
+
+    setup()
+    for row in range(m.ROWS):
+        calibration = case.preview(row, touch_instants(Lcg(300 + row), 64, start, step,
+                                                       amplitudes, phases), start, step, codes)
+        case.write_baselines(row, case.baseline_near(calibration, 60))
+    case.read_memory(m.BASELINE, 8 * m.ROWS - 1)
+
+    # Leave images of an earlier frame in the image memory
+    stale = list(range(31, 41)) + list(range(0, 6))
+    for row in stale + stale[:4]:
+        case.burst(row, frame(row))
+
+    # Second review (b): rows 31 to 55, then 0 to 30, after a reset
+    case.reset(2)
+    setup()
+    for row in list(range(31, 56)) + list(range(0, 31)):
+        case.burst(row, frame(row))
+    for row in (31, 40, 55, 0, 30, 6):
+        case.burst(row, frame(row))
+    case.read_register(m.REG_STATUS)
+    case.drain()
+    return case
+
+
+def reset():
+    case = Case("reset", 7)
+    rng = case.rng
+    case.prologue()
+    rows = (2, 3, 50, 51)
+    start, step = 0x0300, 0x0B00
+    codes = [rng.below(1024) for _ in range(m.VALUES)]
+    amplitudes, phases = panel(rng, 1000, 500)
+    for row in rows:
+        calibration = case.preview(row, touch_instants(Lcg(400 + row), 64, start, step,
+                                                       amplitudes, phases), start, step, codes)
+        case.write_baselines(row, case.baseline_near(calibration, 100))
+    case.read_memory(m.BASELINE, 8 * 51 + 7)
+    case.drain()
+
+    def setup(average=1):
+        case.write_register(m.REG_BURST_LENGTH, 64)
+        case.write_register(m.REG_NCO_START, start)
+        case.write_register(m.REG_NCO_STEP, step)
+        case.write_codes(codes[:8] + [rng.below(1024) for _ in range(25)])
+        case.write_register(m.REG_CONTROL, average)
+
+    def frame(row):
+        return touch_instants(rng, 64, start, step, touched(amplitudes, row % 32, 3, 5), phases)
+
+    # DR-6: reset in mid-burst, then the AFE finishes its old burst
+    setup()
+    case.arm(150, 150)
+    case.burst(2, frame(2))
+    case.mark()
+    case.beats(frame(2), count=4 * 40 + 2)
+    case.read_register(m.REG_DROPPED_BEATS)
+    setup()
+    case.burst(2, frame(2))
+    case.burst(3, frame(3))
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.read_register(m.REG_STATUS)
+    case.drain()
+
+    # Resets at points drawn from the seed
+    for segment in range(8):
+        case.arm(1, 900)
+        kind = segment % 5
+        if kind == 0:
+            case.beats(frame(3), count=rng.between(1, 12))
+        elif kind == 1:
+            case.read_register(m.REG_STATUS)
+        elif kind == 2:
+            case.read_memory(m.BASELINE, 8 * rng.choice(rows) + rng.below(8))
+        elif kind == 3:
+            case.write_register(m.REG_BURST_LENGTH, 64)
+        else:
+            case.start(50)
+            case.beats(frame(50), count=8)
+        setup(segment % 2)
+        first, second = rng.choice(rows), rng.choice(rows)
+        inserts = {rng.below(256): [lambda: case.write_memory(m.IMAGE, 8 * 50 + 1, rng.bits(64)),
+                                    lambda: case.read_memory(m.IMAGE, 8 * 50 + 1)]}
+        case.burst(first, frame(first), inserts=inserts)
+        case.read_register(m.REG_DROPPED_BEATS)
+        case.read_memory(m.FRAME_Q, 9 * first + rng.below(9))
+        case.burst(second, frame(second), gap=lambda index: rng.choice([0, 0, 1, 3]))
+        for gap in (0, 0, 0, 0, 0, 0):
+            case.read_memory(m.IMAGE, 8 * second + rng.below(8), gap)
+        case.burst(first, frame(first))
+        case.mark()
+
+    # Full bursts after the last reset
+    case.read_register(m.REG_DROPPED_BEATS)
+    case.read_register(m.REG_STATUS)
+    setup()
+    for row in (2, 3, 2, 3, 51):
+        case.burst(row, frame(row))
+        case.read_memory(m.FRAME_I, 9 * row + 8)
+    case.drain()
+    return case
+
+
+def bad_expect():
+    """A short run whose expected results are wrong on purpose, so the bench must fail."""
+    case = Case("bad_expect", 8)
+    rng = case.rng
+    case.prologue()
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_STEP, 0x0400)
+    case.write_baselines(9, [rng.between(-100, 100) for _ in range(32)])
+    case.burst(9, random_instants(rng, 64, 500))
+    case.read_register(m.REG_BURST_LENGTH)
+    case.burst(9, random_instants(rng, 64, 500))
+    case.drain()
+    tag, data = case.row_words[11]
+    case.row_words[11] = (tag, data ^ (1 << 17))
+    flags, tag, data = case.readbacks[2]
+    case.readbacks[2] = (flags, tag, data ^ 1)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("folder")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.folder, exist_ok=True)
+    for builder in RUNS:
+        if args.only and builder.__name__ not in args.only:
+            continue
+        case = builder()
+        watchdog = case.write(args.folder)
+        stats = case.model.stats
+        corners = " ".join(f"{key}={stats[key]}" for key in sorted(stats)
+                           if key.startswith(("tie", "sat", "limit")))
+        print(f"{case.name}: {len(case.entries)} entries, {len(case.row_words) // 8} rows, "
+              f"{len(case.readbacks)} readbacks, watchdog {watchdog} cycles")
+        print(f"  {corners}")
+
+
+RUNS = [workload, pacing, config, memory, framing, first_frame, reset, bad_expect]
+
+if __name__ == "__main__":
+    main()

@@ -89,51 +89,50 @@ module tsp_tb;
   logic [83:0] readback_expect [READBACK_DEPTH];
 
   string test_name;
-  int unsigned seed;
-  int unsigned random_state;
-  real period_ns;
+  int unsigned seed = 0;
+  int unsigned random_state = 0;
+  real period_ns = 0.0;
 
   // Run state
   mode_t mode = FETCH;
-  int pointer;
-  int count;
-  logic [127:0] entry;
-  longint cycle;
-  longint watchdog;
-  int rows_total;
-  int readbacks_total;
+  int pointer = 0;
+  int count = 0;
+  logic [127:0] entry = '0;
+  longint cycle = 0;
+  longint watchdog = 0;
+  int rows_total = 0;
+  int readbacks_total = 0;
 
-  bit checks_on;
+  bit checks_on = 0;
   longint first_reset = -1;
-  bit armed;
-  longint reset_at;
-  longint ready_low_until;
+  bit armed = 0;
+  longint reset_at = 0;
+  longint ready_low_until = 0;
 
   pending_row_t rows_pending[$];
   pending_readback_t readbacks_pending[$];
-  int row_next;
-  int readback_next;
-  int requests_accepted;
-  int requests_done;
-  int reads_accepted;
-  int readbacks_seen;
+  int row_next = 0;
+  int readback_next = 0;
+  int requests_accepted = 0;
+  int requests_done = 0;
+  int reads_accepted = 0;
+  int readbacks_seen = 0;
 
-  int lanes;
-  int latency_expected;
-  int latency_min;
-  int latency_max;
-  bit latency_seen;
-  longint measure_first;
-  longint measure_last;
-  int measure_beats;
-  bit measuring;
+  int lanes = 0;
+  int latency_expected = 0;
+  int latency_min = 0;
+  int latency_max = 0;
+  bit latency_seen = 0;
+  longint measure_first = 0;
+  longint measure_last = 0;
+  int measure_beats = 0;
+  bit measuring = 0;
 
-  int errors;
-  int rows_checked;
-  int readbacks_checked;
-  int transfers;
-  int resets;
-  int final_idle;
+  int errors = 0;
+  int rows_checked = 0;
+  int readbacks_checked = 0;
+  int transfers = 0;
+  int resets = 0;
 
   function automatic void fail(string message);
     errors++;

@@ -19,6 +19,7 @@ OP_MARK = 3
 OP_DRAIN = 4
 OP_REPEAT = 5
 OP_BEGIN = 6
+OP_SCAN = 7
 OP_END = 15
 
 FLAG_ROW = 1
@@ -225,6 +226,16 @@ class Case:
         self.emit(OP_MARK)
         self.in_segment = False
         self.model.reset(quiet=False)
+
+    def scan(self, cycles, packets):
+        """Offer packets in test mode; the bench then resets, so none may take effect."""
+        self.drain()
+        self.emit(OP_SCAN, cycles, 0, 0, len(packets))
+        for packet in packets:
+            self.emit(OP_TRANSFER, 0, 0, 1, packet)
+        self.estimate += cycles + 8
+        self.counts["resets"] += 1
+        self.model.reset(quiet=True)
 
     def repeat(self, beat, count):
         for _ in range(count):
@@ -669,6 +680,23 @@ def memory():
             case.write_memory(rng.below(4), rng.choice([0, 511, 448, 504]), rng.bits(64))
             if rnd == 1:
                 case.drain(0)
+
+    # DR-7: test mode writes no memory word
+    case.read_memory(m.IMAGE, 8 * rows[0])
+    targets = [(m.BASELINE, 8 * row + w) for row in rows[:2] for w in range(8)]
+    targets += [(m.IMAGE, 8 * rows[2] + w) for w in range(8)]
+    targets += [(m.FRAME_I, 9 * rows[3] + w) for w in range(9)]
+    packets = [m.memory_write(memory, address, rng.bits(64)) for memory, address in targets]
+    packets += [m.register_write(m.REG_CONTROL, 0), m.burst_start(rows[0])]
+    case.scan(300, packets)
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    for memory, address in targets:
+        case.read_memory(memory, address)
+    case.burst(rows[0], frame())
+    case.burst(rows[1], frame())
     case.drain()
     return case
 

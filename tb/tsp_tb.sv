@@ -18,6 +18,7 @@ module tsp_tb;
   localparam logic [3:0] OP_DRAIN = 4'd4;
   localparam logic [3:0] OP_REPEAT = 4'd5;
   localparam logic [3:0] OP_BEGIN = 4'd6;
+  localparam logic [3:0] OP_SCAN = 4'd7;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam int FLAG_ROW = 0;
@@ -32,6 +33,8 @@ module tsp_tb;
     DRAIN,
     IN_RESET,
     WAIT_RESET,
+    SCAN,
+    SCAN_EXIT,
     FINAL,
     DONE
   } mode_t;
@@ -103,8 +106,10 @@ module tsp_tb;
   int rows_total = 0;
   int readbacks_total = 0;
 
-  bit checks_on = 0;
-  longint first_reset = -1;
+  longint ready_checks_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint east_checks_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  int scan_first = 0;
+  int scan_entries = 0;
   bit armed = 0;
   longint reset_at = 0;
   longint ready_low_until = 0;
@@ -412,6 +417,14 @@ module tsp_tb;
               mode = DRAIN;
             end
             OP_BEGIN: pointer++;
+            OP_SCAN: begin
+              count = int'(entry[123:104]);
+              scan_first = pointer + 1;
+              scan_entries = int'(entry[15:0]);
+              ready_checks_from = 64'h7FFF_FFFF_FFFF_FFFF;
+              east_checks_from = 64'h7FFF_FFFF_FFFF_FFFF;
+              mode = SCAN;
+            end
             OP_END: begin
               count = 100;
               mode = FINAL;
@@ -478,6 +491,32 @@ module tsp_tb;
         end
         WAIT_RESET: begin
           afe_valid = 1'b0;
+          return;
+        end
+        SCAN: begin
+          scan_en = 1'b1;
+          test_mode = 1'b1;
+          scan_in = 8'(next_random());
+          entry = stimulus[scan_first + count % scan_entries];
+          afe_valid = 1'b1;
+          afe_cfg = entry[96];
+          afe_data = entry[95:0];
+          count--;
+          if (count == 0) begin
+            // Enter reset while still in test mode, so nothing queued can reach a memory
+            rst_core_n = 1'b0;
+            mode = SCAN_EXIT;
+          end
+          return;
+        end
+        SCAN_EXIT: begin
+          scan_en = 1'b0;
+          test_mode = 1'b0;
+          scan_in = '0;
+          pointer = scan_first + scan_entries;
+          begin_reset(2);
+          ready_checks_from = cycle + 1;
+          east_checks_from = cycle + 1;
           return;
         end
         FINAL: begin
@@ -564,15 +603,15 @@ module tsp_tb;
     forever begin
       @(negedge clk_core);
       cycle++;
-      // East outputs are judged from the second cycle of the first reset on
-      if (first_reset >= 0 && cycle >= first_reset + 2)
+      if (cycle >= east_checks_from)
         check_east();
-      if (checks_on)
+      if (cycle >= ready_checks_from)
         check_ready();
       drive();
-      if (mode == IN_RESET && first_reset < 0) begin
-        first_reset = cycle;
-        checks_on = 1'b1;
+      // Judge ready from the first reset on, and the east outputs a cycle later
+      if (mode == IN_RESET && resets == 1 && ready_checks_from > cycle) begin
+        ready_checks_from = cycle + 1;
+        east_checks_from = cycle + 2;
       end
       if (cycle % 20000 == 0)
         $display("progress: cycle %0d, %0d rows and %0d readbacks checked", cycle, rows_checked,

@@ -16,16 +16,24 @@ def design():
         return json.load(stream)
 
 
+def kit_models():
+    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref",
+                        "sg13g2_sram", "verilog")
+    return [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+            os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
+            "tb/models/sg13g2_slgcp_1.sv"]
+
+
 def build(folder, defines, threads):
     config = design()
     bench = config["bench"]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", bench["top"], "-j", str(threads),
-               "--Mdir", folder, "-o", "Vbench"]
+               "--Mdir", folder, "-o", "Vbench", "+define+FUNCTIONAL"]
     command += [f"+define+{define}" for define in defines]
     for include in config["inc"] + bench["inc"]:
         command.append(f"+incdir+{include}")
-    command += config["files"] + bench["files"]
+    command += kit_models() + config["files"] + bench["files"]
     print(f"build: {folder}", flush=True)
     started = time.time()
     with open(os.path.join(folder, "build.log"), "w") as log:

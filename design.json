@@ -28,7 +28,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=pacing",
+      "+test=config",
+      "+test=memory",
+      "+test=framing",
+      "+test=first_frame",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsp_model.py",

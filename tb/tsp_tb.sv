@@ -134,6 +134,7 @@ module tsp_tb;
   bit measuring = 0;
 
   int errors = 0;
+  int queue_stalls = 0;
   int rows_checked = 0;
   int readbacks_checked = 0;
   int transfers = 0;
@@ -248,6 +249,7 @@ module tsp_tb;
       if (afe_ready)
         fail("afe_ready is high in a cycle where the interface holds it low");
     end else if (!afe_ready) begin
+      queue_stalls++;
       if (requests_accepted - requests_done < 4 && reads_accepted - readbacks_seen < 4)
         fail($sformatf("afe_ready is low with %0d requests and %0d readbacks outstanding",
                        requests_accepted - requests_done, reads_accepted - readbacks_seen));
@@ -556,9 +558,9 @@ module tsp_tb;
       $display("FIGURE burst_cycles %0d", burst_cycles);
       $display("FIGURE lanes %0d", lanes);
     end
-    $display("summary: test=%s seed=%0d lanes=%0d cycles=%0d transfers=%0d rows=%0d readbacks=%0d resets=%0d errors=%0d",
+    $display("summary: test=%s seed=%0d lanes=%0d cycles=%0d transfers=%0d rows=%0d readbacks=%0d resets=%0d queue_stalls=%0d errors=%0d",
              test_name, seed, lanes, cycle, transfers, rows_checked, readbacks_checked, resets,
-             errors);
+             queue_stalls, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

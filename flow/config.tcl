@@ -1,0 +1,43 @@
+# tsp layout settings
+
+set ::env(DESIGN_NAME) tsp
+set ::env(PLATFORM) ihp-sg13g2
+set ::env(PLACE_SITE) CoreSite
+
+# Floorplan
+set ::env(CORE_UTILIZATION) 53
+set ::env(CORE_ASPECT_RATIO) 0.5
+set ::env(CORE_MARGIN_X) 10.08
+set ::env(CORE_MARGIN_Y) 11.34
+set ::env(MACRO_PLACE_HALO) "15 15"
+set ::env(MACRO_ROW_GAP) 30
+set ::env(MACRO_EAST_GAP) 15
+set ::env(IO_PLACER_H) Metal3
+set ::env(IO_PLACER_V) Metal2
+
+# Routing layers
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+
+# Inputs without a clock, bounded by set_max_delay
+set ::env(ASYNC_INPUTS) rst_core_n
+
+# Scan
+set ::env(SCAN_CHAINS) 8
+set ::env(SCAN_FLOP_MAP) {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set ::env(PLACE_DENSITY) 0.62
+
+# Cells kept out of repair: clock gates, latches, tristates and probes
+set ::env(DONT_USE_CELLS) {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+  sg13g2_antennanp
+}

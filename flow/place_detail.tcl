@@ -1,0 +1,24 @@
+# tsp detailed placement and timing repair
+
+source flow/setup.tcl
+load_stage 4_global
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+
+# Repair setup at the slow corner; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_place
+save_stage 5_place
+write_verilog $build_dir/5_place.v

@@ -1,0 +1,48 @@
+# tsp layout setup
+
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the kit's views as the platform keeps them, which sign-off reads too,
+# at the slow and fast corners
+set platform $::env(FLOW_HOME)/platforms/$::env(PLATFORM)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+
+# Load a saved stage with its constraints and wire values
+proc load_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_sdc $::env(LAYOUT_SDC)
+  source_wire_values
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc source_wire_values {} {
+  source $::platform/setRC.tcl
+}
+
+# Save a stage for the next one, and as DEF for openroad and sign-off
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+proc report_stage {name} {
+  set reports $::build_dir/reports
+  file mkdir $reports
+  report_design_area
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/$name.setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/$name.hold.rpt
+}

@@ -18,13 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Each Metal5 strap lies on a rail of its own net, VSS first on an even row
-# boundary and VDD an odd number of rows above it. A strap over a rail of the
-# other net would cut that rail off from TopMetal1.
+# Metal5 straps run halfway between two rails and join only TopMetal1. Laid
+# over a rail and joined to it, a strap drew a via wall along its length
+# that closed Metal2 and Metal4 to vertical routes.
 set row_height 3.78
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch [expr {26 * $row_height}] -offset [expr {12 * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch [expr {26 * $row_height}] -offset [expr {12.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -55,7 +55,7 @@ $(BUILD)/5_place.odb: $(BUILD)/4_global.odb flow/place_detail.tcl $(FLOW_COMMON)
 
 # Checks of the flow through global placement: constraints that match
 # nothing or leave endpoints open, macros off the rules, loose supplies
-$(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl
+$(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl tests/cases/layout_check_bad.sdc
 	@for mode in func shift; do \
 	  echo "check: $$mode mode"; \
 	  MODE_SDC=constraints/tsp_$$mode.sdc $(FLOW_ENV) $(LAYOUT_RUN) flow/check.tcl > $(BUILD)/logs/check_$$mode.log 2>&1; \
@@ -63,6 +63,11 @@ $(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl
 	  if [ $$status -ne 0 ] || grep -q "STA-0[0-9]*\] .* not found" $(BUILD)/logs/check_$$mode.log; then \
 	    grep -E "not found|Error" $(BUILD)/logs/check_$$mode.log; echo "check: $$mode mode FAILED"; exit 1; fi; \
 	done
+	@echo "check: the faults in tests/cases/layout_check_bad.sdc must fail"
+	@MODE_SDC=tests/cases/layout_check_bad.sdc $(FLOW_ENV) $(LAYOUT_RUN) flow/check.tcl > $(BUILD)/logs/check_bad.log 2>&1; \
+	  status=$$?; grep -E "^check: FAIL|not found" $(BUILD)/logs/check_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "STA-0[0-9]*\] .* not found" $(BUILD)/logs/check_bad.log; then \
+	    echo "check: the faulty constraints passed"; exit 1; fi
 	@touch $@
 
 ci-flow: $(BUILD)/4_global.checked

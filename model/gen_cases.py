@@ -384,7 +384,7 @@ def workload():
     rng = case.rng
     case.prologue()
     rows = list(range(14))
-    start, step = 0x0000, 0x0800
+    start, step = 0x00A5, 0x0817
     codes = [(300 + 9 * v + rng.between(0, 20)) % 1024 for v in range(m.VALUES)]
     amplitudes, phases = panel(rng)
     case.write_register(m.REG_NCO_START, start)
@@ -424,7 +424,7 @@ def pacing():
     case = Case("pacing", 2)
     rng = case.rng
     case.prologue()
-    start, step = 0x1234, 0x0C40
+    start, step = 0x1234, 0x0CC7
     codes = [rng.below(1024) for _ in range(m.VALUES)]
     amplitudes, phases = panel(rng, 1200, 500)
     case.write_register(m.REG_BURST_LENGTH, 64)
@@ -466,7 +466,7 @@ def config():
     case = Case("config", 3)
     rng = case.rng
     case.prologue()
-    start, step = 0x0400, 0x0A00
+    start, step = 0x04F1, 0x0A93
     codes = [rng.below(1024) for _ in range(m.VALUES)]
     amplitudes, phases = panel(rng, 1000, 600)
     case.write_register(m.REG_BURST_LENGTH, 64)
@@ -483,8 +483,8 @@ def config():
 
     # Register reads and writes in mid-burst
     inserts = {
-        5: [lambda: case.write_register(m.REG_NCO_START, 0x9C00 | 0xABCD0000),
-            lambda: case.write_register(m.REG_NCO_STEP, 0x1C40)],
+        5: [lambda: case.write_register(m.REG_NCO_START, 0x9C5B | 0xABCD0000),
+            lambda: case.write_register(m.REG_NCO_STEP, 0x1CB9)],
         6: [lambda: case.read_register(m.REG_NCO_START),
             lambda: case.read_register(m.REG_STATUS)],
         100: [lambda: case.write_register(m.REG_BURST_LENGTH, 96),
@@ -499,7 +499,7 @@ def config():
     case.start(11)
     case.write_register(m.REG_PHASE_CODE + 7, 0x155)
     case.read_register(m.REG_STATUS)
-    case.beats(touch_instants(rng, 96, 0x9C00, 0x1C40, amplitudes, phases))
+    case.beats(touch_instants(rng, 96, 0x9C5B, 0x1CB9, amplitudes, phases))
     case.write_register(m.REG_PHASE_CODE + 8, 0x2AA)
     case.read_register(m.REG_PHASE_CODE + 8)
     case.write_register(m.REG_BURST_LENGTH, 64)
@@ -607,7 +607,7 @@ def memory():
     case = Case("memory", 4)
     rng = case.rng
     case.prologue()
-    start, step = 0x2000, 0x0600
+    start, step = 0x20E3, 0x06B1
     codes = [rng.below(1024) for _ in range(m.VALUES)]
     amplitudes, phases = panel(rng, 800, 300)
     rows = list(range(40, 46))
@@ -658,9 +658,29 @@ def memory():
                       lambda base=base: case.read_memory(m.BASELINE, base + 3)],
                 253: [lambda base=base: case.write_memory(m.IMAGE, base + 5, rng.bits(64)),
                       lambda base=base: case.read_memory(m.IMAGE, base + 5),
-                      lambda base=base: case.write_memory(m.IMAGE, base + 6, 0)],
+                      lambda base=base: case.write_memory(m.IMAGE, base + 6, 0),
+                      lambda base=base: case.read_memory(m.IMAGE, base + 6)],
             }
             case.burst(row, frame(), inserts=inserts)
+
+            # Three requests queued, then packets that are not requests
+            if rnd == 0:
+                for w in range(3):
+                    case.write_memory(m.FRAME_Q, 9 * row + w, rng.bits(64))
+                case.write_register(m.REG_CONTROL, 1)
+                case.start(63)
+                case.transfer(1, m.raw_packet(9, rng.bits(92)))
+                case.write_register(m.REG_STATUS, m.BAD_PACKET | m.ROW_REJECTED)
+                case.drain(0)
+
+            # Three readbacks owed behind the row words, then a packet that owes none
+            if rnd == 2:
+                case.read_register(m.REG_CONTROL, gap=42)
+                case.read_register(m.REG_STATUS)
+                case.read_register(m.REG_BURST_LENGTH)
+                case.write_register(m.REG_NCO_STEP, step)
+                case.write_memory(m.IMAGE, 8 * row + 7, rng.bits(64))
+                case.drain(0)
 
             # Requests back to back while the row holds the memories and the east port
             following = rows[(index + 1) % len(rows)]
@@ -712,19 +732,19 @@ def framing():
 
     # DR-5: the first burst after reset starts at a phase of its own
     case.write_register(m.REG_BURST_LENGTH, 64)
-    case.write_register(m.REG_NCO_START, 0x5A00)
-    case.write_register(m.REG_NCO_STEP, 0x0D00)
+    case.write_register(m.REG_NCO_START, 0x5A7F)
+    case.write_register(m.REG_NCO_STEP, 0x0D81)
     codes = [rng.below(1024) for _ in range(m.VALUES)]
     case.write_codes(codes)
     case.burst(5, random_instants(rng, 64, 1500))
-    end_phase = (0x5A00 + 64 * 0x0D00) % 65536
+    end_phase = (0x5A7F + 64 * 0x0D81) % 65536
     case.write_register(m.REG_NCO_START, (end_phase + 0x8000) % 65536)
-    case.write_register(m.REG_NCO_STEP, 0xF300)
+    case.write_register(m.REG_NCO_STEP, 0xF3C5)
     case.burst(30, random_instants(rng, 64, 1500))
 
     # DR-1: only the last instant is non-zero
-    case.write_register(m.REG_NCO_START, 0x0C00)
-    case.write_register(m.REG_NCO_STEP, 0x2400)
+    case.write_register(m.REG_NCO_START, 0x0C3D)
+    case.write_register(m.REG_NCO_STEP, 0x2481)
     instants = constant_instants([0] * 32, 63) + random_instants(rng, 1)
     case.burst(54, instants)
     instants = constant_instants([0] * 32, 63) + [[2047 if k % 3 else -2048 for k in range(32)]]
@@ -760,7 +780,7 @@ def framing():
     case.write_codes([512] * 33)
     case.burst(0, extreme_instants(64, -1))
     case.write_codes(codes)
-    case.write_register(m.REG_NCO_STEP, 0x0D00)
+    case.write_register(m.REG_NCO_STEP, 0x0D81)
 
     # Second review (c): burst-start packets inside an open burst
     for position in (0, 1, 4 * 7 + 2, 4 * 64 - 1):
@@ -804,7 +824,7 @@ def first_frame():
     case = Case("first_frame", 6)
     rng = case.rng
     case.prologue()
-    start, step = 0x0100, 0x0900
+    start, step = 0x01C3, 0x0979
     codes = [(600 + 5 * v + rng.between(0, 30)) % 1024 for v in range(m.VALUES)]
     amplitudes, phases = panel(rng)
 
@@ -847,7 +867,7 @@ def reset():
     rng = case.rng
     case.prologue()
     rows = (2, 3, 50, 51)
-    start, step = 0x0300, 0x0B00
+    start, step = 0x03D9, 0x0B8B
     codes = [rng.below(1024) for _ in range(m.VALUES)]
     amplitudes, phases = panel(rng, 1000, 500)
     for row in rows:

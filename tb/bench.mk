@@ -19,10 +19,16 @@ bench-selfcheck:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) \
 		--runs +test=bad_expect --expect-fail
 
+# Other checks keep their own bad inputs in tests/cases, so compare the bench's files only
 cases: model-test
 	rm -rf $(BENCH_DIR)/cases
 	$(PYTHON) model/gen_cases.py $(BENCH_DIR)/cases
-	diff -r -q $(BENCH_DIR)/cases tests/cases
+	@status=0; \
+	for file in $(BENCH_DIR)/cases/* tests/cases/*.stim tests/cases/*.rows tests/cases/*.rdbk; do \
+	  name=$$(basename $$file); \
+	  cmp -s $(BENCH_DIR)/cases/$$name tests/cases/$$name || { echo "cases: $$name differs"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "cases: tests/cases matches the model"; exit $$status
 
 model-test:
 	$(PYTHON) model/test_tsp_model.py

@@ -100,7 +100,10 @@ def main():
         if args.lanes is not None and "lanes" in figures and int(figures["lanes"]) != args.lanes:
             problems.append(f"lanes {figures['lanes']}, required {args.lanes}")
         shown = " ".join(f"{key}={value}" for key, value in sorted(figures.items()))
-        verdict = "ok" if not problems else "FAIL " + "; ".join(problems)
+        if problems:
+            verdict = "FAIL " + "; ".join(problems)
+        else:
+            verdict = "failed as required" if args.expect_fail else "ok"
         print(f"{name:28s} {seconds:6.1f} s  {shown}  {verdict}", flush=True)
         failures += bool(problems)
     print(f"{len(runs) - failures} passed, {failures} failed ({total:.1f} s of runs)")

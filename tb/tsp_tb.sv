@@ -53,6 +53,11 @@ module tsp_tb;
     int request;
   } pending_readback_t;
 
+  typedef struct {
+    longint cycle;
+    int request;
+  } settled_t;
+
   // Ports
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b1;
@@ -120,6 +125,8 @@ module tsp_tb;
   int readback_next = 0;
   int requests_accepted = 0;
   int requests_done = 0;
+  int last_memory_request = 0;
+  settled_t settles[$];
   int reads_accepted = 0;
   int readbacks_seen = 0;
 
@@ -169,8 +176,10 @@ module tsp_tb;
     ready_low_until = 64'h7FFF_FFFF_FFFF_FFFF;
     rows_pending.delete();
     readbacks_pending.delete();
+    settles.delete();
     requests_accepted = 0;
     requests_done = 0;
+    last_memory_request = 0;
     reads_accepted = 0;
     readbacks_seen = 0;
     measuring = 1'b0;
@@ -224,6 +233,8 @@ module tsp_tb;
         measuring = 1'b0;
       end
       if (accepted[97 + FLAG_ROW]) begin
+        // Memory accesses accepted before the last beat are done by the row's baseline read
+        settles.push_back('{cycle + 41, last_memory_request});
         rows_pending.push_back('{cycle, row_next, 0, 0, 1'b0});
         row_next += ROW_WORDS;
         ready_low_until = later(ready_low_until, cycle + (lanes == 4 ? 5 : 4));
@@ -234,6 +245,8 @@ module tsp_tb;
         ready_low_until = later(ready_low_until, cycle + 1);
       if (opcode == 4'd3 || opcode == 4'd4 || opcode == 4'd5)
         requests_accepted++;
+      if (opcode == 4'd4 || opcode == 4'd5)
+        last_memory_request = requests_accepted;
       if (opcode == 4'd3 || opcode == 4'd5) begin
         readbacks_pending.push_back('{cycle, readback_next, requests_accepted});
         readback_next++;
@@ -245,6 +258,11 @@ module tsp_tb;
   // West link checks
 
   function automatic void check_ready();
+    while (settles.size() > 0 && settles[0].cycle <= cycle) begin
+      if (settles[0].request > requests_done)
+        requests_done = settles[0].request;
+      void'(settles.pop_front());
+    end
     if (cycle <= ready_low_until) begin
       if (afe_ready)
         fail("afe_ready is high in a cycle where the interface holds it low");
@@ -292,7 +310,8 @@ module tsp_tb;
     request = readbacks_pending.pop_front();
     expected = readback_expect[request.record];
     readbacks_seen++;
-    requests_done = request.request;
+    if (request.request > requests_done)
+      requests_done = request.request;
     readbacks_checked++;
     if (expected[80]) begin
       if (tp_tag != expected[75:64] || (tp_data != 64'd8 && tp_data != 64'd4)) begin

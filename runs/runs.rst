@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the full design (LANES = 8). Setup and
+hold are read at the slow and fast corners with 5% OCV and the layout
+constraints, whose clock is still ideal before the clock tree. Overflow is
+that of a global route of the placed design with the flow's layer
+adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15). Area is the
+cell and macro area over the core of 2,355,795 um2.
+
+====  ==============  ========  =======  =========  ==============  =====  ========================  ===============================
+Run   Stage reached   WNS (ns)  TNS (ns) Hold (ns)  Overflow        DRC    Area (um2, utilization)   Record
+====  ==============  ========  =======  =========  ==============  =====  ========================  ===============================
+1     placement       +0.67     0.00     -0.58      16,115 tracks   --     1,278,522 (54%)           `first placement <r01_first_placement.rst>`_
+2     placement       +0.68     0.00     -0.59      0               --     1,278,297 (54%)           `Metal5 straps <r02_metal5_straps.rst>`_
+====  ==============  ========  =======  =========  ==============  =====  ========================  ===============================
+
+Hold is negative in every placed run because hold repair waits for the
+clock tree, and the SRAM inputs need up to 1.05 ns of hold at the slow
+corner. No run has been routed yet, so there is no DRC count.

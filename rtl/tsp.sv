@@ -40,8 +40,7 @@ module tsp
   // Demodulator
   logic                                demod_advance;
   logic [POSITION_WIDTH-1:0]           step_position;
-  logic                                accumulate_load;
-  logic                                accumulate_edge;
+  logic [1:0]                          difference_tag;
   logic                                nco_start;
   logic                                burst_open;
   logic [ROW_WIDTH-1:0]                burst_row;
@@ -151,8 +150,7 @@ module tsp
     .burst_length     (burst_length),
     .demod_advance    (demod_advance),
     .step_position    (step_position),
-    .accumulate_load  (accumulate_load),
-    .accumulate_edge  (accumulate_edge),
+    .difference_tag   (difference_tag),
     .nco_start        (nco_start),
     .burst_open       (burst_open),
     .burst_row        (burst_row),
@@ -195,13 +193,13 @@ module tsp
       .EDGE    (1'b0)
     ) u_lane (
       .clk             (clk_core),
+      .rst_n           (rst_n_sync),
       .scan_en         (scan_en),
       .demod_advance   (demod_advance),
       .cos_value       (cos_value),
       .sin_value       (sin_value),
       .value           (lane_value[l]),
-      .accumulate_load (accumulate_load),
-      .accumulate_edge (accumulate_edge),
+      .difference_tag  (difference_tag),
       .accumulator_i   (lane_i[l]),
       .accumulator_q   (lane_q[l])
     );
@@ -212,13 +210,13 @@ module tsp
     .EDGE    (1'b1)
   ) u_edge_lane (
     .clk             (clk_core),
+    .rst_n           (rst_n_sync),
     .scan_en         (scan_en),
     .demod_advance   (demod_advance),
     .cos_value       (cos_value),
     .sin_value       (sin_value),
     .value           (edge_value),
-    .accumulate_load (accumulate_load),
-    .accumulate_edge (accumulate_edge),
+    .difference_tag  (difference_tag),
     .accumulator_i   (edge_i),
     .accumulator_q   (edge_q)
   );

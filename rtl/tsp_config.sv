@@ -61,6 +61,7 @@ module tsp_config
   logic                      known_address;
   logic                      phase_address;
   logic [5:0]                phase_index;
+  logic [CODE_WIDTH-1:0]     phase_readable [64];
   logic [10:0]               length_value;
   logic                      length_in_range;
   logic                      write_control;
@@ -170,10 +171,12 @@ module tsp_config
     end
   end
 
-  // Drive phase registers, gated by their writes
+  // Drive phase registers, gated by their writes. The gates also open in
+  // reset, as a simulation that starts with the reset already low sees no
+  // falling edge and needs a clock to clear them.
   tsp_clock_gate u_start_gate (
     .clk       (clk),
-    .enable    (write_start),
+    .enable    (write_start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (start_clk)
   );
@@ -188,7 +191,7 @@ module tsp_config
 
   tsp_clock_gate u_step_gate (
     .clk       (clk),
-    .enable    (write_step),
+    .enable    (write_step | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
@@ -204,7 +207,7 @@ module tsp_config
   for (genvar v = 0; v < VALUES; v++) begin : g_phase
     tsp_clock_gate u_phase_gate (
       .clk       (clk),
-      .enable    (write_phase[v]),
+      .enable    (write_phase[v] | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (phase_clk[v])
     );
@@ -224,9 +227,15 @@ module tsp_config
 
   // Read a register at once
   always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      phase_readable[i] = (i < VALUES) ? phase_code[i] : '0;
+    end
+  end
+
+  always_comb begin
     register_value = '0;
     if (phase_address) begin
-      register_value = REGISTER_WIDTH'(phase_code[phase_index]);
+      register_value = REGISTER_WIDTH'(phase_readable[phase_index]);
     end else begin
       case (register_address)
         REG_ID: register_value = ID_VALUE;

@@ -26,8 +26,7 @@ module tsp_demod_ctrl
   // Step enable and tags
   output logic                      demod_advance,
   output logic [POSITION_WIDTH-1:0] step_position,
-  output logic                      accumulate_load,
-  output logic                      accumulate_edge,
+  output logic [1:0]                difference_tag,
   output logic                      nco_start,
 
   // Burst state
@@ -58,8 +57,6 @@ module tsp_demod_ctrl
   logic                      advance_next;
   logic                      step_data;
   logic                      first_instant;
-  logic [1:0]                difference_tag;
-  logic [1:0]                product_tag;
   logic                      tag_clk;
 
   // Decode the pin stage
@@ -136,7 +133,7 @@ module tsp_demod_ctrl
 
   assign nco_start = pin_burst_start;
 
-  // Step tags, moved only by demod_advance
+  // Tag each step with its first instant and instant end
   tsp_clock_gate u_tag_gate (
     .clk       (clk),
     .enable    (demod_advance),
@@ -149,12 +146,10 @@ module tsp_demod_ctrl
       step_position <= '0;
       first_instant <= 1'b0;
       difference_tag <= '0;
-      product_tag <= '0;
     end else begin
       difference_tag <= step_data
                       ? {first_instant, step_position == POSITION_WIDTH'(STEPS_PER_INSTANT - 1)}
                       : 2'b00;
-      product_tag <= difference_tag;
       if (pin_burst_start) begin
         step_position <= '0;
         first_instant <= 1'b1;
@@ -166,8 +161,5 @@ module tsp_demod_ctrl
       end
     end
   end
-
-  assign accumulate_load = product_tag[1];
-  assign accumulate_edge = product_tag[0];
 
 endmodule

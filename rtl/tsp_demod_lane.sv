@@ -7,13 +7,13 @@ module tsp_demod_lane
   parameter bit EDGE = 1'b0
 ) (
   input  logic                                clk,
+  input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic                                demod_advance,
   input  logic signed [TRIG_WIDTH-1:0]        cos_value,
   input  logic signed [TRIG_WIDTH-1:0]        sin_value,
   input  logic signed [VALUE_WIDTH-1:0]       value,
-  input  logic                                accumulate_load,
-  input  logic                                accumulate_edge,
+  input  logic [1:0]                          difference_tag,
   output logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i [ENTRIES],
   output logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [ENTRIES]
 );
@@ -22,6 +22,8 @@ module tsp_demod_lane
   logic signed [TRIG_WIDTH-1:0]        sin_copy;
   logic signed [PRODUCT_WIDTH-1:0]     product_i;
   logic signed [PRODUCT_WIDTH-1:0]     product_q;
+  logic                                accumulate_load;
+  logic                                accumulate_edge;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_i;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_q;
   logic                                product_i_clk;
@@ -52,6 +54,27 @@ module tsp_demod_lane
   always_ff @(posedge product_q_clk) begin
     sin_copy <= sin_value;
     product_q <= value * sin_copy;
+  end
+
+  // Keep a copy of the step tag in each lane to spare one wide fan-out
+  always_ff @(posedge product_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_load <= 1'b0;
+    end else begin
+      accumulate_load <= difference_tag[1];
+    end
+  end
+
+  if (EDGE) begin : g_edge_tag
+    always_ff @(posedge product_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulate_edge <= 1'b0;
+      end else begin
+        accumulate_edge <= difference_tag[0];
+      end
+    end
+  end else begin : g_no_edge_tag
+    assign accumulate_edge = 1'b1;
   end
 
   // Load in the first instant, else add to the head entry

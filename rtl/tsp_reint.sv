@@ -54,6 +54,7 @@ module tsp_reint
   logic [5:0]                                 row_cycle;
   logic                                       averaged;
   logic [ROWS-1:0]                            image_valid;
+  logic [2**ROW_WIDTH-1:0]                    image_valid_padded;
   logic [2:0]                                 result_word;
 
   // Schedule decodes
@@ -84,7 +85,8 @@ module tsp_reint
 
   // Pass 2 datapath
   logic signed [SCALED_WIDTH-1:0]             scaled_error;
-  logic signed [SPREAD_WIDTH-1:0]             spread_base;
+  logic signed [SPREAD_WIDTH-3:0]             spread_base;
+  logic signed [SPREAD_WIDTH-1:0]             spread_word;
   logic signed [SPREAD_WIDTH-1:0]             spread [4];
   logic signed [CORRECTION_WIDTH-1:0]         correction [4];
   logic signed [OUTPUT_WIDTH-1:0]             difference [4];
@@ -114,7 +116,7 @@ module tsp_reint
       row_active <= 1'b1;
       row_cycle <= 6'd1;
       row <= burst_row;
-      averaged <= average_enable & image_valid[burst_row];
+      averaged <= average_enable & image_valid_padded[burst_row];
     end else if (row_active) begin
       row_active <= (row_cycle != 6'(ROW_LAST_CYCLE));
       row_cycle <= row_cycle + 6'd1;
@@ -129,6 +131,8 @@ module tsp_reint
       image_valid[row] <= 1'b1;
     end
   end
+
+  assign image_valid_padded = (2**ROW_WIDTH)'(image_valid);
 
   // Decode the schedule (value v leaves the snapshot in cycle 1 + v)
   assign stage_head = row_active & (row_cycle <= 6'd33);
@@ -261,6 +265,7 @@ module tsp_reint
   end
 
   // Step k x e x R by 4 e R per word; the base carries the rounding half
+  // and is kept in units of four, since its two low bits stay zero
   tsp_clock_gate u_base_gate (
     .clk       (clk),
     .enable    (stage_base),
@@ -270,16 +275,17 @@ module tsp_reint
 
   always_ff @(posedge base_clk) begin
     if (stage_scale) begin
-      spread_base <= SPREAD_WIDTH'(1) <<< (SPREAD_SHIFT - 1);
+      spread_base <= (SPREAD_WIDTH-2)'(1) <<< (SPREAD_SHIFT - 3);
     end else begin
-      spread_base <= spread_base + (SPREAD_WIDTH'(scaled_error) <<< 2);
+      spread_base <= spread_base + (SPREAD_WIDTH-2)'(scaled_error);
     end
   end
 
-  assign spread[0] = spread_base;
-  assign spread[1] = spread_base + SPREAD_WIDTH'(scaled_error);
-  assign spread[2] = spread_base + (SPREAD_WIDTH'(scaled_error) <<< 1);
-  assign spread[3] = spread_base + SPREAD_WIDTH'(scaled_error) + (SPREAD_WIDTH'(scaled_error) <<< 1);
+  assign spread_word = {spread_base, 2'b00};
+  assign spread[0] = spread_word;
+  assign spread[1] = spread_word + SPREAD_WIDTH'(scaled_error);
+  assign spread[2] = spread_word + (SPREAD_WIDTH'(scaled_error) <<< 1);
+  assign spread[3] = spread_word + SPREAD_WIDTH'(scaled_error) + (SPREAD_WIDTH'(scaled_error) <<< 1);
 
   // Pass 2, one word of four channels a cycle
   for (genvar m = 0; m < 4; m++) begin : g_channel

@@ -16,7 +16,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: ci synth floorplan pdn global place ci-flow eqcheck early check-floorplan picture clean-flow
+.PHONY: ci synth floorplan pdn global place cts route final gds ci-flow eqcheck early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -31,6 +31,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global: $(BUILD)/4_global.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
 # Layout stages: each reads the one before and saves a database and a DEF
 define stage
@@ -52,6 +56,29 @@ $(BUILD)/4_global.odb $(BUILD)/4_global.v &: $(BUILD)/3_pdn.odb flow/place_globa
 
 $(BUILD)/5_place.odb: $(BUILD)/4_global.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call stage,flow/place_detail.tcl)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call stage,flow/cts.tcl)
+
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call stage,flow/route.tcl)
+
+$(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/7_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(call stage,flow/final.tcl)
+
+# GDS: the cells' and SRAM's layouts merged under the routed DEF, with a
+# run-time technology file that names the LEFs by full path. The SRAM's LEF
+# names empty placeholder cells of its bit array, which have no layout.
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	sed -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
+	  -e 's|<lef-files></lef-files>|<lef-files>$(PLATFORM_DIR)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/$(SRAM).lef</lef-files>|' $< > $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
 # Checks of the flow through global placement: constraints that match
 # nothing or leave endpoints open, macros off the rules, loose supplies

@@ -34,6 +34,14 @@ set ::env(SCAN_FLOP_MAP) {
 # Placement
 set ::env(PLACE_DENSITY) 0.62
 
+# Clock tree and hold
+set ::env(CTS_CLUSTER_SIZE) 8
+set ::env(CTS_MAX_SKEW) 0.3
+set ::env(HOLD_SLACK_MARGIN) 0.1
+
+# Fill cells only: decap cells break the kit's Metal1 rules
+set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
 # Cells kept out of repair: clock gates, latches, tristates and probes
 set ::env(DONT_USE_CELLS) {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2

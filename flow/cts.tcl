@@ -1,0 +1,28 @@
+# tsp clock tree
+
+source flow/setup.tcl
+load_stage 5_place
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Build the tree from the west pin. The kit's fanout limit of 8 binds the
+# clock too, and the skew bound leaves room under the 0.6 ns target for the
+# SRAM clock pins and routing.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Port budgets follow the tree: read the constraints again with it built
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners with margin for the SRAM inputs
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage 6_cts
+save_stage 6_cts

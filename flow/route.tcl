@@ -1,0 +1,31 @@
+# tsp routing
+
+source flow/setup.tcl
+load_stage 6_cts
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Global route, with Metal2 and Metal3 eased for the cells' pins
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $build_dir/reports/7_congestion.rpt
+
+# Repair on global routes, then route again where cells changed
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed route and fill
+detailed_route -output_drc $build_dir/reports/7_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+save_stage 7_route
+write_verilog $build_dir/7_route.v

@@ -37,7 +37,7 @@ set ::env(PLACE_DENSITY) 0.62
 # Clock tree and hold
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_MAX_SKEW) 0.3
-set ::env(HOLD_SLACK_MARGIN) 0.1
+set ::env(HOLD_SLACK_MARGIN) 0.15
 
 # Fill cells only: decap cells break the kit's Metal1 rules
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -4,7 +4,9 @@ source flow/setup.tcl
 load_stage 4_global
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Repair slew, load and fanout, then legalize
+# Buffer every port, so that no port pin meets a flop's pin directly,
+# then repair slew, load and fanout and legalize
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $build_dir/reports/7_congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/reports/7_congestion.rpt
 
 # Repair on global routes, then route again where cells changed
 estimate_parasitics -global_routing

@@ -97,9 +97,9 @@ of the burst). A burst of N instants is 4N beats.
    * - reset
      - while ``rst_core_n`` is low, and until the third rising edge of
        ``clk_core`` after it rises
-   * - burst-start packet accepted in cycle c (first priming step)
-     - c + 1
-   * - LANES = 4, sample beat accepted in cycle c
+   * - burst-start packet with a row of 0 to 55 accepted in cycle c
+     - c + 1 (a rejected burst-start packet leaves ``afe_ready`` high)
+   * - LANES = 4, any sample beat accepted in cycle c, inside a burst or not
      - c + 1
    * - last sample beat of a burst accepted in cycle 0
      - 1 to 4 at LANES = 8, 1 to 5 at LANES = 4
@@ -158,8 +158,8 @@ packet does not use are ignored.
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits wide. Bits that a register does not define read 0.
-A write to a read-only register is ignored. A read or write of an address
+Registers are 32 bits wide. Bits that a register does not define read 0
+and are ignored on a write. A write to a read-only register is ignored. A read or write of an address
 that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
 
 .. list-table::
@@ -190,8 +190,9 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
      - BURST_LENGTH
      - RW
      - 256
-     - [10:0] instants in a burst, 64 to 1024. A write outside that range is
-       rejected, keeps the old value and sets STATUS.LENGTH_REJECTED.
+     - [10:0] instants in a burst, 64 to 1024. A write whose field [10:0] is
+       outside that range is rejected, keeps the old value and sets
+       STATUS.LENGTH_REJECTED.
    * - 0x04
      - NCO_START
      - RW
@@ -207,13 +208,15 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
      - RW1C
      - 0
      - [0] LENGTH_REJECTED, [1] BURST_ABANDONED, [2] ROW_REJECTED,
-       [3] BAD_PACKET (sticky, write 1 to clear); [4] BURST_OPEN (read-only)
+       [3] BAD_PACKET (sticky, write 1 to clear); [4] BURST_OPEN (read-only,
+       1 from the cycle after a burst-start packet is accepted until the
+       burst's last sample beat)
    * - 0x07
      - DROPPED_BEATS
-     - RC
+     - RW
      - 0
      - [15:0] sample beats accepted outside a burst, saturating at 65,535.
-       Any write clears it.
+       A read leaves it unchanged, and any write clears it.
    * - 0x40 to 0x60
      - PHASE_CODE_0 to PHASE_CODE_32
      - RW
@@ -233,8 +236,9 @@ When registers take effect
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Register reads, memory writes and memory reads enter a request queue of 4
-entries and are performed in the order in which they were accepted. A register
+Register reads, memory writes and memory reads enter one request queue of 4
+entries and are performed in the order in which they were accepted, whatever
+their kind. A register
 read takes its value when it is accepted. A memory access is performed only
 outside a row's memory window, which runs from the row's snapshot to its last
 image write (cycle 4 to about cycle 52 after the last beat). Each read owes one
@@ -248,16 +252,21 @@ The outcome is fixed by the order of acceptance on the west link:
   before any of that row's memory accesses.
 * A memory access accepted after a row's last sample beat is performed after
   all of that row's memory accesses.
-* Memory accesses among themselves, and register reads among themselves, are
-  performed in the order of acceptance, so a read after a write of the same
-  word returns the new data.
+* Requests are performed in the order of acceptance, so a read after a write
+  of the same word returns the new data, and readback words leave in the
+  order of their requests.
+
+Every word of every memory can be written and read by configuration. The
+words that no row uses (504 to 511 of the frame memories, 448 to 511 of the
+baseline and image memories) behave as plain storage.
 
 East link
 ---------
 
 The east link has no backpressure, and the touch processor takes every word.
 ``tp_kind``, ``tp_tag`` and ``tp_data`` are zero in every cycle in which
-``tp_valid`` is low.
+``tp_valid`` is low. The east output flops are cleared asynchronously by
+reset, so every east output is zero while ``rst_core_n`` is low.
 
 A row is sent as 8 row words on consecutive cycles, word 0 first, 45 cycles
 after the handshake of the burst's last sample beat (46 at LANES = 4). Word w

@@ -765,6 +765,10 @@ def framing():
     for value in (0, 1, 1536, 2047):
         case.write_register(m.REG_BURST_LENGTH, value)
     case.read_register(m.REG_BURST_LENGTH)
+    # Bits above the field are ignored: 0x1000 reads as 0 (rejected), 0x840 as 64
+    case.write_register(m.REG_BURST_LENGTH, 0x1000)
+    case.write_register(m.REG_BURST_LENGTH, 0x8000_0840)
+    case.read_register(m.REG_BURST_LENGTH)
     case.read_register(m.REG_STATUS)
     case.write_register(m.REG_STATUS, 0xF)
     case.write_register(m.REG_NCO_START, 0)

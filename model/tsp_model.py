@@ -364,8 +364,7 @@ class TspModel:
         if address == REG_CONTROL:
             self.control = value & 1
         elif address == REG_BURST_LENGTH:
-            if value >> 11:
-                raise ValueError("BURST_LENGTH writes with bits above 10 are not specified")
+            value &= 0x7FF
             if MIN_BURST <= value <= MAX_BURST:
                 self.burst_length = value
             else:

@@ -1,0 +1,121 @@
+Pontoise-TSP design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and each fault below was shown with a failing case.
+A second reading of the plan added the cases SR-1 to SR-3. Every fix is in the
+specification, and the last column names the testbench run or the flow check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The beat register was counted as a demodulator stage, so the burst's
+       last beat reached the products but never the accumulators before the
+       snapshot, and every row lost its last instant.
+     - serious
+     - The beat register is the pin register, with three stages behind it,
+       and two flush steps carry the last beat into the accumulators.
+     - ``test=framing`` (rows whose only non-zero samples are in the last instant)
+   * - DR-2
+     - Recounted with the pin register, word 0 left at cycle 47 at 8 lanes
+       and at cycle 50 at 4 lanes, over the limit of 48.
+     - serious
+     - Two flush steps at any LANES, snapshot in the next cycle, baseline word
+       0 read at cycle 40. Word 0 leaves at 45 (8 lanes) and 46 (4 lanes).
+     - every run (latency of every row); ``make bench-lanes4``
+   * - DR-3
+     - A skid buffer at 4 lanes let the last beat wait behind queued beats, so
+       latency changed with the AFE's pattern.
+     - serious
+     - No skid buffer. ``afe_ready`` is computed one cycle ahead from the step
+       schedule.
+     - ``test=pacing`` (paced, clumped and irregular bursts, one latency)
+   * - DR-4
+     - Registers copied at burst start were overwritten by the next burst
+       before the previous row's reintegration read them.
+     - serious
+     - Phase codes, row index and averaging flag are taken at the snapshot,
+       and ``afe_ready`` stays low from the last beat to the snapshot.
+     - ``test=config`` (phase code written in the last instant, then a back-to-back burst)
+   * - DR-5
+     - The cos/sin path is two registers longer than the data path, so a
+       burst's first beats used the previous burst's pair.
+     - serious
+     - Every burst starts with a burst-start packet and two priming steps.
+     - ``test=framing`` and the first burst after each reset in ``test=reset``
+   * - DR-6
+     - A block reset in mid-burst made the next beat count as beat 0, and
+       every later row was out of frame.
+     - serious
+     - Bursts are framed by the burst-start packet, and beats outside a burst
+       are dropped and counted.
+     - ``test=reset`` (reset in mid-burst, leftover beats dropped and counted)
+   * - DR-7
+     - In scan shift, chain data drove the memory enables and wrote random
+       words, baselines included.
+     - moderate
+     - The SRAM wrapper holds A_MEN low while ``scan_en`` or ``test_mode`` is
+       high.
+     - ``test=memory`` (memory writes offered in test mode) and the scan
+       shift simulation of the final netlist
+   * - DR-8
+     - A burst shorter than about 14 instants let the next row's pass 1
+       overwrite running sums that pass 2 still read.
+     - minor
+     - Burst lengths outside 64 to 1024 are rejected and flagged.
+     - ``test=framing`` (writes of 63, 64, 1024 and 1025)
+   * - DR-9
+     - At 4 lanes, values 4 to 7 of a beat were sent to lanes that do not
+       exist, and the edge lane counted beats instead of steps.
+     - minor
+     - Value v goes to lane v mod LANES, entry v div LANES. The edge lane adds
+       on the last step of an instant.
+     - ``make bench-lanes4``
+   * - DR-10
+     - The size estimate did not add up and left out about 600 flops.
+     - moderate
+     - Estimate corrected. LANES stays 8 unless the first synthesis is far
+       above 31,000 cells.
+     - first synthesis, recorded in the runs table
+   * - DR-11
+     - An SRAM clock lead on top of the register spread exceeds the 0.6 ns skew
+       target, and the hold on about 300 SRAM inputs was not in the area.
+     - moderate
+     - The lead is limited by the measured spread, SRAM clock pins are counted
+       by the skew script, and hold delay is budgeted.
+     - skew script on the routed layout; hold in sign-off
+   * - DR-12
+     - The middle band is 672 um, and nine 75 um strips left no room for the
+       cells along the SRAM pin edges.
+     - moderate
+     - Strips of 70 um and a row of about 20 um along each SRAM pin edge.
+     - ``make check-floorplan``
+   * - SR-1
+     - Memory writes and readback requests sent back to back while a row uses
+       the memories or the east port found no free cycle and were lost.
+     - serious
+     - A request queue of 4 entries and at most 4 owed readback words, with
+       ``afe_ready`` low while either is full, so nothing is dropped.
+     - ``test=memory``
+   * - SR-2
+     - After reset the first burst could be row 31, and rows that were never
+       written since reset were then averaged with random image data.
+     - serious
+     - One image-valid flag per row, cleared by reset and set at the row's
+       write-back. Only rows with the flag set are averaged.
+     - ``test=first_frame`` (rows 31 to 55, then 0 to 30, after reset)
+   * - SR-3
+     - A burst-start packet inside an open burst left the beat count and the
+       banks misaligned, and a corrupt row was sent and stored.
+     - serious
+     - The open burst is abandoned without output, the new burst restarts,
+       and STATUS.BURST_ABANDONED is set.
+     - ``test=framing`` (new burst start after 0, 1, 30 and 255 beats)

@@ -1,0 +1,96 @@
+# Project checks beyond sign-off
+
+include tools/checks_tools.mk
+
+BUILD ?= build/tsp
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECKS := scripts/checks
+CHECKS_DIR ?= build/checks
+CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
+CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/tsp.v
+
+# Outputs of a whole sign-off run, and the GDS that it judges in place
+SIGNOFF_DIR ?= build/signoff/tsp
+NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
+DEF ?= $(SIGNOFF_DIR)/layout/final.def
+SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+GDS ?= $(BUILD)/final.gds
+
+.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-selftest
+
+CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout
+
+# Run every check, and list the results at the end
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(CHECK_TARGETS); do \
+	  case " $$failed " in *" $$target "*) echo "checks: $$target FAIL";; *) echo "checks: $$target PASS";; esac; \
+	done; \
+	test -z "$$failed"
+
+checks-shift:
+	$(PYTHON) $(CHECKS)/shift_sim.py --netlist $(NETLIST) --folder $(CHECKS_DIR)/shift \
+	  --simulator '$(CHECK_SIM_NETLIST)'
+
+checks-reset:
+	$(PYTHON) $(CHECKS)/reset_x.py --rtl --netlist $(CHECK_SYNTH_NETLIST) --netlist $(NETLIST) \
+	  --folder $(CHECKS_DIR)/reset --simulator '$(CHECK_SIM_RTL)' --netlist-simulator '$(CHECK_SIM_NETLIST)'
+
+checks-advance:
+	$(PYTHON) $(CHECKS)/advance.py --netlist $(CHECK_SYNTH_NETLIST) --sdc $(CHECK_SDC_FILES) \
+	  --folder $(CHECKS_DIR)/advance_synth
+	$(PYTHON) $(CHECKS)/advance.py --netlist $(NETLIST) --sdc $(CHECK_SDC_FILES) --def $(DEF) \
+	  --spef-dir '$(SPEF_DIR)' --timer '$(CHECK_TIMER)' --folder $(CHECKS_DIR)/advance
+
+checks-clocks:
+	$(PYTHON) $(CHECKS)/clocks.py --def $(DEF) --spef-dir '$(SPEF_DIR)' --timer '$(CHECK_TIMER)' \
+	  --folder $(CHECKS_DIR)/clocks --jobs 3
+
+checks-layout:
+	$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(DEF) --gds $(GDS)
+
+# Self-test: each check on a bad input built from a good one must fail, and
+# fail on the fault planted in it. The layout's parasitics are estimated
+# here, since a moved buffer does not change an extracted SPEF.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+define must_fail
+	@echo "selftest: $(1)"
+	@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  cat $(SELFTEST_DIR)/$(1).log; echo "selftest: $(1) passed on its bad input"; exit 1; fi
+	@grep -E '$(3)' $(SELFTEST_DIR)/$(1).log || \
+	  (tail -20 $(SELFTEST_DIR)/$(1).log; echo "selftest: $(1) failed, but not on its planted fault"; exit 1)
+endef
+
+checks-selftest:
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) tests/checks/shift_sce_low.py $(NETLIST) $(SELFTEST_DIR)/shift_sce_low.v
+	$(call must_fail,shift_sce_low,$(PYTHON) $(CHECKS)/shift_sim.py --netlist $(SELFTEST_DIR)/shift_sce_low.v \
+	  --folder $(SELFTEST_DIR)/shift_sce_low --simulator '$(CHECK_SIM_NETLIST)',chain 2 length .* [1-9][0-9]* wrong)
+	$(PYTHON) tests/checks/shift_memory_write.py $(NETLIST) $(SELFTEST_DIR)/shift_memory_write.v
+	$(call must_fail,shift_memory_write,$(PYTHON) $(CHECKS)/shift_sim.py --netlist $(SELFTEST_DIR)/shift_memory_write.v \
+	  --folder $(SELFTEST_DIR)/shift_memory_write --simulator '$(CHECK_SIM_NETLIST)',u_mem_image [1-9][0-9]* of 512 words changed)
+	$(PYTHON) tests/checks/reset_tp_valid_held.py $(CHECK_SYNTH_NETLIST) $(SELFTEST_DIR)/reset_tp_valid_held.v
+	$(call must_fail,reset_tp_valid_held,$(PYTHON) $(CHECKS)/reset_x.py --netlist $(SELFTEST_DIR)/reset_tp_valid_held.v \
+	  --folder $(SELFTEST_DIR)/reset_tp_valid_held --simulator '$(CHECK_SIM_NETLIST)',tp_valid +unknown in [1-9])
+	$(PYTHON) tests/checks/advance_detached_lanes.py $(CHECK_SYNTH_NETLIST) $(SELFTEST_DIR)/advance_detached_lanes.v
+	$(call must_fail,advance_detached_lanes,$(PYTHON) $(CHECKS)/advance.py --netlist $(SELFTEST_DIR)/advance_detached_lanes.v \
+	  --sdc $(CHECK_SDC_FILES) --folder $(SELFTEST_DIR)/advance_detached_lanes,share .* is under 85%)
+	$(call must_fail,advance_multicycle,$(PYTHON) $(CHECKS)/advance.py --netlist $(NETLIST) \
+	  --sdc $(CHECK_SDC_FILES) tests/checks/advance_multicycle.sdc --timing-sdc tests/checks/advance_multicycle.sdc \
+	  --def $(DEF) --timer '$(CHECK_TIMER)' --folder $(SELFTEST_DIR)/advance_multicycle,covers the advance paths)
+	@grep -m1 -E "captured .* not one period" $(SELFTEST_DIR)/advance_multicycle.log
+	$(PYTHON) tests/checks/clocks_far_buffer.py $(DEF) $(SELFTEST_DIR)/clocks_far_buffer.def
+	$(call must_fail,clocks_far_buffer,$(PYTHON) $(CHECKS)/clocks.py --def $(SELFTEST_DIR)/clocks_far_buffer.def \
+	  --timer '$(CHECK_TIMER)' --folder $(SELFTEST_DIR)/clocks_far_buffer --jobs 3,spread .* is over 0.6 ns)
+	$(KLAYOUT_PYTHON) tests/checks/layout_bad.py $(DEF) $(SELFTEST_DIR)/layout_bad.def $(SELFTEST_DIR)/layout_bad.gds
+	$(call must_fail,layout_bad,$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(SELFTEST_DIR)/layout_bad.def \
+	  --gds $(SELFTEST_DIR)/layout_bad.gds,outline ratio|wrong side|not empty|spacing errors)
+	@for fault in "outline ratio" "on the west side" "not empty" "spacing errors"; do \
+	  grep -q "$$fault" $(SELFTEST_DIR)/layout_bad.log || { echo "selftest: layout missed: $$fault"; exit 1; }; done
+	@echo "selftest: every check failed on its bad input"

@@ -1,0 +1,26 @@
+# Layout for a timing session
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+# Read the mode's constraints as after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics, or an estimate from placement
+if {$::env(CHECK_SPEF) ne ""} {
+  # Hierarchical names hold dots, so the SPEF is read with its own divider.
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
+  sta::set_path_divider $divider
+  read_spef $::env(CHECK_SPEF)
+  sta::set_path_divider /
+} else {
+  source $::env(CHECK_RC)
+  estimate_parasitics -placement
+}

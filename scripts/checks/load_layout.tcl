@@ -15,11 +15,16 @@ set_propagated_clock [all_clocks]
 
 # Extracted parasitics, or an estimate from placement
 if {$::env(CHECK_SPEF) ne ""} {
-  # Hierarchical names hold dots, so the SPEF is read with its own divider.
+  # Hierarchical names hold dots, so a SPEF whose divider is not a slash is
+  # read with its own divider.
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
-  sta::set_path_divider $divider
+  if {$divider ne "/"} {
+    sta::set_path_divider $divider
+  }
   read_spef $::env(CHECK_SPEF)
-  sta::set_path_divider /
+  if {$divider ne "/"} {
+    sta::set_path_divider /
+  }
 } else {
   source $::env(CHECK_RC)
   estimate_parasitics -placement

@@ -110,7 +110,6 @@ class Netlist:
     # Parse the first module
     def _parse(self):
         tokens = self._tokens()
-        self._tokens_list = tokens
         index = 0
 
         def expect(value):

@@ -55,7 +55,7 @@ def main():
         with open("design.json") as stream:
             config = json.load(stream)
         runs.append(("RTL", config["files"], args.simulator))
-    for index, path in enumerate(args.netlist):
+    for path in args.netlist:
         runs.append((path, [path], args.netlist_simulator or args.simulator))
     if not runs:
         print("reset: FAIL, nothing to simulate")

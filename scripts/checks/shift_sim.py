@@ -107,7 +107,6 @@ def main():
     parser.add_argument("--folder", required=True, help="scratch folder of the run")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {top}, {files} and {args} in it")
-    parser.add_argument("--models", nargs="*", default=[], help="cell models to use before the kit's")
     args = parser.parse_args()
 
     print(f"shift: reading {args.netlist}", flush=True)
@@ -120,7 +119,7 @@ def main():
 
     os.makedirs(args.folder, exist_ok=True)
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "shift_bench.sv")
-    files = args.models + kit_models() + [args.netlist, bench]
+    files = kit_models() + [args.netlist, bench]
     plusargs = [f"+length{chain}={len(flops)}" for chain, (flops, _) in enumerate(chains)]
     plusargs += [f"+invert{chain}" for chain, (_, inverted) in enumerate(chains) if inverted]
     command = args.simulator.format(top="shift_bench", files=" ".join(files), args=" ".join(plusargs))

@@ -2,9 +2,16 @@ Pontoise-TSP interface
 ======================
 
 The block has one clock, one reset, a west link from the receive AFE, an east
-link to the touch processor and the scan ports. Every port is registered at
-the pin, with no logic between the port and its flop. All signals are
-sampled and driven on the rising edge of ``clk_core``.
+link to the touch processor and the scan ports. Every west input has its own
+pin flop with no logic in front of it, and every output comes straight from a
+flop. All signals are sampled and driven on the rising edge of ``clk_core``.
+
+Two flops also see the west inputs of the current cycle: ``afe_ready`` and the
+demodulator's step enable take ``afe_valid``, ``afe_cfg``, the opcode and the
+row bits [5:3] through a few gates. The rules for ``afe_ready`` below answer a
+transfer in the very next cycle, which leaves no time for a pin flop in
+between. ``scan_en`` and ``test_mode`` drive the clock gates, scan muxes and
+reset bypass directly, and ``rst_core_n`` enters the reset synchronizer.
 
 Ports
 -----
@@ -241,10 +248,17 @@ entries and are performed in the order in which they were accepted, whatever
 their kind. A register
 read takes its value when it is accepted. A memory access is performed only
 outside a row's memory window, which runs from the row's snapshot to its last
-image write (cycle 4 to about cycle 52 after the last beat). Each read owes one
-readback word, and at most 4 can be owed at a time. ``afe_ready`` is low in
-any cycle that starts with 4 requests queued or 4 readback words owed, so no
-request is ever lost and the AFE waits instead.
+image write (cycles 4 to 52 after the last beat at LANES = 8, 5 to 53 at
+LANES = 4). Each read owes one readback word, and at most 4 can be owed at a
+time. ``afe_ready`` is low in any cycle that starts with 4 requests queued or
+4 readback words owed, so no request is ever lost and the AFE waits instead.
+
+A request counts as queued from the cycle after its handshake to the cycle in
+which it leaves the queue for its memory access or its readback. A read counts
+as owed from the cycle after its handshake to the cycle before its readback
+word is on the east port. A readback word reaches the east port 4
+cycles after its request leaves the queue, whatever its kind, and register
+reads leave the queue only when that cycle is free of row words.
 
 The outcome is fixed by the order of acceptance on the west link:
 

@@ -186,6 +186,11 @@ taken at the row's snapshot. The result word w (w = 0 to 7) holds ``out_4w`` to
 ``out_4w+3``, channel 4w+m in bits 16m+15 to 16m. The same word is written back
 to the image memory at ``8r + w``.
 
+The image memory is read in pass 1, and ``M_k`` is added to ``S_k`` as the sum
+is stored (only for an averaged row). Pass 2 then forms ``d_k + M_k`` as
+``S_k + M_k - corr_k - B_k``, which is the same integer, and no image word has
+to wait in flops for pass 2.
+
 Burst framing
 -------------
 
@@ -416,7 +421,7 @@ Sizes
    * - snapshot (66 x 17)
      - 1,120
      - 1,200
-   * - reintegration (running sums 32 x 24, image prefetch 8 x 64, pipeline)
+   * - reintegration (running sums with the previous image 32 x 25, pipeline)
      - 1,450
      - 5,500
    * - memory read capture (4 x 64)

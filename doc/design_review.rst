@@ -119,3 +119,39 @@ that covers it.
      - The open burst is abandoned without output, the new burst restarts,
        and STATUS.BURST_ABANDONED is set.
      - ``test=framing`` (new burst start after 0, 1, 30 and 255 beats)
+
+Changes after the review
+------------------------
+
+Two changes to the plan were made during the RTL design and were checked in
+the same way, by working the case that could break them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Case worked
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-13
+     - The 8 x 64 image prefetch was removed: the previous image is read in
+       pass 1 and added to the running sums as they are stored. A
+       configuration write to the image between that read and pass 2 would
+       then be lost from the row.
+     - none found
+     - Configuration accesses wait for the end of the row's memory window,
+       which begins at the snapshot, before the first pass 1 read. The sum
+       ``S_k + M_k - corr_k - B_k`` is the same integer as ``d_k + M_k``.
+     - ``test=memory``, ``test=first_frame``
+   * - DR-14
+     - ``afe_ready`` must answer a transfer in the next cycle, so its flop and
+       the step enable see ``afe_valid``, ``afe_cfg`` and a few packet bits
+       through gates, not through a pin flop. An input delay of 3.3 ns leaves
+       about 4.4 ns for those gates at the slow corner.
+     - none found
+     - Kept. Every other west input has a pin flop with no logic in front.
+       The input paths are timed with the specification's budgets in both
+       modes.
+     - sign-off timing, ``afe_*`` input paths

@@ -23,7 +23,6 @@ module tsp_demod_lane
   logic signed [PRODUCT_WIDTH-1:0]     product_i;
   logic signed [PRODUCT_WIDTH-1:0]     product_q;
   logic                                accumulate_load;
-  logic                                accumulate_edge;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_i;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_q;
   logic                                product_i_clk;
@@ -65,18 +64,6 @@ module tsp_demod_lane
     end
   end
 
-  if (EDGE) begin : g_edge_tag
-    always_ff @(posedge product_q_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        accumulate_edge <= 1'b0;
-      end else begin
-        accumulate_edge <= difference_tag[0];
-      end
-    end
-  end else begin : g_no_edge_tag
-    assign accumulate_edge = 1'b1;
-  end
-
   // Load in the first instant, else add to the head entry
   assign sum_i = accumulate_load
                ? ACCUMULATOR_WIDTH'(product_i)
@@ -105,6 +92,16 @@ module tsp_demod_lane
     logic signed [ACCUMULATOR_WIDTH-1:0] entry_q;
 
     if (EDGE) begin : g_edge
+      logic accumulate_edge;
+
+      always_ff @(posedge product_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          accumulate_edge <= 1'b0;
+        end else begin
+          accumulate_edge <= difference_tag[0];
+        end
+      end
+
       // The edge value is complete only on the last step of an instant
       always_ff @(posedge entry_i_clk[e]) begin
         if (accumulate_edge) begin

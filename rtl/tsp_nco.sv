@@ -67,8 +67,8 @@ module tsp_nco
     end
   end
 
-  // Advance the phase once an instant. The phase runs two steps ahead of the
-  // data, so it moves on the step after the last one of each instant.
+  // Advance the phase once an instant. The pair reaches the multipliers two
+  // steps after its lookup, so the phase leads the data by two steps.
   always_ff @(posedge nco_clk) begin
     if (nco_start) begin
       phase <= start_phase;

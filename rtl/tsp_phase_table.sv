@@ -45,7 +45,7 @@ module tsp_phase_table
   assign rising = COEFFICIENT_WIDTH'(QUARTER_WAVE[9'(offset)]);
   assign falling = COEFFICIENT_WIDTH'(QUARTER_WAVE[9'd256 - 9'(offset)]);
 
-  // Fold the quadrant; the cosine leads the sine by a quarter turn
+  // Fold the quadrant, with the cosine a quarter turn ahead
   always_comb begin
     case (quadrant)
       2'd0: begin

@@ -198,7 +198,7 @@ module tsp_reint
     product_q <= frame_q * sin_coefficient;
   end
 
-  // Project and run the sum; value 32 closes it into the error
+  // Project and run the sum, which value 32 closes into the error
   assign product_sum = PRODUCT_SUM_WIDTH'(product_i) + PRODUCT_SUM_WIDTH'(product_q)
                      + PRODUCT_SUM_WIDTH'(256);
   assign projection = product_sum[PRODUCT_SUM_WIDTH-1:9];
@@ -264,8 +264,8 @@ module tsp_reint
     scaled_error <= SCALED_WIDTH'(running_sum) * SCALED_WIDTH'(RECIPROCAL);
   end
 
-  // Step k x e x R by 4 e R per word; the base carries the rounding half
-  // and is kept in units of four, since its two low bits stay zero
+  // Step k x e x R by 4 e R per word. The base starts at the rounding half
+  // and is kept in units of four, since its two low bits stay zero.
   tsp_clock_gate u_base_gate (
     .clk       (clk),
     .enable    (stage_base),

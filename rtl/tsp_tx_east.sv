@@ -21,8 +21,8 @@ module tsp_tx_east
   logic word_clk;
 
   // Load a word, or clear the outputs after one. The gate also opens in
-  // reset: a simulation that starts with the reset already low sees no
-  // falling edge, and the clocked branch must clear the outputs then.
+  // reset, because a simulation that starts with the reset already low sees
+  // no falling edge and needs the clocked branch to clear the outputs.
   tsp_clock_gate u_word_gate (
     .clk       (clk),
     .enable    (row_valid | readback_valid | tp_valid | ~rst_n),

@@ -4,6 +4,8 @@ TOP := tsp
 BUILD ?= build/tsp
 THREADS ?= 8
 PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -16,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: ci synth floorplan pdn global place cts route final gds ci-flow eqcheck early check-floorplan picture clean-flow
+.PHONY: ci synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -35,6 +37,7 @@ cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco.def
 
 # Layout stages: each reads the one before and saves a database and a DEF
 define stage
@@ -65,6 +68,10 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/7_route.odb flow/final.tcl $(FLOW_COMMON)
 	$(call stage,flow/final.tcl)
+
+# Timing ECO on the routed design, written beside it as eco.odb and eco.def
+$(BUILD)/eco.def: $(BUILD)/final.def flow/eco.tcl $(FLOW_COMMON)
+	$(call stage,flow/eco.tcl)
 
 # GDS: the cells' and SRAM's layouts merged under the routed DEF, with a
 # run-time technology file that names the LEFs by full path. The SRAM's LEF

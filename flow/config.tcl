@@ -9,7 +9,9 @@ set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_ASPECT_RATIO) 0.5
 set ::env(CORE_MARGIN_X) 10.08
 set ::env(CORE_MARGIN_Y) 11.34
-set ::env(MACRO_PLACE_HALO) "15 15"
+# Halos: 15 um at the memories' sides, 2 um at their pin edges, which keep
+# their rows but need well spacing from the memories' own wells
+set ::env(MACRO_PLACE_HALO) "15 2"
 set ::env(MACRO_ROW_GAP) 30
 set ::env(MACRO_EAST_GAP) 15
 set ::env(IO_PLACER_H) Metal3

@@ -89,7 +89,7 @@ foreach {row names orientation} $memory_rows {
 # Keep rows out from under the memories and their side halos; the pin edges
 # keep their rows for capture flops, write drivers and hold buffers.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-cut_rows -halo_width_x $halo_x -halo_width_y 0
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # West pins: sample j of each beat faces lane strip j, the clock sits in
 # the middle, the test pins at the ends.

@@ -123,7 +123,8 @@ def check_settings(check, config):
     check.expect(top in SIGNAL_LAYERS, f"top signal layer {top} is within Metal1 to Metal5")
     check.expect(config.get("SCAN_CHAINS") == ["8"], f"8 scan chains set ({config.get('SCAN_CHAINS')})")
     halo = [float(v) for v in config.get("MACRO_PLACE_HALO", ["0", "0"])]
-    check.expect(all(12.0 <= v <= 20.0 for v in halo), f"macro halo of about 15 um ({halo})")
+    check.expect(len(halo) == 2 and 12.0 <= halo[0] <= 20.0, f"macro side halo of about 15 um ({halo[0]} um)")
+    check.expect(len(halo) == 2 and 1.8 <= halo[1] <= 5.0, f"macro pin-edge gap of 1.8 to 5 um for well spacing ({halo[-1]} um)")
 
 
 def check_outline(check, layout, sizes, floorplan):
@@ -190,7 +191,7 @@ def check_macros(check, layout, sizes, config):
         covered = [r for r in layout.rows
                    if (edge - PIN_EDGE_ROW <= r[1] < edge if north else edge <= r[1] < edge + PIN_EDGE_ROW)
                    and r[0] <= x0 and r[2] >= x1]
-        check.expect(len(covered) >= 4, f"{macro} keeps placement rows along its pin edge ({len(covered)} rows within {PIN_EDGE_ROW:.0f} um)")
+        check.expect(len(covered) >= 3, f"{macro} keeps placement rows along its pin edge ({len(covered)} rows within {PIN_EDGE_ROW:.0f} um)")
 
 
 def check_pins(check, layout):

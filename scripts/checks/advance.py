@@ -14,7 +14,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import netlist  # noqa: E402
 import sdc_exceptions  # noqa: E402
-from clocks import timer_inputs  # noqa: E402
+from clocks import CheckError, check_annotation, timer_inputs  # noqa: E402
 
 SOURCE = re.compile(r"u_demod_ctrl\.demod_advance(\$|_reg|$)")
 DEMODULATOR = re.compile(r"(g_lane\[\d+\]\.u_lane|u_edge_lane|u_differencer)\.")
@@ -156,6 +156,7 @@ def timing(args, flop, gates):
     if result.returncode != 0 or not os.path.exists(report):
         print(f"advance: FAIL, the timing session ended with {result.returncode}, see {log_path}")
         return False
+    check_annotation(log_path, environment["CHECK_SPEF"])
 
     rows = [line.rstrip("\n").split("\t") for line in open(report) if line.strip()]
     period = float(rows[0][1])
@@ -221,7 +222,11 @@ def main():
         if not args.timer:
             print("advance: FAIL, a layout was given but no timer command")
             return 1
-        passed &= timing(args, flop, gates)
+        try:
+            passed &= timing(args, flop, gates)
+        except CheckError as error:
+            print(f"advance: FAIL, {error}")
+            return 1
     else:
         print("advance: timing not run, since no layout was given")
 

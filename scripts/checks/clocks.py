@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -39,6 +40,16 @@ def find_spef(spef_dir, role):
     raise CheckError(f"no single SPEF for the {role} corner in {spef_dir} ({len(files)} files)")
 
 
+def check_annotation(log_path, spef):
+    """A SPEF of another layout leaves drivers without parasitics, which the session reports."""
+    if not spef:
+        return
+    text = open(log_path).read()
+    counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)
+    if len(counts) != 2 or any(int(count) for count in counts):
+        raise CheckError(f"{spef} does not annotate every driver of the layout, see {log_path}")
+
+
 def timer_inputs(def_file, spef_dir, role):
     cells, sram = CORNERS[role]
     libs = [os.path.join(PLATFORM, "lib", f"sg13g2_stdcell_{cells}.lib"),
@@ -68,6 +79,7 @@ def session(args, mode, role):
             raise CheckError(f"{mode} {role}: the timing session timed out")
     if result.returncode != 0 or not os.path.exists(report):
         raise CheckError(f"{mode} {role}: the timing session ended with {result.returncode}, see {log_path}")
+    check_annotation(log_path, environment["CHECK_SPEF"])
     return read_report(report, mode, role, environment["CHECK_SPEF"])
 
 

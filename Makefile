@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: ci synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
+.PHONY: ci signoff-ci synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -26,7 +26,11 @@ include tb/bench.mk
 
 # Continuous integration: the bench, then the flow through global placement
 # with its checks, the equivalence proof and sign-off's early checks
-ci: model-test bench bench-lanes4 bench-selfcheck ci-flow eqcheck early check-floorplan
+ci: model-test bench bench-lanes4 bench-selfcheck signoff-ci ci-flow eqcheck early check-floorplan
+
+# Sign-off's own CI groups: the lock, the design description and the bench
+signoff-ci:
+	signoff run signoff/tsp.toml --only lock,design,bench
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb

@@ -8,16 +8,18 @@ that of a global route of the placed design with the flow's layer
 adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15). Area is the
 cell and macro area over the core of 2,355,795 um2.
 
-===  =============  ========  ========  =========  =============  ===  =======================  ============================================
-Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC  Area (um2, utilization)  Record
-===  =============  ========  ========  =========  =============  ===  =======================  ============================================
-1    placement      +0.67     0.00      -0.58      16,115 tracks  --   1,278,522 (54%)          `first placement <r01_first_placement.rst>`_
-2    placement      +0.68     0.00      -0.59      0              --   1,278,297 (54%)          `Metal5 straps <r02_metal5_straps.rst>`_
-3    routed         +0.755    0.00      +0.014     --             0    not recorded             `first route <r03_first_route.rst>`_
-4    routed         +0.798    0.00      +0.105     --             0    1,327,293 (56%)          `port buffers <r04_port_buffers.rst>`_
-===  =============  ========  ========  =========  =============  ===  =======================  ============================================
+===  =============  ========  ========  =========  =============  ============  =======================  ============================================
+Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           Area (um2, utilization)  Record
+===  =============  ========  ========  =========  =============  ============  =======================  ============================================
+1    placement      +0.67     0.00      -0.58      16,115 tracks  --            1,278,522 (54%)          `first placement <r01_first_placement.rst>`_
+2    placement      +0.68     0.00      -0.59      0              --            1,278,297 (54%)          `Metal5 straps <r02_metal5_straps.rst>`_
+3    routed         +0.755    0.00      +0.014     --             0             not recorded             `first route <r03_first_route.rst>`_
+4    routed         +0.798    0.00      +0.105     --             0 (2 in DRC)  1,327,293 (56%)          `port buffers <r04_port_buffers.rst>`_
+5    routed         +0.924    0.00      +0.089     --             0 (0 in DRC)  1,331,462 (56.5%)        `pin-edge gap <r05_pin_edge_gap.rst>`_
+===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Hold is negative in the placed runs because hold repair waits for the
 clock tree, and the SRAM inputs need up to 1.05 ns of hold at the slow
 corner. Routed runs give sign-off's slack on extracted wires at all three
-corners and both modes, and the router's own violation count as DRC.
+corners and both modes. DRC gives the router's own violation count, and in
+brackets the count from sign-off's DRC deck where it ran.

@@ -20,9 +20,11 @@ FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT
 
 .PHONY: ci signoff-ci synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
 
 include tools/tools.mk
 include tb/bench.mk
+include scripts/checks/checks.mk
 
 # Continuous integration: the bench, then the flow through global placement
 # with its checks, the equivalence proof and sign-off's early checks

@@ -1,6 +1,10 @@
 # Clock arrival at every register
 
 source [file join [file dirname [info script]] load_layout.tcl]
+
+# Measure the tree without the SDC's on-chip variation, which scales every
+# arrival alike and belongs to the slack checks.
+unset_timing_derate
 set out [open $::env(CHECK_OUT) w]
 
 # Core, cells and macros

@@ -133,16 +133,18 @@ def main():
         return 1
 
     # Table of arrivals, one row a mode and corner
-    print("clocks: mode   corner  pins  min ns  max ns  spread ns  mean ins ns  max ins ns  SRAM lead ns")
+    print("clocks: mode   corner  pins  min ns  max ns  spread ns  flop spread ns  mean ins ns  max ins ns  "
+          "SRAM lead ns")
     for result in results:
         arrivals = [arrival for _, arrival in result["flops"] + result["memories"]]
-        flop_mean = sum(arrival for _, arrival in result["flops"]) / len(result["flops"])
+        flop_arrivals = [arrival for _, arrival in result["flops"]]
+        flop_mean = sum(flop_arrivals) / len(flop_arrivals)
         lead = flop_mean - min(arrival for _, arrival in result["memories"])
         spread = max(arrivals) - min(arrivals)
         result["spread"] = spread
         print(f"clocks: {result['mode']:6s} {result['role']:6s} {len(arrivals):5d} {min(arrivals):7.3f} "
-              f"{max(arrivals):7.3f} {spread:10.3f} {sum(arrivals) / len(arrivals):12.3f} {max(arrivals):11.3f} "
-              f"{lead:13.3f}")
+              f"{max(arrivals):7.3f} {spread:10.3f} {max(flop_arrivals) - min(flop_arrivals):15.3f} "
+              f"{sum(arrivals) / len(arrivals):12.3f} {max(arrivals):11.3f} {lead:13.3f}")
 
     worst = max(results, key=lambda result: result["spread"])
     ordered = sorted(worst["flops"] + worst["memories"], key=lambda item: item[1])

@@ -94,10 +94,37 @@ proc scan_stitch {column_width} {
     set at [lsearch -exact $order [lindex $stages 0]]
     if {$at >= 0} { set order [linsert $order [expr {$at + 1}] {*}$followers] }
 
+    # End the chain on a flop that reset clears, nearest the chain's east end,
+    # so that scan_out is known after reset in function mode
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      set inst [lindex $order $last]
+      if {$inst ni $stages && [reset_cleared $inst]} break
+    }
+    if {$last < 0} { error "scan: chain $chain holds no flop that reset clears" }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
     connect_chain $chain $order
   }
   incr count [llength $followers]
   puts "scan: $count flops in $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]"
+}
+
+# A flop is cleared by reset when its RESET_B is driven, through buffers only,
+# by something other than a tie cell
+proc reset_cleared {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 0 }
+    if {![string match sg13g2_buf_* $master]} { return 1 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 
 proc connect_chain {chain order} {

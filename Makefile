@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: ci signoff-ci synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -27,12 +27,30 @@ include tb/bench.mk
 include scripts/checks/checks.mk
 
 # Continuous integration: the bench, then the flow through global placement
-# with its checks, the equivalence proof and sign-off's early checks
-ci: model-test bench bench-lanes4 bench-selfcheck signoff-ci ci-flow eqcheck early check-floorplan
+# with its checks, the equivalence proof and sign-off's early checks. Every
+# step runs, and the last line counts the passed and failed ones.
+CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci ci-flow eqcheck early check-floorplan
 
-# Sign-off's own CI groups: the lock, the design description and the bench
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off's CI groups, with mutants and coverage from RTL freeze on
 signoff-ci:
-	signoff run signoff/tsp.toml --only lock,design,bench
+	signoff run signoff/tsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the project's
+# own checks on what it judged. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: $(BUILD)/final.gds
+	signoff run signoff/tsp.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory checks
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb

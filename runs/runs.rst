@@ -16,6 +16,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 3    routed         +0.755    0.00      +0.014     --             0             not recorded             `first route <r03_first_route.rst>`_
 4    routed         +0.798    0.00      +0.105     --             0 (2 in DRC)  1,327,293 (56%)          `port buffers <r04_port_buffers.rst>`_
 5    routed         +0.924    0.00      +0.089     --             0 (0 in DRC)  1,331,462 (56.5%)        `pin-edge gap <r05_pin_edge_gap.rst>`_
+6    sign-off       +0.924    0.00      +0.089     --             0 (0 in DRC)  1,331,462 (56.5%)        `whole sign-off <r06_full_signoff.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Hold is negative in the placed runs because hold repair waits for the
@@ -23,3 +24,6 @@ clock tree, and the SRAM inputs need up to 1.05 ns of hold at the slow
 corner. Routed runs give sign-off's slack on extracted wires at all three
 corners and both modes. DRC gives the router's own violation count, and in
 brackets the count from sign-off's DRC deck where it ran.
+
+``signoff.csv`` holds sign-off's main figures for its record check. It is
+written by ``signoff run signoff/tsp.toml --record`` and never by hand.

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco ci-flow eqcheck early check-floorplan picture clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow eqcheck early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -110,6 +110,76 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
 	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+
+# Hand-off views of the routed block. Each router session loads only what its
+# view needs, and a timing view has its own corner alone.
+VIEWS := $(BUILD)/views
+VIEW_LIBS := $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/$(TOP).v \
+  $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+  $(VIEWS)/$(TOP).pins
+MODEL_SDC := $(BUILD)/views_model.sdc
+
+views: $(VIEW_FILES) $(BUILD)/views.checked
+
+define view_session
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	@echo "views: $(1)"
+	VIEW=$(1) VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) $(FLOW_ENV) $(LAYOUT_RUN) flow/views.tcl \
+	  > $(BUILD)/logs/views_$(1).log 2>&1 || (tail -20 $(BUILD)/logs/views_$(1).log; exit 1)
+endef
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.def flow/views.tcl
+	$(call view_session,abstract)
+
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.def flow/views.tcl $(SDC_FILES)
+	$(call view_session,$*)
+
+# The timing views read the function constraints without set_driving_cell
+$(MODEL_SDC): $(VIEWS)/$(TOP)_func.sdc
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -q driving_cell $@; then echo "views: set_driving_cell is left in $@"; rm $@; exit 1; fi
+
+$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC)
+	$(call view_session,slow)
+	@grep -E "^worst slack" $(BUILD)/logs/views_slow.log
+
+$(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC)
+	$(call view_session,fast)
+	@grep -E "^worst slack" $(BUILD)/logs/views_fast.log
+
+$(VIEWS)/$(TOP).pins: $(BUILD)/final.def scripts/pin_order.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/pin_order.py $< -o $@
+
+# The abstract must read back, and every timing view must have its pins. Both
+# checks must fail on their bad inputs.
+$(BUILD)/views.checked: $(VIEW_FILES) flow/check_views.tcl tests/cases/views_bad.lib tests/cases/pin_order_bad.def
+	@echo "views: checking the abstract and timing views"
+	@VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(VIEW_LIBS)" $(LAYOUT_RUN) flow/check_views.tcl \
+	  > $(BUILD)/logs/check_views.log 2>&1; status=$$?; grep -E "^check:" $(BUILD)/logs/check_views.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/logs/check_views.log; exit 1; fi
+	@echo "views: tests/cases/views_bad.lib must fail"
+	@if VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(VIEWS)/$(TOP)_slow_1p08V_125C.lib tests/cases/views_bad.lib" \
+	  $(LAYOUT_RUN) flow/check_views.tcl > $(BUILD)/logs/check_views_bad.log 2>&1; then \
+	  echo "views: the bad timing view passed"; exit 1; fi
+	@grep -q "^check: FAIL, views_bad lacks" $(BUILD)/logs/check_views_bad.log \
+	  || (echo "views: the bad timing view failed for another reason"; tail -5 $(BUILD)/logs/check_views_bad.log; exit 1)
+	@grep "^check: FAIL" $(BUILD)/logs/check_views_bad.log | cut -c1-80
+	@echo "views: tests/cases/pin_order_bad.def must fail"
+	@if $(PYTHON) scripts/pin_order.py tests/cases/pin_order_bad.def -o $(BUILD)/pin_order_bad.pins \
+	  > $(BUILD)/logs/pin_order_bad.log 2>&1; then echo "views: the bad pin placement passed"; exit 1; fi
+	@grep "touches no edge" $(BUILD)/logs/pin_order_bad.log \
+	  || (echo "views: the bad pin placement failed for another reason"; cat $(BUILD)/logs/pin_order_bad.log; exit 1)
+	@touch $@
 
 # Checks of the flow through global placement: constraints that match
 # nothing or leave endpoints open, macros off the rules, loose supplies

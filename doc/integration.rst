@@ -8,7 +8,10 @@ provide around the block.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/views/``.
+``make views`` builds every view from the routed layout into
+``build/tsp/views/`` (``$(BUILD)/views`` for another build folder). It takes
+about 15 seconds once the layout is routed, and about two minutes from a
+clean checkout at 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -19,22 +22,40 @@ Hand-off views
    * - ``tsp.gds``
      - layout, with the kit's cells and SRAMs merged
    * - ``tsp.lef``
-     - abstract: outline, pins, obstructions on Metal1 to Metal5, supply pins
-       on TopMetal1
+     - abstract: outline, pins with antenna values, supply pins on TopMetal1,
+       and obstructions grown from the routed metal on Metal1 to Metal5 and
+       from the ends of the TopMetal1 straps
    * - ``tsp_slow_1p08V_125C.lib``, ``tsp_fast_1p32V_m40C.lib``
-     - timing views of the routed block, one corner each
+     - timing views of the routed block in function mode, one corner each
    * - ``tsp.v``
      - the final netlist, with scan chains
    * - ``tsp_slow.spef``, ``tsp_fast.spef``
      - extracted parasitics of the routed block
    * - ``tsp_func.sdc``, ``tsp_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, flattened against the routed clock
+       tree
    * - ``tsp.pins``
-     - the pin order, edge by edge
+     - the signal pins edge by edge (west, north, east, south), each with its
+       layer and the offset of its centre in um
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so that a view never takes
-another corner's clock-to-output.
+another corner's clock-to-output. Shift mode has constraints but no timing
+view.
+
+In the flattened constraints, the port delays refer to the clock pin of one
+register (``-reference_pin``), the one whose arrival lies closest to the
+mean arrival at the block's registers. You must read them with ``tsp.v`` and
+a SPEF, because that pin is inside the block.
+
+The kit's extraction rules hold a single process corner, so the two SPEF
+files carry the same parasitics. Only the cell delays differ between the
+corners.
+
+``make views`` reads the abstract back and fails if its supply pins are not
+VDD and VSS on TopMetal1 alone, or if a timing view does not have exactly the
+abstract's signal pins. It also fails if a signal pin of the DEF touches no
+edge of the die.
 
 Supplies
 --------

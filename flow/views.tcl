@@ -1,0 +1,67 @@
+# tsp hand-off views
+
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(VIEWS_DIR)
+set view $::env(VIEW)
+set_thread_count $::env(THREADS)
+
+# Load one corner for a timing view, both for the abstract and constraints.
+# With both corners loaded, write_timing_model gives the fast view the slow
+# clock-to-output, which would hide hold misses at the chip.
+set platform $::env(FLOW_HOME)/platforms/$::env(PLATFORM)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set libraries [dict create \
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram}_slow_1p08V_125C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram}_fast_1p32V_m55C]]
+if {$view in {slow fast}} {
+  set corners $view
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library [dict get $libraries $corner] {
+    read_liberty -corner $corner $platform/lib/$library.lib
+  }
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+
+switch $view {
+  abstract {
+    # Grow the obstructions from the routed metal. Blocking whole layers
+    # would also cover the edge pins on Metal3 and the TopMetal1 supply pins.
+    write_abstract_lef $views_dir/tsp.lef
+  }
+  func - shift {
+    # Flatten the mode's constraints against the routed clock tree
+    read_sdc constraints/tsp_$view.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views_dir/tsp_$view.sdc
+  }
+  slow - fast {
+    # Read the function constraints without port driving cells, which the
+    # timing model would otherwise count into every arc
+    read_sdc $::env(MODEL_SDC)
+
+    # Extract the routed wires
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics
+    write_spef $views_dir/tsp_$view.spef
+    read_spef $views_dir/tsp_$view.spef
+
+    # Report the corner's slack and write its view
+    set name tsp_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $view]
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -corner $view -library_name $name $views_dir/$name.lib
+  }
+  default {
+    error "views: unknown view $view"
+  }
+}

@@ -7,6 +7,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Buffer every port, so that no port pin meets a flop's pin directly,
 # then repair slew, load and fanout and legalize
 buffer_ports -inputs -outputs
+
+# Keep each port's net on its own buffer: repairs may otherwise split it and
+# hang flops straight on the port again
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -439,8 +439,7 @@ Sizes
 
 The first synthesis at LANES = 8 gave 28,475 cells, 7,019 of them
 registers, and 1,148,275 um2 with the SRAMs (run 1 of the runs table). That is
-below the planned 31,000 cells, so LANES stays 8. At LANES = 4 the same
-synthesis gives 23,871 cells.
+below the planned 31,000 cells, so LANES stays 8.
 
 The kit has no full-adder cell, so arithmetic costs more cells than on other
 kits. With scan, a flop takes about 64 um2 and other cells about 11 um2, so

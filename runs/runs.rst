@@ -17,6 +17,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 4    routed         +0.798    0.00      +0.105     --             0 (2 in DRC)  1,327,293 (56%)          `port buffers <r04_port_buffers.rst>`_
 5    routed         +0.924    0.00      +0.089     --             0 (0 in DRC)  1,331,462 (56.5%)        `pin-edge gap <r05_pin_edge_gap.rst>`_
 6    sign-off       +0.924    0.00      +0.089     --             0 (0 in DRC)  1,331,462 (56.5%)        `whole sign-off <r06_full_signoff.rst>`_
+7    sign-off       +0.875    0.00      +0.097     --             0 (0 in DRC)  1,330,408 (56.5%)        `release run <r07_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Hold is negative in the placed runs because hold repair waits for the
@@ -27,3 +28,6 @@ brackets the count from sign-off's DRC deck where it ran.
 
 ``signoff.csv`` holds sign-off's main figures for its record check. It is
 written by ``signoff run signoff/tsp.toml --record`` and never by hand.
+
+The RTL is frozen at commit ``425dedc``, the last RTL change before run 5.
+Runs 5 to 7 were made on that RTL.

@@ -51,7 +51,8 @@ passed:
   checks: checks-clocks PASS
   checks: checks-layout PASS
 
-``runs/signoff.csv`` was written by that run's ``--record``.
+``runs/signoff.csv`` was written by that run's ``--record``, and
+``runs/tsp_final.png`` was drawn from its final DEF by ``scripts/picture.tcl``.
 
 ==============================  ===========  ===========
 Figure                          Run 6        Run 7

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow eqcheck early check-floorplan picture clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -29,7 +29,7 @@ include scripts/checks/checks.mk
 # Continuous integration: the bench, then the flow through global placement
 # with its checks, the equivalence proof and sign-off's early checks. Every
 # step runs, and the last line counts the passed and failed ones.
-CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci ci-flow eqcheck early check-floorplan
+CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci ci-flow equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -200,7 +200,7 @@ $(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl tests/cases/layo
 
 ci-flow: $(BUILD)/4_global.checked
 
-eqcheck: equiv-check
+equivalence: equiv-check
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/5_place.def

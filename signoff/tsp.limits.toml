@@ -94,3 +94,9 @@ max = 48
 figure = "row_latency_spread"
 value = "bench_max_row_latency_max - bench_min_row_latency_min"
 max = 0
+
+# Outline at RTL freeze: 53% starting utilization gives a die of about
+# 2,192 x 1,108 um
+[[goal]]
+figure = "die_area_um2"
+max = 2430000

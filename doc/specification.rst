@@ -384,9 +384,13 @@ that it drives.
 Floorplan
 ---------
 
-Utilization is (standard cells + macros) over the core area, with the scan
-netlist, at the floorplan, and starts at 53%. The outline is about 2:1 with
-the long side east-west, and the flow computes it from the synthesized area.
+The die is 2,192.16 x 1,107.54 um and the core 2,172.00 x 1,084.86 um (4,525
+sites by 287 rows), 10.08 um in from the east and west edges and 11.34 um
+from the north and south edges. These numbers are fixed in the flow's
+settings, so that a later synthesis or ECO does not move the abstract under
+the chip's floorplan. The floorplan check reports the utilization that
+results, which is (standard cells + macros) over the core area, scan flops
+counted, at the floorplan.
 
 * The SRAMs (784.48 x 191.34 um each) stand in two rows along the north and
   south edges, flush with the core edge and ending near the east edge. The
@@ -446,3 +450,10 @@ kits. With scan, a flop takes about 64 um2 and other cells about 11 um2, so
 standard cells take about 650,000 um2 and the four SRAMs 600,410 um2. At 53%
 the core is about 2.36 mm2 (about 2,170 x 1,085 um). The middle band is then
 1,085 - 2 x (191.34 + 15) = 672 um tall.
+
+The outline was derived once, at RTL freeze, from the synthesized netlist
+with its flops counted as scan flops, at 53% utilization and an aspect of
+2:1. Its 649,869 um2 of cells and 600,410 um2 of SRAMs give a core of
+2,359,000 um2, which was snapped to 4,525 sites of 0.48 um and 287 rows of
+3.78 um. The die area is then 2,427,905 um2, within the bound of
+2,430,000 um2 on the outline.

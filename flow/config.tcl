@@ -4,11 +4,10 @@ set ::env(DESIGN_NAME) tsp
 set ::env(PLATFORM) ihp-sg13g2
 set ::env(PLACE_SITE) CoreSite
 
-# Floorplan
-set ::env(CORE_UTILIZATION) 53
-set ::env(CORE_ASPECT_RATIO) 0.5
-set ::env(CORE_MARGIN_X) 10.08
-set ::env(CORE_MARGIN_Y) 11.34
+# Floorplan: the outline that 53% starting utilization gave at RTL freeze,
+# kept as numbers so that a later netlist does not move the abstract
+set ::env(DIE_AREA) {0 0 2192.16 1107.54}
+set ::env(CORE_AREA) {10.08 11.34 2182.08 1096.20}
 # Halos: 15 um at the memories' sides, 2 um at their pin edges, which keep
 # their rows but need well spacing from the memories' own wells
 set ::env(MACRO_PLACE_HALO) "15 2"

@@ -7,7 +7,10 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(LAYOUT_SDC)
 source_wire_values
 
-# Size the core from the netlist, each flop counted as its scan twin
+# Fix the outline, then report the utilization it gives, each flop counted
+# as its scan twin
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set swaps [dict create {*}$::env(SCAN_FLOP_MAP)]
@@ -27,26 +30,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-
-# Snap the outline to whole sites and rows
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $micron}]
-set row_height [expr {double([$site getHeight]) / $micron}]
-set core_width [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set margin_x $::env(CORE_MARGIN_X)
-set margin_y $::env(CORE_MARGIN_Y)
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
 
 # Make tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

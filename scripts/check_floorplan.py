@@ -116,9 +116,14 @@ def macro_box(layout, sizes, name):
 
 
 def check_settings(check, config):
-    check.expect(config.get("CORE_UTILIZATION") == ["53"], f"starting utilization setting is 53% ({config.get('CORE_UTILIZATION')})")
-    aspect = float(config.get("CORE_ASPECT_RATIO", ["0"])[0])
-    check.expect(abs(aspect - 0.5) < 0.05, f"aspect setting is 2:1 with the long side east-west (height over width {aspect})")
+    die = [float(v) for v in config.get("DIE_AREA", [])]
+    core = [float(v) for v in config.get("CORE_AREA", [])]
+    check.expect(len(die) == 4 and len(core) == 4, "die and core are set as numbers")
+    if len(die) == 4 and len(core) == 4:
+        inside = die[0] < core[0] < core[2] < die[2] and die[1] < core[1] < core[3] < die[3]
+        check.expect(inside, f"core {core} lies inside the die {die}")
+        width, height = core[2] - core[0], core[3] - core[1]
+        check.expect(1.8 <= width / height <= 2.2, f"core setting {width:.2f} x {height:.2f} um is about 2:1, long side east-west")
     top = config.get("MAX_ROUTING_LAYER", ["?"])[0]
     check.expect(top in SIGNAL_LAYERS, f"top signal layer {top} is within Metal1 to Metal5")
     check.expect(config.get("SCAN_CHAINS") == ["8"], f"8 scan chains set ({config.get('SCAN_CHAINS')})")
@@ -146,7 +151,7 @@ def check_outline(check, layout, sizes, floorplan):
                 cells += area
         utilization = 100.0 * (cells + macros) / core_area
         if label == "floorplan":
-            check.expect(abs(utilization - 53.0) <= 1.0, f"utilization at the floorplan, scan flops counted, is {utilization:.1f}% (53% planned)")
+            check.expect(50.0 <= utilization <= 56.0, f"utilization at the floorplan, scan flops counted, is {utilization:.1f}% (53% planned, 50 to 56% allowed)")
         else:
             check.expect(utilization <= 65.0, f"utilization after placement is {utilization:.1f}% (at most 65%)")
     check.expect(layout.unplaced == 0, f"{layout.unplaced} components unplaced")

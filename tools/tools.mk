@@ -19,8 +19,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/tsp_clock.sdc constraints
 	  $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
 	@grep -E "FLOW-040|^cells|^registers|^area" $(BUILD)/logs/1_synth.log
 
-# Layout: one router session a stage
+# Layout: one router session a stage, with the options that OpenROAD lacks
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Equivalence: the last netlist of the flow against the RTL, scan held off
 # It refuses paths through links, so it runs in the real build folder

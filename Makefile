@@ -15,8 +15,8 @@ SHIFT_SDC := constraints/tsp_shift.sdc
 LAYOUT_SDC := constraints/tsp_layout.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES)
-FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
+FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
@@ -61,7 +61,7 @@ cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-eco: $(BUILD)/eco.def
+eco: $(BUILD)/8_eco.odb
 
 # Layout stages: each reads the one before and saves a database and a DEF
 define stage
@@ -90,12 +90,12 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call stage,flow/route.tcl)
 
-$(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/7_route.odb flow/final.tcl $(FLOW_COMMON)
-	$(call stage,flow/final.tcl)
-
-# Timing ECO on the routed design, written beside it as eco.odb and eco.def
-$(BUILD)/eco.def: $(BUILD)/final.def flow/eco.tcl $(FLOW_COMMON)
+# Timing ECO on the extracted routed design: repair, then route the touched nets again
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
 	$(call stage,flow/eco.tcl)
+
+$(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call stage,flow/final.tcl)
 
 # GDS: the cells' and SRAM's layouts merged under the routed DEF, with a
 # run-time technology file that names the LEFs by full path. The SRAM's LEF

@@ -5,9 +5,10 @@ load_stage 5_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Build the tree from the west pin. The kit's fanout limit of 8 binds the
-# clock too, and the skew bound leaves room under the 0.6 ns target for the
-# SRAM clock pins and routing.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+# clock too. A router whose tree builder spends skew on timing gets a bound
+# from the hooks (CTS_MAX_SKEW), which leaves room under the 0.6 ns target
+# for the SRAM clock pins and routing.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[clock_tree_bounds] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Port budgets follow the tree: read the constraints again with it built

@@ -48,7 +48,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-align_tracks
 
 # Place the memories in two rows along the north and south edges, ending
 # near the east edge, with their pin edges facing the middle band.

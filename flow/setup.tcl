@@ -14,6 +14,12 @@ read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
 
+# Options that only some routers offer come from the build's hooks
+proc clock_tree_bounds {} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram.lef
@@ -45,4 +51,12 @@ proc report_stage {name} {
   report_tns
   report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/$name.setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/$name.hold.rpt
+}
+
+# Extract the routed wires with the kit's rules, and time on them
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
 }

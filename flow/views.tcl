@@ -50,8 +50,8 @@ switch $view {
     read_sdc $::env(MODEL_SDC)
 
     # Extract the routed wires
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views_dir/tsp_$view.spef
     read_spef $views_dir/tsp_$view.spef
 
@@ -59,7 +59,7 @@ switch $view {
     set name tsp_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $view]
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -corner $view -library_name $name $views_dir/$name.lib
+    write_timing_model -scene $view -library_name $name $views_dir/$name.lib
   }
   default {
     error "views: unknown view $view"

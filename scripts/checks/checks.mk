@@ -17,7 +17,7 @@ DEF ?= $(SIGNOFF_DIR)/layout/final.def
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 GDS ?= $(BUILD)/final.gds
 
-.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-selftest
+.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-selftest check-commands
 
 CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout
 
@@ -94,3 +94,15 @@ checks-selftest:
 	@for fault in "outline ratio" "on the west side" "not empty" "spacing errors"; do \
 	  grep -q "$$fault" $(SELFTEST_DIR)/layout_bad.log || { echo "selftest: layout missed: $$fault"; exit 1; }; done
 	@echo "selftest: every check failed on its bad input"
+
+# Commands and options of the layout scripts against OpenROAD's own, so that
+# the scripts run in OpenROAD as well as in the router. The bad input goes
+# first, to show the check failing while the scripts themselves may not pass.
+check-commands:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call must_fail,commands_bad,$(PYTHON) scripts/check_commands.py tests/checks/commands_bad.tcl,MISSING)
+	@for name in reroute_everything "extract_parasitics +-for_timing" getBoundingCircle; do \
+	  grep -qE "^$$name .*MISSING" $(SELFTEST_DIR)/commands_bad.log || { echo "selftest: commands missed: $$name"; exit 1; }; done
+	$(PYTHON) scripts/check_commands.py flow scripts > $(CHECKS_DIR)/commands.txt || \
+	  { grep -E "MISSING|ERROR|^commands:" $(CHECKS_DIR)/commands.txt; exit 1; }
+	@tail -1 $(CHECKS_DIR)/commands.txt

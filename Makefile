@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture measure clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -221,6 +221,22 @@ check-floorplan: $(BUILD)/5_place.def
 # Layout picture of the placement
 picture: $(BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=5_place openroad -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Placement colored by unit, and the clock tree and advance gates of the
+# signed-off layout, timed on its extracted wires at slow and fast
+MEASURE_DIR := $(BUILD)/measure
+
+measure:
+	@mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/picture_units.py --def $(DEF) --out $(MEASURE_DIR)/tsp_units.png > $(MEASURE_DIR)/units.log 2>&1 \
+	  || (tail -5 $(MEASURE_DIR)/units.log; exit 1)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  name=$${corner%%_*}; echo "measure: clock tree at $$name"; \
+	  CORNER=$$name DEF=$(DEF) SPEF=$(SPEF_DIR)/$$corner.spef $(CHECK_TIMER) scripts/clock_report.tcl \
+	    > $(MEASURE_DIR)/clock_$$name.log 2>&1 || { tail -5 $(MEASURE_DIR)/clock_$$name.log; exit 1; }; \
+	done
+	@grep -hE "^units: (lane|sample)" $(MEASURE_DIR)/units.log
+	@grep -hE "^clock: (buffers|levels|insertion)|^advance: [0-9]+ flops" $(MEASURE_DIR)/clock_slow.log $(MEASURE_DIR)/clock_fast.log
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -305,6 +305,10 @@ A readback word has ``tp_kind`` = 1, the request's tag, and the register value
 of their requests, in cycles that no row word uses, so a readback never delays
 a row.
 
+The words on the east link are defined in function mode only. While
+``scan_en`` or ``test_mode`` is high the memories are disabled, and a
+readback of a memory word returns no defined value.
+
 Collisions and their outcome
 ----------------------------
 

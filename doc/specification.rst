@@ -377,9 +377,57 @@ products, accumulators) sit behind ``tsp_clock_gate`` instances (an
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable) whose enable pin is
 driven by ``demod_advance`` through buffers only. The requirement is 85% of
 those flops, and the design gates all of them. The other registers are gated
-by their own load enables. The clock tree starts at the west pin and runs
-along the middle of the die, and each gate is placed beside the registers
-that it drives.
+by their own load enables.
+
+The clock tree is built by the router's tree builder, with clusters of at
+most 8 sinks (the kit's fanout limit) and a skew bound of 0.3 ns. The port
+net runs from the west pin along the middle of the die to the root buffer
+near the centre of the die, and the tree branches from there to every
+register and SRAM clock pin. The clock gates are placed with the logic, and
+each drives a subtree of its own. The registers behind one gate are not
+placed together, because each accumulator bit is placed beside its own adder
+and its snapshot slot. The flops of one accumulator entry therefore lie up to
+555 um from their gate, and a gate is not beside all of its registers.
+
+.. list-table:: Clock tree and advance gates of the signed-off layout (run 9), on extracted wires, without derate
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Clock buffers, clock gates
+     - 1,586 and 227
+     - 1,586 and 227
+   * - Buffer levels from the port, registers and SRAMs
+     - 6 to 9, and 7
+     - 6 to 9, and 7
+   * - Root buffer
+     - 956, 701 um (147 um north of the middle)
+     -
+   * - Insertion delay at registers, mean (min to max)
+     - 1.694 ns (1.552 to 1.767)
+     - 0.742 ns (0.682 to 0.797)
+   * - Insertion delay at SRAM clock pins, mean (min to max)
+     - 1.360 ns (1.337 to 1.378)
+     - 0.615 ns (0.591 to 0.639)
+   * - Spread over registers and SRAMs
+     - 0.430 ns
+     - 0.206 ns
+   * - ``demod_advance`` gates, flops behind them
+     - 91 and 2,525
+     -
+   * - Gate to flop, worst and mean (Manhattan)
+     - 555 um and 165 um
+     -
+   * - Accumulator entry gates (66, 1,914 flops), worst and mean
+     - 555 um and 196 um
+     -
+   * - Product gates (18, 460 flops), worst and mean
+     - 200 um and 63 um
+     -
+
+The SRAMs are clocked about 0.33 ns before the registers' mean at the slow
+corner. Their read paths gain from it, and their inputs get hold buffers.
 
 Floorplan
 ---------
@@ -399,12 +447,66 @@ counted, at the floorplan.
   pin edges face the middle band. Each has a halo of about 15 um.
 * A row about 20 um deep along each SRAM pin edge is kept for the read-capture
   flops, write drivers and hold delay.
-* The middle band carries the datapath from west to east: the link receiver,
-  differencer and NCO at the west edge, the lanes as horizontal strips, the
-  reintegration east of them with pass 2 beside the baseline and image pins,
-  and the east output registers at the east edge.
-* West pins follow the strips that take them, and the clock enters in the
-  middle of the west edge.
+* The middle band carries the datapath from west to east, placed without
+  fences: the link receiver, differencer, lanes and snapshot in the west
+  half, the NCO, demodulator control, frame writer and configuration in the
+  middle, the reintegration and memory scheduler east of them, and the east
+  transmitter at the east edge.
+* The west data pins are grouped by sample from north to south, 12 pins in
+  each of eight of the band's nine equal strips (sample 4 split around the
+  clock), and the clock enters in the middle of the west edge.
+
+The lanes are not placed as strips. A lane's widest connection is to its
+snapshot slots (29 bits from each accumulator), while the pins reach only the
+beat register, and the cos/sin pair is broadcast to every lane wherever it
+stands. The placer therefore mixes each lane with its snapshot slots in two
+to four clusters in the west half, and 80% of a lane's cells spread over 230
+to 371 um of the band's height. Setup closed with its least slack in the reintegration,
+far from the lanes, and global routing had no overflow, so the lanes are
+left unfenced. The picture shows the placed cells colored by unit.
+
+.. image:: ../runs/tsp_units.png
+   :alt: Placed cells of tsp colored by unit, lanes and snapshot mixed in the west half, reintegration in the east half
+
+.. list-table:: Lanes in the signed-off layout (run 9)
+   :header-rows: 1
+
+   * - Lane
+     - Centroid (um)
+     - Height holding 80% of its cells (um)
+     - Share of its area in its sample's strip
+   * - 0
+     - 680, 527
+     - 302
+     - 9%
+   * - 1
+     - 694, 688
+     - 367
+     - 24%
+   * - 2
+     - 768, 681
+     - 333
+     - 0%
+   * - 3
+     - 762, 693
+     - 294
+     - 2%
+   * - 4
+     - 250, 627
+     - 284
+     - 19%
+   * - 5
+     - 161, 532
+     - 298
+     - 20%
+   * - 6
+     - 191, 528
+     - 371
+     - 18%
+   * - 7
+     - 412, 540
+     - 230
+     - 7%
 * Power: Metal1 followpins, Metal5 horizontal straps (dense over the SRAMs,
   crossing their Metal4 supply pins), TopMetal1 vertical straps over the whole
   core as the block's supply pins. Signals use Metal1 to Metal5. TopMetal2

@@ -18,13 +18,14 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture measure clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
 include tb/bench.mk
 include scripts/checks/checks.mk
+include tests/proofs/proofs.mk
 
 # Continuous integration: the bench, then the flow through global placement
 # with its checks, the equivalence proof and sign-off's early checks. Every

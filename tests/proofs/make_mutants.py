@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# Mutant copies for the proofs
+
+import argparse
+import os
+import sys
+
+
+class EditError(Exception):
+    pass
+
+
+def replace_once(text, old, new, source):
+    count = text.count(old)
+    if count != 1:
+        raise EditError(f"{source}: expected exactly one match of {old!r}, found {count}")
+    return text.replace(old, new)
+
+
+def nco_copy(text, module, mutation):
+    source = "tsp_nco.sv"
+
+    # Rename the module
+    text = replace_once(text, "module tsp_nco\n", f"module {module}\n", source)
+
+    # Bring out the phase, step count and step for the induction invariants
+    text = replace_once(
+        text,
+        "  output logic signed [TRIG_WIDTH-1:0] sin_value\n);\n",
+        "  output logic signed [TRIG_WIDTH-1:0] sin_value,\n"
+        "  output logic [PHASE_WIDTH-1:0]       observed_phase,\n"
+        "  output logic [POSITION_WIDTH-1:0]    observed_count,\n"
+        "  output logic [PHASE_WIDTH-1:0]       observed_step\n);\n",
+        source)
+    observed_phase = "phase"
+
+    # Invert phase[7] at the flop output
+    if mutation in ("mutant", "control"):
+        text = replace_once(
+            text,
+            "  logic [PHASE_WIDTH-1:0]    phase;\n",
+            "  logic [PHASE_WIDTH-1:0]    phase;\n"
+            "  logic [PHASE_WIDTH-1:0]    phase_q;\n"
+            "  assign phase = phase_q ^ 16'h0080;\n",
+            source)
+        text = replace_once(text, "      phase <= start_phase;\n",
+                            "      phase_q <= start_phase;\n", source)
+
+        # Write the output back on a hold step, or hold the flop plainly for the control
+        hold = "    end else begin\n      phase_q <= phase;\n" if mutation == "mutant" else ""
+        text = replace_once(text, "      phase <= phase + step_copy;\n    end\n",
+                            "      phase_q <= phase + step_copy;\n" + hold + "    end\n", source)
+        observed_phase = "phase_q"
+
+    # Drive the observation ports
+    text = replace_once(
+        text,
+        "\nendmodule\n",
+        f"\n  assign observed_phase = {observed_phase};\n"
+        "  assign observed_count = step_count;\n"
+        "  assign observed_step = step_copy;\n"
+        "\nendmodule\n",
+        source)
+    return text
+
+
+def sched_copy(text, module, mutation):
+    source = "tsp_mem_sched.sv"
+
+    # Rename the module
+    text = replace_once(text, "module tsp_mem_sched\n", f"module {module}\n", source)
+
+    # Tie config_write to 0 in the read enable
+    if mutation == "mutant":
+        text = replace_once(text, "      read_next[i] = config_select[i] & ~config_write;\n",
+                            "      read_next[i] = config_select[i] & ~1'b0;\n", source)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the original and mutated copies for the proofs.")
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", default="build/proofs/copies")
+    args = parser.parse_args()
+
+    with open(os.path.join(args.rtl, "tsp_nco.sv")) as stream:
+        nco = stream.read()
+    with open(os.path.join(args.rtl, "tsp_mem_sched.sv")) as stream:
+        sched = stream.read()
+
+    try:
+        copies = {
+            "nco_original.sv": nco_copy(nco, "nco_original", "original"),
+            "nco_mutant.sv": nco_copy(nco, "nco_mutant", "mutant"),
+            "nco_control.sv": nco_copy(nco, "nco_control", "control"),
+            "sched_original.sv": sched_copy(sched, "tsp_mem_sched_original", "original"),
+            "sched_mutant.sv": sched_copy(sched, "tsp_mem_sched_mutant", "mutant"),
+        }
+    except EditError as error:
+        print(f"make_mutants: {error}", file=sys.stderr)
+        print("make_mutants: the RTL has changed, so the edit must be written again", file=sys.stderr)
+        sys.exit(1)
+
+    os.makedirs(args.out, exist_ok=True)
+    for name, text in copies.items():
+        with open(os.path.join(args.out, name), "w") as stream:
+            stream.write(text)
+        print(f"make_mutants: {os.path.join(args.out, name)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -96,8 +96,11 @@ that covers it.
      - The middle band is 672 um, and nine 75 um strips left no room for the
        cells along the SRAM pin edges.
      - moderate
-     - Strips of 70 um and a row of about 20 um along each SRAM pin edge.
-     - ``make check-floorplan``
+     - Strips of 74 um for the west pins and a row of about 20 um along each
+       SRAM pin edge. The lanes were left unfenced, because each lane's
+       widest connection is to its snapshot slots (specification,
+       Floorplan).
+     - ``make check-floorplan``, ``make measure``
    * - SR-1
      - Memory writes and readback requests sent back to back while a row uses
        the memories or the east port found no free cycle and were lost.

@@ -82,7 +82,7 @@ The hold buffers cost 1.4% of cell area and 0.3 mW, and gave 29 ps of hold
 at the fast corner. Setup and the clock tree are unchanged, because the ECO
 touched only data paths below the hold margin.
 
-Not checked here: the kit's extra DRC rules (run apart, below), metal
-density, and the inside of the SRAMs in DRC and LVS. The scripts were held
+Not checked here: the kit's extra DRC rules (run on the same layout's GDS
+in run 9), metal density, and the inside of the SRAMs in DRC and LVS. The scripts were held
 against OpenROAD's help, but the flow was not run in OpenROAD itself,
 which cannot read the router's databases.

@@ -455,15 +455,19 @@ counted, at the floorplan.
 * The west data pins are grouped by sample from north to south, 12 pins in
   each of eight of the band's nine equal strips (sample 4 split around the
   clock), and the clock enters in the middle of the west edge.
+* Power: Metal1 followpins, Metal5 horizontal straps (dense over the SRAMs,
+  crossing their Metal4 supply pins), TopMetal1 vertical straps over the whole
+  core as the block's supply pins. Signals use Metal1 to Metal5. TopMetal2
+  stays empty for the chip.
 
 The lanes are not placed as strips. A lane's widest connection is to its
 snapshot slots (29 bits from each accumulator), while the pins reach only the
 beat register, and the cos/sin pair is broadcast to every lane wherever it
 stands. The placer therefore mixes each lane with its snapshot slots in two
 to four clusters in the west half, and 80% of a lane's cells spread over 230
-to 371 um of the band's height. Setup closed with its least slack in the reintegration,
-far from the lanes, and global routing had no overflow, so the lanes are
-left unfenced. The picture shows the placed cells colored by unit.
+to 371 um of the band's height. Setup closed with its least slack in the
+reintegration, far from the lanes, and global routing had no overflow, so
+the lanes are left unfenced. The picture shows the placed cells colored by unit.
 
 .. image:: ../runs/tsp_units.png
    :alt: Placed cells of tsp colored by unit, lanes and snapshot mixed in the west half, reintegration in the east half
@@ -507,10 +511,6 @@ left unfenced. The picture shows the placed cells colored by unit.
      - 412, 540
      - 230
      - 7%
-* Power: Metal1 followpins, Metal5 horizontal straps (dense over the SRAMs,
-  crossing their Metal4 supply pins), TopMetal1 vertical straps over the whole
-  core as the block's supply pins. Signals use Metal1 to Metal5. TopMetal2
-  stays empty for the chip.
 
 Sizes
 ~~~~~

@@ -45,8 +45,11 @@ and brought 329 endpoints up to the hold margin:
 
 The die and core are now numbers in the floorplan settings (2192.16 x
 1107.54 um and 2172.00 x 1084.86 um), the outline that run 7 derived. The
-floorplan is the same as in run 7, and the floorplan check gives 52.8%
-utilization at the floorplan.
+floorplan is the same as in run 7. The floorplan check gave 52.8%
+utilization at the floorplan in this run, because its LEF reader took the
+first cell of the kit's LEF (``sg13g2_a21o_1``) for the name in a property
+definition and left that cell uncounted. With the reader mended it gives
+53.1%, the flow's own figure.
 
 Sign-off ran at the release bars on the layout built in a development
 folder from commit ``2fd2a10`` (``signoff run signoff/tsp.toml --release

@@ -31,7 +31,7 @@ def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
         text = open(path).read()
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+        for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
 

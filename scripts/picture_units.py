@@ -13,6 +13,7 @@ import klayout.lay as lay
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "checks"))
 import netlist  # noqa: E402
+from check_floorplan import read_lef_sizes  # noqa: E402
 
 # Units by instance prefix, with their colors
 UNITS = [
@@ -48,20 +49,6 @@ SKIPPED = re.compile(r"sg13g2_(fill|decap)_\d+$")
 
 STRIPS = 9
 PIN_GAP = 20.0
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        cell = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    cell = words[1]
-                elif cell and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[cell] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 class Layout:
@@ -181,6 +168,24 @@ def vote(units, neighbours, order):
     return max(counts, key=lambda unit: (counts[unit], -order[unit]))
 
 
+def spread(units, pending, neighbours, order):
+    """Give pending instances the unit that most of their neighbours have,
+    one round at a time, until a round finds none. Returns the rounds."""
+    rounds = 0
+    while pending:
+        found = {}
+        for instance in pending:
+            unit = vote(units, neighbours.get(instance, ()), order)
+            if unit:
+                found[instance] = unit
+        if not found:
+            break
+        units.update(found)
+        pending.difference_update(found)
+        rounds += 1
+    return rounds
+
+
 def attribute(layout, loads, drivers, tree):
     """Unit of every drawn instance. Logic without a register name takes the
     unit of the registers it feeds, nearest first."""
@@ -207,33 +212,12 @@ def attribute(layout, loads, drivers, tree):
             else:
                 units[instance] = OTHER
 
-    # Fan-out pass, one logic level a round
-    rounds = 0
+    # Fan-out pass, one logic level a round, then a fan-in pass for logic
+    # that feeds only ports or the clock tree
     pending = set(free)
-    while pending:
-        found = {}
-        for instance in pending:
-            unit = vote(units, loads.get(instance, ()), order)
-            if unit:
-                found[instance] = unit
-        if not found:
-            break
-        units.update(found)
-        pending -= found.keys()
-        rounds += 1
+    rounds = spread(units, pending, loads, order)
     by_loads = len(free) - len(pending)
-
-    # Fan-in pass for logic that feeds only ports or the clock tree
-    while pending:
-        found = {}
-        for instance in pending:
-            unit = vote(units, drivers.get(instance, ()), order)
-            if unit:
-                found[instance] = unit
-        if not found:
-            break
-        units.update(found)
-        pending -= found.keys()
+    spread(units, pending, drivers, order)
     by_drivers = len(free) - len(pending) - by_loads
 
     for instance in pending:
@@ -438,7 +422,7 @@ def main():
 
     lefs = [os.path.join(netlist.PLATFORM_LEF, "sg13g2_stdcell.lef"),
             os.path.join(netlist.PLATFORM_LEF, netlist.SRAM + ".lef")]
-    sizes = lef_sizes(lefs)
+    sizes = read_lef_sizes(lefs)
     directions = netlist.lef_pins(lefs)
 
     print(f"units: reading {args.def_file}", flush=True)

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views views-check ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -51,6 +51,7 @@ signoff-ci:
 # own checks on what it judged. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(BUILD)/final.gds
 	signoff run signoff/tsp.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks
 
 synth: $(SYNTH_NETLIST)
@@ -116,17 +117,17 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 # view needs, and a timing view has its own corner alone.
 VIEWS := $(BUILD)/views
 VIEW_LIBS := $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib
-VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/$(TOP).v \
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
   $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
   $(VIEWS)/$(TOP).pins
 MODEL_SDC := $(BUILD)/views_model.sdc
 
-views: $(VIEW_FILES) $(BUILD)/views.checked
+views: $(VIEW_FILES)
 
 define view_session
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	@echo "views: $(1)"
-	VIEW=$(1) VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) $(FLOW_ENV) $(LAYOUT_RUN) flow/views.tcl \
+	VIEW=$(1) VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) NOMINAL_SPEF=$(NOMINAL_SPEF) $(FLOW_ENV) $(LAYOUT_RUN) flow/views.tcl \
 	  > $(BUILD)/logs/views_$(1).log 2>&1 || (tail -20 $(BUILD)/logs/views_$(1).log; exit 1)
 endef
 
@@ -134,9 +135,8 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v: $(BUILD)/final.v
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v &: $(BUILD)/final.def flow/views.tcl
+	$(call view_session,netlist)
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.def flow/views.tcl
 	$(call view_session,abstract)
@@ -149,11 +149,22 @@ $(MODEL_SDC): $(VIEWS)/$(TOP)_func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -q driving_cell $@; then echo "views: set_driving_cell is left in $@"; rm $@; exit 1; fi
 
-$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC)
+# Nominal parasitics of the routed block, extracted by OpenROAD from the DEF.
+# The router's own extraction gave a median net resistance of 0.16 times
+# OpenROAD's with the same rules, since it counts too little of the vias.
+NOMINAL_SPEF := $(BUILD)/views_nominal.spef
+EXTRACT_RUN := openroad -no_splash -no_init -exit
+
+$(NOMINAL_SPEF): $(BUILD)/final.def flow/extract.tcl flow/config.tcl
+	@echo "views: nominal parasitics"
+	DEF=$< SPEF=$@ THREADS=$(THREADS) $(EXTRACT_RUN) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/extract.log; exit 1)
+
+$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF)
 	$(call view_session,slow)
 	@grep -E "^worst slack" $(BUILD)/logs/views_slow.log
 
-$(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC)
+$(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF)
 	$(call view_session,fast)
 	@grep -E "^worst slack" $(BUILD)/logs/views_fast.log
 
@@ -161,26 +172,39 @@ $(VIEWS)/$(TOP).pins: $(BUILD)/final.def scripts/pin_order.py
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/pin_order.py $< -o $@
 
-# The abstract must read back, and every timing view must have its pins. Both
-# checks must fail on their bad inputs.
-$(BUILD)/views.checked: $(VIEW_FILES) flow/check_views.tcl tests/cases/views_bad.lib tests/cases/pin_order_bad.def
-	@echo "views: checking the abstract and timing views"
-	@VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(VIEW_LIBS)" $(LAYOUT_RUN) flow/check_views.tcl \
-	  > $(BUILD)/logs/check_views.log 2>&1; status=$$?; grep -E "^check:" $(BUILD)/logs/check_views.log; \
-	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/logs/check_views.log; exit 1; fi
-	@echo "views: tests/cases/views_bad.lib must fail"
-	@if VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(VIEWS)/$(TOP)_slow_1p08V_125C.lib tests/cases/views_bad.lib" \
-	  $(LAYOUT_RUN) flow/check_views.tcl > $(BUILD)/logs/check_views_bad.log 2>&1; then \
-	  echo "views: the bad timing view passed"; exit 1; fi
-	@grep -q "^check: FAIL, views_bad lacks" $(BUILD)/logs/check_views_bad.log \
-	  || (echo "views: the bad timing view failed for another reason"; tail -5 $(BUILD)/logs/check_views_bad.log; exit 1)
-	@grep "^check: FAIL" $(BUILD)/logs/check_views_bad.log | cut -c1-80
-	@echo "views: tests/cases/pin_order_bad.def must fail"
-	@if $(PYTHON) scripts/pin_order.py tests/cases/pin_order_bad.def -o $(BUILD)/pin_order_bad.pins \
-	  > $(BUILD)/logs/pin_order_bad.log 2>&1; then echo "views: the bad pin placement passed"; exit 1; fi
-	@grep "touches no edge" $(BUILD)/logs/pin_order_bad.log \
-	  || (echo "views: the bad pin placement failed for another reason"; cat $(BUILD)/logs/pin_order_bad.log; exit 1)
-	@touch $@
+# Read every view back against the layout that sign-off judged, then one bad
+# copy of each, which must fail on its fault
+VIEW_CHECKS := $(BUILD)/view_checks
+VIEW_READ = $(KLAYOUT_PYTHON) scripts/check_views.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds \
+  --stdcell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+VIEW_TIMER = VIEWS_DIR=$(VIEWS) VIEW_NETLIST=$(VIEWS)/$(TOP).v $(CHECK_TIMER) flow/check_views.tcl
+
+views-check: SELFTEST_DIR := $(VIEW_CHECKS)
+views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/checks/views_bad.py
+	@rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
+	@echo "views: reading the netlist, parasitics and constraints in the timer"
+	@for corner in slow fast; do for mode in func shift; do \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
+	    $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_$${corner}_$$mode.log 2>&1 & \
+	done; done; wait
+	$(VIEW_READ) --views $(VIEWS) --report $(SIGNOFF_DIR)/report.json \
+	  $(foreach corner,slow fast,$(foreach mode,func shift,--timer-log $(VIEW_CHECKS)/timer_$(corner)_$(mode).log))
+	@echo "views: bad copies in $(VIEW_CHECKS)/bad must fail"
+	@$(KLAYOUT_PYTHON) tests/checks/views_bad.py $(VIEWS) $(SIGNOFF_DIR)/report.json $(VIEW_CHECKS)/bad
+	$(call must_fail,source,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only source --report $(VIEW_CHECKS)/bad/report.json,final.def is not the file that sign-off judged)
+	$(call must_fail,gds,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only gds,differs from|TopMetal2 is not empty)
+	$(call must_fail,lef,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only lef,lacks port scan_in.3.|tp_valid is on Metal2|shapes on TopMetal2)
+	$(call must_fail,liberty,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only liberty,afe_data.5. lacks its setup_rising arc)
+	$(call must_fail,netlist,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only netlist,tsp.v differs from the layout: 1 instances missing)
+	$(call must_fail,pins,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only pins,pin order has tp_kind at ..north)
+	@VIEW_CORNER=slow VIEW_MODE=func VIEW_SPEF=$(VIEW_CHECKS)/bad/$(TOP)_slow_bad.spef VIEW_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_spef.log 2>&1 || true
+	$(call must_fail,spef,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_spef.log,afe_cfg_renamed)
+	@VIEW_CORNER=slow VIEW_MODE=func VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEW_CHECKS)/bad/$(TOP)_func_bad.sdc \
+	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_sdc.log 2>&1 || true
+	$(call must_fail,sdc,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_sdc.log,sources another file)
+	$(call must_fail,pin_order,$(PYTHON) scripts/pin_order.py tests/cases/pin_order_bad.def -o $(VIEW_CHECKS)/bad/pins,touches no edge)
+	@echo "views: every bad copy failed on its fault"
 
 # Checks of the flow through global placement: constraints that match
 # nothing or leave endpoints open, macros off the rules, loose supplies

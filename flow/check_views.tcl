@@ -1,66 +1,44 @@
-# tsp view checks
+# tsp view read-back in the timer
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set failures 0
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set libraries [dict get {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+} $corner]
 
-# Read the abstract back
+# Link the netlist view
+foreach library $libraries {
+  read_liberty $platform/lib/$library.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
-read_lef $::env(VIEW_LEF)
-set master [[ord::get_db] findMaster tsp]
-if {$master eq "NULL"} {
-  puts "check: FAIL, $::env(VIEW_LEF) has no macro tsp"
-  exit 1
-}
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_verilog $::env(VIEW_NETLIST)
+link_design tsp
+puts "check: netlist linked"
 
-# List its signal pins and the layers of its supply pins
-set lef_pins {}
-set supplies {}
-foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND}} {
-    lappend lef_pins [$mterm getName]
-    continue
-  }
-  set layers {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend layers [[$box getTechLayer] getName]
-    }
-  }
-  set layers [lsort -unique $layers]
-  lappend supplies [$mterm getName]
-  puts "check: supply pin [$mterm getName] on $layers"
-  if {$layers ne "TopMetal1"} {
-    puts "check: FAIL, supply pin [$mterm getName] is not on TopMetal1 alone"
-    incr failures
-  }
-}
-set lef_pins [lsort $lef_pins]
-puts "check: abstract has [llength $lef_pins] signal pins"
-if {[lsort $supplies] ne {VDD VSS}} {
-  puts "check: FAIL, supply pins are {$supplies}, not VDD and VSS"
-  incr failures
-}
-if {![llength $lef_pins]} {
-  puts "check: FAIL, the abstract has no signal pins"
-  incr failures
-}
+# Annotate every driver from the corner's SPEF
+read_spef $::env(VIEW_SPEF)
+puts "check: parasitics"
+report_parasitic_annotation -report_unannotated
 
-# Compare each timing view's ports with the abstract's pins
-foreach path $::env(VIEW_LIBS) {
-  read_liberty $path
-  set library [file rootname [file tail $path]]
-  set lib_pins [lsort [lmap port [get_lib_pins -quiet $library/tsp/*] {get_name $port}]]
-  set missing [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
-  set extra [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
-  puts "check: $library has [llength $lib_pins] ports"
-  if {[llength $missing] || [llength $extra]} {
-    puts "check: FAIL, $library lacks {$missing} and adds {$extra}"
-    incr failures
-  }
+# Read the mode's constraints as the chip reads them
+set file [open $::env(VIEW_SDC)]
+set sdc [read $file]
+close $file
+if {[regexp -line {^\s*source\s} $sdc]} {
+  puts "check: FAIL, $::env(VIEW_SDC) sources another file"
 }
-
-if {$failures} {
-  puts "check: $failures views FAILED"
-  exit 1
-}
-puts "check: views agree"
+read_sdc $::env(VIEW_SDC)
+puts "check: constraints"
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+puts "check: inputs without an input delay"
+check_setup -verbose -no_input_delay
+puts "check: slack"
+report_worst_slack -max
+report_worst_slack -min
+puts "check: read-back done"

@@ -38,21 +38,57 @@ switch $view {
     # would also cover the edge pins on Metal3 and the TopMetal1 supply pins.
     write_abstract_lef $views_dir/tsp.lef
   }
+  netlist {
+    # Write the netlist with and without the physical-only cells
+    set spacers {}
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+          lappend spacers [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $spacers $views_dir/tsp.v
+    write_verilog $views_dir/tsp_physical.v
+  }
   func - shift {
     # Flatten the mode's constraints against the routed clock tree
     read_sdc constraints/tsp_$view.sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views_dir/tsp_$view.sdc
+
+    # Drop the library from the port drivers, so that the constraints read
+    # at either corner, with whichever library the chip has loaded
+    set file [open $views_dir/tsp_$view.sdc]
+    set sdc [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell.*) -library \S+} $sdc {\1} sdc
+    set file [open $views_dir/tsp_$view.sdc w]
+    puts -nonewline $file $sdc
+    close $file
   }
   slow - fast {
     # Read the function constraints without port driving cells, which the
     # timing model would otherwise count into every arc
     read_sdc $::env(MODEL_SDC)
 
-    # Extract the routed wires
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views_dir/tsp_$view.spef
+    # Start from the nominal extraction of the routed wires
+    set nominal $::env(NOMINAL_SPEF)
+
+    # Scale the capacitance to the corner's RC. The kit's extraction rules
+    # hold one corner, so max RC at slow and min RC at fast are the nominal
+    # resistance with the capacitance unit set 12% above or below nominal.
+    set scale [dict get {slow 1.12 fast 0.88} $view]
+    set file [open $nominal]
+    set spef [read $file]
+    close $file
+    if {![regsub {\n\*C_UNIT 1 PF\n} $spef "\n*C_UNIT $scale PF\n" spef]} {
+      error "views: no nominal capacitance unit in $nominal"
+    }
+    set file [open $views_dir/tsp_$view.spef w]
+    puts -nonewline $file $spef
+    close $file
+    unset spef
     read_spef $views_dir/tsp_$view.spef
 
     # Report the corner's slack and write its view

@@ -19,7 +19,7 @@ GDS ?= $(BUILD)/final.gds
 
 .PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-selftest check-commands
 
-CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout
+CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout views-check
 
 # Run every check, and list the results at the end
 checks:

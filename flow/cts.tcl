@@ -11,6 +11,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[clock_tree_bounds] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Buffer the clock at its pin. The tree's root stands in the middle of the
+# block, and a chip that drives the 1.1 mm of wire to it through the pin
+# sees one lumped load, which made its driver 40 ps slower than the block's
+# own timing has it. The chip now drives one buffer input.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer_name clock_input -net_name clock_input \
+  -location [list [expr {[lindex $::env(CORE_AREA) 0] + 5.0}] $pin_y]
+
 # Port budgets follow the tree: read the constraints again with it built
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views views-check ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -149,6 +149,11 @@ $(MODEL_SDC): $(VIEWS)/$(TOP)_func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -q driving_cell $@; then echo "views: set_driving_cell is left in $@"; rm $@; exit 1; fi
 
+# Guard band of the timing views. Their tables differ from the block's own
+# timing at the ports by up to 2 ps, so each check is made 5 ps harder and
+# the clock-to-output arcs 5 ps later for setup and earlier for hold.
+VIEW_GUARD_NS := 0.005
+
 # Nominal parasitics of the routed block, extracted by OpenROAD from the DEF.
 # The router's own extraction gave a median net resistance of 0.16 times
 # OpenROAD's with the same rules, since it counts too little of the vias.
@@ -160,17 +165,29 @@ $(NOMINAL_SPEF): $(BUILD)/final.def flow/extract.tcl flow/config.tcl
 	DEF=$< SPEF=$@ THREADS=$(THREADS) $(EXTRACT_RUN) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/extract.log; exit 1)
 
-$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF)
+$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF) \
+  scripts/guard_liberty.py
 	$(call view_session,slow)
 	@grep -E "^worst slack" $(BUILD)/logs/views_slow.log
+	$(PYTHON) scripts/guard_liberty.py $(BUILD)/views_raw_$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow_1p08V_125C.lib \
+	  --guard-ns $(VIEW_GUARD_NS)
 
-$(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF)
+$(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF) \
+  scripts/guard_liberty.py
 	$(call view_session,fast)
 	@grep -E "^worst slack" $(BUILD)/logs/views_fast.log
+	$(PYTHON) scripts/guard_liberty.py $(BUILD)/views_raw_$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib \
+	  --guard-ns $(VIEW_GUARD_NS)
 
 $(VIEWS)/$(TOP).pins: $(BUILD)/final.def scripts/pin_order.py
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/pin_order.py $< -o $@
+
+# Pin table of the integration notes, from the views of the run named by RUN
+pin-table: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+	@test -n "$(RUN)" || (echo "pin-table: name the run, as RUN='run 10'"; exit 1)
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/final.def --func-sdc $(VIEWS)/$(TOP)_func.sdc \
+	  --shift-sdc $(VIEWS)/$(TOP)_shift.sdc --run "$(RUN)" -o doc/pins.rst
 
 # Read every view back against the layout that sign-off judged, then one bad
 # copy of each, which must fail on its fault

@@ -95,7 +95,7 @@ switch $view {
     set name tsp_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $view]
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -scene $view -library_name $name $views_dir/$name.lib
+    write_timing_model -scene $view -library_name $name $build_dir/views_raw_$name.lib
   }
   default {
     error "views: unknown view $view"

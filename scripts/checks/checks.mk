@@ -17,9 +17,10 @@ DEF ?= $(SIGNOFF_DIR)/layout/final.def
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 GDS ?= $(BUILD)/final.gds
 
-.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-selftest check-commands
+.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-view-timing checks-selftest \
+  check-commands
 
-CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout views-check
+CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout views-check checks-view-timing
 
 # Run every check, and list the results at the end
 checks:
@@ -53,6 +54,20 @@ checks-clocks:
 
 checks-layout:
 	$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(DEF) --gds $(GDS)
+
+# Abstract and timing views in a wrapper, against the block's sign-off slack
+# at its ports
+VIEWS ?= $(BUILD)/views
+
+checks-view-timing: SELFTEST_DIR := $(CHECKS_DIR)/view_timing_bad
+checks-view-timing:
+	$(PYTHON) $(CHECKS)/view_timing.py --views $(VIEWS) --def $(BUILD)/final.def --signoff $(SIGNOFF_DIR) \
+	  --timer '$(CHECK_TIMER)' --folder $(CHECKS_DIR)/view_timing
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) tests/checks/view_timing_fast_arc.py $(VIEWS)/tsp_slow_1p08V_125C.lib $(SELFTEST_DIR)/view_timing_fast_arc.lib
+	$(call must_fail,view_timing_fast_arc,$(PYTHON) $(CHECKS)/view_timing.py --views $(VIEWS) --def $(BUILD)/final.def \
+	  --liberty slow=$(SELFTEST_DIR)/view_timing_fast_arc.lib --signoff $(SIGNOFF_DIR) --timer '$(CHECK_TIMER)' \
+	  --folder $(SELFTEST_DIR)/view_timing_fast_arc,slow afe_ready setup: the view is easier than sign-off by [1-9][0-9]+ ps)
 
 # Self-test: each check on a bad input built from a good one must fail, and
 # fail on the fault planted in it. The layout's parasitics are estimated

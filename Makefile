@@ -26,6 +26,7 @@ include tools/tools.mk
 include tb/bench.mk
 include scripts/checks/checks.mk
 include tests/proofs/proofs.mk
+include scripts/density.mk
 
 # Continuous integration: the bench, then the flow through global placement
 # with its checks, the equivalence proof and sign-off's early checks. Every

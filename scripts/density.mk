@@ -4,7 +4,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 GDS ?= build/tsp/final.gds
 DENSITY_DIR ?= build/density
 
-.PHONY: density
+.PHONY: density density-rules
 
 # Measure the layout, then a bad one that must fail on its Metal3 window
 density:
@@ -18,3 +18,9 @@ density:
 	@grep -E '^density: Metal3 window .* above its maximum' $(DENSITY_DIR)/over_max.log || \
 	  (tail -20 $(DENSITY_DIR)/over_max.log; echo "selftest: density failed, but not on its planted fault"; exit 1)
 	@echo "selftest: density failed on its bad input"
+
+# The kit's density rules with its main DRC rules, through sign-off, on the
+# layout of BUILD. The block carries no fill, so the minimum densities fail
+# and the run's verdict is FAIL until the chip's fill is added.
+density-rules:
+	signoff run signoff/tsp_density.toml -D build=$(BUILD) --only drc -j 4 --out build/signoff/density

@@ -380,39 +380,40 @@ those flops, and the design gates all of them. The other registers are gated
 by their own load enables.
 
 The clock tree is built by the router's tree builder, with clusters of at
-most 8 sinks (the kit's fanout limit) and a skew bound of 0.3 ns. The port
-net runs from the west pin along the middle of the die to the root buffer
-near the centre of the die, and the tree branches from there to every
-register and SRAM clock pin. The clock gates are placed with the logic, and
+most 8 sinks (the kit's fanout limit) and a skew bound of 0.3 ns. An
+``sg13g2_buf_16`` stands at the west pin, so that the chip drives a single
+buffer input and the long wire is timed inside the block. Its net runs along
+the middle of the die to the root buffer near the centre of the die, and the
+tree branches from there to every register and SRAM clock pin. The clock gates are placed with the logic, and
 each drives a subtree of its own. The registers behind one gate are not
 placed together, because each accumulator bit is placed beside its own adder
 and its snapshot slot. The flops of one accumulator entry therefore lie up to
 555 um from their gate, and a gate is not beside all of its registers.
 
-.. list-table:: Clock tree and advance gates of the signed-off layout (run 9), on extracted wires, without derate
+.. list-table:: Clock tree and advance gates of the signed-off layout (run 11), on extracted wires, without derate
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - Clock buffers, clock gates
-     - 1,586 and 227
-     - 1,586 and 227
+     - 1,587 and 227
+     - 1,587 and 227
    * - Buffer levels from the port, registers and SRAMs
-     - 6 to 9, and 7
-     - 6 to 9, and 7
+     - 7 to 10, and 8
+     - 7 to 10, and 8
    * - Root buffer
      - 956, 701 um (147 um north of the middle)
      -
    * - Insertion delay at registers, mean (min to max)
-     - 1.694 ns (1.552 to 1.767)
-     - 0.742 ns (0.682 to 0.797)
+     - 1.721 ns (1.573 to 1.782)
+     - 0.753 ns (0.691 to 0.807)
    * - Insertion delay at SRAM clock pins, mean (min to max)
-     - 1.360 ns (1.337 to 1.378)
-     - 0.615 ns (0.591 to 0.639)
+     - 1.380 ns (1.358 to 1.396)
+     - 0.622 ns (0.597 to 0.643)
    * - Spread over registers and SRAMs
-     - 0.430 ns
-     - 0.206 ns
+     - 0.425 ns
+     - 0.210 ns
    * - ``demod_advance`` gates, flops behind them
      - 91 and 2,525
      -
@@ -426,7 +427,7 @@ and its snapshot slot. The flops of one accumulator entry therefore lie up to
      - 200 um and 63 um
      -
 
-The SRAMs are clocked about 0.33 ns before the registers' mean at the slow
+The SRAMs are clocked about 0.34 ns before the registers' mean at the slow
 corner. Their read paths gain from it, and their inputs get hold buffers.
 
 Floorplan
@@ -472,7 +473,7 @@ the lanes are left unfenced. The picture shows the placed cells colored by unit.
 .. image:: ../runs/tsp_units.png
    :alt: Placed cells of tsp colored by unit, lanes and snapshot mixed in the west half, reintegration in the east half
 
-.. list-table:: Lanes in the signed-off layout (run 9)
+.. list-table:: Lanes in the signed-off layout (run 11)
    :header-rows: 1
 
    * - Lane

@@ -20,9 +20,11 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 7    sign-off       +0.875    0.00      +0.097     --             0 (0 in DRC)  1,330,408 (56.5%)        `release run <r07_release.rst>`_
 8    sign-off       +0.875    0.00      +0.126     0              0 (0 in DRC)  1,340,420 (56.9%)        `portable flow, ECO <r08_portable_eco.rst>`_
 9    sign-off       +0.875    0.00      +0.126     0              0 (0 in DRC)  1,340,420 (56.9%)        `release bars <r09_release.rst>`_
+10   sign-off       +0.982    0.00      +0.135     0              0 (0 in DRC)  1,341,603 (56.9%)        `views, clock input buffer <r10_views.rst>`_
+11   sign-off       +0.982    0.00      +0.135     0              0 (0 in DRC)  1,341,603 (56.9%)        `release 1.0 <r11_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
-Runs 8 and 9 give the overflow of the routing stage's global route. Hold is
+Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
 negative in the placed runs because hold repair waits for the
 clock tree, and the SRAM inputs need up to 1.05 ns of hold at the slow
 corner. Routed runs give sign-off's slack on extracted wires at all three
@@ -33,5 +35,7 @@ brackets the count from sign-off's DRC deck where it ran.
 written by ``signoff run signoff/tsp.toml --record`` and never by hand.
 
 The RTL is frozen at commit ``425dedc``, the last RTL change before run 5.
-Runs 5 to 9 were made on that RTL. From run 8 on, the die and core are fixed
-in the floorplan settings.
+Runs 5 to 11 were made on that RTL. From run 8 on, the die and core are fixed
+in the floorplan settings. Run 10 ran sign-off without DRC and LVS for its
+record, and DRC with the density rules apart, which found no rule broken
+but the minimum densities.

@@ -117,8 +117,15 @@ run 10 flagged the same minimums through the kit's own density deck, and no
 maximum, with the main DRC rules clean.
 
 At a release of over 10,000 cells sign-off leaves the kit's extra DRC rules
-out. They ran apart on the same GDS (``signoff run signoff/tsp.toml --only
-drc -j 8 --out build/signoff/drc-extra``, without ``--release``).
+out. They ran apart on the same GDS in the same clone (``signoff run
+signoff/tsp.toml --only drc -j 8 --out build/signoff/drc-extra``, without
+``--release``), and passed in 42 minutes:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2503 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
 
 Figures
 -------

@@ -294,8 +294,8 @@ def read_session(path, side, corner):
 def read_session_line(session, words, side, corner):
     if words[0] == "group" and len(words) == 6:
         session["groups"][(words[1], words[2])] = {"slack": float(words[3]), "start": words[4], "end": words[5]}
-    elif words[0] == "port" and len(words) == 6:
-        session["ports"][(words[3], words[2])] = None if words[4] == "untimed" else (float(words[4]), float(words[5]))
+    elif words[0] == "port" and len(words) == 5:
+        session["ports"][(words[3], words[2])] = None if words[4] == "untimed" else float(words[4])
     elif words[0] == "reference" and len(words) == 5:
         session["reference"] = {"pin": words[1], "early": float(words[2]), "late": float(words[3]),
                                 "nominal": float(words[4])}
@@ -347,9 +347,9 @@ def block_figure(corner, group, side, table, ports, own, timed):
 
     The own session is held to every row of the table first. At an output the
     sign-off timer captures on the reference pin's late arrival for setup and
-    its early one for hold, without crediting common clock path pessimism,
-    while the own session's timer takes the other side and the credit. So its
-    slack is moved by the spread of the two arrivals less the credit.
+    its early one for hold, while the own session's timer takes the other
+    side. So its slack is moved by the spread of the two arrivals. Neither
+    credits common clock path pessimism.
     """
     direction = next(kind for name, kind, _ in GROUPS if name == group)
     role = ROLES[side][direction]
@@ -367,8 +367,7 @@ def block_figure(corner, group, side, table, ports, own, timed):
         found = own["ports"].get((port, side))
         if found is None:
             raise CheckError(f"{label}: the own block session has no path at {port}")
-        slack, crpr = found
-        own_slack[port] = slack + spread - crpr if direction == "output" else slack
+        own_slack[port] = found + spread if direction == "output" else found
         row = rows.get(port)
         if row is None and direction == "output":
             raise CheckError(f"{label}: sign-off has no row at {port}")

@@ -12,6 +12,10 @@ set out [open $::env(VIEW_TIMING_OUT) w]
 if {$side eq "block"} {
   read_def $::env(VIEW_TIMING_DEF)
 
+  # Take no common clock path credit, as the sign-off timer takes none on
+  # paths that start or end at a port with a reference pin
+  set ::sta_crpr_enabled 0
+
   # The constraints as the sign-off session wrote them back, whose loads are
   # in fF because that session had set its units so
   set_cmd_units -capacitance fF
@@ -92,9 +96,9 @@ foreach line [split [string trim [read $groups]] "\n"] {
     foreach check {max min} {
       set end [worst $port $direction $check]
       if {$end eq ""} {
-        emit port $group $check [get_full_name $port] untimed 0
+        emit port $group $check [get_full_name $port] untimed
       } else {
-        emit port $group $check [get_full_name $port] [ns [$end slack]] [ns [expr {abs([$end check_crpr])}]]
+        emit port $group $check [get_full_name $port] [ns [$end slack]]
       }
     }
   }

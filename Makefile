@@ -155,6 +155,12 @@ $(MODEL_SDC): $(VIEWS)/$(TOP)_func.sdc
 # the clock-to-output arcs 5 ps later for setup and earlier for hold.
 VIEW_GUARD_NS := 0.005
 
+define timing_view
+	$(call view_session,$(1))
+	@grep -E "^worst slack" $(BUILD)/logs/views_$(1).log
+	$(PYTHON) scripts/guard_liberty.py $(BUILD)/views_raw_$(TOP)_$(2).lib $(VIEWS)/$(TOP)_$(2).lib --guard-ns $(VIEW_GUARD_NS)
+endef
+
 # Nominal parasitics of the routed block, extracted by OpenROAD from the DEF.
 # The router's own extraction gave a median net resistance of 0.16 times
 # OpenROAD's with the same rules, since it counts too little of the vias.
@@ -168,17 +174,11 @@ $(NOMINAL_SPEF): $(BUILD)/final.def flow/extract.tcl flow/config.tcl
 
 $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF) \
   scripts/guard_liberty.py
-	$(call view_session,slow)
-	@grep -E "^worst slack" $(BUILD)/logs/views_slow.log
-	$(PYTHON) scripts/guard_liberty.py $(BUILD)/views_raw_$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow_1p08V_125C.lib \
-	  --guard-ns $(VIEW_GUARD_NS)
+	$(call timing_view,slow,slow_1p08V_125C)
 
 $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast.spef &: $(BUILD)/final.def flow/views.tcl $(MODEL_SDC) $(NOMINAL_SPEF) \
   scripts/guard_liberty.py
-	$(call view_session,fast)
-	@grep -E "^worst slack" $(BUILD)/logs/views_fast.log
-	$(PYTHON) scripts/guard_liberty.py $(BUILD)/views_raw_$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib \
-	  --guard-ns $(VIEW_GUARD_NS)
+	$(call timing_view,fast,fast_1p32V_m40C)
 
 $(VIEWS)/$(TOP).pins: $(BUILD)/final.def scripts/pin_order.py
 	@mkdir -p $(VIEWS)
@@ -195,14 +195,14 @@ pin-table: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 VIEW_CHECKS := $(BUILD)/view_checks
 VIEW_READ = $(KLAYOUT_PYTHON) scripts/check_views.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds \
   --stdcell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-VIEW_TIMER = VIEWS_DIR=$(VIEWS) VIEW_NETLIST=$(VIEWS)/$(TOP).v $(CHECK_TIMER) flow/check_views.tcl
+VIEW_TIMER = VIEW_NETLIST=$(VIEWS)/$(TOP).v $(CHECK_TIMER) flow/check_views.tcl
 
 views-check: SELFTEST_DIR := $(VIEW_CHECKS)
 views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/checks/views_bad.py
 	@rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
 	@echo "views: reading the netlist, parasitics and constraints in the timer"
 	@for corner in slow fast; do for mode in func shift; do \
-	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_$${corner}_$$mode.log 2>&1 & \
 	done; done; wait
 	$(VIEW_READ) --views $(VIEWS) --report $(SIGNOFF_DIR)/report.json \
@@ -215,10 +215,10 @@ views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/che
 	$(call must_fail,liberty,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only liberty,afe_data.5. lacks its setup_rising arc)
 	$(call must_fail,netlist,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only netlist,tsp.v differs from the layout: 1 instances missing)
 	$(call must_fail,pins,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only pins,pin order has tp_kind at ..north)
-	@VIEW_CORNER=slow VIEW_MODE=func VIEW_SPEF=$(VIEW_CHECKS)/bad/$(TOP)_slow_bad.spef VIEW_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	@VIEW_CORNER=slow VIEW_SPEF=$(VIEW_CHECKS)/bad/$(TOP)_slow_bad.spef VIEW_SDC=$(VIEWS)/$(TOP)_func.sdc \
 	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_spef.log 2>&1 || true
 	$(call must_fail,spef,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_spef.log,afe_cfg_renamed)
-	@VIEW_CORNER=slow VIEW_MODE=func VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEW_CHECKS)/bad/$(TOP)_func_bad.sdc \
+	@VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEW_CHECKS)/bad/$(TOP)_func_bad.sdc \
 	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_sdc.log 2>&1 || true
 	$(call must_fail,sdc,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_sdc.log,sources another file)
 	$(call must_fail,pin_order,$(PYTHON) scripts/pin_order.py tests/cases/pin_order_bad.def -o $(VIEW_CHECKS)/bad/pins,touches no edge)

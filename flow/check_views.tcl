@@ -1,9 +1,7 @@
 # tsp view read-back in the timer
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-set mode $::env(VIEW_MODE)
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set libraries [dict get {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}

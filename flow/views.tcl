@@ -32,6 +32,18 @@ read_lef $platform/lef/$sram.lef
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
+# Copy a text file through regsub, and give the number of substitutions
+proc rewrite {source target args} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  set count [regsub {*}[lrange $args 0 end-2] [lindex $args end-1] $text [lindex $args end] text]
+  set file [open $target w]
+  puts -nonewline $file $text
+  close $file
+  return $count
+}
+
 switch $view {
   abstract {
     # Grow the obstructions from the routed metal. Blocking whole layers
@@ -59,13 +71,8 @@ switch $view {
 
     # Drop the library from the port drivers, so that the constraints read
     # at either corner, with whichever library the chip has loaded
-    set file [open $views_dir/tsp_$view.sdc]
-    set sdc [read $file]
-    close $file
-    regsub -all -line {^(set_driving_cell.*) -library \S+} $sdc {\1} sdc
-    set file [open $views_dir/tsp_$view.sdc w]
-    puts -nonewline $file $sdc
-    close $file
+    rewrite $views_dir/tsp_$view.sdc $views_dir/tsp_$view.sdc -all -line \
+      {^(set_driving_cell.*) -library \S+} {\1}
   }
   slow - fast {
     # Read the function constraints without port driving cells, which the
@@ -79,16 +86,9 @@ switch $view {
     # hold one corner, so max RC at slow and min RC at fast are the nominal
     # resistance with the capacitance unit set 12% above or below nominal.
     set scale [dict get {slow 1.12 fast 0.88} $view]
-    set file [open $nominal]
-    set spef [read $file]
-    close $file
-    if {![regsub {\n\*C_UNIT 1 PF\n} $spef "\n*C_UNIT $scale PF\n" spef]} {
+    if {![rewrite $nominal $views_dir/tsp_$view.spef {\n\*C_UNIT 1 PF\n} "\n*C_UNIT $scale PF\n"]} {
       error "views: no nominal capacitance unit in $nominal"
     }
-    set file [open $views_dir/tsp_$view.spef w]
-    puts -nonewline $file $spef
-    close $file
-    unset spef
     read_spef $views_dir/tsp_$view.spef
 
     # Report the corner's slack and write its view

@@ -611,11 +611,11 @@ def main():
     try:
         die, pins = pin_order.read_def(args.def_file)
         def_pins = {}
-        directions = dict(re.findall(r"^\s*- (\S+) \+ NET \S+\s+\+ DIRECTION (\w+)", open(args.def_file).read(), re.M))
+        directions = pin_order.read_directions(args.def_file)
         for name, layer, x, y, half_width, half_height in pins:
             if name not in directions:
                 raise ViewError(f"pin {name} of {args.def_file} has no direction")
-            def_pins[name.replace("\\", "")] = (layer, x, y, half_width, half_height, directions[name].lower())
+            def_pins[name.replace("\\", "")] = (layer, x, y, half_width, half_height, directions[name])
         print(f"views: layout {args.def_file}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
               f"{len(def_pins)} signal pins")
         if "source" in kinds:

@@ -101,7 +101,7 @@ def guard_pin(name, text, guard, counts):
     early = {table: [max(min(values) - guard, 0.0) for values in zip(*(delay[table][1] for delay in delays))]
              for table in ("cell_rise", "cell_fall")}
     first = rewrite(edges[0], late)
-    second = rewrite(edges[-1] if len(edges) == 2 else edges[0], early)
+    second = rewrite(edges[-1], early)
     counts["outputs"] += 1
     output = []
     written = 0

@@ -52,6 +52,13 @@ def read_def(path):
     return die, pins
 
 
+def read_directions(path):
+    """Each pin's direction in a DEF, in lower case."""
+    text = open(path).read()
+    return {name: direction.lower()
+            for name, direction in re.findall(r"^\s*- (\S+) \+ NET \S+\s+\+ DIRECTION (\w+)", text, re.M)}
+
+
 def edge_of(pin, die):
     """The die edge that a pin's shape touches, with its offset along it."""
     name, layer, x, y, half_width, half_height = pin

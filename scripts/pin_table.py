@@ -50,8 +50,7 @@ def main():
 
     # Read pins, directions and budgets
     die, pins = pin_order.read_def(args.def_file)
-    text = open(args.def_file).read()
-    directions = dict(re.findall(r"^\s*- (\S+) \+ NET \S+\s+\+ DIRECTION (\w+)", text, re.M))
+    directions = pin_order.read_directions(args.def_file)
     budgets = {"function": read_budgets(args.func_sdc), "shift": read_budgets(args.shift_sdc)}
     print(f"pin_table: {len(pins)} signal pins in {args.def_file}")
 
@@ -68,7 +67,7 @@ def main():
         entry["bits"].append((offset, int(bit.group(1)) if bit else None))
         entry["layers"].add(layer)
         entry["edges"].add(edge)
-        entry["directions"].add(directions[name].lower())
+        entry["directions"].add(directions[name])
         for mode in ("function", "shift"):
             if name not in budgets[mode]:
                 sys.exit(f"pin_table: FAIL, {name} has no budget in {mode} mode")

@@ -100,3 +100,9 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 2430000
+
+# Release 1.1: power on the workload, about a quarter below release 1.0's
+# 42.2 mW, with the testbench and its cases locked
+[[goal]]
+figure = "power_mw"
+max = 32

@@ -211,19 +211,51 @@ Demodulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
 The demodulator has three stages behind the beat register: differences,
-products and accumulate. Every stage register and every accumulator moves on
-``demod_advance`` and on nothing else. A lane's accumulators form a rotating
-bank of 32/LANES entries for each component. On every step the entry at the
-head takes its sum (or its load in the first instant) and moves to the tail,
-so every accumulator flop is written on every step. A tag travels with each
+products and accumulate. Every stage register and every accumulator moves
+only on a step of ``demod_advance``, the accumulators only on the steps that
+write them. A lane's accumulators form an addressed
+bank of 32/LANES entries for each component. A one-hot write select in each
+lane, a register of the product stage, names the entry that the step in the
+accumulate stage writes. Reset sets it to entry 0. It is set to entry 0 again
+by the first load step of a burst, which is a step whose differences-stage
+tag marks the first instant while the lane's product-stage copy of the tag
+does not, and every other step moves it to the next entry, cyclically. The adder
+reads the selected entry through a multiplexer, and only that entry takes the
+sum (or the load in the first instant). Each entry is therefore clocked on one
+step in 32/LANES, and entry e holds value ``e * LANES + l`` of lane l at burst
+close, whatever the number of steps before the burst. The edge lane has one
+entry, written on the last step of an instant only. A tag travels with each
 beat through the stages and marks the first instant (load) and the last step
-of an instant (the edge lane adds only then). Because loading begins with the
-first instant, the bank position of every value is fixed for the burst
-whatever the number of steps before it.
+of an instant (the edge lane adds only then). Priming and flush steps carry an
+empty tag. The link's ready rules (interface description, West link) keep a
+burst-start packet at least two cycles after a sample beat at LANES = 4, and
+the cycle after a burst-start packet free of transfers at either size, so
+the first priming step of a burst never carries a data tag and every burst's
+first load step follows a step without the load mark.
 
-``demod_advance`` drives the enable of every clock gate of the demodulator and
-accumulators through buffers only, and is itself a flop. Every path that it
-starts therefore ends within one cycle, with no multicycle exception.
+``demod_advance`` is a flop, and the clock gates of the demodulator and
+accumulators are driven by it. A clock gate is driven by ``demod_advance``
+when its enable is one of:
+
+* ``demod_advance`` itself, through buffers and pairs of inverters;
+* the AND of ``demod_advance`` with the output of one register of the gate's
+  own unit (a lane, the edge lane or the differencer), where that register
+  sits behind a gate of the first kind and takes its next state only from
+  registers behind such gates, so that it changes only on steps and follows
+  the step tags. In this design these registers are the lanes' write selects
+  and the edge lane's last-step tag.
+
+No other term, registered or not, takes part in such an enable: not a second
+register and not a port. The enable's logic has exactly these two inputs, it
+is closed while ``demod_advance`` is low, and the register's output opens it
+or closes it while ``demod_advance`` is high. The
+accumulator entries' gates are of the second kind (the write select, and in
+the edge lane the last-step tag); every other gate of the demodulator is of
+the first. Every path that ``demod_advance`` or such a register starts
+is timed in one cycle, and no multicycle or false path may cover a path into
+or out of these registers and enables. The requirement's share counts the
+flops behind gates of either kind. ``make checks`` also reports the share
+behind gates of the first kind alone (24% of the demodulator's flops).
 
 Size parameter
 ~~~~~~~~~~~~~~
@@ -345,12 +377,26 @@ Clocks, reset and modes
      - setup 0.25 ns, hold 0.05 ns, every mode
    * - Derate
      - 5% early and late on cells and nets
+   * - Clock transition
+     - at most 0.18 ns on every pin of the clock network (``set_max_transition -clock_path``)
    * - Corners
      - slow_1p08V_125C (setup and hold), typ_1p20V_25C, fast_1p32V_m40C (hold)
    * - Mode ``func``
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - Mode ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1, reset synchronizer bypassed, every clock gate open
+
+The clock transition limit is set for the slow corner, where transitions are
+longest. Sign-off allows at most 150 ps at clock pins at the typical corner.
+The kit's clock buffers and clock gate have output transitions at the slow
+corner between 1.20 and 1.65 times those at the typical corner over their
+whole tables, so a slow-corner limit of 150 ps x 1.20 = 180 ps keeps every
+clock pin within the typical bar, whatever the buffer's load. The limit
+binds every pin of the clock network (buffer and gate inputs and outputs, and
+the clock pins of flops and SRAMs), not only the sinks, so that no long trunk
+wire slows the edges ahead of the leaves. ``make checks`` reads the transition
+at each of these pins on the final layout in both modes and at all three
+corners, and fails where one is over.
 
 ``rst_core_n`` is active low. Its assertion clears every control flop at once,
 through the asynchronous clear of the reset synchronizer ``tsp_reset_sync``
@@ -373,11 +419,14 @@ Clock gating
 ~~~~~~~~~~~~
 
 The demodulator and accumulator registers (differences, cos/sin lane copies,
-products, accumulators) sit behind ``tsp_clock_gate`` instances (an
-``sg13g2_slgcp_1`` with ``scan_en`` on its test enable) whose enable pin is
-driven by ``demod_advance`` through buffers only. The requirement is 85% of
-those flops, and the design gates all of them. The other registers are gated
-by their own load enables.
+products, the lanes' tag copies and write selects, the control's step tags,
+accumulators) sit behind ``tsp_clock_gate`` instances
+(an ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable) driven by
+``demod_advance`` as the Demodulator pipeline section defines it: the
+accumulator entries' gates through an AND with the lane's write select or the
+edge lane's last-step tag, every other one through buffers only. The
+requirement is 85% of those flops, and the design gates all of them. The
+other registers are gated by their own load enables.
 
 The clock tree is built by the router's tree builder, with clusters of at
 most 8 sinks (the kit's fanout limit) and a skew bound of 0.3 ns. An

@@ -52,6 +52,7 @@ module tsp_config
 
   // Pin stage fields
   logic                      pin_packet;
+  logic [95:0]               packet_data;
   logic [3:0]                opcode;
   logic [7:0]                register_address;
   logic [REGISTER_WIDTH-1:0] register_data;
@@ -106,11 +107,15 @@ module tsp_config
   logic                      step_clk;
   logic [VALUES-1:0]         phase_clk;
 
-  // Decode the packet in the pin register
+  // Decode the packet in the pin register. Sample beats pass the same pin
+  // register, so its bits reach the registers and the queue only with a
+  // packet: the data inputs of about 700 flops then hold still between
+  // packets instead of following every beat.
   assign pin_packet = pin_transfer & pin_cfg;
-  assign opcode = pin_data[OPCODE_LSB +: 4];
-  assign register_address = pin_data[ADDRESS_LSB +: 8];
-  assign register_data = pin_data[REGISTER_WIDTH-1:0];
+  assign packet_data = pin_data & {96{pin_packet}};
+  assign opcode = packet_data[OPCODE_LSB +: 4];
+  assign register_address = packet_data[ADDRESS_LSB +: 8];
+  assign register_data = packet_data[REGISTER_WIDTH-1:0];
   assign register_write = pin_packet & (opcode == OP_REGISTER_WRITE);
   assign register_read = pin_packet & (opcode == OP_REGISTER_READ);
   assign known_opcode = (opcode >= OP_BURST_START) & (opcode <= OP_MEMORY_READ);
@@ -259,18 +264,18 @@ module tsp_config
   assign pin_read = pin_packet & ((opcode == OP_REGISTER_READ) | (opcode == OP_MEMORY_READ));
 
   always_comb begin
-    push_request.memory = pin_data[MEMORY_LSB +: 2];
-    push_request.address = pin_data[ADDRESS_LSB +: ADDRESS_WIDTH];
-    push_request.tag = pin_data[TAG_LSB +: TAG_WIDTH];
+    push_request.memory = packet_data[MEMORY_LSB +: 2];
+    push_request.address = packet_data[ADDRESS_LSB +: ADDRESS_WIDTH];
+    push_request.tag = packet_data[TAG_LSB +: TAG_WIDTH];
     if (opcode == OP_REGISTER_READ) begin
       push_request.kind = REQUEST_REGISTER_READ;
       push_request.data = WORD_WIDTH'(register_value);
     end else if (opcode == OP_MEMORY_WRITE) begin
       push_request.kind = REQUEST_MEMORY_WRITE;
-      push_request.data = pin_data[WORD_WIDTH-1:0];
+      push_request.data = packet_data[WORD_WIDTH-1:0];
     end else begin
       push_request.kind = REQUEST_MEMORY_READ;
-      push_request.data = pin_data[WORD_WIDTH-1:0];
+      push_request.data = packet_data[WORD_WIDTH-1:0];
     end
   end
 

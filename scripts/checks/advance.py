@@ -19,34 +19,190 @@ from clocks import CheckError, check_annotation, timer_inputs  # noqa: E402
 SOURCE = re.compile(r"u_demod_ctrl\.demod_advance(\$|_reg|$)")
 DEMODULATOR = re.compile(r"(g_lane\[\d+\]\.u_lane|u_edge_lane|u_differencer)\.")
 REQUIRED_SHARE = 0.85
+LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
+                       "sg13g2_stdcell_typ_1p20V_25C.lib")
+CONE_LIMIT = 16
+
+# What "driven by demod_advance" admits (specification, Demodulator
+# pipeline): a clock gate's enable is demod_advance itself, through buffers
+# and inverter pairs, or the AND of demod_advance with the output of one
+# register of the gate's own unit that sits behind a gate of the first kind
+# and takes its next state from such step registers alone. No other term,
+# registered or not, may take part in the enable.
 
 
-def advance_gates(design, flop):
-    """Clock gates whose enable the flop drives through buffers and inverter pairs, and what lies on the way."""
-    gates = []
-    others = []
-    inverted_gates = []
-    path_nets = set()
-    path_cells = set()
-    pending = [(design.pin_net(flop, "Q"), False)]
-    while pending:
-        net, inverted = pending.pop()
-        if net in path_nets:
+def liberty_functions(path=LIBERTY):
+    """Boolean function of each single-output combinational cell, {cell: (output, inputs, code)}."""
+    functions = {}
+    cell = None
+    pin = None
+    outputs = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                if cell and len(outputs) == 1:
+                    functions[cell] = outputs.popitem()
+                cell, pin, outputs = match.group(1), None, {}
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                outputs[pin] = match.group(1)
+    if cell and len(outputs) == 1:
+        functions[cell] = outputs.popitem()
+    compiled = {}
+    for cell, (output, text) in functions.items():
+        if re.search(r"\b(IQ|IQN|int_\w+|CLK)\b", text):
             continue
-        path_nets.add(net)
+        inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+        code = text.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
+        compiled[cell] = (output, inputs, compile(code.strip(), cell, "eval"))
+    if not compiled:
+        raise netlist.NetlistError(f"no cell function read from {path}")
+    return compiled
+
+
+def enable_cone(design, functions, net):
+    """The logic in front of an enable: (leaves {net: (kind, instance)}, cells in evaluation order)."""
+    leaves = {}
+    order = []
+    seen = set()
+
+    def visit(net):
+        if net in seen:
+            return
+        seen.add(net)
+        if net in ("1'b0", "1'b1"):
+            leaves[net] = ("constant", net)
+            return
+        driver = design.drivers.get(net)
+        if driver is None:
+            leaves[net] = ("input or undriven net", net)
+            return
+        instance, pin = driver
+        cell = design.cells[instance]
+        if netlist.FLOP.match(cell):
+            leaves[net] = ("flop", instance)
+            return
+        if cell not in functions or functions[cell][0] != pin:
+            leaves[net] = ("cell", instance)
+            return
+        if len(order) >= CONE_LIMIT:
+            raise netlist.NetlistError(f"the logic in front of {net} has over {CONE_LIMIT} cells")
+        for input_pin in functions[cell][1]:
+            visit(design.pin_net(instance, input_pin))
+        order.append(instance)
+
+    visit(net)
+    return leaves, order
+
+
+def evaluate(design, functions, order, net, values):
+    """Value of net with the cone's leaves set as in values {net: bool}."""
+    values = dict(values)
+    values.setdefault("1'b0", False)
+    values.setdefault("1'b1", True)
+    for instance in order:
+        output, inputs, code = functions[design.cells[instance]]
+        scope = {pin: values[design.pin_net(instance, pin)] for pin in inputs}
+        values[design.pin_net(instance, output)] = bool(eval(code, {}, scope))
+    return values[net]
+
+
+def reached_gates(design, flop):
+    """Clock gates whose enable the flop reaches through any logic, and the other loads it reaches."""
+    gates = set()
+    others = []
+    pending = [design.pin_net(flop, "Q")]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
         for instance, pin in design.loads.get(net, []):
             cell = design.cells[instance]
-            if netlist.BUFFER.match(cell):
-                path_cells.add(instance)
-                pending.append((design.pin_net(instance, "X"), inverted))
-            elif netlist.INVERTER.match(cell):
-                path_cells.add(instance)
-                pending.append((design.pin_net(instance, "Y"), not inverted))
-            elif cell == netlist.CLOCK_GATE and pin == "GATE":
-                (inverted_gates if inverted else gates).append(instance)
-            else:
+            if cell == netlist.CLOCK_GATE and pin == "GATE":
+                gates.add(instance)
+            elif netlist.FLOP.match(cell) or cell == netlist.CLOCK_GATE or cell == netlist.SRAM:
                 others.append((instance, pin))
-    return gates, inverted_gates, others, path_nets, path_cells
+            else:
+                for output, direction in design.pins[cell].items():
+                    if direction == "OUTPUT":
+                        pending.append(design.pin_net(instance, output))
+    return sorted(gates), others
+
+
+def judge_enable(design, functions, gate, flop, local_flops):
+    """Why a gate's enable is not one that demod_advance drives, or None, and the cone's cells."""
+    enable = design.pin_net(gate, "GATE")
+    leaves, order = enable_cone(design, functions, enable)
+    advance = design.pin_net(flop, "Q")
+    if advance not in leaves:
+        return "demod_advance does not reach it", order, None
+    others = {net: leaf for net, leaf in leaves.items() if net != advance}
+    unregistered = [f"{kind} {name}" for kind, name in others.values() if kind != "flop"]
+    if unregistered:
+        return f"a term that is not a register output: {unregistered[0]}", order, None
+    if len(others) > 1:
+        return f"{len(others)} register terms besides demod_advance", order, None
+    if not others:
+        if evaluate(design, functions, order, enable, {advance: True}) and \
+           not evaluate(design, functions, order, enable, {advance: False}):
+            return None, order, None
+        return "enable is demod_advance inverted", order, None
+    (local_net, (_, local)), = others.items()
+    if group_name(local) != group_name(gate):
+        return f"register term {local} is not of the gate's unit", order, None
+    if local not in local_flops:
+        return f"register term {local} does not move on demod_advance alone", order, None
+    inputs, _ = enable_cone(design, functions, design.pin_net(local, "D"))
+    foreign = [f"{kind} {name}" for kind, name in inputs.values()
+               if kind != "constant" and not (kind == "flop" and name in local_flops)]
+    if foreign:
+        return f"register term {local} takes its next state from {foreign[0]}, not from step registers", order, None
+    table = {(a, b): evaluate(design, functions, order, enable, {advance: a, local_net: b})
+             for a in (False, True) for b in (False, True)}
+    if table[(False, False)] or table[(False, True)]:
+        return "enable is open with demod_advance low", order, None
+    if table[(True, False)] == table[(True, True)]:
+        return f"register term {local} does not change the enable", order, None
+    return None, order, local
+
+
+def advance_gates(design, flop, functions):
+    """Gates driven by demod_advance as the specification admits them, in two rounds: plain
+    enables first, then ANDs with a register behind one of those gates."""
+    reached, others = reached_gates(design, flop)
+    plain = []
+    qualified = []
+    refused = []
+    path_cells = set()
+    judged = {}
+    for gate in reached:
+        judged[gate] = judge_enable(design, functions, gate, flop, set())
+        if judged[gate][0] is None:
+            plain.append(gate)
+            path_cells.update(judged[gate][1])
+    local_flops = set()
+    for gate in plain:
+        local_flops.update(clocked_flops(design, gate))
+    for gate in reached:
+        if gate in plain:
+            continue
+        reason, order, local = judge_enable(design, functions, gate, flop, local_flops)
+        if reason is None:
+            qualified.append(gate)
+            path_cells.update(order)
+        else:
+            refused.append((gate, reason))
+    path_nets = {design.pin_net(flop, "Q")} | {design.pin_net(cell, pin) for cell in path_cells
+                                                for pin in design.connections[cell]}
+    return plain, qualified, refused, others, path_nets, path_cells
 
 
 def clocked_flops(design, gate):
@@ -82,9 +238,16 @@ def structure(design):
     flop = sources[0]
     print(f"advance: source flop {flop}", flush=True)
 
-    gates, inverted_gates, others, path_nets, path_cells = advance_gates(design, flop)
-    print(f"advance: {len(gates)} clock gate enables reached through {len(path_cells)} buffers and inverters, "
-          f"{len(inverted_gates)} reached inverted, {len(others)} other loads", flush=True)
+    functions = liberty_functions()
+    plain, qualified, refused, others, path_nets, path_cells = advance_gates(design, flop, functions)
+    gates = plain + qualified
+    print(f"advance: {len(plain)} clock gates enabled by demod_advance through buffers, {len(qualified)} by "
+          f"demod_advance AND a local register, {len(refused)} reached with another enable, "
+          f"{len(others)} other loads reached", flush=True)
+    for gate, reason in refused[:5]:
+        print(f"advance: {gate}/GATE is not driven as admitted: {reason}")
+    if len(refused) > 5:
+        print(f"advance: and {len(refused) - 5} more gates not driven as admitted")
     if not gates:
         raise netlist.NetlistError("demod_advance reaches no clock gate enable")
 
@@ -100,11 +263,16 @@ def structure(design):
     print("advance: group                 flops  behind advance gates")
     for group in sorted(totals):
         print(f"advance: {group:20s} {totals[group]:6d} {behind[group]:6d}")
+    plain_gated = set()
+    for gate in plain:
+        plain_gated.update(clocked_flops(design, gate))
+    plain_share = sum(1 for name in demodulator if name in plain_gated) / len(demodulator)
+    print(f"advance: {100 * plain_share:.1f}% of them behind gates enabled by demod_advance alone")
     share = sum(behind.values()) / len(demodulator)
     print(f"advance: {sum(behind.values())} of {len(demodulator)} demodulator and accumulator flops "
-          f"({100 * share:.1f}%) sit behind gates enabled by demod_advance, {100 * REQUIRED_SHARE:.0f}% required",
+          f"({100 * share:.1f}%) sit behind gates driven by demod_advance, {100 * REQUIRED_SHARE:.0f}% required",
           flush=True)
-    return flop, gates, share, path_nets, path_cells
+    return flop, gates, share, path_nets, path_cells, refused
 
 
 def exceptions(paths, design, flop, gates, path_nets, path_cells):
@@ -204,12 +372,15 @@ def main():
     print(f"advance: reading {args.netlist}", flush=True)
     try:
         design = netlist.Netlist(args.netlist)
-        flop, gates, share, path_nets, path_cells = structure(design)
+        flop, gates, share, path_nets, path_cells, refused = structure(design)
     except (OSError, netlist.NetlistError) as error:
         print(f"advance: FAIL, {error}")
         return 1
-    passed = share >= REQUIRED_SHARE
-    if not passed:
+    passed = share >= REQUIRED_SHARE and not refused
+    if refused:
+        print(f"advance: {len(refused)} clock gates that demod_advance reaches have an enable that the "
+              f"specification does not admit")
+    if share < REQUIRED_SHARE:
         print(f"advance: share {100 * share:.1f}% is under {100 * REQUIRED_SHARE:.0f}%")
 
     sdc_files = sorted(set(path for pattern in args.sdc for path in glob.glob(pattern)))

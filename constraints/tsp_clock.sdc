@@ -9,3 +9,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# Clock transition at the slow corner, derived in the specification's
+# clocking section from the typical-corner bar on clock pins
+set_max_transition 0.18 -clock_path [get_clocks clk_core]

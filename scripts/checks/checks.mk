@@ -106,6 +106,15 @@ checks-selftest:
 	$(PYTHON) tests/checks/clocks_far_buffer.py $(DEF) $(SELFTEST_DIR)/clocks_far_buffer.def
 	$(call must_fail,clocks_far_buffer,$(PYTHON) $(CHECKS)/clocks.py --def $(SELFTEST_DIR)/clocks_far_buffer.def \
 	  --timer '$(CHECK_TIMER)' --folder $(SELFTEST_DIR)/clocks_far_buffer --jobs 3,spread .* is over 0.6 ns)
+	$(PYTHON) tests/checks/clocks_weak_leaf.py $(DEF) $(SELFTEST_DIR)/clocks_weak_leaf.def \
+	  --pins $(SELFTEST_DIR)/clocks_weak_leaf.pins
+	$(call must_fail,clocks_weak_leaf,$(PYTHON) $(CHECKS)/clocks.py --def $(SELFTEST_DIR)/clocks_weak_leaf.def \
+	  --timer '$(CHECK_TIMER)' --folder $(SELFTEST_DIR)/clocks_weak_leaf --jobs 3,slew FAIL)
+	@for run in func_slow func_typ func_fast shift_slow shift_typ shift_fast; do \
+	  awk -F'\t' 'NR == FNR { planted[$$1]; count++; next } $$1 in planted { found++ } \
+	    END { exit count == 0 || found != count }' $(SELFTEST_DIR)/clocks_weak_leaf.pins \
+	    $(SELFTEST_DIR)/clocks_weak_leaf/$$run/slew_over.tsv || \
+	    { echo "selftest: clocks did not find every pin of the weak leaf net over the limit in $$run"; exit 1; }; done
 	$(KLAYOUT_PYTHON) tests/checks/layout_bad.py $(DEF) $(SELFTEST_DIR)/layout_bad.def $(SELFTEST_DIR)/layout_bad.gds
 	$(call must_fail,layout_bad,$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(SELFTEST_DIR)/layout_bad.def \
 	  --gds $(SELFTEST_DIR)/layout_bad.gds,outline ratio|wrong side|not empty|spacing errors)

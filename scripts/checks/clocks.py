@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Clock arrival, skew, insertion delay and utilization"""
+"""Clock arrival, skew, slew, insertion delay and utilization"""
 
 import argparse
 import glob
+import math
 import os
 import re
 import shlex
@@ -10,10 +11,15 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import sdc_exceptions
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+GATE = "sg13g2_slgcp_1"
 MAX_SKEW = 0.6
+ROLES = ("buffer", "inverter", "gate", "sink")
+LISTED_OVER = 10
 
 # Liberty corners: standard cells and SRAM
 CORNERS = {
@@ -62,12 +68,80 @@ def timer_inputs(def_file, spef_dir, role):
             "CHECK_SPEF": find_spef(spef_dir, role), "CHECK_RC": os.path.join(PLATFORM, "setRC.tcl")}
 
 
+def slew_limits(sdc):
+    """Transition limits in an SDC and the files it sources, with the variables that they set."""
+    limits = []
+    variables = {}
+    pending = [sdc]
+    while pending:
+        path = pending.pop(0)
+        if not os.path.exists(path):
+            raise CheckError(f"no file {path} for the constraints of {sdc}")
+        for words in sdc_exceptions.commands(open(path).read()):
+            if words[0] == "set" and len(words) == 3:
+                variables[words[1]] = words[2]
+            elif words[0] == "source":
+                if len(words) != 2 or "$" in words[1] or "[" in words[1]:
+                    raise CheckError(f"cannot follow '{' '.join(words)}' in {path}")
+                pending.append(sdc_exceptions.unwrap(words[1]))
+            elif words[0] == "set_max_transition" and "-data_path" not in words:
+                values = [word for word in words[1:] if not word.startswith("-")]
+                if len(values) != 2:
+                    raise CheckError(f"cannot read '{' '.join(words)}' in {path}")
+                value = sdc_exceptions.unwrap(values[0])
+                if value.startswith("$"):
+                    value = sdc_exceptions.unwrap(variables.get(value[1:].strip("{}"), value))
+                try:
+                    limit = float(value)
+                except ValueError:
+                    raise CheckError(f"cannot read the limit of '{' '.join(words)}' in {path}")
+                edges = [edge for edge in ("rise", "fall") if f"-{edge}" in words] or ["rise", "fall"]
+                limits.append({"objects": values[1], "edges": edges, "limit": limit, "file": path,
+                               "clock path": "-clock_path" in words})
+    return limits, variables
+
+
+def clock_limit(sdc, clock):
+    """The tightest limit on the clock paths of one clock, rising and falling, and the file that sets it."""
+    limits, variables = slew_limits(sdc)
+    found = {}
+    for item in limits:
+        named = sdc_exceptions.Objects(clocks={clock}).named_by(item["objects"], variables)
+        if named is None and item["clock path"]:
+            raise CheckError(f"cannot tell the clocks of set_max_transition -clock_path {item['objects']} "
+                             f"in {item['file']}")
+        for edge in item["edges"] if named else ():
+            found[edge] = min(found.get(edge, (item["limit"], item["file"])), (item["limit"], item["file"]))
+    if set(found) != {"rise", "fall"}:
+        raise CheckError(f"no set_max_transition -clock_path for {clock} in {sdc} and the files it sources")
+    return found["rise"][0], found["fall"][0], found["rise"][1]
+
+
+def judge_slews(result, limits):
+    """Worst slew of a session, and every pin over its limit, worst first, also written to its folder."""
+    pins = []
+    for (clock, pin), (kind, cell, rise, fall) in result["slews"].items():
+        rise_limit, fall_limit = limits[clock]
+        limit = f"{rise_limit} ns" if rise_limit == fall_limit else f"{rise_limit} ns rising, {fall_limit} ns falling"
+        pins.append({"slew": max(rise, fall), "over": rise > rise_limit or fall > fall_limit, "pin": pin,
+                     "kind": kind, "cell": cell, "rise": rise, "fall": fall, "limit": limit})
+    pins.sort(key=lambda item: item["slew"], reverse=True)
+    result["worst slew"] = pins[0]
+    result["over slew"] = [item for item in pins if item["over"]]
+    result["over file"] = os.path.join(result["folder"], "slew_over.tsv")
+    with open(result["over file"], "w") as stream:
+        for item in result["over slew"]:
+            stream.write(f"{item['pin']}\t{item['kind']}\t{item['cell']}\t{item['rise']}\t{item['fall']}\t"
+                         f"{item['limit']}\n")
+
+
 def session(args, mode, role):
     folder = os.path.join(args.folder, f"{mode}_{role}")
     os.makedirs(folder, exist_ok=True)
     report = os.path.join(folder, "arrivals.tsv")
-    if os.path.exists(report):
-        os.remove(report)
+    for old in (report, os.path.join(folder, "slew_over.tsv")):
+        if os.path.exists(old):
+            os.remove(old)
     environment = dict(os.environ, CHECK_SDC=MODES[mode], CHECK_OUT=report)
     environment.update(timer_inputs(args.def_file, args.spef_dir, role))
     log_path = os.path.join(folder, "clocks.log")
@@ -80,28 +154,68 @@ def session(args, mode, role):
     if result.returncode != 0 or not os.path.exists(report):
         raise CheckError(f"{mode} {role}: the timing session ended with {result.returncode}, see {log_path}")
     check_annotation(log_path, environment["CHECK_SPEF"])
-    return read_report(report, mode, role, environment["CHECK_SPEF"])
+    result = read_report(report, mode, role, environment["CHECK_SPEF"])
+    check_network(result, report)
+    result["folder"] = folder
+    return result
 
 
 def read_report(path, mode, role, spef):
     areas = {}
     flops = []
     memories = []
+    gates = None
+    clocks = []
+    slews = {}
     for line in open(path):
         words = line.rstrip("\n").split("\t")
-        if words[0] == "area":
+        if words[0] == "area" and len(words) == 3:
             areas[words[1]] = float(words[2])
-        elif words[0] == "pin":
+        elif words[0] == "pin" and len(words) == 4:
             try:
                 arrival = float(words[2])
             except ValueError:
                 raise CheckError(f"{mode} {role}: no clock arrival at {words[1]}")
             (memories if words[3] == SRAM else flops).append((words[1], arrival))
+        elif words[0] == "gates" and len(words) == 2 and words[1].isdigit():
+            gates = int(words[1])
+        elif words[0] == "clock" and len(words) == 2:
+            clocks.append(words[1])
+        elif words[0] == "slew" and len(words) == 7 and words[1] in clocks:
+            clock, pin, kind, cell = words[1:5]
+            if kind not in ROLES:
+                raise CheckError(f"{mode} {role}: {clock} reaches {pin} of {cell}, which is no buffer, inverter, "
+                                 f"clock gate or register clock pin")
+            try:
+                rise, fall = float(words[5]), float(words[6])
+            except ValueError:
+                rise = fall = math.nan
+            if not (math.isfinite(rise) and math.isfinite(fall)):
+                raise CheckError(f"{mode} {role}: no slew at {pin}")
+            slews[(clock, pin)] = (kind, cell, rise, fall)
         else:
             raise CheckError(f"{mode} {role}: unread line in {path}: {line.strip()}")
     if not flops or len(memories) != 4 or set(areas) != {"core", "cells", "macros"}:
         raise CheckError(f"{mode} {role}: {len(flops)} register and {len(memories)} SRAM clock pins in {path}")
-    return {"mode": mode, "role": role, "flops": flops, "memories": memories, "areas": areas, "spef": spef}
+    return {"mode": mode, "role": role, "flops": flops, "memories": memories, "areas": areas, "spef": spef,
+            "gates": gates, "clocks": clocks, "slews": slews}
+
+
+def check_network(result, path):
+    """The traced clock network must reach every register clock pin and every clock gate."""
+    label = f"{result['mode']} {result['role']}"
+    if not result["clocks"] or result["gates"] is None:
+        raise CheckError(f"{label}: no clock network in {path}")
+    sinks = {pin for (_, pin), (kind, _, _, _) in result["slews"].items() if kind == "sink"}
+    registers = {pin for pin, _ in result["flops"] + result["memories"]}
+    for missing, where in ((registers - sinks, "off the traced clock network"), (sinks - registers, "not registers")):
+        if missing:
+            raise CheckError(f"{label}: {len(missing)} clock pins {where}, such as {sorted(missing)[0]}")
+    gate_pins = [pin for (_, pin), (kind, cell, _, _) in result["slews"].items() if kind == "gate" and cell == GATE]
+    gate_cells = {pin.rsplit("/", 1)[0] for pin in gate_pins}
+    if len(gate_cells) != result["gates"] or len(gate_pins) != 2 * result["gates"]:
+        raise CheckError(f"{label}: {len(gate_pins)} pins of {len(gate_cells)} clock gates on the network, "
+                         f"{result['gates']} {GATE} in the layout")
 
 
 def main():
@@ -156,12 +270,48 @@ def main():
     print(f"clocks: utilization {utilization:.1f}% ({areas['cells']:.0f} um2 of cells and {areas['macros']:.0f} um2 "
           f"of macros over a core of {areas['core']:.0f} um2)")
 
+    # Clock path transition limits of the SDC that each session read
+    limits = {}
+    for mode, sdc in MODES.items():
+        for clock in sorted({clock for result in results if result["mode"] == mode for clock in result["clocks"]}):
+            try:
+                rise, fall, source = clock_limit(sdc, clock)
+            except CheckError as error:
+                print(f"clocks: FAIL, {mode}: {error}")
+                return 1
+            limits.setdefault(mode, {})[clock] = (rise, fall)
+            values = f"{rise} ns" if rise == fall else f"{rise} ns rising, {fall} ns falling"
+            print(f"clocks: {mode} slew limit on the {clock} clock network {values}, set in {source}")
+
+    # Table of slews, one row a mode and corner
+    print("clocks: mode   corner   pins  worst ns  over  worst at")
+    for result in results:
+        judge_slews(result, limits[result["mode"]])
+        top = result["worst slew"]
+        print(f"clocks: {result['mode']:6s} {result['role']:6s} {len(result['slews']):6d} {top['slew']:9.3f} "
+              f"{len(result['over slew']):5d}  {top['pin']} ({top['cell']})")
+    for result in results:
+        label = f"{result['mode']} {result['role']}"
+        for item in result["over slew"][:LISTED_OVER]:
+            print(f"clocks: {label} slew {item['slew']:.3f} ns is over {item['limit']} at {item['pin']} "
+                  f"({item['cell']})")
+        if len(result["over slew"]) > LISTED_OVER:
+            print(f"clocks: {label} and {len(result['over slew']) - LISTED_OVER} more pins over the limit, "
+                  f"all in {result['over file']}")
+
     over = [result for result in results if result["spread"] > MAX_SKEW]
     for result in over:
         print(f"clocks: {result['mode']} {result['role']} spread {result['spread']:.3f} ns is over {MAX_SKEW} ns")
-    print(f"clocks: {'FAIL' if over else 'PASS'}, worst spread {worst['spread']:.3f} ns "
+    print(f"clocks: spread {'FAIL' if over else 'PASS'}, worst {worst['spread']:.3f} ns "
           f"({worst['mode']} {worst['role']}), limit {MAX_SKEW} ns")
-    return 1 if over else 0
+    slowest = max(results, key=lambda result: result["worst slew"]["slew"])
+    over_slew = sum(len(result["over slew"]) for result in results)
+    print(f"clocks: slew {'FAIL' if over_slew else 'PASS'}, worst {slowest['worst slew']['slew']:.3f} ns at "
+          f"{slowest['worst slew']['pin']} ({slowest['mode']} {slowest['role']}), {over_slew} pins over the limit "
+          f"in all modes and corners")
+    failed = bool(over) or bool(over_slew)
+    print(f"clocks: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -158,3 +158,88 @@ the same way, by working the case that could break them.
        The input paths are timed with the specification's budgets in both
        modes.
      - sign-off timing, ``afe_*`` input paths
+
+Addressed accumulator bank
+--------------------------
+
+Release 1.1 replaced each lane's rotating bank by an addressed bank, whose
+entries are clocked only on the steps that write them, and isolated the
+configuration's data inputs. The change was reviewed like the plan, by a
+reviewer who had only the requirements and the changed sections of the
+specification and RTL. The reviewer compared the new lanes with those of
+release 1.0 in simulation, on random step and tag sequences from the
+demodulator control, with abandoned bursts at every beat count, resets at
+random points and both sizes (about 54,000 closed bursts), and found no
+difference within the interface's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - Only 24% of the demodulator's flops sit behind gates enabled by
+       ``demod_advance`` alone. The 85% share of the requirement on the
+       global advance holds only under a stated reading of "driven by".
+     - serious
+     - The Demodulator pipeline section states the reading: the AND of
+       ``demod_advance`` with one step register of the gate's own unit, and
+       nothing else. The advance check evaluates every enable that
+       ``demod_advance`` reaches and reports both shares.
+     - ``make checks`` (checks-advance: 100%, 24% plain); bad input
+       ``advance_unregistered_term.py``
+   * - AR-2
+     - The first wording admitted any register of the unit behind a plain
+       advance gate, such as one loaded from a configuration bit, which
+       could stop the entries while ``demod_advance`` pulses and still count
+       toward the share.
+     - minor
+     - The register must take its next state only from registers behind
+       plain advance gates. The check follows the register's input logic.
+     - ``make checks``; bad input ``advance_foreign_select.py``
+   * - AR-3
+     - The write select returns to entry 0 only on a load step that follows
+       a step without the load mark. With ``afe_ready`` ignored at LANES = 4,
+       a burst-start packet taken in the cycle after a beat gave the first
+       priming step the old burst's load tag, and every entry of the new
+       burst was misplaced. The rotating bank was right there.
+     - minor
+     - No RTL change. The interface's ready rules exclude the case
+       (``afe_ready`` is low in the cycle after each beat at LANES = 4 and
+       after each burst-start packet), and the specification now states the
+       dependence.
+     - ``make bench`` and ``make bench-lanes4``, ``test=framing`` (new
+       burst after 0, 1, 30 and 255 beats)
+   * - AR-4
+     - The specification left out the write select's reset value, which two
+       tags the first load step compares, and the tag registers among the
+       gated demodulator flops.
+     - remark
+     - Added to the Demodulator pipeline and Clock gating sections.
+     - ``test=reset`` (reset in mid-burst, first burst after reset)
+   * - AR-5
+     - Timing: the AND puts a gate between a flop on a gated clock, which
+       launches late, and the gate's enable, which the gate checks early.
+     - remark
+     - Timed as any other path in one cycle. No exception covers it.
+     - sign-off slack (clock gating checks); ``make checks`` (advance
+       enable timing)
+   * - AR-6
+     - The configuration's isolation: every consumer of the isolated bits is
+       qualified by the packet strobe in the same cycle, or loaded only with
+       a packet, so no register, queue entry or readback word can change.
+     - none found
+     - Kept.
+     - ``test=config``, ``test=memory``
+   * - AR-7
+     - Outside the change: a sample beat in the cycle right after a
+       burst-start packet is counted before the burst opens, and the burst
+       gets one data step less.
+     - none found
+     - Excluded by the interface's rule that ``afe_ready`` is low in the
+       cycle after a burst-start packet, unchanged from release 1.0.
+     - ``test=framing``

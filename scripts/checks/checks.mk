@@ -99,6 +99,9 @@ checks-selftest:
 	$(PYTHON) tests/checks/advance_unregistered_term.py $(CHECK_SYNTH_NETLIST) $(SELFTEST_DIR)/advance_unregistered_term.v
 	$(call must_fail,advance_unregistered_term,$(PYTHON) $(CHECKS)/advance.py --netlist $(SELFTEST_DIR)/advance_unregistered_term.v \
 	  --sdc $(CHECK_SDC_FILES) --folder $(SELFTEST_DIR)/advance_unregistered_term,not driven as admitted: a term that is not a register output)
+	$(PYTHON) tests/checks/advance_foreign_select.py $(CHECK_SYNTH_NETLIST) $(SELFTEST_DIR)/advance_foreign_select.v
+	$(call must_fail,advance_foreign_select,$(PYTHON) $(CHECKS)/advance.py --netlist $(SELFTEST_DIR)/advance_foreign_select.v \
+	  --sdc $(CHECK_SDC_FILES) --folder $(SELFTEST_DIR)/advance_foreign_select,takes its next state from .*not from step registers)
 	$(call must_fail,advance_multicycle,$(PYTHON) $(CHECKS)/advance.py --netlist $(NETLIST) \
 	  --sdc $(CHECK_SDC_FILES) tests/checks/advance_multicycle.sdc --timing-sdc tests/checks/advance_multicycle.sdc \
 	  --def $(DEF) --timer '$(CHECK_TIMER)' --folder $(SELFTEST_DIR)/advance_multicycle,covers the advance paths)

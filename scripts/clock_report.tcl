@@ -266,7 +266,21 @@ while {[llength $pending] > 0} {
           lappend other_loads "[base_name $inst]/$pin"
         }
       }
-      default { lappend other_loads "[base_name $inst]/$pin" }
+      flop - sram { lappend other_loads "[base_name $inst]/$pin" }
+      default {
+        # An AND in front of a gate's enable, with the gate's local register
+        set through 0
+        foreach load [[output_net $inst] getITerms] {
+          if {[kind [$load getInst]] eq "gate" && [[$load getMTerm] getName] eq "GATE"} {
+            set through 1
+          }
+        }
+        if {$through} {
+          lappend pending [list [output_net $inst] $inverted]
+        } else {
+          lappend other_loads "[base_name $inst]/$pin"
+        }
+      }
     }
   }
 }
@@ -280,12 +294,9 @@ if {[llength $advance_gates] == 0} {
 
 # Distance from each gate to the flops that it clocks
 puts "advance: distances are Manhattan, from cell centre to cell centre"
-set distances {}
-set worst_gates {}
-set flop_count 0
-foreach gate [lsort -command {apply {{a b} {string compare [base_name $a] [base_name $b]}}} $advance_gates] {
+proc gate_distances {gate} {
   lassign [centre $gate] gate_x gate_y
-  set gate_distances {}
+  set distances {}
   set buffers 0
   set pending [list [output_net $gate]]
   set seen [dict create]
@@ -303,32 +314,54 @@ foreach gate [lsort -command {apply {{a b} {string compare [base_name $a] [base_
         }
         flop {
           lassign [centre $inst] x y
-          lappend gate_distances [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+          lappend distances [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         }
       }
     }
   }
-  if {[llength $gate_distances] == 0} {
-    puts "advance: [base_name $gate] clocks no flop"
-    continue
+  list $distances $buffers
+}
+
+proc summarize {label gates print} {
+  set distances {}
+  set worst_gates {}
+  set flop_count 0
+  set buffer_count 0
+  foreach gate [lsort -command {apply {{a b} {string compare [base_name $a] [base_name $b]}}} $gates] {
+    lassign [gate_distances $gate] gate_distances buffers
+    incr buffer_count $buffers
+    if {[llength $gate_distances] == 0} {
+      puts "$label: [base_name $gate] clocks no flop"
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}$gate_distances]
+    lappend worst_gates [list [base_name $gate] $worst]
+    lappend distances {*}$gate_distances
+    incr flop_count [llength $gate_distances]
+    if {$print} {
+      lassign [centre $gate] gate_x gate_y
+      puts [format "%s: %-48s at %6.0f %5.0f um, %3d flops, %d buffers, worst %6.1f mean %6.1f um" $label \
+        [base_name $gate] $gate_x $gate_y [llength $gate_distances] $buffers $worst [mean $gate_distances]]
+    }
   }
-  set worst [tcl::mathfunc::max {*}$gate_distances]
-  lappend worst_gates [list [base_name $gate] $worst]
-  lappend distances {*}$gate_distances
-  incr flop_count [llength $gate_distances]
-  puts [format "advance: %-48s at %6.0f %5.0f um, %3d flops, %d buffers, worst %6.1f mean %6.1f um" \
-    [base_name $gate] $gate_x $gate_y [llength $gate_distances] $buffers $worst [mean $gate_distances]]
+  if {$flop_count == 0} {
+    error "$label: the gates clock no flop"
+  }
+  set worst_gates [lsort -real -index 1 $worst_gates]
+  set per_gate [lmap item $worst_gates { lindex $item 1 }]
+  puts [format "%s: %d flops behind %d gates through %d buffers, distance gate to flop worst %.1f mean %.1f um,\
+    worst of a gate median %.1f um" $label $flop_count [llength $worst_gates] $buffer_count \
+    [tcl::mathfunc::max {*}$distances] [mean $distances] [lindex $per_gate [expr {[llength $per_gate] / 2}]]]
+  puts [format "%s: farthest flop %.1f um from %s" $label [lindex $worst_gates end 1] [lindex $worst_gates end 0]]
+  foreach limit {50 100 200} {
+    set over [llength [lmap distance $distances { if {$distance > $limit} { set distance } else continue }]]
+    puts "$label: flops over $limit um from their gate $over"
+  }
 }
-if {$flop_count == 0} {
-  error "advance: the gates clock no flop"
+
+summarize advance $advance_gates 1
+set entry_gates [lmap gate $advance_gates { if {[regexp {\.g_entry\[} [base_name $gate]]} { set gate } else continue }]
+if {[llength $entry_gates] > 0} {
+  summarize entries $entry_gates 0
 }
-set worst_gates [lsort -real -index 1 $worst_gates]
-set per_gate [lmap item $worst_gates { lindex $item 1 }]
-puts [format "advance: %d flops behind %d gates, distance gate to flop worst %.1f mean %.1f um,\
-  worst of a gate median %.1f um" $flop_count [llength $worst_gates] [tcl::mathfunc::max {*}$distances] \
-  [mean $distances] [lindex $per_gate [expr {[llength $per_gate] / 2}]]]
-puts [format "advance: farthest flop %.1f um from %s" [lindex $worst_gates end 1] [lindex $worst_gates end 0]]
-foreach limit {50 100 200} {
-  set over [llength [lmap distance $distances { if {$distance > $limit} { set distance } else continue }]]
-  puts "advance: flops over $limit um from their gate $over"
-}
+summarize gates [dict keys $gate_level] 0

@@ -27,6 +27,7 @@ UNIT = re.compile(r"^(g_lane\[\d+\]\.u_lane|u_\w+)\.")
 ENTRY = re.compile(r"^g_lane\[\d+\]\.u_lane\.g_entry\[")
 LANE = re.compile(r"^g_lane\[\d+\]\.u_lane\.")
 
+GATED = set()
 CLASSES = ["flops", "clock gates", "clock tree", "combinational", "SRAMs", "fill"]
 PARTS = [
     ("lane accumulator entry flops", lambda name, kind: kind == "flops" and ENTRY.match(name)),
@@ -34,7 +35,8 @@ PARTS = [
     ("configuration flops", lambda name, kind: kind == "flops" and name.startswith("u_config.")),
     ("snapshot flops", lambda name, kind: kind == "flops" and name.startswith("u_snapshot.")),
     ("all other flops", lambda name, kind: kind == "flops"),
-    ("clock tree buffers and inverters", lambda name, kind: kind == "clock tree"),
+    ("clock tree ahead of the gates", lambda name, kind: kind == "clock tree" and name not in GATED),
+    ("clock tree behind the gates", lambda name, kind: kind == "clock tree"),
     ("clock gates", lambda name, kind: kind == "clock gates"),
     ("logic cells, data buffers and inverters", lambda name, kind: kind == "combinational"),
     ("SRAMs", lambda name, kind: kind == "SRAMs"),
@@ -67,29 +69,29 @@ def read_power(path):
 
 
 def clock_tree(design):
-    """Buffers and inverters of the clock network, and its gates."""
+    """Buffers and inverters of the clock network, those behind a gate, and its gates."""
     port_net = design.net(CLOCK_PORT)
     tree = set()
+    gated = set()
     gates = set()
-    pending = [port_net]
+    pending = [(port_net, False)]
     seen = set()
     while pending:
-        net = pending.pop()
+        net, behind = pending.pop()
         if net is None or net in seen:
             continue
         seen.add(net)
         for instance, pin in design.loads.get(net, []):
             cell = design.cells[instance]
-            if netlist.BUFFER.match(cell):
+            if netlist.BUFFER.match(cell) or netlist.INVERTER.match(cell):
                 tree.add(instance)
-                pending.append(design.pin_net(instance, "X"))
-            elif netlist.INVERTER.match(cell):
-                tree.add(instance)
-                pending.append(design.pin_net(instance, "Y"))
+                if behind:
+                    gated.add(instance)
+                pending.append((design.pin_net(instance, "X" if netlist.BUFFER.match(cell) else "Y"), behind))
             elif cell == netlist.CLOCK_GATE and pin == "CLK":
                 gates.add(instance)
-                pending.append(design.pin_net(instance, "GCLK"))
-    return tree, gates
+                pending.append((design.pin_net(instance, "GCLK"), True))
+    return tree, gated, gates
 
 
 def classify(name, cell, tree, gates):
@@ -125,10 +127,11 @@ def main():
     except (OSError, TableError, netlist.NetlistError) as error:
         print(f"power-table: FAIL, {error}")
         return 1
-    tree, gates = clock_tree(design)
+    tree, gated, gates = clock_tree(design)
     if not tree or not gates:
         print(f"power-table: FAIL, traced {len(tree)} clock buffers and {len(gates)} gates from {CLOCK_PORT}")
         return 1
+    GATED.update(gated)
     missing = [name for name in tree | gates if name not in rows]
     if missing:
         print(f"power-table: FAIL, {len(missing)} clock cells have no power row, such as {missing[0]}")
@@ -177,7 +180,8 @@ def main():
     for kind in CLASSES[:5]:
         line += f" {1e3 * by_class[kind][1]:13.3f}"
     print(line + f" {1e3 * total:8.3f}")
-    print(f"clock tree: {by_class['clock tree'][0]} buffers and inverters, {by_class['clock gates'][0]} gates")
+    print(f"clock tree: {by_class['clock tree'][0]} buffers and inverters, {len(gated)} of them behind "
+          f"{by_class['clock gates'][0]} gates")
 
     if args.tsv:
         with open(args.tsv, "w") as stream:

@@ -38,6 +38,9 @@ set ::env(PLACE_DENSITY) 0.62
 # Clock tree and hold
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_MAX_SKEW) 0.3
+
+# A repeater every 350 um or so on the trunk from the clock pin to the root
+set ::env(CLOCK_TRUNK_SPACING) 350
 set ::env(HOLD_SLACK_MARGIN) 0.15
 
 # Fill cells only: decap cells break the kit's Metal1 rules

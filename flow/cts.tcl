@@ -19,8 +19,40 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
-insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer_name clock_input -net_name clock_input \
-  -location [list [expr {[lindex $::env(CORE_AREA) 0] + 5.0}] $pin_y]
+set pin_x [expr {[lindex $::env(CORE_AREA) 0] + 5.0}]
+set input_buffer [insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer_name clock_input \
+  -net_name clock_input -location [list $pin_x $pin_y]]
+
+# Repeat the trunk along the middle of the band, from the pin toward the
+# tree's root, so that the root does not see the slow edge of a 1 mm wire.
+# The repeaters stand ahead of every register, so they add the same delay
+# to every branch.
+set trunk_net [[[ord::get_db_block] findInst [get_full_name $input_buffer]] findITerm X]
+set trunk_net [$trunk_net getNet]
+set loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set box [[$iterm getInst] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+set root_x [expr {$sum_x / [llength $loads]}]
+set root_y [expr {$sum_y / [llength $loads]}]
+set repeaters [expr {int(($root_x - $pin_x + abs($root_y - $pin_y)) / $::env(CLOCK_TRUNK_SPACING))}]
+for {set index $repeaters} {$index >= 1} {incr index -1} {
+  set x [expr {$pin_x + ($root_x - $pin_x) * $index / ($repeaters + 1.0)}]
+  set repeater [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name clock_trunk \
+    -net_name clock_trunk -location [list $x $pin_y]]
+  set loads [list "[get_full_name $repeater]/A"]
+}
+puts [format "clock trunk: %d repeaters from the pin at y %.0f um toward the root at %.0f, %.0f um" \
+  $repeaters $pin_y $root_x $root_y]
+detailed_placement
 
 # Port budgets follow the tree: read the constraints again with it built
 set ::clock_tree_built 1

@@ -19,6 +19,42 @@ global_connect
 # Place again with timing, the chains in place
 global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Move each clock gate to the centre of the flops that it clocks, so that
+# its gated net and the subtree built on it stay short. Detailed placement
+# legalizes the gates with the rest.
+set block [ord::get_db_block]
+set moved 0
+set total_distance 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set x [expr {round($sum_x / $sinks - [$master getWidth] / 2.0)}]
+  set y [expr {round($sum_y / $sinks - [$master getHeight] / 2.0)}]
+  set total_distance [expr {$total_distance + abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts [format "clock gates: %d moved to their flops' centre, by %.0f um on average" $moved \
+  [expr {$moved ? $total_distance / $moved / [$block getDbUnitsPerMicron] : 0}]]
+
 estimate_parasitics -placement
 report_stage 4_global
 save_stage 4_global

@@ -77,6 +77,50 @@ def sched_copy(text, module, mutation):
     return text
 
 
+def lane_copy(text, module, mutation):
+    source = "tsp_demod_lane.sv"
+
+    # Rename the module
+    text = replace_once(text, "module tsp_demod_lane\n", f"module {module}\n", source)
+
+    # Bring out the registers in front of the bank and the q sum for the invariants
+    text = replace_once(
+        text,
+        "  output logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [ENTRIES]\n);\n",
+        "  output logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [ENTRIES],\n"
+        "  output logic signed [TRIG_WIDTH-1:0]        observed_cos,\n"
+        "  output logic signed [TRIG_WIDTH-1:0]        observed_sin,\n"
+        "  output logic signed [PRODUCT_WIDTH-1:0]     observed_product_i,\n"
+        "  output logic signed [PRODUCT_WIDTH-1:0]     observed_product_q,\n"
+        "  output logic                                observed_load,\n"
+        "  output logic [ENTRIES-1:0]                  observed_position,\n"
+        "  output logic signed [ACCUMULATOR_WIDTH-1:0] observed_sum_q\n);\n",
+        source)
+
+    # Clock the q gate of entry 0 from the inverted clock
+    if mutation == "mutant":
+        text = replace_once(
+            text,
+            "    tsp_clock_gate u_entry_q_gate (\n      .clk       (clk),\n",
+            "    tsp_clock_gate u_entry_q_gate (\n      .clk       ((e == 0) ? ~clk : clk),\n",
+            source)
+
+    # Drive the observation ports
+    text = replace_once(
+        text,
+        "\nendmodule\n",
+        "\n  assign observed_cos = cos_copy;\n"
+        "  assign observed_sin = sin_copy;\n"
+        "  assign observed_product_i = product_i;\n"
+        "  assign observed_product_q = product_q;\n"
+        "  assign observed_load = accumulate_load;\n"
+        "  assign observed_position = position;\n"
+        "  assign observed_sum_q = sum_q;\n"
+        "\nendmodule\n",
+        source)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the original and mutated copies for the proofs.")
     parser.add_argument("--rtl", default="rtl")
@@ -87,6 +131,8 @@ def main():
         nco = stream.read()
     with open(os.path.join(args.rtl, "tsp_mem_sched.sv")) as stream:
         sched = stream.read()
+    with open(os.path.join(args.rtl, "tsp_demod_lane.sv")) as stream:
+        lane = stream.read()
 
     try:
         copies = {
@@ -95,6 +141,8 @@ def main():
             "nco_control.sv": nco_copy(nco, "nco_control", "control"),
             "sched_original.sv": sched_copy(sched, "tsp_mem_sched_original", "original"),
             "sched_mutant.sv": sched_copy(sched, "tsp_mem_sched_mutant", "mutant"),
+            "lane_original.sv": lane_copy(lane, "tsp_demod_lane_original", "original"),
+            "lane_mutant.sv": lane_copy(lane, "tsp_demod_lane_mutant", "mutant"),
         }
     except EditError as error:
         print(f"make_mutants: {error}", file=sys.stderr)

@@ -41,6 +41,11 @@ set ::env(CTS_MAX_SKEW) 0.3
 
 # A repeater every 350 um or so on the trunk from the clock pin to the root
 set ::env(CLOCK_TRUNK_SPACING) 350
+
+# Clock slew that the routed design's ECO aims at. Its extraction reads clock
+# slews about 20% under sign-off's at the slow corner, so it aims at 0.14 ns
+# for the limit of 0.18 ns.
+set ::env(CLOCK_SLEW_AIM) 0.14
 set ::env(HOLD_SLACK_MARGIN) 0.15
 
 # Fill cells only: decap cells break the kit's Metal1 rules

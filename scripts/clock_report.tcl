@@ -239,6 +239,26 @@ if {$source eq "NULL"} {
 }
 puts "advance: source flop [base_name $source]"
 
+# Whether a net reaches a gate's enable through buffers and inverters alone
+proc reaches_enable {net} {
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      switch -- [kind $inst] {
+        buffer - inverter { lappend pending [output_net $inst] }
+        gate { if {[[$iterm getMTerm] getName] eq "GATE"} { return 1 } }
+      }
+    }
+  }
+  return 0
+}
+
 # Follow its output through buffers and inverters to the gate enables
 set advance_gates {}
 set inverted_gates {}
@@ -256,9 +276,9 @@ while {[llength $pending] > 0} {
     set pin [[$iterm getMTerm] getName]
     switch -- [kind $inst] {
       buffer { lappend pending [list [output_net $inst] $inverted] }
-      inverter { lappend pending [list [output_net $inst] [expr {!$inverted}]] }
+      inverter { lappend pending [list [output_net $inst] [expr {$inverted == 2 ? 2 : !$inverted}]] }
       gate {
-        if {$pin eq "GATE" && !$inverted} {
+        if {$pin eq "GATE" && $inverted != 1} {
           lappend advance_gates $inst
         } elseif {$pin eq "GATE"} {
           lappend inverted_gates $inst
@@ -269,14 +289,9 @@ while {[llength $pending] > 0} {
       flop - sram { lappend other_loads "[base_name $inst]/$pin" }
       default {
         # An AND in front of a gate's enable, with the gate's local register
-        set through 0
-        foreach load [[output_net $inst] getITerms] {
-          if {[kind [$load getInst]] eq "gate" && [[$load getMTerm] getName] eq "GATE"} {
-            set through 1
-          }
-        }
-        if {$through} {
-          lappend pending [list [output_net $inst] $inverted]
+        # Past the AND the polarity is the advance check's to judge
+        if {[reaches_enable [output_net $inst]]} {
+          lappend pending [list [output_net $inst] 2]
         } else {
           lappend other_loads "[base_name $inst]/$pin"
         }

@@ -429,54 +429,65 @@ requirement is 85% of those flops, and the design gates all of them. The
 other registers are gated by their own load enables.
 
 The clock tree is built by the router's tree builder, with clusters of at
-most 8 sinks (the kit's fanout limit) and a skew bound of 0.3 ns. An
-``sg13g2_buf_16`` stands at the west pin, so that the chip drives a single
-buffer input and the long wire is timed inside the block. Its net runs along
-the middle of the die to the root buffer near the centre of the die, and the
-tree branches from there to every register and SRAM clock pin. The clock gates are placed with the logic, and
-each drives a subtree of its own. The registers behind one gate are not
-placed together, because each accumulator bit is placed beside its own adder
-and its snapshot slot. The flops of one accumulator entry therefore lie up to
-555 um from their gate, and a gate is not beside all of its registers.
+most 8 sinks (the kit's fanout limit), a skew bound of 0.3 ns and the
+transition limit of 0.18 ns. Every clock gate stands at the centre of the
+flops that it clocks, and each gated net gets a subtree of its own with the
+gate as its root. The tree's root stands at the centre of the registers. An
+``sg13g2_buf_16`` at the west pin drives the trunk, so that the chip sees a
+single buffer input, and the trunk runs along the middle of the band at the
+pin's height with a repeater about every 350 um to the root. The registers
+behind one gate are not placed together, because each accumulator bit is
+placed beside its own adder, multiplexer and snapshot slot. The flops of a
+gate therefore spread over about 200 um on average, and that spread, not the
+gate's place, sets the length of its gated net. Placement regions for the
+lanes and their snapshot slots would shorten the gated nets by a third but
+double the wire length and miss setup at placement, so the lanes stay
+unfenced.
 
-.. list-table:: Clock tree and advance gates of the signed-off layout (run 11), on extracted wires, without derate
+.. list-table:: Clock tree and gates of the layout of run 16, on extracted wires, without derate
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
-   * - Clock buffers, clock gates
-     - 1,587 and 227
-     - 1,587 and 227
+   * - Clock buffers (trunk included), clock gates
+     - 1,490 and 227
+     - 1,490 and 227
    * - Buffer levels from the port, registers and SRAMs
-     - 7 to 10, and 8
-     - 7 to 10, and 8
-   * - Root buffer
-     - 956, 701 um (147 um north of the middle)
+     - 9 to 11, and 9
+     - 9 to 11, and 9
+   * - Trunk
+     - pin buffer and 2 repeaters at y = 554 um, root at 990, 599 um
      -
    * - Insertion delay at registers, mean (min to max)
-     - 1.721 ns (1.573 to 1.782)
-     - 0.753 ns (0.691 to 0.807)
+     - 1.699 ns (1.554 to 1.774)
+     - 0.754 ns (0.677 to 0.802)
    * - Insertion delay at SRAM clock pins, mean (min to max)
-     - 1.380 ns (1.358 to 1.396)
-     - 0.622 ns (0.597 to 0.643)
+     - 1.391 ns (1.371 to 1.411)
+     - 0.636 ns (0.635 to 0.638)
    * - Spread over registers and SRAMs
-     - 0.425 ns
-     - 0.210 ns
+     - 0.404 ns
+     - 0.167 ns
+   * - Worst clock transition, every pin of the network
+     - 0.163 ns
+     - 0.107 ns
    * - ``demod_advance`` gates, flops behind them
-     - 91 and 2,525
+     - 91 and 2,557
      -
    * - Gate to flop, worst and mean (Manhattan)
-     - 555 um and 165 um
+     - 614 um and 167 um
      -
    * - Accumulator entry gates (66, 1,914 flops), worst and mean
-     - 555 um and 196 um
+     - 614 um and 199 um
      -
-   * - Product gates (18, 460 flops), worst and mean
-     - 200 um and 63 um
+   * - Every gate (227, 6,886 flops), worst and mean
+     - 964 um and 206 um
+     -
+   * - Gate to its flops' centre, median and mean
+     - 9 um and 14 um
      -
 
-The SRAMs are clocked about 0.34 ns before the registers' mean at the slow
+The SRAMs are clocked about 0.31 ns before the registers' mean at the slow
 corner. Their read paths gain from it, and their inputs get hold buffers.
 
 Floorplan
@@ -514,15 +525,15 @@ The lanes are not placed as strips. A lane's widest connection is to its
 snapshot slots (29 bits from each accumulator), while the pins reach only the
 beat register, and the cos/sin pair is broadcast to every lane wherever it
 stands. The placer therefore mixes each lane with its snapshot slots in two
-to four clusters in the west half, and 80% of a lane's cells spread over 230
-to 371 um of the band's height. Setup closed with its least slack in the
+to four clusters in the west half, and 80% of a lane's cells spread over 99
+to 272 um of the core's height. Setup closed with its least slack in the
 reintegration, far from the lanes, and global routing had no overflow, so
 the lanes are left unfenced. The picture shows the placed cells colored by unit.
 
 .. image:: ../runs/tsp_units.png
    :alt: Placed cells of tsp colored by unit, lanes and snapshot mixed in the west half, reintegration in the east half
 
-.. list-table:: Lanes in the signed-off layout (run 11)
+.. list-table:: Lanes in the layout of run 16
    :header-rows: 1
 
    * - Lane
@@ -530,37 +541,37 @@ the lanes are left unfenced. The picture shows the placed cells colored by unit.
      - Height holding 80% of its cells (um)
      - Share of its area in its sample's strip
    * - 0
-     - 680, 527
-     - 302
-     - 9%
+     - 504, 768
+     - 272
+     - 32%
    * - 1
-     - 694, 688
-     - 367
-     - 24%
+     - 641, 774
+     - 208
+     - 38%
    * - 2
-     - 768, 681
-     - 333
-     - 0%
+     - 409, 735
+     - 234
+     - 17%
    * - 3
-     - 762, 693
-     - 294
-     - 2%
+     - 506, 585
+     - 148
+     - 43%
    * - 4
-     - 250, 627
-     - 284
-     - 19%
+     - 508, 356
+     - 136
+     - 0%
    * - 5
-     - 161, 532
-     - 298
-     - 20%
+     - 477, 223
+     - 170
+     - 0%
    * - 6
-     - 191, 528
-     - 371
-     - 18%
-   * - 7
-     - 412, 540
-     - 230
+     - 363, 269
+     - 140
      - 7%
+   * - 7
+     - 499, 467
+     - 99
+     - 0%
 
 Sizes
 ~~~~~

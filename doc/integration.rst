@@ -6,7 +6,7 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run (run 11 of the runs table) unless a row says
+come from the release run of release 1.1 (run 17 of the runs table) unless a row says
 otherwise.
 
 Hand-off views
@@ -110,19 +110,22 @@ TopMetal2 carries nothing over the block, so the chip can run its own straps
 and signals across it. Keep the kit's TopMetal2 rules there, including 5 um
 between lines wider than 5 um that run side by side for more than 50 um.
 
-The static drop inside the block is 0.099% (1.19 mV) at 42.2 mW, on a grid fed
-at every TopMetal1 strap (run 11). Each rail has 3% of drop in total, so the
-chip's grid may take up to 2.90% from its pads to the block's pins.
+The static drop inside the block is 0.077% (0.92 mV) at 28.3 mW, on a grid fed
+at every TopMetal1 strap (run 17). Each rail has 3% of drop in total, so the
+chip's grid may take up to 2.92% from its pads to the block's pins.
 
 Clock
 -----
 
 ``clk_core`` enters in the middle of the west edge and drives one
-``sg13g2_buf_16`` at the pin, which drives the block's own tree. With it the
-tree has 1,587 buffers, 7 to 10 levels deep to the registers. Balance the
-chip's tree to the block's insertion delay:
+``sg13g2_buf_16`` at the pin. A trunk with two repeaters carries the clock
+along the middle of the block to the root of the block's own tree. With
+them the tree has 1,490 buffers, 9 to 11 levels deep to the registers, and
+227 clock gates, each the root of its own subtree. No pin of the clock
+network sees a transition over 0.18 ns. Balance the chip's tree to the
+block's insertion delay:
 
-.. list-table:: Insertion delay from ``clk_core`` (run 11, ``make measure``)
+.. list-table:: Insertion delay from ``clk_core`` (run 17, ``make measure``)
    :header-rows: 1
 
    * - Corner
@@ -130,13 +133,13 @@ chip's tree to the block's insertion delay:
      - Registers, min to max
      - SRAM clock pins
    * - slow 1.08 V 125 C
-     - 1.721 ns
-     - 1.573 to 1.782 ns
-     - 1.358 to 1.396 ns
+     - 1.699 ns
+     - 1.554 to 1.774 ns
+     - 1.371 to 1.411 ns
    * - fast 1.32 V -40 C
-     - 0.753 ns
-     - 0.691 to 0.807 ns
-     - 0.597 to 0.643 ns
+     - 0.754 ns
+     - 0.677 to 0.802 ns
+     - 0.635 to 0.638 ns
 
 The timing views carry the same tree as their clock-tree-path arcs. The mean
 is also the reference of every port budget: in the flattened SDC the delays
@@ -163,19 +166,19 @@ Scan and test
 Every flop is a scan flop, in 8 chains stitched by location, from
 ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
 
-.. list-table:: Scan chains (run 11, ``make checks``)
+.. list-table:: Scan chains (run 17, ``make checks``)
    :header-rows: 1
 
    * - Chains
      - Lengths
      - Shift clock
      - Controls in shift
-   * - 0, 1, 2, 4, 5
-     - 877 flops
+   * - 0, 1, 2, 5, 6
+     - 881 flops
      - 40 ns or longer (25 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
-   * - 3, 6, 7
-     - 878 flops
+   * - 3, 4, 7
+     - 882 flops
      - 40 ns or longer (25 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
 
@@ -203,7 +206,7 @@ function constraints without the port driving cells, on the SPEF of that
 corner.
 
 Time the view as follows, which is how it was compared with the block's own
-sign-off timing (run 11):
+sign-off timing (run 17):
 
 * Propagate the clock from the chip's tree to ``clk_core``. The view's arcs
   hold the block's tree, so an ideal clock at the pin would take that delay
@@ -217,7 +220,7 @@ sign-off timing (run 11):
   tables already hold the block's derates.
 
 Timed so in a wrapper at slow and fast, every port group's worst setup and
-hold slack came out 3 to 7 ps below the block's own. The views carry a guard
+hold slack came out 3 to 8 ps below the block's own. The views carry a guard
 band of 5 ps for this: every setup and hold check is 5 ps harder than
 written, and each output has one clock-to-output arc 5 ps later and one
 5 ps earlier than the block, so that setup and hold are both covered.
@@ -232,8 +235,10 @@ Power
 -----
 
 On the workload of the testbench (a sustained stream of bursts over 103 us)
-the block draws 42.2 mW at the typical corner: 10.0 mW in the clock network,
-25.5 mW in sequential cells and 0.24 mW in the SRAMs (run 11).
+the block draws 28.3 mW at the typical corner: 5.9 mW in the clock network,
+15.3 mW in sequential cells and 0.24 mW in the SRAMs (run 17). The
+accumulator entries are clocked only on the steps that write them, so the
+figure follows the share of cycles with a step, 96% on this workload.
 
 Metal density
 -------------
@@ -245,7 +250,7 @@ the final GDS, over the die and in the rules' windows of 800 um at a step of
 taken out of the block. Activ, Metal1 to Metal5 and both top metals lie
 below their minimums, and the chip's fill must make up the difference:
 
-.. list-table:: Density of the final GDS in % (run 11, ``make density``)
+.. list-table:: Density of the final GDS in % (run 17, ``make density``)
    :header-rows: 1
 
    * - Layer
@@ -255,47 +260,47 @@ below their minimums, and the chip's fill must make up the difference:
      - Limits in a window
      - Fill to reach the die's minimum
    * - Activ
-     - 32.95
-     - 32.26 to 35.30
+     - 32.98
+     - 32.16 to 35.38
      - 35 to 55
      - 25 to 65
-     - 49,719 um2
+     - 48,945 um2
    * - GatPoly
      - 23.88
-     - 22.24 to 25.81
+     - 22.08 to 25.95
      - at least 15
      - none
      - none
    * - Metal1
-     - 26.89
-     - 24.61 to 30.32
+     - 26.93
+     - 24.40 to 30.33
      - 35 to 60
      - 25 to 75
-     - 196,963 um2
+     - 196,013 um2
    * - Metal2
-     - 13.45
-     - 8.15 to 14.42
+     - 13.65
+     - 8.46 to 14.79
      - 35 to 60
      - 25 to 75
-     - 523,288 um2
+     - 518,448 um2
    * - Metal3
-     - 15.78
-     - 10.26 to 17.22
+     - 15.74
+     - 10.02 to 17.59
      - 35 to 60
      - 25 to 75
-     - 466,629 um2
+     - 467,534 um2
    * - Metal4
-     - 15.75
-     - 7.70 to 16.99
+     - 15.93
+     - 7.90 to 17.49
      - 35 to 60
      - 25 to 75
-     - 467,358 um2
+     - 462,993 um2
    * - Metal5
-     - 15.52
-     - 10.04 to 17.16
+     - 15.70
+     - 10.89 to 17.14
      - 35 to 60
      - 25 to 75
-     - 473,011 um2
+     - 468,668 um2
    * - TopMetal1
      - 5.70
      - 5.70 to 5.97
@@ -309,9 +314,9 @@ below their minimums, and the chip's fill must make up the difference:
      - none
      - 606,976 um2
 
-The emptiest windows lie in the south-west corner for Metal2 to Metal5
-(8 to 10%) and at the east edge for Metal1. The kit's own density deck, run
-through sign-off on the same GDS (``make density-rules``, run 10), flagged
+The emptiest windows lie in the north-west corner for Metal2 to Metal5
+(8 to 11%) and at the east edge for Metal1. The kit's own density deck, run
+through sign-off on release 1.0's GDS (``make density-rules``, run 10), flagged
 exactly these minimums (the global rules of Activ, Metal1 to Metal5 and both
 top metals, and the window rules of Metal1 to Metal5) and no maximum.
 
@@ -319,5 +324,5 @@ The abstract's obstructions cover the core for routing only, so the fill
 inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
-the chip again once it is filled. The block has 0.98 ns of setup slack and
-0.135 ns of hold slack to absorb the added coupling (run 11).
+the chip again once it is filled. The block has 0.79 ns of setup slack and
+0.130 ns of hold slack to absorb the added coupling (run 17).

@@ -22,6 +22,12 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 9    sign-off       +0.875    0.00      +0.126     0              0 (0 in DRC)  1,340,420 (56.9%)        `release bars <r09_release.rst>`_
 10   sign-off       +0.982    0.00      +0.135     0              0 (0 in DRC)  1,341,603 (56.9%)        `views, clock input buffer <r10_views.rst>`_
 11   sign-off       +0.982    0.00      +0.135     0              0 (0 in DRC)  1,341,603 (56.9%)        `release 1.0 <r11_release.rst>`_
+12   sign-off       +0.982    0.00      +0.135     1 track        0 (0 in DRC)  1,341,603 (56.9%)        `power of release 1.0 <r12_power_baseline.rst>`_
+13   routed         --        --        --         --             0             not recorded             `addressed bank <r13_addressed_bank.rst>`_
+14   placement      +0.29     0.00      --         --             --            1,282,849 (54%)          `clock structure <r14_clock_structure.rst>`_
+15   sign-off       +0.791    0.00      +0.129     2 tracks       0 (0 in DRC)  1,343,035 (57.0%)        `first sign-off of 1.1 <r15_first_signoff.rst>`_
+16   sign-off       +0.791    0.00      +0.130     2 tracks       0             1,343,336 (57.0%)        `record of 1.1 <r16_record.rst>`_
+17   sign-off       +0.791    0.00      +0.130     2 tracks       0 (0 in DRC)  1,343,336 (57.0%)        `release 1.1 <r17_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -34,8 +40,14 @@ brackets the count from sign-off's DRC deck where it ran.
 ``signoff.csv`` holds sign-off's main figures for its record check. It is
 written by ``signoff run signoff/tsp.toml --record`` and never by hand.
 
-The RTL is frozen at commit ``425dedc``, the last RTL change before run 5.
-Runs 5 to 11 were made on that RTL. From run 8 on, the die and core are fixed
+The RTL was frozen at commit ``425dedc``, the last RTL change before run 5,
+and runs 5 to 12 were made on it. Release 1.1 changed the RTL at commit
+``624eca4`` (the addressed accumulator bank and the configuration's
+isolation), and runs 13 to 17 were made on that RTL. Run 12 rebuilt run
+11's layout, whose routing stage ends with 1 track of global-route overflow
+that detailed routing resolves, where runs 8 to 11 recorded 0. Run 13 read
+power only, and run 14 is a set of layout experiments judged at placement
+and after the tree, whose slack the table gives for the flow kept. From run 8 on, the die and core are fixed
 in the floorplan settings. Run 10 ran sign-off without DRC and LVS for its
 record, and DRC with the density rules apart, which found no rule broken
 but the minimum densities.

@@ -1,0 +1,61 @@
+Run 17: release 1.1
+===================
+
+The release run is ``make signoff SIGNOFF_ARGS="--release -j 12"`` in a
+fresh clone of commit ``1e51b16``, with an empty build folder: synthesis,
+the layout to GDS, the whole sign-off at its release bars in both modes,
+then the hand-off views from the same final database and the project's own
+checks. It took 18 minutes:
+
+::
+
+  PASS  slack        39 of 39 items passed, 131 s
+  PASS  clocks       10 of 10 items passed, 247 s
+  PASS  power        3 of 3 items passed, 449 s
+  PASS  ir           2 of 2 items passed, 530 s
+  PASS  lvs          10 of 10 items passed, 748 s
+  PASS  drc          3 of 3 items passed, 823 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS tsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  checks: checks-shift PASS
+  checks: checks-reset PASS
+  checks: checks-advance PASS
+  checks: checks-clocks PASS
+  checks: checks-layout PASS
+  checks: views-check PASS
+  checks: checks-view-timing PASS
+
+The goals include the power of release 1.1: ``power_mw 28.334 (at most
+32)``. The final DEF of the clone is byte for byte that of run 16, on which
+the record was written (SHA-256 ``129220ca2708``), and the views' read-back
+tied the GDS to this run's sign-off report (``a47f2efc79ca``). Every item
+passed, so ``signoff/pending`` holds nothing.
+
+Figures
+-------
+
+================================  ==========  ==========
+Figure                            Run 11      Run 17
+================================  ==========  ==========
+power on the workload             42.15 mW    28.33 mW
+setup, func slow                  +0.982 ns   +0.791 ns
+setup, shift slow                 +1.339 ns   +1.243 ns
+hold, fast                        +0.135 ns   +0.130 ns
+skew over registers and SRAMs     0.425 ns    0.404 ns
+worst clock transition, slow      0.198 ns    0.163 ns
+``demod_advance`` enable slack    4.38 ns     2.62 ns
+static IR drop                    0.099%      0.077%
+cell area (um2)                   741,193     742,926
+synthesized cells                 28,471      29,024
+================================  ==========  ==========
+
+The views' timing in the wrapper came out 3 to 8 ps harder than sign-off's
+own port slack in all 20 figures, and never easier. The kit's extra DRC
+rules, which a release of this size leaves out, were last run on this
+routed database before the clock slew ECO (run 15, clean).
+
+The figures of the specification's clocking section, of the integration
+notes and of the README come from this layout. ``make measure``, ``make
+density`` and the pin table were run on the identical layout of run 16.

@@ -14,6 +14,11 @@ folder, with the kit's extra DRC rules:
   figures: ... power_mw=28.323 period_ns=8.333 setup_slack_ns=0.79064 hold_slack_ns=0.12947 ...
   SIGNOFF PASS tsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Power on the workload by part (``scripts/power_table.py``), in mW: entries
+6.55, product, copy and tag flops 3.28, configuration 0.27, snapshot 1.22,
+other flops 4.02, clock tree ahead of the gates 2.06 and behind them 3.14,
+gates 0.71, logic 6.83, SRAMs 0.24, total 28.32.
+
 The views and six of the seven own checks passed. The clock check did not:
 
 ::

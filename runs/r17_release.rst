@@ -33,6 +33,27 @@ the record was written (SHA-256 ``129220ca2708``), and the views' read-back
 tied the GDS to this run's sign-off report (``a47f2efc79ca``). Every item
 passed, so ``signoff/pending`` holds nothing.
 
+Power
+-----
+
+``scripts/power_table.py --signoff build/signoff/tsp`` on this run:
+
+==========================================  =========  =======  ========
+Part                                        Instances  mW       uW each
+==========================================  =========  =======  ========
+lane accumulator entry flops                1,856      6.55     3.53
+lane product, copy and tag flops            440        3.28     7.45
+configuration flops                         904        0.27     0.30
+snapshot flops                              1,452      1.22     0.84
+all other flops                             2,399      4.02     1.68
+clock tree ahead of the gates               117        2.06     17.61
+clock tree behind the gates                 1,373      3.15     2.30
+clock gates                                 227        0.71     3.13
+logic cells, data buffers and inverters     29,744     6.83     0.23
+SRAMs                                       4          0.24     59.96
+total                                       123,458    28.33
+==========================================  =========  =======  ========
+
 Figures
 -------
 
@@ -50,6 +71,14 @@ static IR drop                    0.099%      0.077%
 cell area (um2)                   741,193     742,926
 synthesized cells                 28,471      29,024
 ================================  ==========  ==========
+
+The hold repair of the routed ECO inserted 1,301 buffers, against 1,375 in
+release 1.0's record (run 8) and 1,387 when run 12 rebuilt release 1.0.
+The final layout holds 3,463 hold cells (3,801 in run 12).
+
+``make checks-selftest`` on this run's layout and netlists: every check
+failed on its bad input, the three of the advance check and the weakened
+clock leaf among them.
 
 The views' timing in the wrapper came out 3 to 8 ps harder than sign-off's
 own port slack in all 20 figures, and never easier. The kit's extra DRC

@@ -47,14 +47,14 @@ The configuration's flops now draw 0.30 uW each. The snapshot flops fell
 from 1.15 to 0.84 uW each, since the entries that feed their load
 multiplexers now change on a quarter of the steps. What is left is their
 clock in the 33 cycles of each row's shift, which the reintegration needs.
-Stopping each slot's clock once its data has passed would halve the
-slots' clock pulses, about 0.6 mW by estimate, but a slot clocked too long changes no output, so every mutant of
-that stop would survive the bench, and this release adds no bench test; it
-was left out. The lanes' cos/sin copies (12 flops a lane) are clocked on
-every step although the pair changes once an instant. Gating them on the
-instant's last step would save about 0.4 mW of clock power by estimate,
-for one more
-enable of the second kind in each lane. With the goal met, it was left out.
+Stopping each slot's clock once its data has passed would halve the slots'
+clock pulses, about 0.6 mW by estimate. A mutant that keeps a slot clocked
+longer would change no output and survive the bench, and this release adds
+no bench test, so it was left out. The lanes' cos/sin copies (12 flops a
+lane) are clocked on every step although the pair changes once an instant.
+Gating them on the instant's last step would save about 0.4 mW of clock
+power by estimate, for one more enable of the second kind in each lane.
+With the goal met, it was left out.
 
 Requirement and checks
 ----------------------

@@ -316,7 +316,7 @@ below their minimums, and the chip's fill must make up the difference:
 
 The emptiest windows lie in the north-west corner for Metal2 to Metal5
 (8 to 11%) and at the east edge for Metal1. The kit's own density deck, run
-through sign-off on release 1.0's GDS (``make density-rules``, run 10), flagged
+through sign-off on the release GDS (``make density-rules``, run 17), flagged
 exactly these minimums (the global rules of Activ, Metal1 to Metal5 and both
 top metals, and the window rules of Metal1 to Metal5) and no maximum.
 

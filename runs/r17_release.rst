@@ -81,9 +81,26 @@ failed on its bad input, the three of the advance check and the weakened
 clock leaf among them.
 
 The views' timing in the wrapper came out 3 to 8 ps harder than sign-off's
-own port slack in all 20 figures, and never easier. The kit's extra DRC
-rules, which a release of this size leaves out, were last run on this
-routed database before the clock slew ECO (run 15, clean).
+own port slack in all 20 figures, and never easier.
+
+Density and the kit's extra rules
+---------------------------------
+
+At a release of over 10,000 cells sign-off leaves the kit's extra DRC rules
+out. They ran apart on the release GDS in the same clone (``signoff run
+signoff/tsp.toml --only drc -j 4 --out build/signoff/drc-extra``, without
+``--release``), and passed in 43 minutes:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2572 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+
+``make density-rules`` in the same clone ran the kit's density deck with
+its main rules through sign-off. The main rules were clean, and it flagged
+exactly the minimum densities that ``make density`` measures (AFil.g, M1.j
+to M5.j, M1Fil.h to M5Fil.h, TM1.c, TM2.c), and no maximum. Its verdict is
+FAIL until the chip's fill is added, as for release 1.0.
 
 The figures of the specification's clocking section, of the integration
 notes and of the README come from this layout. ``make measure``, ``make

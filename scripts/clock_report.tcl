@@ -239,8 +239,11 @@ if {$source eq "NULL"} {
 }
 puts "advance: source flop [base_name $source]"
 
-# Whether a net reaches a gate's enable through buffers and inverters alone
-proc reaches_enable {net} {
+# Loads that a net reaches through buffers and inverters, and the buffers
+# and inverters on the way
+proc buffered_loads {net} {
+  set loads {}
+  set buffers 0
   set pending [list $net]
   set seen [dict create]
   while {[llength $pending] > 0} {
@@ -250,10 +253,22 @@ proc reaches_enable {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      switch -- [kind $inst] {
-        buffer - inverter { lappend pending [output_net $inst] }
-        gate { if {[[$iterm getMTerm] getName] eq "GATE"} { return 1 } }
+      if {[kind $inst] in {buffer inverter}} {
+        incr buffers
+        lappend pending [output_net $inst]
+      } else {
+        lappend loads $iterm
       }
+    }
+  }
+  list $buffers $loads
+}
+
+# Whether a net reaches a gate's enable through buffers and inverters alone
+proc reaches_enable {net} {
+  foreach iterm [lindex [buffered_loads $net] 1] {
+    if {[kind [$iterm getInst]] eq "gate" && [[$iterm getMTerm] getName] eq "GATE"} {
+      return 1
     }
   }
   return 0
@@ -311,27 +326,13 @@ if {[llength $advance_gates] == 0} {
 puts "advance: distances are Manhattan, from cell centre to cell centre"
 proc gate_distances {gate} {
   lassign [centre $gate] gate_x gate_y
+  lassign [buffered_loads [output_net $gate]] buffers loads
   set distances {}
-  set buffers 0
-  set pending [list [output_net $gate]]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      switch -- [kind $inst] {
-        buffer - inverter {
-          incr buffers
-          lappend pending [output_net $inst]
-        }
-        flop {
-          lassign [centre $inst] x y
-          lappend distances [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        }
-      }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[kind $inst] eq "flop"} {
+      lassign [centre $inst] x y
+      lappend distances [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     }
   }
   list $distances $buffers

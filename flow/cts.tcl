@@ -27,8 +27,7 @@ set input_buffer [insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer
 # tree's root, so that the root does not see the slow edge of a 1 mm wire.
 # The repeaters stand ahead of every register, so they add the same delay
 # to every branch.
-set trunk_net [[[ord::get_db_block] findInst [get_full_name $input_buffer]] findITerm X]
-set trunk_net [$trunk_net getNet]
+set trunk_net [[[$block findInst [get_full_name $input_buffer]] findITerm X] getNet]
 set loads {}
 set sum_x 0.0
 set sum_y 0.0

@@ -37,7 +37,7 @@ set before [net_pins]
 # buffers, or a gate that drives a large one, can still pass the limit at
 # their inputs.
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set upsized {}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 1} {$round <= 3} {incr round} {
   set pending [list [[[ord::get_db_block] findBTerm clk_core] getNet]]
   set seen [dict create]
@@ -79,11 +79,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # its subtree's first stage
     if {$master eq "sg13g2_slgcp_1"} {
       lassign [$driver getLocation] x y
-      set units [[ord::get_db_block] getDbUnitsPerMicron]
       insert_buffer -net [[[$driver findITerm GCLK] getNet] getName] -buffer_cell sg13g2_buf_4 \
         -buffer_name clock_gate_drive -net_name clock_gate_drive \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-      lappend upsized [$driver getName]
       incr changed
       continue
     }
@@ -93,7 +91,6 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     replace_cell [get_cells [$driver getName]] [lindex $clock_sizes [expr {$size + 1}]]
-    lappend upsized [$driver getName]
     incr changed
   }
   puts "eco: clock slew round $round, [llength $slow_drivers] drivers over $::env(CLOCK_SLEW_AIM) ns, $changed upsized or buffered"

@@ -94,7 +94,7 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call stage,flow/route.tcl)
 
 # Timing ECO on the extracted routed design: repair, then route the touched nets again
-$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/repair.tcl $(FLOW_COMMON)
 	$(call stage,flow/eco.tcl)
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)

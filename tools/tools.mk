@@ -8,16 +8,22 @@ EQUIV_TOOL := eqcheck
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp* \
   sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/tsp_clock.sdc constraints/tsp_ports.sdc tools/synth.tcl tools/tools.mk
-	@mkdir -p $(BUILD)/synth $(BUILD)/logs
-	@echo "synthesis: $(TOP) at $(THREADS) threads"
-	SYNTH_DIR=$(BUILD)/synth THREADS=$(THREADS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+# Synthesize the files $(2) into the folder $(1)
+define synthesize
+	@mkdir -p $(1)/synth $(1)/logs
+	@echo "synthesis: $(TOP) at $(THREADS) threads into $(1)"
+	SYNTH_DIR=$(1)/synth THREADS=$(THREADS) TOP=$(TOP) RTL_FILES="$(2)" SYNTH_SDC=$(FUNC_SDC) \
 	  STDCELL_SLOW_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  SRAM_SLOW_LIB=$(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef STDCELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  SRAM_LEF=$(PLATFORM_DIR)/lef/$(SRAM).lef DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	  $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
-	@grep -E "FLOW-040|^cells|^registers|^area" $(BUILD)/logs/1_synth.log
+	  $(SYNTH_TOOL) tools/synth.tcl > $(1)/logs/1_synth.log 2>&1 || (tail -20 $(1)/logs/1_synth.log; exit 1)
+	@grep -E "FLOW-040|^cells|^registers|^area" $(1)/logs/1_synth.log
+endef
+SYNTH_INPUTS := $(FUNC_SDC) constraints/tsp_clock.sdc constraints/tsp_ports.sdc tools/synth.tcl tools/tools.mk
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS)
+	$(call synthesize,$(BUILD),$(RTL_FILES))
 
 # Layout: one router session a stage, with the options that OpenROAD lacks
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit

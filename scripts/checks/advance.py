@@ -19,8 +19,6 @@ from clocks import CheckError, check_annotation, timer_inputs  # noqa: E402
 SOURCE = re.compile(r"u_demod_ctrl\.demod_advance(\$|_reg|$)")
 DEMODULATOR = re.compile(r"(g_lane\[\d+\]\.u_lane|u_edge_lane|u_differencer)\.")
 REQUIRED_SHARE = 0.85
-LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
-                       "sg13g2_stdcell_typ_1p20V_25C.lib")
 CONE_LIMIT = 16
 
 # What "driven by demod_advance" admits (specification, Demodulator
@@ -29,41 +27,6 @@ CONE_LIMIT = 16
 # register of the gate's own unit that sits behind a gate of the first kind
 # and takes its next state from such step registers alone. No other term,
 # registered or not, may take part in the enable.
-
-
-def liberty_functions(path=LIBERTY):
-    """Boolean function of each single-output combinational cell, {cell: (output, inputs, code)}."""
-    functions = {}
-    cell = None
-    pin = None
-    outputs = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                if cell and len(outputs) == 1:
-                    functions[cell] = outputs.popitem()
-                cell, pin, outputs = match.group(1), None, {}
-                continue
-            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-            if match and cell and pin:
-                outputs[pin] = match.group(1)
-    if cell and len(outputs) == 1:
-        functions[cell] = outputs.popitem()
-    compiled = {}
-    for cell, (output, text) in functions.items():
-        if re.search(r"\b(IQ|IQN|int_\w+|CLK)\b", text):
-            continue
-        inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
-        code = text.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
-        compiled[cell] = (output, inputs, compile(code.strip(), cell, "eval"))
-    if not compiled:
-        raise netlist.NetlistError(f"no cell function read from {path}")
-    return compiled
 
 
 def enable_cone(design, functions, net):
@@ -238,7 +201,7 @@ def structure(design):
     flop = sources[0]
     print(f"advance: source flop {flop}", flush=True)
 
-    functions = liberty_functions()
+    functions = netlist.liberty_functions()
     plain, qualified, refused, others, path_nets, path_cells = advance_gates(design, flop, functions)
     gates = plain + qualified
     print(f"advance: {len(plain)} clock gates enabled by demod_advance through buffers, {len(qualified)} by "

@@ -5,6 +5,8 @@ import re
 from collections import defaultdict
 
 PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
+                       "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
@@ -68,6 +70,57 @@ def constant_bits(text):
     return [f"1'b{bit}" for bit in bits]
 
 
+def liberty_texts(path=LIBERTY):
+    """Function text of each single-output cell, {cell: (output, text)}."""
+    functions = {}
+    cell = None
+    pin = None
+    outputs = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                if cell and len(outputs) == 1:
+                    functions[cell] = outputs.popitem()
+                cell, pin, outputs = match.group(1), None, {}
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                outputs[pin] = match.group(1)
+    if cell and len(outputs) == 1:
+        functions[cell] = outputs.popitem()
+    return functions
+
+
+def liberty_functions(path=LIBERTY, bitwise=False):
+    """Boolean function of each single-output combinational cell, {cell: (output, inputs, code)}.
+    With bitwise, the code works on integers that hold one pattern a bit, and the caller masks
+    the result to its pattern width."""
+    compiled = {}
+    for cell, (output, text) in liberty_texts(path).items():
+        if re.search(r"\b(IQ|IQN|int_\w+|CLK)\b", text):
+            continue
+        inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+        if bitwise:
+            # Skip a function that mixes XOR with AND or OR, because Python's
+            # bitwise operators bind in another order than Liberty's.
+            if "^" in text and re.search(r"[*+]", text):
+                continue
+            code = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            if code.strip() == "1":
+                code = "-1"
+        else:
+            code = text.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
+        compiled[cell] = (output, inputs, compile(code.strip(), cell, "eval"))
+    if not compiled:
+        raise NetlistError(f"no cell function read from {path}")
+    return compiled
+
+
 class Netlist:
     """One flat module: ports, instances with a net on each pin bit, and the
     nets joined by assign statements."""
@@ -81,9 +134,11 @@ class Netlist:
         self.cells = {}
         self.connections = {}
         self.spans = {}
+        self.statements = {}
         self.aliases = {}
         self.edits = []
         self.additions = []
+        self.declarations = []
         self._parse()
         self._index()
 
@@ -159,6 +214,7 @@ class Netlist:
             else:
                 cell = word
                 name = tokens[index + 1][1]
+                statement = tokens[index][2]
                 index += 2
                 if tokens[index][1] == "#":
                     raise NetlistError(f"{self.path}: parameters on instance {name}")
@@ -186,6 +242,7 @@ class Netlist:
                 self.cells[name] = cell
                 self.connections[name] = pins
                 self.spans[name] = spans
+                self.statements[name] = (statement, tokens[index - 1][3])
         self.end = tokens[index][2]
 
     def _expression(self, tokens, index):
@@ -267,19 +324,39 @@ class Netlist:
     def instances(self, pattern):
         return [name for name, cell in self.cells.items() if pattern.match(cell)]
 
-    # Edits for the bad inputs
+    # Edits for the bad inputs and ECO plans
     def reconnect(self, instance, pin, net):
-        self.edits.append((self.spans[instance][pin], net))
+        self.edits.append((self.spans[instance][pin], verilog_name(net)))
+
+    def remove(self, instance):
+        self.edits.append((self.statements[instance], ""))
+
+    def swap_cell(self, instance, cell):
+        start = self.statements[instance][0]
+        self.edits.append(((start, start + len(self.cells[instance])), cell))
 
     def add(self, text):
         self.additions.append(text)
 
+    def declare(self, net):
+        self.declarations.append(net)
+
     def write(self, path):
         text = self.text
         cut = [(self.end, self.end, "".join(self.additions))]
-        for (start, end), net in self.edits:
-            cut.append((start, end, verilog_name(net)))
-        for start, end, replacement in sorted(cut, reverse=True):
+
+        # Declare new wires ahead of the first instance, which may read them
+        if self.declarations:
+            first = min(start for start, end in self.statements.values())
+            indent = text[text.rfind("\n", 0, first) + 1:first]
+            cut.append((first, first, "".join(f"wire {verilog_name(net)};\n{indent}" for net in self.declarations)))
+        for (start, end), replacement in self.edits:
+            cut.append((start, end, replacement))
+        cut.sort(reverse=True)
+        for later, earlier in zip(cut, cut[1:]):
+            if earlier[1] > later[0]:
+                raise NetlistError(f"{self.path}: two edits overlap at offset {later[0]}")
+        for start, end, replacement in cut:
             text = text[:start] + replacement + text[end:]
         with open(path, "w") as stream:
             stream.write(text)

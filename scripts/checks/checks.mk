@@ -9,6 +9,7 @@ CHECKS := scripts/checks
 CHECKS_DIR ?= build/checks
 CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
 CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/tsp.v
+CHECK_DESIGN ?= design.json
 
 # Outputs of a whole sign-off run, and the GDS that it judges in place
 SIGNOFF_DIR ?= build/signoff/tsp
@@ -39,7 +40,7 @@ checks-shift:
 	  --simulator '$(CHECK_SIM_NETLIST)'
 
 checks-reset:
-	$(PYTHON) $(CHECKS)/reset_x.py --rtl --netlist $(CHECK_SYNTH_NETLIST) --netlist $(NETLIST) \
+	$(PYTHON) $(CHECKS)/reset_x.py --rtl --design $(CHECK_DESIGN) --netlist $(CHECK_SYNTH_NETLIST) --netlist $(NETLIST) \
 	  --folder $(CHECKS_DIR)/reset --simulator '$(CHECK_SIM_RTL)' --netlist-simulator '$(CHECK_SIM_NETLIST)'
 
 checks-advance:

@@ -43,7 +43,8 @@ def simulate(name, sources, folder, simulator):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the control outputs for X and Z after a minimum reset.")
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL that design.json lists")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL that the design file lists")
+    parser.add_argument("--design", default="design.json", help="design file, default design.json")
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--folder", required=True)
     parser.add_argument("--simulator", required=True, help="simulator command for the RTL, with {top}, {files} and {args}")
@@ -52,7 +53,7 @@ def main():
 
     runs = []
     if args.rtl:
-        with open("design.json") as stream:
+        with open(args.design) as stream:
             config = json.load(stream)
         runs.append(("RTL", config["files"], args.simulator))
     for path in args.netlist:

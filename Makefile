@@ -27,11 +27,14 @@ include tb/bench.mk
 include scripts/checks/checks.mk
 include tests/proofs/proofs.mk
 include scripts/density.mk
+include eco/eco.mk
 
-# Continuous integration: the bench, then the flow through global placement
-# with its checks, the equivalence proof and sign-off's early checks. Every
-# step runs, and the last line counts the passed and failed ones.
-CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci ci-flow equivalence early check-floorplan
+# Continuous integration: the bench, the release 1.2 ECO's patched bench,
+# then the flow through global placement with its checks, the equivalence
+# proof and sign-off's early checks. Every step runs, and the last line
+# counts the passed and failed ones.
+CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci eco-bench eco-signoff-ci ci-flow equivalence early \
+  check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -104,15 +107,16 @@ $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco.odb flow/final.tcl $(FLOW_
 # run-time technology file that names the LEFs by full path. The SRAM's LEF
 # names empty placeholder cells of its bit array, which have no layout.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+.PRECIOUS: %/klayout.lyt
+%/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	sed -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
 	  -e 's|<lef-files></lef-files>|<lef-files>$(PLATFORM_DIR)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/$(SRAM).lef</lef-files>|' $< > $@
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+%/final.gds: %/final.def %/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
-	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$*/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $*/logs/gds.log 2>&1 || (tail -20 $*/logs/gds.log; exit 1)
 
 # Hand-off views of the routed block. Each router session loads only what its
 # view needs, and a timing view has its own corner alone.

@@ -48,6 +48,11 @@ set ::env(CLOCK_TRUNK_SPACING) 350
 set ::env(CLOCK_SLEW_AIM) 0.14
 set ::env(HOLD_SLACK_MARGIN) 0.15
 
+# A functional ECO on the routed release repairs hold to 0.1 ns on the
+# flow's extraction. The release reads 0.14 ns there, so its own paths keep
+# their buffers and only the patch's new paths are repaired.
+set ::env(ECO_HOLD_MARGIN) 0.1
+
 # Fill cells only: decap cells break the kit's Metal1 rules
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

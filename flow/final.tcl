@@ -1,7 +1,10 @@
 # tsp final reports
 
 source flow/setup.tcl
-load_stage 8_eco
+
+# The last repaired stage: the timing ECO's, or an ECO's of its own
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "8_eco"}]
+load_stage $from
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

@@ -19,8 +19,8 @@ proc net_pins {} {
 # than the flow's aim, and buffer such a clock gate. The tree builder
 # bounds the slew at the registers, but a buffer that drives far leaf
 # buffers, or a gate that drives a large one, can still pass the limit at
-# their inputs.
-proc repair_clock_slew {} {
+# their inputs. Given a list of nets, only their drivers are repaired.
+proc repair_clock_slew {{only {}}} {
   set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   for {set round 1} {$round <= 3} {incr round} {
@@ -50,6 +50,7 @@ proc repair_clock_slew {} {
           lappend pending [[$inst findITerm GCLK] getNet]
         }
       }
+      if {[llength $only] > 0 && [lsearch -exact $only [$net getName]] < 0} continue
       if {$driver ne "NULL" && $worst > $::env(CLOCK_SLEW_AIM)} {
         lappend slow_drivers [list $driver $worst]
       }
@@ -76,6 +77,8 @@ proc repair_clock_slew {} {
         continue
       }
       replace_cell [get_cells [$driver getName]] [lindex $clock_sizes [expr {$size + 1}]]
+      puts [format "eco: clock driver %s sees %.3f ns at its loads, %s to %s" [$driver getName] $worst \
+        $master [lindex $clock_sizes [expr {$size + 1}]]]
       incr changed
     }
     puts "eco: clock slew round $round, [llength $slow_drivers] drivers over $::env(CLOCK_SLEW_AIM) ns, $changed upsized or buffered"
@@ -84,16 +87,17 @@ proc repair_clock_slew {} {
 }
 
 # Unroute the nets whose pins changed or moved since the snapshot, so that
-# the incremental global route and the detailed router take them again
+# the incremental global route and the detailed router take them again.
+# Returns their names.
 proc unroute_changed {before} {
-  set touched 0
+  set touched {}
   set block [ord::get_db_block]
   dict for {name members} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+    lappend touched $name
   }
   return $touched
 }

@@ -1,0 +1,41 @@
+# Release 1.2: the row tag's clip flag as an ECO on the routed release 1.1
+include = "signoff/tsp.common.toml"
+design = "$eco/design.json"
+
+[vars]
+build = "build/tsp"
+eco = "build/eco"
+
+# The equivalence check compares the patched layout with the patched RTL's
+# netlist, and the RTL check with the patched RTL
+[files]
+synth = "$eco/synth/tsp.v"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
+
+[frozen]
+start = "$build/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_reint.result_clipped*", "eco_clock_leaf*", "_43413_"]
+reason = "the new flag register and the leaf buffer that clocks it join the release's clock tree, since every leaf of the result clock already drives eight registers; the old select of tag bit 4 drives nothing once the patch moves that flop's input, and is removed"
+
+# The ECO's own targets (specification, Release 1.2 ECO)
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40

@@ -243,3 +243,58 @@ difference within the interface's rules.
      - Excluded by the interface's rule that ``afe_ready`` is low in the
        cycle after a burst-start packet, unchanged from release 1.0.
      - ``test=framing``
+
+Clip flag of the row tag
+------------------------
+
+Release 1.2 sets bit 4 of a row word's tag when a channel of the word was
+clipped, as an ECO on the release 1.1 layout. The change was reviewed by a
+reviewer who had only the requirements, the change and the changed sections
+of the specification, interface and RTL. The reviewer wrote an own bench and
+a model of the row arithmetic from the specification, and ran both sizes
+against that model and against release 1.1, cycle by cycle with only bit 4
+of the row words masked: 466,565 cycles, 880 rows (364 averaged), 6,738 row
+words (2,182 of them flagged), 772 readbacks and 62 resets. No difference
+and no model error was found. The flag came in its own word's cycle for 29
+flag patterns on rows 262 cycles apart, readbacks right before word 0 and
+right after word 7 kept all 12 bits of their tags with every combination of
+the two bit 4 values, resets in the middle of a row's words left every output
+zero while ``tp_valid`` was low and no stale flag on the next row, and
+averaged results met both limits on both rounding cases. Seven planted faults
+(the flag a word early or late, taken from ``d_k``, ``>=`` at 32767, ORed into
+readbacks, a sequencer that survives reset, a tag not cleared when idle) each
+failed the probe aimed at it. Two findings remain, neither a fault of the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CF-1
+     - Firmware cannot tell release 1.1 from release 1.2: the ID register
+       reads 0x54535001 in both, so on a release 1.1 block firmware sees a
+       flag that is never set.
+     - low
+     - None in the block, since the change keeps every register. The
+       integration notes tell firmware to take the release from the chip's
+       own identification.
+     - ``test=config`` and every case's prologue (ID readback unchanged)
+   * - CF-2
+     - The row tag table said "clipped to 32767 or -32768", which reads as if
+       a result of exactly 32767 set the bit.
+     - low
+     - The table now says "above 32767 or below -32768, before saturation",
+       as the specification does.
+     - ``test=clipping`` (results of exactly 32767 and -32768 in every channel
+       position give 0)
+
+Of the areas that the review worked through, ``test=clipping`` covers the
+flag's cycle, the readbacks on both sides of a clipping row and the averaged
+limits, at 8 and at 4 lanes (``make eco-bench``). A reset in the middle of a
+clipping row's words is covered by the review's own probe only. The bench's
+reset cases reset at random points of other rows.

@@ -293,17 +293,23 @@ holds channels 4w to 4w+3, channel 4w+m in bits 16m+15 to 16m.
      - Field
    * - [11:6]
      - row index
-   * - [5:4]
+   * - [5]
      - 0
+   * - [4]
+     - 1 when the result ``a_k`` of a channel of the word was above 32767
+       or below -32768, before saturation
    * - [3]
      - 1 when the row was averaged with its previous image
    * - [2:0]
      - word index
 
-A readback word has ``tp_kind`` = 1, the request's tag, and the register value
-(zero-extended) or the memory word as data. Readback words leave in the order
-of their requests, in cycles that no row word uses, so a readback never delays
-a row.
+Bit 4 was added in release 1.2, and release 1.1 sends 0 in it. The
+specification (Spreading and output) defines when a channel is clipped.
+
+A readback word has ``tp_kind`` = 1, all 12 bits of the request's tag, and
+the register value (zero-extended) or the memory word as data. Readback words
+leave in the order of their requests, in cycles that no row word uses, so a
+readback never delays a row.
 
 The words on the east link are defined in function mode only. While
 ``scan_en`` or ``test_mode`` is high the memories are disabled, and a

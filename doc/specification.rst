@@ -186,6 +186,12 @@ taken at the row's snapshot. The result word w (w = 0 to 7) holds ``out_4w`` to
 ``out_4w+3``, channel 4w+m in bits 16m+15 to 16m. The same word is written back
 to the image memory at ``8r + w``.
 
+Bit 4 of the word's row tag (interface description, East link) is 1 when at
+least one of ``a_4w`` to ``a_4w+3`` was clipped, that is, above 32767 or below
+-32768, and 0 otherwise. A result of exactly 32767 or -32768 is not clipped.
+The bit is sent with its word, in the same cycle, and is not written to the
+image memory.
+
 The image memory is read in pass 1, and ``M_k`` is added to ``S_k`` as the sum
 is stored (only for an averaged row). Pass 2 then forms ``d_k + M_k`` as
 ``S_k + M_k - corr_k - B_k``, which is the same integer, and no image word has
@@ -620,3 +626,65 @@ with its flops counted as scan flops, at 53% utilization and an aspect of
 2,359,000 um2, which was snapped to 4,525 sites of 0.48 um and 287 rows of
 3.78 um. The die area is then 2,427,905 um2, within the bound of
 2,430,000 um2 on the outline.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the clip flag of the row tag (Spreading and output) to the
+signed-off layout of release 1.1 as an ECO. The block has no spare cells, so
+the ECO adds cells on every layer. The start cells keep their places, the
+ports, pins, pin order and outline stay, and only the nets that the change
+touches are routed again.
+
+The release 1.1 RTL, bench and layout scripts stay in the repository as they
+were, so the release 1.1 database is rebuilt from them. The ECO's RTL, model
+and bench change is a patch (``eco/row_tag_clip.patch``) that the build
+applies to a copy of the sources. The start of the ECO is the rebuilt
+release 1.1 layout, and its final DEF must have the release's SHA-256
+(beginning ``129220ca2708``), or the build stops before the patch.
+
+The patch is found by comparing netlists. The patched RTL is synthesized
+with the release's synthesis script, and the planner compares every register
+input, clock-gate enable, memory input and output of that netlist with the
+released layout's netlist on random patterns. The change must give exactly
+two points: the new register ``u_reint.result_clipped``, and the data input
+of ``u_tx_east.tp_tag[4]``. The planner copies their logic cones from the new
+netlist, reuses every released net with the same function, and lists the
+released cells that drive nothing afterwards. Equivalence of the patched
+layout with the new netlist is then proved at sign-off.
+
+The new register is a scan flop without reset, like the result word that it
+is loaded with. It takes the result word's gated clock, and it is inserted in
+a scan chain after the nearest register of that clock. Every leaf of that
+clock drives eight registers, the kit's fanout limit, so the register gets a
+leaf buffer of its own beside the nearest leaf buffer. Timing and clock slew
+are then repaired only where the patch broke them: the rest of the layout is
+the signed-off release's.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - cells added
+     - at most 10
+     - 8 gates and the register from the plan, and the leaf buffer
+   * - cells removed
+     - at most 1
+     - the old select of tag bit 4
+   * - cells resized
+     - 0
+     - no start cell changes size
+   * - cells moved
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - nets rerouted
+     - at most 40
+     - the patch changes 26 nets, and the router may move a few neighbours
+
+The ECO is signed off with the same limits as the block, every goal of
+release 1.1 among them, and a frozen start. The frozen comparison keeps the
+ports, pins, pin order, outline, placement and clock tree of the rebuilt
+release 1.1 layout, except for the new register, its leaf buffer and the
+removed select.

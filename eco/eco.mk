@@ -18,7 +18,7 @@ RELEASE_DEF_SHA := 129220ca2708
 ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) \
   LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
+.PHONY: eco-source eco-bench eco-clip-mutants eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
   eco-release
 
 # Patched copy of the sources and its design file
@@ -36,6 +36,11 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py $(shell git ls-fil
 eco-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk model-test cases bench bench-lanes4 bench-selfcheck \
 	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
+
+# Every single-point mutant of the flag's RTL lines must fail the clipping
+# case (about 9 minutes)
+eco-clip-mutants: $(ECO_DESIGN)
+	cd $(ECO_SRC) && $(PYTHON) tests/eco/clip_mutants.py --folder $(abspath $(ECO_BUILD))/clip_mutants
 
 # The start: the rebuilt release 1.1 layout, which must be the released one
 eco-start: $(ECO_BUILD)/start.checked
@@ -131,4 +136,7 @@ eco-signoff-ci: $(ECO_DESIGN)
 # sign-off at the release bars with the views, and the own checks
 eco-release:
 	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-clip-mutants
+	$(MAKE) --no-print-directory eco-start-selftest
+	$(MAKE) --no-print-directory eco-plan-selftest
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS=--release

@@ -25,7 +25,7 @@ detailed_placement
 check_placement -verbose
 
 # Unroute the nets whose pins changed or moved, and route them again
-puts "eco: [unroute_changed $before] nets touched"
+puts "eco: [llength [unroute_changed $before]] nets touched"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt
 

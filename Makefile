@@ -78,6 +78,10 @@ define stage
 	@grep -E "^(floorplan|scan|Design area|worst slack|tns)" $(BUILD)/logs/$(basename $(notdir $@)).log || true
 endef
 
+# A folder whose layout another flow made (an ECO's) sets LAYOUT_STAGES=no,
+# so that its views and checks take its final DEF as it stands
+LAYOUT_STAGES ?= yes
+ifeq ($(LAYOUT_STAGES),yes)
 $(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(call stage,flow/floorplan.tcl)
 
@@ -102,6 +106,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/repair.tcl $(FLOW_COM
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(call stage,flow/final.tcl)
+endif
 
 # GDS: the cells' and SRAM's layouts merged under the routed DEF, with a
 # run-time technology file that names the LEFs by full path. The SRAM's LEF

@@ -19,7 +19,7 @@ ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl BUILD_DIR=
   LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: eco-source eco-bench eco-clip-mutants eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
-  eco-release
+  eco-paths eco-picture eco-release
 
 # Patched copy of the sources and its design file
 eco-source: $(ECO_DESIGN)
@@ -118,14 +118,30 @@ eco-layout: $(ECO_BUILD)/final.gds
 
 # Sign-off of the ECO, then its views and the project's own checks. The
 # ECO's layout files are made by the rules above, so the recursive calls
-# take them as they stand.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=build/checks_eco \
-  CHECK_SYNTH_NETLIST=$(ECO_SYNTH) CHECK_DESIGN=$(ECO_DESIGN) -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.v
+# take them as they stand, without the block's own layout stages, and move
+# this file's own rules aside.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_STAGES=no ECO_BUILD=$(ECO_BUILD)/unused \
+  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=build/checks_eco CHECK_SYNTH_NETLIST=$(ECO_SYNTH) CHECK_DESIGN=$(ECO_DESIGN)
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_SYNTH)
 	signoff run signoff/tsp_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-paths eco-picture
 	$(ECO_MAKE) views
 	$(ECO_MAKE) checks
+
+# The flag's worst paths in sign-off's timing: into the new register and
+# into the tag's bit 4, then every path through the new register's scan links
+ECO_ENDS := u_reint.result_clipped$$_DFF_P_/D u_tx_east.tp_tag[4]$$_DFF_PP0_/D
+
+eco-paths:
+	$(PYTHON) scripts/eco_paths.py --signoff $(ECO_SIGNOFF_DIR) $(foreach end,$(ECO_ENDS),--end '$(end)') \
+	  > $(ECO_BUILD)/paths.txt; status=$$?; cat $(ECO_BUILD)/paths.txt; exit $$status
+	$(PYTHON) scripts/eco_paths.py --signoff $(ECO_SIGNOFF_DIR) --end 'u_reint.result_clipped$$_DFF_P_/SCD' \
+	  --start 'u_reint.result_clipped$$_DFF_P_/Q' > $(ECO_BUILD)/scan_paths.txt; status=$$?; cat $(ECO_BUILD)/scan_paths.txt; exit $$status
+
+eco-picture: $(ECO_BUILD)/final.def
+	$(KLAYOUT_PYTHON) scripts/picture_eco.py --start $(BUILD)/final.def --def $(ECO_BUILD)/final.def \
+	  --out $(ECO_BUILD)/tsp_eco.png
 
 # The ECO's bench in sign-off's CI groups
 eco-signoff-ci: $(ECO_DESIGN)

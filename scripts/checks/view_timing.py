@@ -401,9 +401,9 @@ def check_layout(signoff, def_file):
     if not os.path.exists(report):
         raise CheckError(f"no {report}, so the sign-off run has not finished")
     inputs = json.load(open(report)).get("inputs", {})
-    judged = [digest for path, digest in inputs.items() if path.endswith(".def")]
+    judged = [digest for path, digest in inputs.items() if os.path.normpath(path) == os.path.normpath(def_file)]
     if len(judged) != 1:
-        raise CheckError(f"{report} names {len(judged)} layouts")
+        raise CheckError(f"{report} does not name {def_file} among its inputs")
     if not os.path.exists(def_file):
         raise CheckError(f"no file {def_file}")
     digest = hashlib.sha256()

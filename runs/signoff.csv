@@ -18,3 +18,22 @@ tsp,setup_slack_ns,0.790852
 tsp,synth_cells,29024
 tsp,timed_endpoints,30443
 tsp,wire_length_um,2.09362e+06
+tsp_eco,bench_burst_cycles,1024
+tsp_eco,bench_lanes,8
+tsp_eco,bench_row_latency_max,45
+tsp_eco,bench_row_latency_min,45
+tsp_eco,burst_lane_cycles,8192
+tsp_eco,cell_area_um2,743058
+tsp_eco,core_area_um2,2.35632e+06
+tsp_eco,die_area_um2,2.4279e+06
+tsp_eco,excepted_endpoints,1386
+tsp_eco,exceptions,6
+tsp_eco,hold_slack_ns,0.129555
+tsp_eco,max_delays_ns,4
+tsp_eco,period_ns,8.333
+tsp_eco,power_mw,28.3346
+tsp_eco,row_latency_spread,0
+tsp_eco,setup_slack_ns,0.790879
+tsp_eco,synth_cells,29047
+tsp_eco,timed_endpoints,30447
+tsp_eco,wire_length_um,2.09643e+06

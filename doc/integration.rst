@@ -6,8 +6,17 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run of release 1.1 (run 17 of the runs table) unless a row says
-otherwise.
+come from the release run of release 1.2 (run 22 of the runs table) unless a
+row names release 1.1's (run 17).
+
+Release 1.2 differs from release 1.1 in one function: bit 4 of a row word's
+tag is 1 when a channel of the word was clipped (interface description, East
+link). It was made as an ECO on release 1.1's layout, so the outline, pins,
+pin order, supplies and every cell of release 1.1 stand where they stood,
+and the views of release 1.2 replace those of release 1.1 as they are.
+Release 1.1 sends 0 in bit 4, and no register tells the two releases apart,
+so firmware that reads the flag must take the release from the chip's own
+identification.
 
 Hand-off views
 --------------
@@ -111,7 +120,7 @@ and signals across it. Keep the kit's TopMetal2 rules there, including 5 um
 between lines wider than 5 um that run side by side for more than 50 um.
 
 The static drop inside the block is 0.077% (0.92 mV) at 28.3 mW, on a grid fed
-at every TopMetal1 strap (run 17). Each rail has 3% of drop in total, so the
+at every TopMetal1 strap (run 22). Each rail has 3% of drop in total, so the
 chip's grid may take up to 2.92% from its pads to the block's pins.
 
 Clock
@@ -120,12 +129,12 @@ Clock
 ``clk_core`` enters in the middle of the west edge and drives one
 ``sg13g2_buf_16`` at the pin. A trunk with two repeaters carries the clock
 along the middle of the block to the root of the block's own tree. With
-them the tree has 1,490 buffers, 9 to 11 levels deep to the registers, and
+them the tree has 1,491 buffers, 9 to 11 levels deep to the registers, and
 227 clock gates, each the root of its own subtree. No pin of the clock
 network sees a transition over 0.18 ns. Balance the chip's tree to the
 block's insertion delay:
 
-.. list-table:: Insertion delay from ``clk_core`` (run 17, ``make measure``)
+.. list-table:: Insertion delay from ``clk_core`` (run 17, ``make measure``; release 1.2's clock check gives the same mean, first and last arrival)
    :header-rows: 1
 
    * - Corner
@@ -166,24 +175,25 @@ Scan and test
 Every flop is a scan flop, in 8 chains stitched by location, from
 ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
 
-.. list-table:: Scan chains (run 17, ``make checks``)
+.. list-table:: Scan chains (``make checks``)
    :header-rows: 1
 
    * - Chains
      - Lengths
      - Shift clock
      - Controls in shift
-   * - 0, 1, 2, 5, 6
+   * - 0, 1, 2, 6
      - 881 flops
      - 40 ns or longer (25 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
-   * - 3, 4, 7
+   * - 3, 4, 5, 7
      - 882 flops
      - 40 ns or longer (25 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-All flops use the rising edge of ``clk_core``, so the chains hold no lockup
-latch. Hold ``scan_en`` and ``test_mode`` low in function mode. The SRAMs
+Release 1.2's flag register joined chain 5 behind
+``u_reint.result_data[15]``. All flops use the rising edge of ``clk_core``,
+so the chains hold no lockup latch. Hold ``scan_en`` and ``test_mode`` low in function mode. The SRAMs
 are disabled while either is high, so scan never changes a memory word.
 After test mode, apply a reset and reload the baselines before rows are
 used. The east link is not defined while ``scan_en`` or ``test_mode`` is high.
@@ -206,7 +216,7 @@ function constraints without the port driving cells, on the SPEF of that
 corner.
 
 Time the view as follows, which is how it was compared with the block's own
-sign-off timing (run 17):
+sign-off timing (runs 17 and 22):
 
 * Propagate the clock from the chip's tree to ``clk_core``. The view's arcs
   hold the block's tree, so an ideal clock at the pin would take that delay
@@ -236,7 +246,7 @@ Power
 
 On the workload of the testbench (a sustained stream of bursts over 103 us)
 the block draws 28.3 mW at the typical corner: 5.9 mW in the clock network,
-15.3 mW in sequential cells and 0.24 mW in the SRAMs (run 17). The
+15.3 mW in sequential cells and 0.24 mW in the SRAMs (run 22). The
 accumulator entries are clocked only on the steps that write them, so the
 figure follows the share of cycles with a step, 96% on this workload.
 
@@ -250,7 +260,7 @@ the final GDS, over the die and in the rules' windows of 800 um at a step of
 taken out of the block. Activ, Metal1 to Metal5 and both top metals lie
 below their minimums, and the chip's fill must make up the difference:
 
-.. list-table:: Density of the final GDS in % (run 17, ``make density``)
+.. list-table:: Density of release 1.1's final GDS in % (run 17, ``make density``; release 1.2 adds 10 cells and reroutes 30 nets, and was not measured)
    :header-rows: 1
 
    * - Layer
@@ -325,4 +335,4 @@ inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
 the chip again once it is filled. The block has 0.79 ns of setup slack and
-0.130 ns of hold slack to absorb the added coupling (run 17).
+0.130 ns of hold slack to absorb the added coupling (run 22).

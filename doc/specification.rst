@@ -687,4 +687,6 @@ The ECO is signed off with the same limits as the block, every goal of
 release 1.1 among them, and a frozen start. The frozen comparison keeps the
 ports, pins, pin order, outline, placement and clock tree of the rebuilt
 release 1.1 layout, except for the new register, its leaf buffer and the
-removed select.
+removed select. It leaves out the netlist and logic keeps, which a change of
+function alters by definition, and the base layers, since the ECO adds cells
+on every layer.

@@ -28,6 +28,11 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 15   sign-off       +0.791    0.00      +0.129     2 tracks       0 (0 in DRC)  1,343,035 (57.0%)        `first sign-off of 1.1 <r15_first_signoff.rst>`_
 16   sign-off       +0.791    0.00      +0.130     2 tracks       0             1,343,336 (57.0%)        `record of 1.1 <r16_record.rst>`_
 17   sign-off       +0.791    0.00      +0.130     2 tracks       0 (0 in DRC)  1,343,336 (57.0%)        `release 1.1 <r17_release.rst>`_
+18   bench          --        --        --         --             --            --                       `clip flag on the bench <r18_clip_bench.rst>`_
+19   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `ECO of release 1.2 <r19_eco.rst>`_
+20   ECO sign-off   +0.791    0.00      +0.130     --             0             1,343,468 (57.0%)        `ECO of release 1.2 <r19_eco.rst>`_
+21   sign-off       +0.593    0.00      +0.140     --             0 (0 in DRC)  1,345,676 (57.1%)        `patched RTL, whole flow <r21_new_rtl.rst>`_
+22   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `release 1.2 <r22_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -37,8 +42,15 @@ corner. Routed runs give sign-off's slack on extracted wires at all three
 corners and both modes. DRC gives the router's own violation count, and in
 brackets the count from sign-off's DRC deck where it ran.
 
-``signoff.csv`` holds sign-off's main figures for its record check. It is
-written by ``signoff run signoff/tsp.toml --record`` and never by hand.
+``signoff.csv`` holds sign-off's main figures for its record check. Its
+``tsp`` rows are written by ``signoff run signoff/tsp.toml --record`` (run
+16) and its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml
+--record`` (run 20), never by hand.
+
+Runs 19, 20 and 22 are the ECO of release 1.2 on the routed release 1.1
+layout, so they have no global route of their own, and their slack is
+sign-off's on the patched layout. Run 21 took the patched RTL through the
+whole flow on its own. Run 18 ran the patched bench only.
 
 The RTL was frozen at commit ``425dedc``, the last RTL change before run 5,
 and runs 5 to 12 were made on it. Release 1.1 changed the RTL at commit

@@ -649,9 +649,14 @@ input, clock-gate enable, memory input and output of that netlist with the
 released layout's netlist on random patterns. The change must give exactly
 two points: the new register ``u_reint.result_clipped``, and the data input
 of ``u_tx_east.tp_tag[4]``. The planner copies their logic cones from the new
-netlist, reuses every released net with the same function, and lists the
-released cells that drive nothing afterwards. Equivalence of the patched
-layout with the new netlist is then proved at sign-off.
+netlist and reuses every released net with the same function. It then
+replaces each new cell and the one new cell that it alone feeds by a single
+kit cell of the same function where one exists, offering the moved pin's old
+net as an input, and lists the released cells that drive nothing
+afterwards. For this change that leaves six gates: the flag's compare tree
+and an a21o that ORs the flag into the old select of tag bit 4, which stays.
+Equivalence of the patched layout with the new netlist is then proved at
+sign-off.
 
 The new register is a scan flop without reset, like the result word that it
 is loaded with. It takes the result word's gated clock, and it is inserted in
@@ -668,11 +673,11 @@ the signed-off release's.
      - Target
      - Reason
    * - cells added
-     - at most 10
-     - 8 gates and the register from the plan, and the leaf buffer
+     - at most 8
+     - 6 gates and the register from the plan, and the leaf buffer
    * - cells removed
-     - at most 1
-     - the old select of tag bit 4
+     - 0
+     - the old select of tag bit 4 feeds the new one
    * - cells resized
      - 0
      - no start cell changes size
@@ -681,12 +686,12 @@ the signed-off release's.
      - every start cell is locked while the new cells are placed
    * - nets rerouted
      - at most 40
-     - the patch changes 26 nets, and the router may move a few neighbours
+     - the patch changes about 25 nets, and the router may move a few
+       neighbours
 
 The ECO is signed off with the same limits as the block, every goal of
 release 1.1 among them, and a frozen start. The frozen comparison keeps the
 ports, pins, pin order, outline, placement and clock tree of the rebuilt
-release 1.1 layout, except for the new register, its leaf buffer and the
-removed select. It leaves out the netlist and logic keeps, which a change of
+release 1.1 layout, except for the new register and its leaf buffer. It leaves out the netlist and logic keeps, which a change of
 function alters by definition, and the base layers, since the ECO adds cells
 on every layer.

@@ -2,6 +2,7 @@
 """Functional ECO plan from a resynthesized netlist"""
 
 import argparse
+import itertools
 import json
 import os
 import random
@@ -680,6 +681,101 @@ class Builder:
                                "clock_gate": design.drivers.get(clock, (None,))[0]})
 
 
+def merge_pairs(builder, reconnections, released, released_values, masters):
+    """Replace a new cell and the one new cell that it alone feeds by one
+    library cell of the same function over their other inputs. Where the
+    pair drives a moved pin, the pin's old net is offered as an input too, so
+    that the old logic can stay in place of a copy. Returns the merges."""
+    mask = builder.mask
+    functions = builder.reference.functions
+    signature = {}
+    for net, result in builder.memo.items():
+        if "new" in result and net in builder.values:
+            signature[result["new"]] = builder.values[net]
+    for item in builder.cells:
+        if item["origin"].startswith("complement"):
+            signature[item["pins"]["Y"]["new"]] = ~released_values[item["pins"]["A"]["net"]] & mask
+
+    def value(source):
+        if "net" in source:
+            return released_values.get(source["net"])
+        if "new" in source:
+            return signature.get(source["new"])
+        return mask if source["constant"] else 0
+
+    def output_pin(item):
+        return functions[item["master"]][0]
+
+    # Small cells that the released logic already uses, fewest inputs first
+    library = sorted((len(functions[master][1]), master) for master in masters
+                     if master in functions and master.endswith("_1") and functions[master][1])
+    merges = []
+    changed = True
+    while changed:
+        changed = False
+        drivers = {item["pins"][output_pin(item)]["new"]: item for item in builder.cells}
+        uses = Counter()
+        for item in builder.cells:
+            for pin, source in item["pins"].items():
+                if pin != output_pin(item) and "new" in source:
+                    uses[source["new"]] += 1
+        for item in builder.registers:
+            for pin, source in item["pins"].items():
+                if pin != "Q" and "new" in source:
+                    uses[source["new"]] += 1
+        old_nets = {}
+        for move in reconnections:
+            if "new" in move["to"]:
+                uses[move["to"]["new"]] += 1
+                old_nets[move["to"]["new"]] = move["from"]
+        for second in builder.cells:
+            out = second["pins"][output_pin(second)]["new"]
+            target = signature.get(out)
+            for pin, source in second["pins"].items():
+                if pin == output_pin(second) or "new" not in source or uses[source["new"]] != 1:
+                    continue
+                first = drivers.get(source["new"])
+                if first is None:
+                    continue
+                inputs = []
+                for item, skip in ((first, output_pin(first)), (second, pin)):
+                    for other, other_source in item["pins"].items():
+                        if other not in (skip, output_pin(item)) and other_source not in inputs:
+                            inputs.append(other_source)
+                if out in old_nets and {"net": old_nets[out]} not in inputs:
+                    inputs.append({"net": old_nets[out]})
+                values = [value(source) for source in inputs]
+                if target in (None, 0, mask) or any(item is None for item in values):
+                    continue
+                found = None
+                for count, master in library:
+                    if count > len(inputs):
+                        break
+                    output, names, code = functions[master]
+                    for chosen in itertools.permutations(range(len(inputs)), count):
+                        scope = {name: values[index] for name, index in zip(names, chosen)}
+                        if eval(code, {}, scope) & mask == target:
+                            found = (master, {name: inputs[index] for name, index in zip(names, chosen)}, output)
+                            break
+                    if found:
+                        break
+                if found is None:
+                    continue
+                master, pins, output = found
+                pins[output] = {"new": out}
+                merged = {"name": second["name"], "master": master, "pins": pins,
+                          "origin": f"{first['master']} {first['name']} and {second['master']} {second['name']} "
+                                    f"as one cell"}
+                builder.cells = [merged if item is second else item for item in builder.cells if item is not first]
+                merges.append(f"{first['name']} ({first['master']}) and {second['name']} ({second['master']}) "
+                              f"merged into one {master}")
+                changed = True
+                break
+            if changed:
+                break
+    return merges
+
+
 def scan_masters(released, reference):
     """Released master of each reference flop master, by the most common pairing."""
     pairs = Counter((reference.design.cells[name], released.design.cells[name])
@@ -964,6 +1060,10 @@ def run(args, held, skipped, start):
         else:
             reconnections.append({"instance": point.instance, "pin": point.pin, "from": point.released_net,
                                   "to": target})
+    masters = {released.design.cells[name] for name in released.logic}
+    for merge in merge_pairs(builder, reconnections, released, result.released_values, masters):
+        log(f"merged: {merge}")
+        notes.append(merge)
     remove, idle = dead_cells(released, reconnections, builder.cells, builder.registers)
     if idle:
         notes.append(f"{idle} released cells drive nothing that reaches a register, macro or port already")

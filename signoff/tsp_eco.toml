@@ -16,17 +16,17 @@ gds = "$eco/final.gds"
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reint.result_clipped*", "eco_clock_leaf*", "_43413_"]
-reason = "the new flag register and the leaf buffer that clocks it join the release's clock tree, since every leaf of the result clock already drives eight registers; the old select of tag bit 4 drives nothing once the patch moves that flop's input, and is removed"
+except = ["u_reint.result_clipped*", "eco_clock_leaf*"]
+reason = "the new flag register and the leaf buffer that clocks it join the release's clock tree, since every leaf of the result clock already drives eight registers"
 
 # The ECO's own targets (specification, Release 1.2 ECO)
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 8
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_resized"

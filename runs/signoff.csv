@@ -31,9 +31,9 @@ tsp_eco,exceptions,6
 tsp_eco,hold_slack_ns,0.129555
 tsp_eco,max_delays_ns,4
 tsp_eco,period_ns,8.333
-tsp_eco,power_mw,28.3346
+tsp_eco,power_mw,28.3349
 tsp_eco,row_latency_spread,0
-tsp_eco,setup_slack_ns,0.790879
+tsp_eco,setup_slack_ns,0.790908
 tsp_eco,synth_cells,29047
 tsp_eco,timed_endpoints,30447
-tsp_eco,wire_length_um,2.09643e+06
+tsp_eco,wire_length_um,2.09615e+06

@@ -6,7 +6,7 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run of release 1.2 (run 22 of the runs table) unless a
+come from the release run of release 1.2 (run 24 of the runs table) unless a
 row names release 1.1's (run 17).
 
 Release 1.2 differs from release 1.1 in one function: bit 4 of a row word's
@@ -120,7 +120,7 @@ and signals across it. Keep the kit's TopMetal2 rules there, including 5 um
 between lines wider than 5 um that run side by side for more than 50 um.
 
 The static drop inside the block is 0.077% (0.92 mV) at 28.3 mW, on a grid fed
-at every TopMetal1 strap (run 22). Each rail has 3% of drop in total, so the
+at every TopMetal1 strap (run 24). Each rail has 3% of drop in total, so the
 chip's grid may take up to 2.92% from its pads to the block's pins.
 
 Clock
@@ -191,8 +191,8 @@ Every flop is a scan flop, in 8 chains stitched by location, from
      - 40 ns or longer (25 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Release 1.2's flag register joined chain 5 behind
-``u_reint.result_data[15]``. All flops use the rising edge of ``clk_core``,
+Release 1.2's flag register joined chain 5 as its 780th flop, behind
+``u_reint.result_data[17]``. All flops use the rising edge of ``clk_core``,
 so the chains hold no lockup latch. Hold ``scan_en`` and ``test_mode`` low in function mode. The SRAMs
 are disabled while either is high, so scan never changes a memory word.
 After test mode, apply a reset and reload the baselines before rows are
@@ -216,7 +216,7 @@ function constraints without the port driving cells, on the SPEF of that
 corner.
 
 Time the view as follows, which is how it was compared with the block's own
-sign-off timing (runs 17 and 22):
+sign-off timing (runs 17 and 24):
 
 * Propagate the clock from the chip's tree to ``clk_core``. The view's arcs
   hold the block's tree, so an ideal clock at the pin would take that delay
@@ -246,7 +246,7 @@ Power
 
 On the workload of the testbench (a sustained stream of bursts over 103 us)
 the block draws 28.3 mW at the typical corner: 5.9 mW in the clock network,
-15.3 mW in sequential cells and 0.24 mW in the SRAMs (run 22). The
+15.3 mW in sequential cells and 0.24 mW in the SRAMs (run 24). The
 accumulator entries are clocked only on the steps that write them, so the
 figure follows the share of cycles with a step, 96% on this workload.
 
@@ -260,7 +260,7 @@ the final GDS, over the die and in the rules' windows of 800 um at a step of
 taken out of the block. Activ, Metal1 to Metal5 and both top metals lie
 below their minimums, and the chip's fill must make up the difference:
 
-.. list-table:: Density of release 1.1's final GDS in % (run 17, ``make density``; release 1.2 adds 10 cells and reroutes 30 nets, and was not measured)
+.. list-table:: Density of release 1.1's final GDS in % (run 17, ``make density``; release 1.2 adds 8 cells and reroutes 25 nets, and was not measured)
    :header-rows: 1
 
    * - Layer
@@ -335,4 +335,4 @@ inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
 the chip again once it is filled. The block has 0.79 ns of setup slack and
-0.130 ns of hold slack to absorb the added coupling (run 22).
+0.130 ns of hold slack to absorb the added coupling (run 24).

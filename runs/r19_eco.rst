@@ -2,7 +2,9 @@ Runs 19 and 20: the clip flag as an ECO on release 1.1
 ======================================================
 
 Release 1.2 adds row tag bit 4, the clip flag, to the routed release 1.1
-layout (specification, Release 1.2 ECO). These runs built the ECO from
+layout (specification, Release 1.2 ECO). The ECO of these runs had 8 gates
+and one removed cell. Run 23 replaced it by a plan of 6 gates and no
+removal, and release 1.2 is run 24's. These runs built the ECO from
 ``make eco-layout``, signed it off at the release bars (run 19) and recorded
 its figures (run 20). The figures come from commit ``23fb4c4`` with the
 changes up to ``c6c29fb``, which touch the ECO's views and checks and not

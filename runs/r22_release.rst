@@ -1,8 +1,11 @@
-Run 22: release 1.2
-===================
+Run 22: first release run of the ECO
+====================================
 
-Release 1.2 is the ECO of runs 19 and 20, rebuilt and signed off from a
-clean clone of commit ``c6c29fb`` with an empty build folder:
+This run made the ECO of runs 19 and 20 (8 gates and one removed cell) at
+the release bars. It passed, and was then superseded: run 23 cut the plan
+to 6 gates and no removal, and release 1.2 is run 24's. The ECO was rebuilt
+and signed off from a clean clone of commit ``c6c29fb`` with an empty build
+folder:
 
 ::
 

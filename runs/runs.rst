@@ -32,7 +32,9 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 19   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `ECO of release 1.2 <r19_eco.rst>`_
 20   ECO sign-off   +0.791    0.00      +0.130     --             0             1,343,468 (57.0%)        `ECO of release 1.2 <r19_eco.rst>`_
 21   sign-off       +0.593    0.00      +0.140     --             0 (0 in DRC)  1,345,676 (57.1%)        `patched RTL, whole flow <r21_new_rtl.rst>`_
-22   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `release 1.2 <r22_release.rst>`_
+22   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `first release run of the ECO <r22_release.rst>`_
+23   ECO sign-off   +0.791    0.00      +0.130     --             0             1,343,468 (57.0%)        `six gates instead of eight <r23_eco_merge.rst>`_
+24   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `release 1.2 <r24_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -45,11 +47,12 @@ brackets the count from sign-off's DRC deck where it ran.
 ``signoff.csv`` holds sign-off's main figures for its record check. Its
 ``tsp`` rows are written by ``signoff run signoff/tsp.toml --record`` (run
 16) and its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml
---record`` (run 20), never by hand.
+--record`` (run 23), never by hand.
 
-Runs 19, 20 and 22 are the ECO of release 1.2 on the routed release 1.1
-layout, so they have no global route of their own, and their slack is
-sign-off's on the patched layout. Run 21 took the patched RTL through the
+Runs 19, 20, 22, 23 and 24 are the ECO of release 1.2 on the routed release
+1.1 layout, so they have no global route of their own, and their slack is
+sign-off's on the patched layout. Runs 19 to 22 made the first plan (8 gates,
+one removed cell), and runs 23 and 24 the merged one (6 gates). Run 21 took the patched RTL through the
 whole flow on its own. Run 18 ran the patched bench only.
 
 The RTL was frozen at commit ``425dedc``, the last RTL change before run 5,

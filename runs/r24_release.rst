@@ -69,10 +69,20 @@ The flag's worst paths (``build/eco/paths.txt``):
 The ECO added no hold buffer: the repair stage found the worst hold at
 +0.15 ns on the router's extraction, over its margin of 0.1 ns.
 
+Extra DRC rules
+---------------
+
+The release bars leave out the kit's extra DRC rules. After the release,
+``signoff run signoff/tsp_eco.toml --only drc`` without the release bars ran
+them on the same GDS in the release clone: 862 KLayout rules, 0 markers, in
+48 minutes.
+
+::
+
+  PASS  drc          3 of 3 items passed, 2885 s
+
 Not run
 -------
 
-The release bars leave out the kit's extra DRC rules, and they were not run
-apart on this GDS. Run 21 ran them on the patched RTL's own layout, clean,
-and they ran clean on release 1.1's GDS. The density analysis was not
-repeated.
+The density analysis and the kit's density deck were not repeated on this
+GDS.

@@ -155,6 +155,20 @@ proc clock_leaf_buffer {inst leaves} {
   return $net
 }
 
+# The registers on a clock's leaves, nearest to a place first
+proc nearest_flops {inst leaves x y} {
+  set flops {}
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      set flop [$iterm getInst]
+      if {$flop eq $inst || [$iterm isOutputSignal]} continue
+      lassign [$flop getLocation] fx fy
+      lappend flops [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $flops] { lindex $item 1 }]
+}
+
 # Clock each new register from the leaf of its neighbour's clock with the
 # fewest sinks near it, and insert it in the neighbour's scan chain
 set max_fanout 8
@@ -209,37 +223,35 @@ dict for {inst like} $registers {
 
   # Shift through the nearest register of the same clock that does not end
   # its chain, so that every chain still ends on a register that reset clears
-  set shifting {}
-  foreach iterm [concat {*}[lmap net $leaves { $net getITerms }]] {
-    set flop [$iterm getInst]
-    if {$flop eq $inst || [$iterm isOutputSignal]} continue
+  set neighbours [nearest_flops $inst $leaves $x $y]
+  set previous {}
+  foreach flop $neighbours {
     set shift_net [[$flop findITerm Q] getNet]
     set next {}
     foreach load [$shift_net getITerms] {
       if {[[$load getMTerm] getName] eq "SCD"} { lappend next $load }
     }
-    if {[llength $next] != 1} continue
-    lassign [$flop getLocation] fx fy
-    lappend shifting [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop $shift_net [lindex $next 0]]
+    if {[llength $next] == 1} {
+      set previous $flop
+      set next [lindex $next 0]
+      break
+    }
   }
-  if {[llength $shifting] == 0} { error "eco: no register beside [$inst getName] shifts into another" }
-  lassign [lindex [lsort -integer -index 0 $shifting] 0] distance previous shift_net next
+  if {$previous eq {}} { error "eco: no register beside [$inst getName] shifts into another" }
   $next disconnect
   $next connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $shift_net
 
   # Take the shift enable from the nearest register whose enable net has room
-  set enables {}
-  foreach iterm [concat {*}[lmap net $leaves { $net getITerms }]] {
-    set flop [$iterm getInst]
-    if {$flop eq $inst || [$iterm isOutputSignal]} continue
-    set enable [[$flop findITerm SCE] getNet]
-    if {[llength [$enable getITerms]] - 1 >= $max_fanout} continue
-    lassign [$flop getLocation] fx fy
-    lappend enables [list [expr {abs($fx - $x) + abs($fy - $y)}] $enable]
+  set enable {}
+  foreach flop $neighbours {
+    set net [[$flop findITerm SCE] getNet]
+    if {[llength [$net getITerms]] - 1 < $max_fanout} {
+      set enable $net
+      break
+    }
   }
-  if {[llength $enables] == 0} { error "eco: no shift enable net beside [$inst getName] can take a load" }
-  set enable [lindex [lsort -integer -index 0 $enables] 0 1]
+  if {$enable eq {}} { error "eco: no shift enable net beside [$inst getName] can take a load" }
   set held [$enable isDoNotTouch]
   $enable setDoNotTouch 0
   [$inst findITerm SCE] connect $enable

@@ -41,7 +41,11 @@ dict for {inst status} $start_status { $inst setPlacementStatus $status }
 check_placement -verbose
 foreach inst [$block getInsts] {
   if {[dict exists $start_status $inst]} continue
-  set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] ? [continue] : [[$iterm getNet] getName]} }]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+  }
   puts "eco: repair added [$inst getName] ([[$inst getMaster] getName]) on [join $nets {, }]"
 }
 

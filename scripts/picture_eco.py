@@ -6,13 +6,12 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "checks"))
 import netlist  # noqa: E402
 from check_floorplan import read_lef_sizes  # noqa: E402
-from picture_units import Layout, cell_box, color_value, SKIPPED  # noqa: E402
+from picture_units import Layout, SKIPPED, cell_box, save_picture  # noqa: E402
 
 COLORS = {"cells": "#d0d0d0", "memories": "#a0a0a0", "added": "#e6194b", "register": "#800000",
           "clock": "#4363d8", "links": "#f58231", "lines": "#000000", "text": "#000000"}
@@ -102,23 +101,8 @@ def main():
                            picture.dbu, 9.0)
     label.move(round((target.left + 6) * to_dbu), round((target.top - 14) * to_dbu))
     cell.shapes(layers["text"]).insert(label)
-    height = round(args.width * target.height() / target.width())
-
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(picture, False)
-    view.clear_layers()
-    for name, layer in layers.items():
-        properties = lay.LayerProperties()
-        properties.source = f"{picture.get_info(layer).layer}/0@1"
-        properties.fill_color = color_value(COLORS[name])
-        properties.frame_color = color_value(COLORS[name])
-        properties.dither_pattern = 0
-        properties.width = 0
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.save_image_with_options(args.out, args.width, height, 0, 1, 0, target, False)
+    height = save_picture(picture, [(layer, COLORS[name]) for name, layer in layers.items()], args.out, args.width,
+                          target)
     print(f"eco picture: wrote {args.out}, {args.width} x {height} px", flush=True)
     return 0
 

@@ -392,17 +392,22 @@ def draw(layout, sizes, units, top, bottom, path, width):
         cell.shapes(text).insert(label)
     legend_bottom = legend_top - per_column * entry_height - 10
     target = db.DBox(-10, legend_bottom, die_width + 10, die_height + 10)
-    height = round(width * target.height() / target.width())
+    shown = [(layer, colors[name]) for name, layer in layers.items()] + [(lines, "#000000"), (text, "#000000")]
+    height = save_picture(picture, shown, path, width, target)
+    print(f"units: wrote {path}, {width} x {height} px", flush=True)
 
+
+def save_picture(picture, shown, path, width, target):
+    """Draw each (layer, color) of shown, filled, over the box target on white; returns the height."""
+    height = round(width * target.height() / target.width())
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(picture, False)
     view.clear_layers()
-    for name, layer in list(layers.items()) + [("lines", lines), ("text", text)]:
+    for layer, color in shown:
         properties = lay.LayerProperties()
         properties.source = f"{picture.get_info(layer).layer}/0@1"
-        color = colors.get(name, "#000000")
         properties.fill_color = color_value(color)
         properties.frame_color = color_value(color)
         properties.dither_pattern = 0
@@ -410,7 +415,7 @@ def draw(layout, sizes, units, top, bottom, path, width):
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.save_image_with_options(path, width, height, 0, 1, 0, target, False)
-    print(f"units: wrote {path}, {width} x {height} px", flush=True)
+    return height
 
 
 def main():

@@ -207,6 +207,13 @@ foreach name [split [string trim [read $names]] "\\n"] {
     puts $out "help $name [string map {"\\n" " "} $text]"
   }
   if {![catch {info body [namespace origin ::$name]} body]} {
+    # A proc that hands its arguments to another of its namespace takes
+    # that one's options too
+    set space [namespace qualifiers [namespace origin ::$name]]
+    if {[regexp {\[(\w+)[^][]*\$args\]} $body -> callee]
+        && ![catch {info body ${space}::$callee} more]} {
+      append body " " $more
+    }
     puts $out "body $name [string map {"\\n" " "} $body]"
   }
 }

@@ -132,7 +132,7 @@ checks-selftest:
 check-commands:
 	@mkdir -p $(SELFTEST_DIR)
 	$(call must_fail,commands_bad,$(PYTHON) scripts/check_commands.py tests/checks/commands_bad.tcl,MISSING)
-	@for name in reroute_everything "extract_parasitics +-for_timing" getBoundingCircle; do \
+	@for name in reroute_everything "extract_parasitics +-for_timing" getBoundingCircle "sta::worst_slack +-late"; do \
 	  grep -qE "^$$name .*MISSING" $(SELFTEST_DIR)/commands_bad.log || { echo "selftest: commands missed: $$name"; exit 1; }; done
 	$(PYTHON) scripts/check_commands.py flow scripts > $(CHECKS_DIR)/commands.txt || \
 	  { grep -E "MISSING|ERROR|^commands:" $(CHECKS_DIR)/commands.txt; exit 1; }

@@ -29,11 +29,11 @@ include tests/proofs/proofs.mk
 include scripts/density.mk
 include eco/eco.mk
 
-# Continuous integration: the bench, the release 1.2 ECO's patched bench,
-# then the flow through global placement with its checks, the equivalence
-# proof and sign-off's early checks. Every step runs, and the last line
+# Continuous integration: the bench, the clip flag's mutants, then the flow
+# through global placement with its checks, the equivalence proof and
+# sign-off's early checks. Every step runs, and the last line
 # counts the passed and failed ones.
-CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci eco-bench eco-signoff-ci ci-flow equivalence early \
+CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants ci-flow equivalence early \
   check-floorplan
 
 ci:

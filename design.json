@@ -37,7 +37,8 @@
       "+test=first_frame",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=reset +seed=3"
+      "+test=reset +seed=3",
+      "+test=clipping"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,8 @@
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/row_tag_clip.patch
+# The change, as a patch to the sources; none leaves the copy as it is
+ECO_PATCH ?=
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 ECO_SIGNOFF_DIR := build/signoff/tsp_eco
@@ -18,7 +19,7 @@ RELEASE_DEF_SHA := 129220ca2708
 ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) \
   LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: eco-source eco-bench eco-clip-mutants eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
+.PHONY: eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
   eco-paths eco-picture eco-release
 
 # Patched copy of the sources and its design file
@@ -28,7 +29,7 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py $(shell git ls-fil
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases $(ECO_SRC)/tests/
-	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH)
+	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH))
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) -o $@
 
 # The patched bench, in the copy: the model's tests, the cases against the
@@ -36,11 +37,6 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py $(shell git ls-fil
 eco-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk model-test cases bench bench-lanes4 bench-selfcheck \
 	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
-
-# Every single-point mutant of the flag's RTL lines must fail the clipping
-# case (about 9 minutes)
-eco-clip-mutants: $(ECO_DESIGN)
-	cd $(ECO_SRC) && $(PYTHON) tests/eco/clip_mutants.py --folder $(abspath $(ECO_BUILD))/clip_mutants
 
 # The start: the rebuilt release 1.1 layout, which must be the released one
 eco-start: $(ECO_BUILD)/start.checked
@@ -152,7 +148,6 @@ eco-signoff-ci: $(ECO_DESIGN)
 # sign-off at the release bars with the views, and the own checks
 eco-release:
 	$(MAKE) --no-print-directory eco-bench
-	$(MAKE) --no-print-directory eco-clip-mutants
 	$(MAKE) --no-print-directory eco-start-selftest
 	$(MAKE) --no-print-directory eco-plan-selftest
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS=--release

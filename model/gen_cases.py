@@ -158,8 +158,9 @@ class Case:
     def write_register(self, address, value, gap=0):
         self.transfer(1, m.register_write(address, value, self.filler()), gap)
 
-    def read_register(self, address, gap=0):
-        self.transfer(1, m.register_read(address, self.tag(), self.filler()), gap)
+    def read_register(self, address, gap=0, tag=None):
+        tag = self.tag() if tag is None else tag
+        self.transfer(1, m.register_read(address, tag, self.filler()), gap)
 
     def write_memory(self, memory, address, word, gap=0):
         self.transfer(1, m.memory_write(memory, address, word, self.filler()), gap)
@@ -275,6 +276,25 @@ class Case:
                        if -32768 <= y + previous[k] - target <= 32767]
             values.append(choices[k % len(choices)] if choices else clip16(y))
         return values
+
+    def baseline_targets(self, preview, targets, averaged=False):
+        """Baselines, and previous image values for an averaged row, that give every
+        channel its target a_k. A target is reached only from a y_k of its own sign."""
+        baselines = []
+        previous = []
+        for k, (y, target) in enumerate(zip(preview.y, targets)):
+            if averaged:
+                total = 2 * target - self.rng.below(2)
+                image = clip16((total - y) // 2)
+            else:
+                total = target
+                image = 0
+            baseline = y + image - total
+            if not -32768 <= baseline <= 32767:
+                raise ValueError(f"channel {k}: a_k = {target} is out of reach from y_k = {y}")
+            baselines.append(baseline)
+            previous.append(image)
+        return baselines, previous
 
     # Output files
 
@@ -944,6 +964,67 @@ def reset():
     return case
 
 
+def signed_instants(rng, signs, count):
+    levels = [sign * rng.between(400, 1800) for sign in signs]
+    return [[clip12(level + rng.noise(6)) for level in levels] for _ in range(count)]
+
+
+def clipping():
+    case = Case("clipping", 9)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x2000, 0
+    codes = [rng.between(120, 136) for _ in range(m.VALUES)]
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, start)
+    case.write_register(m.REG_NCO_STEP, step)
+    case.write_codes(codes)
+    case.write_register(m.REG_CONTROL, 0)
+    case.drain()
+
+    top, bottom, over, under = 32767, -32768, 32768, -32769
+
+    # First and last words clipped, one channel over the top in each position
+    edges = [[over, top, bottom, top], [top] * 4, [bottom, over, top, bottom], [bottom] * 4,
+             [top, bottom, over, bottom], [over, under, over, under],
+             [bottom, top, bottom, top], [top, bottom, top, over]]
+
+    # First and last words on the limits, one channel under the bottom in each position
+    inner = [[top, bottom, top, bottom], [under, bottom, top, bottom],
+             [top, under, bottom, top], [bottom, top, bottom, top],
+             [bottom, top, under, top], [top, bottom, bottom, under],
+             [under, under, top, bottom], [bottom] * 4]
+
+    def send(row, words, averaged, tags):
+        targets = [value for word in words for value in word]
+        instants = signed_instants(rng, [1 if target > 0 else -1 for target in targets], 64)
+        preview = case.preview(row, instants, start, step, codes)
+        baselines, previous = case.baseline_targets(preview, targets, averaged)
+        case.write_baselines(row, baselines)
+        if averaged:
+            for w in range(m.ROW_WORDS):
+                case.write_memory(m.IMAGE, 8 * row + w, m.pack16(previous[4 * w:4 * w + 4]))
+        case.burst(row, instants)
+
+        # Read four registers from 37 cycles after the last beat. Two readbacks leave
+        # before word 0 and two after word 7 at 8 lanes, three and one at 4 lanes.
+        for index, tag in enumerate(tags):
+            case.read_register(rng.choice([m.REG_STATUS, m.REG_CONTROL, m.REG_NCO_START]),
+                               gap=36 if index == 0 else 0, tag=tag)
+        case.drain(0)
+
+    # Readbacks next to the first and last row words have tag bit 4 set, except
+    # around the averaged clipped row, where it is clear
+    send(42, edges, False, [0x010, 0x9D3, 0x7F5, 0x010])
+    send(21, inner, False, [0xFEF, 0x010, 0x03A, 0x5D0])
+    case.write_register(m.REG_CONTROL, 1)
+    send(21, edges, True, [0xFEF, 0xFEF, 0x2C1, 0xFEF])
+    send(42, inner, True, [0x010, 0x010, 0xC5F, 0x010])
+    case.read_memory(m.IMAGE, 8 * 42 + 7)
+    case.drain()
+    return case
+
+
 def bad_expect():
     """A short run whose expected results are wrong on purpose, so the bench must fail."""
     case = Case("bad_expect", 8)
@@ -982,7 +1063,7 @@ def main():
         print(f"  {corners}")
 
 
-RUNS = [workload, pacing, config, memory, framing, first_frame, reset, bad_expect]
+RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, bad_expect]
 
 if __name__ == "__main__":
     main()

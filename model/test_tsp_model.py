@@ -161,6 +161,63 @@ class RowArithmetic(unittest.TestCase):
         self.assertEqual(second.out[:4], [16396, -16385, 2, 0])
 
 
+class ClipFlag(unittest.TestCase):
+
+    TOP, BOTTOM, OVER, UNDER = 32767, -32768, 32768, -32769
+
+    def clip_row(self, targets, averaged):
+        # Samples of the target's sign put y_k on the side from which the baseline reaches it
+        samples = [1000 if target > 0 else -1000 for target in targets]
+        preview = m.compute_row(5, [samples] * 64, 0, 0, [0] * 33, [0] * 8, None, False)
+        if averaged:
+            previous = [32767 if target > 0 else -32768 for target in targets]
+            sums = [2 * target - k % 2 for k, target in enumerate(targets)]
+        else:
+            previous = [0] * 32
+            sums = targets
+        baseline = [y + p - s for y, p, s in zip(preview.y, previous, sums)]
+        self.assertTrue(all(-32768 <= b <= 32767 for b in baseline), "target out of reach")
+        baseline_words = [m.pack16(baseline[4 * w:4 * w + 4]) for w in range(8)]
+        image_words = [m.pack16(previous[4 * w:4 * w + 4]) for w in range(8)]
+        row = m.compute_row(5, [samples] * 64, 0, 0, [0] * 33, baseline_words,
+                            image_words if averaged else None, averaged)
+        self.assertEqual(row.out, [m.saturate16(target) for target in targets])
+        return row
+
+    def check_flags(self, words, flags):
+        targets = [value for word in words for value in word]
+        for averaged in (False, True):
+            row = self.clip_row(targets, averaged)
+            self.assertEqual([(tag >> 4) & 1 for tag in row.tags], flags, f"averaged {averaged}")
+            self.assertEqual([tag & ~0x10 for tag in row.tags],
+                             [(5 << 6) | (int(averaged) << 3) | w for w in range(8)])
+
+    def test_limits_are_not_clipped(self):
+        top, bottom = self.TOP, self.BOTTOM
+        words = [[top] * 4, [bottom] * 4, [top, bottom, top, bottom], [bottom, top, bottom, top]]
+        self.check_flags(words * 2, [0] * 8)
+
+    def test_one_clipped_channel_sets_the_flag(self):
+        top, bottom, over, under = self.TOP, self.BOTTOM, self.OVER, self.UNDER
+        words = []
+        for position in range(4):
+            word = [top, bottom, top, bottom]
+            word[position] = over
+            words.append(word)
+        for position in range(4):
+            word = [bottom, top, bottom, top]
+            word[position] = under
+            words.append(word)
+        self.check_flags(words, [1] * 8)
+
+    def test_flag_follows_each_word(self):
+        top, bottom, over, under = self.TOP, self.BOTTOM, self.OVER, self.UNDER
+        words = [[over, top, top, top], [top] * 4, [bottom, under, bottom, bottom],
+                 [bottom] * 4, [top, bottom, top, bottom], [over, under, top, bottom],
+                 [bottom, top, bottom, top], [top, top, bottom, under]]
+        self.check_flags(words, [1, 0, 1, 0, 0, 1, 0, 1])
+
+
 class Framing(unittest.TestCase):
 
     def test_beats_outside_a_burst(self):

@@ -65,6 +65,10 @@ def saturate16(x):
     return min(max(x, -32768), 32767)
 
 
+def clipped(values):
+    return any(x > 32767 or x < -32768 for x in values)
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -186,6 +190,7 @@ def reintegrate(row, frame_i, frame_q, codes, baseline_words, image_words, avera
     projections, sums, error = project(frame_i, frame_q, codes, stats)
     corrections = []
     y = []
+    results = []
     out = []
     for k in range(CHANNELS):
         x = k * error * RECIPROCAL
@@ -209,9 +214,11 @@ def reintegrate(row, frame_i, frame_q, codes, baseline_words, image_words, avera
                 stats["saturate_neg"] += 1
             elif a in (32767, -32768):
                 stats["limit_exact"] += 1
+        results.append(a)
         out.append(saturate16(a))
     words = [pack16(out[4 * w:4 * w + 4]) for w in range(ROW_WORDS)]
-    tags = [(row << 6) | (int(averaged) << 3) | w for w in range(ROW_WORDS)]
+    tags = [(row << 6) | (int(clipped(results[4 * w:4 * w + 4])) << 4) | (int(averaged) << 3) | w
+            for w in range(ROW_WORDS)]
     return RowResult(row, averaged, frame_i, frame_q, projections, sums, error, corrections,
                      y, out, words, tags, frame_words(frame_i), frame_words(frame_q))
 

@@ -92,6 +92,9 @@ module tsp_reint
   logic signed [OUTPUT_WIDTH-1:0]             difference [4];
   logic signed [OUTPUT_WIDTH-1:0]             average [4];
   logic signed [FRAME_WIDTH-1:0]              saturated [4];
+  logic [3:0]                                 above;
+  logic [3:0]                                 below;
+  logic                                       result_clipped;
 
   // Gated clocks
   logic                                       head_clk;
@@ -322,10 +325,14 @@ module tsp_reint
     // Average with the previous image, which is already in the sum
     assign average[m] = averaged ? ((difference[m] + OUTPUT_WIDTH'(1)) >>> 1) : difference[m];
 
+    // Clip to 16 bits; the word's tag marks a clipped channel
+    assign above[m] = average[m] > OUTPUT_WIDTH'(32767);
+    assign below[m] = average[m] < OUTPUT_WIDTH'(-32768);
+
     always_comb begin
-      if (average[m] > OUTPUT_WIDTH'(32767)) begin
+      if (above[m]) begin
         saturated[m] = 16'sh7fff;
-      end else if (average[m] < OUTPUT_WIDTH'(-32768)) begin
+      end else if (below[m]) begin
         saturated[m] = 16'sh8000;
       end else begin
         saturated[m] = FRAME_WIDTH'(average[m]);
@@ -342,6 +349,7 @@ module tsp_reint
 
   always_ff @(posedge result_clk) begin
     result_data <= {saturated[3], saturated[2], saturated[1], saturated[0]};
+    result_clipped <= |(above | below);
   end
 
   // Tag the result words
@@ -355,6 +363,6 @@ module tsp_reint
     end
   end
 
-  assign result_tag = {row, 2'b00, averaged, result_word};
+  assign result_tag = {row, 1'b0, result_clipped, averaged, result_word};
 
 endmodule

@@ -4,7 +4,7 @@ PYTHON ?= python3
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
 
-.PHONY: bench bench-lanes4 bench-selfcheck cases model-test
+.PHONY: bench bench-lanes4 bench-selfcheck cases model-test clip-mutants
 
 bench:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) --latency 45 --lanes 8
@@ -32,3 +32,9 @@ cases: model-test
 
 model-test:
 	$(PYTHON) model/test_tsp_model.py
+
+# Every single-point mutant of the clip flag's RTL lines must fail the
+# clipping case, at 8 and at 4 lanes
+clip-mutants:
+	$(PYTHON) tests/mutants/clip_mutants.py --lanes 8 --folder $(BENCH_DIR)/clip_mutants8
+	$(PYTHON) tests/mutants/clip_mutants.py --lanes 4 --folder $(BENCH_DIR)/clip_mutants4

@@ -97,6 +97,7 @@ module tsp_tb;
   logic [83:0] readback_expect [READBACK_DEPTH];
 
   string test_name;
+  string cases_dir;
   int unsigned seed = 0;
   int unsigned random_state = 0;
   real period_ns = 0.0;
@@ -590,6 +591,8 @@ module tsp_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -600,19 +603,19 @@ module tsp_tb;
 
     // Load the case
     stimulus[0] = '0;
-    $readmemh({"tests/cases/", test_name, ".stim"}, stimulus);
-    $readmemh({"tests/cases/", test_name, ".rows"}, row_expect);
-    $readmemh({"tests/cases/", test_name, ".rdbk"}, readback_expect);
+    $readmemh({cases_dir, "/", test_name, ".stim"}, stimulus);
+    $readmemh({cases_dir, "/", test_name, ".rows"}, row_expect);
+    $readmemh({cases_dir, "/", test_name, ".rdbk"}, readback_expect);
     if (stimulus[0][127:124] != OP_BEGIN) begin
-      $display("ERROR: tests/cases/%s.stim is missing or has no header entry", test_name);
+      $display("ERROR: %s/%s.stim is missing or has no header entry", cases_dir, test_name);
       $display("BENCH FAIL");
       $finish;
     end
     watchdog = longint'(stimulus[0][31:0]);
     rows_total = int'(stimulus[0][63:32]);
     readbacks_total = int'(stimulus[0][95:64]);
-    $display("progress: test=%s seed=%0d period %0.3f ns, %0d row words and %0d readbacks owed",
-             test_name, seed, period_ns, rows_total, readbacks_total);
+    $display("progress: test=%s seed=%0d period %0.3f ns, %0d row words and %0d readbacks owed from %s",
+             test_name, seed, period_ns, rows_total, readbacks_total, cases_dir);
 
     fork
       forever begin

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff check-pins hold-cells synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -269,6 +269,23 @@ check-floorplan: $(BUILD)/5_place.def
 	  --config tests/cases/floorplan_bad_config.tcl > $(BUILD)/logs/check_floorplan_bad.log; then \
 	  echo "check-floorplan: the bad settings passed"; exit 1; fi
 	@grep -c FAIL $(BUILD)/logs/check_floorplan_bad.log | sed 's/^/check-floorplan: bad settings failed /'
+
+# Die, rows and pins must stay release 1.2's, which the chip's integration
+# uses. A copy with one pin moved must fail.
+PIN_FRAME := doc/pin_frame.txt
+PIN_FRAME_DEF ?= $(BUILD)/final.def
+
+check-pins: $(PIN_FRAME_DEF)
+	$(PYTHON) scripts/pin_frame.py $(PIN_FRAME_DEF) --against $(PIN_FRAME)
+	@mkdir -p $(BUILD)/logs
+	@sed '0,/+ FIXED ( 360 \([0-9]*\) ) N/s//+ FIXED ( 840 \1 ) N/' $(PIN_FRAME_DEF) > $(BUILD)/logs/pin_frame_bad.def
+	@if $(PYTHON) scripts/pin_frame.py $(BUILD)/logs/pin_frame_bad.def --against $(PIN_FRAME) \
+	  > $(BUILD)/logs/pin_frame_bad.log 2>&1; then echo "check-pins: a moved pin passed"; exit 1; fi
+	@grep -q "lines differ" $(BUILD)/logs/pin_frame_bad.log && echo "check-pins: a moved pin failed"
+
+# Hold cells of the final layout by the endpoints that they delay
+hold-cells: $(BUILD)/final.v
+	$(PYTHON) scripts/hold_cells.py $< | tee $(BUILD)/reports/hold_cells.txt
 
 # Layout picture of the placement
 picture: $(BUILD)/5_place.def

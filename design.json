@@ -3,6 +3,7 @@
   "files": [
     "rtl/tsp_pkg.sv",
     "rtl/tsp_clock_gate.sv",
+    "rtl/tsp_revision.sv",
     "rtl/tsp_reset_sync.sv",
     "rtl/tsp_sram_512x64.sv",
     "rtl/tsp_link_rx.sv",
@@ -38,7 +39,8 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=reset +seed=3",
-      "+test=clipping"
+      "+test=clipping",
+      "+test=clip_reset"
     ]
   },
   "spec": "doc/specification.rst",

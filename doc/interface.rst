@@ -181,8 +181,8 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
    * - 0x00
      - ID
      - RO
-     - 0x54535001
-     - block identifier
+     - 0x54535013
+     - [31:8] block identifier 0x545350, [7:0] REVISION
    * - 0x01
      - LANES
      - RO
@@ -229,6 +229,24 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
      - RW
      - 0
      - [9:0] phase code of value v at address 0x40 + v
+
+ID.REVISION tells one signed-off layout from another, while the block
+identifier in bits [31:8] stays. Releases 1.0 to 1.2 had no revision field
+and read 0x54535001. Release 1.3 reads 0x13, and every later signed-off
+layout, whether a new base, a functional ECO or a metal-only ECO, takes the
+next unused value. Values never wrap, so 0x01 to 0x12 are never used again.
+
+.. list-table:: Revision values
+   :header-rows: 1
+
+   * - Layout
+     - ID
+   * - releases 1.0, 1.1 and 1.2
+     - 0x54535001
+   * - release 1.3
+     - 0x54535013
+   * - the first layout after release 1.3
+     - 0x54535014
 
 When registers take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -969,6 +969,20 @@ def signed_instants(rng, signs, count):
     return [[clip12(level + rng.noise(6)) for level in levels] for _ in range(count)]
 
 
+def aim_row(case, row, words, averaged, start, step, codes):
+    """Write the baselines, and the previous image of an averaged row, that give
+    each channel of the row its target a_k, and return the row's instants."""
+    targets = [value for word in words for value in word]
+    instants = signed_instants(case.rng, [1 if target > 0 else -1 for target in targets], 64)
+    preview = case.preview(row, instants, start, step, codes)
+    baselines, previous = case.baseline_targets(preview, targets, averaged)
+    case.write_baselines(row, baselines)
+    if averaged:
+        for w in range(m.ROW_WORDS):
+            case.write_memory(m.IMAGE, 8 * row + w, m.pack16(previous[4 * w:4 * w + 4]))
+    return instants
+
+
 def clipping():
     case = Case("clipping", 9)
     rng = case.rng
@@ -996,15 +1010,7 @@ def clipping():
              [under, under, top, bottom], [bottom] * 4]
 
     def send(row, words, averaged, tags):
-        targets = [value for word in words for value in word]
-        instants = signed_instants(rng, [1 if target > 0 else -1 for target in targets], 64)
-        preview = case.preview(row, instants, start, step, codes)
-        baselines, previous = case.baseline_targets(preview, targets, averaged)
-        case.write_baselines(row, baselines)
-        if averaged:
-            for w in range(m.ROW_WORDS):
-                case.write_memory(m.IMAGE, 8 * row + w, m.pack16(previous[4 * w:4 * w + 4]))
-        case.burst(row, instants)
+        case.burst(row, aim_row(case, row, words, averaged, start, step, codes))
 
         # Read four registers from 37 cycles after the last beat. Two readbacks leave
         # before word 0 and two after word 7 at 8 lanes, three and one at 4 lanes.
@@ -1022,6 +1028,83 @@ def clipping():
     send(42, inner, True, [0x010, 0x010, 0xC5F, 0x010])
     case.read_memory(m.IMAGE, 8 * 42 + 7)
     case.drain()
+    return case
+
+
+def reset_in_row(name, seed, positions):
+    """Resets in the words of a clipped, averaged row. A position is the reset's
+    cycle, counted from the cycle after the row's last beat but one. The last
+    beat waits 2 cycles, so that it is taken in the same cycle at 4 and 8 lanes,
+    and the row's words then leave in cycles 47 to 54 (48 to 55 at 4 lanes).
+    Positions 47 to 54 cut the row after each of words 0 to 6 at both lane counts."""
+    case = Case(name, seed)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x2000, 0
+    codes = [rng.between(120, 136) for _ in range(m.VALUES)]
+    row = 37
+    top, bottom = 32767, -32768
+    case.rows_after_reset = []
+
+    def setup():
+        case.write_register(m.REG_BURST_LENGTH, 64)
+        case.write_register(m.REG_NCO_START, start)
+        case.write_register(m.REG_NCO_STEP, step)
+        case.write_codes(codes)
+        case.write_register(m.REG_CONTROL, 1)
+
+    def inside():
+        return rng.choice([top, bottom, rng.between(-30000, 30000)])
+
+    def clipped():
+        return rng.choice([32768 + rng.below(64), -32769 - rng.below(64)])
+
+    def words(clipped_words):
+        result = []
+        for w in range(m.ROW_WORDS):
+            word = [inside() for _ in range(4)]
+            if w in clipped_words:
+                word[rng.below(4)] = clipped()
+            result.append(word)
+        return result
+
+    def send(pattern, averaged, gap=0, inserts=None):
+        instants = aim_row(case, row, pattern, averaged, start, step, codes)
+        case.drain(0)
+        case.burst(row, instants, gap=gap, inserts=inserts)
+
+    # Write the row's image once, so that the cut rows are averaged
+    setup()
+    send(words({0, 3, 7}), False)
+
+    for position in positions:
+        # Cut a row whose every word is clipped
+        last = 4 * 64 - 1
+        send(words(range(m.ROW_WORDS)), True, gap=lambda index: 2 if index == last else 0,
+             inserts={last: [lambda position=position: case.arm(position, position)]})
+        case.mark()
+
+        # Rows after the reset: unclipped and not averaged, then averaged with clipped words
+        case.read_register(m.REG_STATUS)
+        setup()
+        case.rows_after_reset.append(len(case.row_words))
+        send(words(()), False)
+        send(words({w for w in range(m.ROW_WORDS) if rng.chance(1, 2)} | {position % 8}), True)
+        case.drain()
+    return case
+
+
+def clip_reset():
+    return reset_in_row("clip_reset", 10, range(47, 55))
+
+
+def bad_clip_reset():
+    """One cut row, then the next row's word 0 expected with tag bit 4 left set,
+    so the bench must fail."""
+    case = reset_in_row("bad_clip_reset", 10, [50])
+    index = case.rows_after_reset[0]
+    tag, data = case.row_words[index]
+    case.row_words[index] = (tag | 0x010, data)
     return case
 
 
@@ -1063,7 +1146,8 @@ def main():
         print(f"  {corners}")
 
 
-RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, bad_expect]
+RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, clip_reset,
+        bad_expect, bad_clip_reset]
 
 if __name__ == "__main__":
     main()

@@ -280,13 +280,22 @@ class Framing(unittest.TestCase):
         for address, tag in ((0, 1), (1, 2), (2, 3), (5, 4), (0x60, 5), (0x3F, 6)):
             model.accept(1, m.register_read(address, tag, ONES))
         data = [(r.tag, r.data, r.lanes) for r in model.readbacks]
-        self.assertEqual(data, [(1, 0x54535001, False), (2, 4, True), (3, 0, False),
+        self.assertEqual(data, [(1, 0x54535013, False), (2, 4, True), (3, 0, False),
                                 (4, 0x1234, False), (5, 0x3FF, False), (6, 0, False)])
         self.assertEqual(model.status, m.BAD_PACKET)
         for opcode in (0, 6, 15):
             model.accept(1, m.register_write(m.REG_STATUS, 0xF))
             model.accept(1, m.raw_packet(opcode))
             self.assertEqual(model.status, m.BAD_PACKET)
+
+    def test_revision_field(self):
+        model = m.TspModel()
+        self.assertEqual(m.REVISION, 0x13)
+        self.assertEqual(model.read_register(m.REG_ID), 0x54535013)
+        for value in (0x54535014, 0x000000FF, 0xFFFFFFFF, 0):
+            model.accept(1, m.register_write(m.REG_ID, value, ONES))
+            self.assertEqual(model.read_register(m.REG_ID), 0x54535013)
+        self.assertEqual(model.status, 0)
 
     def test_unused_packet_bits_are_ignored(self):
         packet = m.memory_read(m.IMAGE, 0x1FF, 0xABC, ONES)

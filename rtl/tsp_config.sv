@@ -73,6 +73,7 @@ module tsp_config
   logic                      write_dropped;
   logic [VALUES-1:0]         write_phase;
   logic [REGISTER_WIDTH-1:0] register_value;
+  logic [REVISION_WIDTH-1:0] revision;
   logic [3:0]                status_sticky;
   logic [15:0]               dropped_beats;
   logic [3:0]                status_events;
@@ -230,6 +231,14 @@ module tsp_config
     assign phase_code[v] = code;
   end
 
+  // Revision field, set by metal in tie cells
+  tsp_revision #(
+    .WIDTH (REVISION_WIDTH),
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Read a register at once
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -243,7 +252,7 @@ module tsp_config
       register_value = REGISTER_WIDTH'(phase_readable[phase_index]);
     end else begin
       case (register_address)
-        REG_ID: register_value = ID_VALUE;
+        REG_ID: register_value = {ID_BLOCK, revision};
         REG_LANES: register_value = REGISTER_WIDTH'(LANES);
         REG_CONTROL: register_value = REGISTER_WIDTH'(average_enable);
         REG_BURST_LENGTH: register_value = REGISTER_WIDTH'(burst_length);

@@ -74,7 +74,11 @@ package tsp_pkg;
   localparam logic [7:0] REG_DROPPED_BEATS = 8'h07;
   localparam logic [7:0] REG_PHASE_CODE = 8'h40;
 
-  localparam logic [31:0] ID_VALUE = 32'h5453_5001;
+  // ID register: the block identifier above the revision field. Every
+  // metal-only ECO steps the revision (specification, Revision field).
+  localparam logic [23:0] ID_BLOCK = 24'h54_5350;
+  localparam int REVISION_WIDTH = 8;
+  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h13;
   localparam logic [10:0] BURST_LENGTH_RESET = 11'd256;
   localparam int MIN_BURST = 64;
   localparam int MAX_BURST = 1024;

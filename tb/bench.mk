@@ -14,10 +14,11 @@ bench-lanes4:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes4 --threads $(BENCH_THREADS) \
 		--define TSP_LANES=4 --latency 46 --lanes 4
 
-# The bad_expect case has two wrong expected words, so the bench must fail on it
+# The bad cases have wrong expected words, so the bench must fail on each: two
+# in bad_expect, and in bad_clip_reset tag bit 4 left set on the first row after a reset
 bench-selfcheck:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) \
-		--runs +test=bad_expect --expect-fail
+		--runs +test=bad_expect +test=bad_clip_reset --expect-fail
 
 # Other checks keep their own bad inputs in tests/cases, so compare the bench's files only
 cases: model-test
@@ -34,7 +35,7 @@ model-test:
 	$(PYTHON) model/test_tsp_model.py
 
 # Every single-point mutant of the clip flag's RTL lines must fail the
-# clipping case, at 8 and at 4 lanes
+# clipping or clip_reset case, at 8 and at 4 lanes
 clip-mutants:
-	$(PYTHON) tests/mutants/clip_mutants.py --lanes 8 --folder $(BENCH_DIR)/clip_mutants8
-	$(PYTHON) tests/mutants/clip_mutants.py --lanes 4 --folder $(BENCH_DIR)/clip_mutants4
+	$(PYTHON) tests/mutants/clip_mutants.py --lanes 8 --threads $(BENCH_THREADS) --folder $(BENCH_DIR)/clip_mutants8
+	$(PYTHON) tests/mutants/clip_mutants.py --lanes 4 --threads $(BENCH_THREADS) --folder $(BENCH_DIR)/clip_mutants4

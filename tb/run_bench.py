@@ -21,7 +21,7 @@ def kit_models():
                         "sg13g2_sram", "verilog")
     return [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
             os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
-            "tb/models/sg13g2_slgcp_1.sv"]
+            "tb/models/sg13g2_slgcp_1.sv", "tb/models/sg13g2_tiehi.sv", "tb/models/sg13g2_tielo.sv"]
 
 
 def build(folder, defines, threads):

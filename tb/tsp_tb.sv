@@ -383,6 +383,15 @@ module tsp_tb;
     end
   endfunction
 
+  // Look at the east outputs shortly after reset is asserted, ahead of the next
+  // clock edge, because they must be cleared asynchronously and not by that edge
+  always @(negedge rst_core_n) begin
+    #(period_ns / 8.0);
+    if (cycle >= east_checks_from && (tp_valid || tp_kind || tp_tag != '0 || tp_data != '0))
+      fail($sformatf("east outputs not cleared as reset is asserted: valid %0b tag %03h",
+                     tp_valid, tp_tag));
+  end
+
   // Stimulus
 
   function automatic bit idle();

@@ -8,16 +8,18 @@ import subprocess
 import sys
 import time
 
-SOURCE = "rtl/tsp_reint.sv"
+REINT = "rtl/tsp_reint.sv"
+EAST = "rtl/tsp_tx_east.sv"
 
 ABOVE = "  assign above[m] = average[m] > OUTPUT_WIDTH'(32767);\n"
 BELOW = "  assign below[m] = average[m] < OUTPUT_WIDTH'(-32768);\n"
 LOAD = "    result_clipped <= |(above | below);\n"
 TAG = "  assign result_tag = {row, 1'b0, result_clipped, averaged, result_word};\n"
+EAST_RESET = "    if (!rst_n) begin\n      tp_valid <= 1'b0;\n      tp_kind <= 1'b0;\n      tp_tag <= '0;\n"
 
 
-def edit(line, old, new):
-    return (line, line.replace(old, new, 1))
+def edit(line, old, new, source=REINT):
+    return (source, line, line.replace(old, new, 1))
 
 
 def drop_position(position):
@@ -53,6 +55,14 @@ MUTANTS = {
     "tag_bit_5_set": edit(TAG, "1'b0, result_clipped", "1'b1, result_clipped"),
     "tag_inverted": edit(TAG, "result_clipped", "~result_clipped"),
     "tag_release_1_1": edit(TAG, "1'b0, result_clipped, averaged", "2'b00, averaged"),
+
+    # Tag bit 4 on the port outlives the reset's assertion: until the first clock
+    # edge in reset, as a flop without asynchronous clear, or for the whole reset
+    "east_flag_without_async_clear": edit(EAST_RESET, "tp_tag <= '0;",
+                                          "tp_tag <= word_clk ? '0 : tp_tag & TAG_WIDTH'(12'h010);",
+                                          EAST),
+    "east_flag_held_in_reset": edit(EAST_RESET, "tp_tag <= '0;",
+                                    "tp_tag <= tp_tag & TAG_WIDTH'(12'h010);", EAST),
 }
 
 
@@ -60,13 +70,17 @@ class EditError(Exception):
     pass
 
 
-def mutate(text, line, new):
+def mutate(text, source, line, new):
     count = text.count(line)
     if count != 1:
-        raise EditError(f"{SOURCE}: expected exactly one line {line.strip()!r}, found {count}")
+        raise EditError(f"{source}: expected exactly one match of {line.strip()!r}, found {count}")
     if new == line:
-        raise EditError(f"{SOURCE}: the edit leaves {line.strip()!r} unchanged")
+        raise EditError(f"{source}: the edit leaves {line.strip()!r} unchanged")
     return text.replace(line, new)
+
+
+def changed_lines(line, new):
+    return " ".join(text.strip() for text in new.splitlines() if text not in line.splitlines())
 
 
 def copy_root(root):
@@ -121,7 +135,7 @@ def bench(root, threads, runs, lanes, expect_fail=False):
     result = subprocess.run(command, cwd=root, capture_output=True, text=True)
     output = result.stdout + result.stderr
     if "build failed" in output:
-        raise EditError(f"the bench did not build in {root}, see {root}/bench/build.log")
+        raise EditError(f"the bench did not build in {root}, see {root}/bench{lanes}/build.log")
     lines = [line for line in output.splitlines() if line.startswith("test=")]
     return result.returncode == 0, lines
 
@@ -130,22 +144,26 @@ def main():
     parser = argparse.ArgumentParser(description="Run the bench on every mutant of the clip flag.")
     parser.add_argument("--folder", default="build/clip_mutants")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--test", default="clipping")
+    parser.add_argument("--tests", nargs="+", default=["clipping", "clip_reset"],
+                        help="cases run on every mutant; the first gets the wrong-tag copies")
     parser.add_argument("--only", nargs="*", help="mutant names, default all")
     parser.add_argument("--lanes", type=int, choices=sorted(LANES), default=8)
     args = parser.parse_args()
 
     folder = os.path.abspath(args.folder)
     cases = os.path.abspath("tests/cases")
-    runs = [f"+test={args.test} +cases={cases}"]
+    runs = [f"+test={test} +cases={cases}" for test in args.tests]
     root = os.path.join(folder, "root")
-    with open(SOURCE) as stream:
-        original = stream.read()
+    originals = {}
+    for source in (REINT, EAST):
+        with open(source) as stream:
+            originals[source] = stream.read()
     names = args.only or list(MUTANTS)
     for name in names:
         if name not in MUTANTS:
             sys.exit(f"clip mutants: no mutant {name}")
-        mutate(original, *MUTANTS[name])
+        source, line, new = MUTANTS[name]
+        mutate(originals[source], source, line, new)
 
     # Control: the unchanged RTL passes and fails on wrong tags
     copy_root(root)
@@ -156,7 +174,8 @@ def main():
         print(f"  {line}")
     if not passed:
         sys.exit("clip mutants: the control must pass")
-    bad = [f"+test={args.test} +cases={target}" for target in bad_cases(cases, folder, args.test)]
+    bad = [f"+test={args.tests[0]} +cases={target}"
+           for target in bad_cases(cases, folder, args.tests[0])]
     passed, lines = bench(root, args.threads, bad, args.lanes, expect_fail=True)
     for line in lines:
         print(f"  {line}")
@@ -165,21 +184,22 @@ def main():
 
     # One mutant at a time in the same copy, so the bench rebuilds only what changed
     survivors = []
-    mutant_path = os.path.join(root, SOURCE)
     for number, name in enumerate(names, 1):
-        line, new = MUTANTS[name]
+        source, line, new = MUTANTS[name]
+        mutant_path = os.path.join(root, source)
         with open(mutant_path, "w") as stream:
-            stream.write(mutate(original, line, new))
+            stream.write(mutate(originals[source], source, line, new))
         started = time.time()
         passed, lines = bench(root, args.threads, runs, args.lanes)
         verdict = "SURVIVES" if passed else "caught"
-        print(f"clip mutants: {number:2d}/{len(names)} {name:24s} {verdict} "
-              f"({time.time() - started:.0f} s)  {new.strip()}", flush=True)
+        caught_by = [entry.split()[0] for entry in lines if "FAIL" in entry]
+        print(f"clip mutants: {number:2d}/{len(names)} {name:29s} {verdict} "
+              f"({time.time() - started:.0f} s)  {changed_lines(line, new)}"
+              + (f"  [{' '.join(caught_by)}]" if caught_by else ""), flush=True)
         if passed:
             survivors.append(name)
-
-    with open(mutant_path, "w") as stream:
-        stream.write(original)
+        with open(mutant_path, "w") as stream:
+            stream.write(originals[source])
     caught = len(names) - len(survivors)
     print(f"clip mutants: {caught} of {len(names)} caught at {args.lanes} lanes")
     if survivors:

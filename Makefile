@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff check-pins hold-cells synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff check-pins check-pins-placed hold-cells synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -34,7 +34,7 @@ include eco/eco.mk
 # sign-off's early checks. Every step runs, and the last line
 # counts the passed and failed ones.
 CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants ci-flow equivalence early \
-  check-floorplan
+  check-floorplan check-pins-placed
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -75,20 +75,20 @@ define stage
 	@echo "layout: $(basename $(notdir $@))"
 	$(FLOW_ENV) $(LAYOUT_RUN) $(1) > $(BUILD)/logs/$(basename $(notdir $@)).log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/$(basename $(notdir $@)).log; exit 1)
-	@grep -E "^(floorplan|scan|Design area|worst slack|tns)" $(BUILD)/logs/$(basename $(notdir $@)).log || true
+	@grep -E "^(floorplan|scan|revision|final|Design area|worst slack|tns)" $(BUILD)/logs/$(basename $(notdir $@)).log || true
 endef
 
 # A folder whose layout another flow made (an ECO's) sets LAYOUT_STAGES=no,
 # so that its views and checks take its final DEF as it stands
 LAYOUT_STAGES ?= yes
 ifeq ($(LAYOUT_STAGES),yes)
-$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(call stage,flow/floorplan.tcl)
 
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call stage,flow/pdn.tcl)
 
-$(BUILD)/4_global.odb $(BUILD)/4_global.v &: $(BUILD)/3_pdn.odb flow/place_global.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/4_global.odb $(BUILD)/4_global.v &: $(BUILD)/3_pdn.odb flow/place_global.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(call stage,flow/place_global.tcl)
 
 $(BUILD)/5_place.odb: $(BUILD)/4_global.odb flow/place_detail.tcl $(FLOW_COMMON)
@@ -283,6 +283,9 @@ check-pins: $(PIN_FRAME_DEF)
 	  > $(BUILD)/logs/pin_frame_bad.log 2>&1; then echo "check-pins: a moved pin passed"; exit 1; fi
 	@grep -q "lines differ" $(BUILD)/logs/pin_frame_bad.log && echo "check-pins: a moved pin failed"
 
+check-pins-placed:
+	$(MAKE) --no-print-directory check-pins PIN_FRAME_DEF=$(BUILD)/5_place.def
+
 # Hold cells of the final layout by the endpoints that they delay
 hold-cells: $(BUILD)/final.v
 	$(PYTHON) scripts/hold_cells.py $< | tee $(BUILD)/reports/hold_cells.txt
@@ -290,6 +293,10 @@ hold-cells: $(BUILD)/final.v
 # Layout picture of the placement
 picture: $(BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=5_place openroad -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Spare groups and revision ties on the routed layout
+spares-picture: $(BUILD)/final.def
+	$(PYTHON) scripts/picture_spares.py --def $(BUILD)/final.def --out runs/tsp_spares.png
 
 # Placement colored by unit, and the clock tree and advance gates of the
 # signed-off layout, timed on its extracted wires at slow and fast

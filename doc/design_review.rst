@@ -295,6 +295,103 @@ block.
 
 Of the areas that the review worked through, ``test=clipping`` covers the
 flag's cycle, the readbacks on both sides of a clipping row and the averaged
-limits, at 8 and at 4 lanes (``make eco-bench``). A reset in the middle of a
-clipping row's words is covered by the review's own probe only. The bench's
-reset cases reset at random points of other rows.
+limits, at 8 and at 4 lanes. A reset in the middle of a clipping row's words
+was covered by the review's own probe only until release 1.3, which added
+``test=clip_reset``.
+
+Release 1.3: revision field and spare cells
+-------------------------------------------
+
+The revision field and the spare-cell plan (specification, Late changes) were
+read against the requirements by a reviewer who had no part in them, with a
+first layout of the plan to work cases on. The reviewer simulated the
+netlist's 32 ID readback inputs on 65,536 random patterns: the release 1.3
+netlist with bits 0 to 2 moved to the other tie cell equals a synthesis at
+0x14, and every value from 0x00 to 0xFF can be reached by moving nets alone.
+Unused ties survived every stage once buffer removal skipped kept cells, and
+tie splitting and buffer removal left kept cells alone in trial sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - The eight tie pairs were fixed at one spot in the floorplan, but the
+       gates that read the bits were placed 130 to 220 um away, so every bit
+       net used Metal4. Stepping 0x13 to 0x14 would have removed Metal4 and
+       Via3 wiring, which the metal-only plan excludes.
+     - serious
+     - Each pair is placed beside its reader after global placement, fixed,
+       and the bit nets are kept out of repair.
+     - ``make checks-spares`` (pair abutted, reader near, bit nets on Metal1
+       to Metal3), with a bad copy for each
+   * - RS-2
+     - The ECO planner stopped on the 30 spare registers ("only in the
+       released netlist"), so every ECO on release 1.3 would stop before its
+       plan.
+     - serious
+     - The planner leaves registers named ``spare_*`` out and lists them.
+     - ``make eco-plan-selftest`` (control plan on release 1.3 gives no
+       point, planted faults still caught)
+   * - RS-3
+     - With only metal-only ECOs stepping the field, a functional ECO would
+       keep 0x13 (the fault CF-1 again), and a later release could read the
+       same value as an earlier ECO. 0xFF plus one wraps to 0x00 and on to
+       0x01, the value of releases 1.0 to 1.2.
+     - serious
+     - Every signed-off layout takes the next unused value from 0x13 up,
+       without wrap, and the interface lists the values. The ECO flow stops
+       on a patch that does not raise REVISION.
+     - the revision step's own run, and the ECO flow's refusal of an
+       unchanged patch
+   * - RS-4
+     - The interface's register table still gave ID as 0x54535001 with one
+       field, against the RTL and the model.
+     - minor
+     - The table gives 0x54535013 and both fields.
+     - ``test=config`` and every case's opening ID readback
+   * - RS-5
+     - 12 of the 30 groups moved into the rows in front of the SRAM pin
+       edges, which are kept for read capture, write drivers and hold delay.
+     - minor
+     - Groups keep at least ten rows from each pin edge.
+     - ``make checks-spares`` and the SRAM paths' slack at sign-off
+   * - RS-6
+     - One group held release 1.2's ECO by cell count only. A register that
+       must hold its value on the ungated clock needs a multiplexer, and the
+       group's only MUX2 would then be gone for a data multiplexer. The spare
+       clock buffer cannot become a leaf where its parent's slew needs a
+       larger driver, which a metal-only ECO cannot give.
+     - minor
+     - A second MUX2 in each group. The specification states the hold
+       multiplexer method and that a group serves a fix of a few bits.
+     - the group table in the specification; ``make checks-spares`` (masters
+       of every group)
+   * - RS-7
+     - A spare wired to a design net routes that net again whole, and 72% of
+       the nets of 100 to 200 um use Metal4 or Metal5, so such a change is not
+       confined to Metal1 to Metal3 as the revision step is.
+     - minor
+     - The specification says that a spare change names its own layers.
+       Routing only a new branch is left open.
+     - open in the README
+   * - RS-8
+     - The spacing was measured to a group's centre, while the specification
+       speaks of a whole group; the far corner adds up to 19 um.
+     - note
+     - The spare check measures to the farthest cell of the nearest group.
+     - ``make checks-spares``
+   * - RS-9
+     - "About 2% of cells" did not say whether tie cells count. 210 of the
+       780 spare cells were ties.
+     - note
+     - The specification gives the share with and without the tie cells.
+     - the spare figures of the release run
+
+CF-1 is closed by the revision field: release 1.3 reads 0x54535013, and
+releases 1.0 to 1.2 read 0x54535001.

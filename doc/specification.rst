@@ -627,71 +627,181 @@ with its flops counted as scan flops, at 53% utilization and an aspect of
 3.78 um. The die area is then 2,427,905 um2, within the bound of
 2,430,000 um2 on the outline.
 
-Release 1.2 ECO
----------------
+Late changes
+------------
 
-Release 1.2 adds the clip flag of the row tag (Spreading and output) to the
-signed-off layout of release 1.1 as an ECO. The block has no spare cells, so
-the ECO adds cells on every layer. The start cells keep their places, the
-ports, pins, pin order and outline stay, and only the nets that the change
-touches are routed again.
+A release is a signed-off layout. A change after it comes in one of two
+ways. A functional ECO adds or rewires cells on the routed database and
+changes every mask. A metal-only ECO uses the cells that the layout already
+holds, the spare cells and the revision field's tie cells, and changes only
+metal and via layers, so that wafers held after the base layers can still
+take it. Release 1.3 is the first base layout that allows the second kind.
 
-The release 1.1 RTL, bench and layout scripts stay in the repository as they
-were, so the release 1.1 database is rebuilt from them. The ECO's RTL, model
-and bench change is a patch (``eco/row_tag_clip.patch``) that the build
-applies to a copy of the sources. The start of the ECO is the rebuilt
-release 1.1 layout, and its final DEF must have the release's SHA-256
-(beginning ``129220ca2708``), or the build stops before the patch.
+Functional ECO
+~~~~~~~~~~~~~~
 
-The patch is found by comparing netlists. The patched RTL is synthesized
+The ECO starts from the latest release's routed database, rebuilt from that
+release's commit. Its final DEF must have the release's SHA-256, or the build
+stops before the change. The change itself is a patch to the sources, which
+the build applies to a copy.
+
+The patch is found by comparing netlists. The changed RTL is synthesized
 with the release's synthesis script, and the planner compares every register
 input, clock-gate enable, memory input and output of that netlist with the
 released layout's netlist on random patterns. The change must give exactly
-two points: the new register ``u_reint.result_clipped``, and the data input
-of ``u_tx_east.tp_tag[4]``. The planner copies their logic cones from the new
-netlist and reuses every released net with the same function. It then
-replaces each new cell and the one new cell that it alone feeds by a single
-kit cell of the same function where one exists, offering the moved pin's old
-net as an input, and lists the released cells that drive nothing
-afterwards. For this change that leaves six gates: the flag's compare tree
-and an a21o that ORs the flag into the old select of tag bit 4, which stays.
-Equivalence of the patched layout with the new netlist is then proved at
-sign-off.
+the points that the change names. The planner copies their logic cones from
+the new netlist and reuses every released net with the same function. It
+then replaces each new cell and the one new cell that it alone feeds by a
+single kit cell of the same function where one exists, and lists the
+released cells that drive nothing afterwards. Equivalence of the patched
+layout with the new netlist is then proved at sign-off.
 
-The new register is a scan flop without reset, like the result word that it
-is loaded with. It takes the result word's gated clock, and it is inserted in
-a scan chain after the nearest register of that clock. Every leaf of that
-clock drives eight registers, the kit's fanout limit, so the register gets a
-leaf buffer of its own beside the nearest leaf buffer. Timing and clock slew
-are then repaired only where the patch broke them: the rest of the layout is
-the signed-off release's.
+New cells are placed with every start cell locked. A new register takes the
+clock of the registers whose data it joins and is inserted in the nearest
+scan chain. Timing and clock slew are then repaired only where the patch
+broke them, and only the changed nets are routed again.
 
-.. list-table:: ECO targets
+Release 1.2 added the clip flag of the row tag this way, on release 1.1,
+which had no spare cells: six gates, the register and a clock leaf buffer,
+with 25 nets routed again. Release 1.3 folds that change into the sources.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID.REVISION (bits [7:0] of the ID register, see the interface) is drawn in
+tie cells. Each bit has a tie-high and a tie-low cell side by side, and the
+bit's net is wired to one of them. The other cell's output stays open.
+Release 1.3 reads 0x13, and every later signed-off layout takes the next
+unused value, a functional or metal-only ECO included (interface, Registers).
+An ECO's patch must therefore raise REVISION, and the ECO flow stops on a
+patch that does not. A new value moves the net of each bit that changes from
+one cell to the other, which is a change of Metal1 to Metal3 and their vias
+near the pair, and of no other layer or cell.
+
+The 16 cells are named ``u_config.u_revision.g_bit[b].u_high`` and
+``u_low``. Synthesis keeps them (keep attribute). After global placement the
+layout places each pair beside the gate that reads its bit, fixed, and keeps
+the cells and the bit nets out of every repair, tie splitting and buffer
+removal. A pair placed apart from its reader would put the bit's net on
+Metal4, and a later value would then change that layer too. The spare check
+fails unless each pair is abutted, stands where global placement put it,
+lies within 10 um of its reader, and each bit net is on Metal1 to Metal3
+only. The sign-off equivalence check compares the bits' value with the
+RTL, and the bench reads the ID register in the reset, configuration,
+framing, workload and clipping cases.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries groups of spare cells for metal-only ECOs. A group holds
+the cells of release 1.2's ECO (six small gates, a register with reset and
+scan, and a clock leaf buffer) and those of the commonest late fixes:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cells
+     - Kit cells
+   * - 3 inverters, 2 NAND2, 2 NOR2
+     - sg13g2_inv_1, sg13g2_nand2_1, sg13g2_nor2_1
+   * - AND2, NAND4, NOR4
+     - sg13g2_and2_1, sg13g2_nand4_1, sg13g2_nor4_1
+   * - AOI21, OAI21, AO21, AOI22
+     - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a21o_1, sg13g2_a22oi_1
+   * - 2 MUX2, XOR2
+     - sg13g2_mux2_1, sg13g2_xor2_1
+   * - data buffer, clock buffer
+     - sg13g2_buf_2, sg13g2_buf_4
+   * - register with reset and scan
+     - sg13g2_sdfrbpq_1
+   * - tie cells for the inputs
+     - 6 sg13g2_tielo, 1 sg13g2_tiehi
+
+A group serves a fix of one or a few bits. The spare register stands on the
+ungated clock, so a fix that needs an enabled or gated register takes one of
+the two multiplexers to hold its value (D = enable ? new : Q), and the spare
+clock buffer serves as a new leaf only where the parent's slew allows it,
+since a metal-only ECO cannot resize the tree. A wider fix takes several
+groups.
+
+Every data input is tied low through the group's own tie-low cells, at most
+eight inputs to a tie cell (the kit's fanout limit), and every output is left
+open. The register's reset is tied high through the group's tie-high cell.
+Its clock, shift enable and scan input are the design's, so that a fix that
+uses it needs no new clock or scan wiring: it hangs on the ungated clock
+before the clock tree is built, the tree clocks it like any ungated register,
+and the location-ordered stitching puts it in the nearest scan chain. A chain
+never ends on a spare register, because reset does not clear it. The scan
+shift check therefore shifts through every spare register, and sign-off's
+scan and equivalence checks see spare registers that no functional output
+reads.
+
+All spare cells and their tie cells are named ``spare_gNN_CELL_K`` (group,
+kit cell without its prefix, index), so that the one pattern ``spare_*``
+finds them in reports and in a frozen comparison's exceptions.
+
+The block has 30 groups of 27 cells, each group three abutted rows about
+27 um wide. 24 groups stand on a lattice with a pitch of 280 um east to west
+and 360 um south to north, half a pitch in from the core's edges, and 6 more
+in the middle of the lattice cells of the area that holds the
+reintegration, configuration and east transmitter (x 950 to 1,970 um, y 230
+to 870 um), where late changes are likeliest. A lattice point over an SRAM
+or its keep-out takes the nearest free rows. Every row site is then within
+350 um (Manhattan) of every cell of some group. The 810 cells are about 2.1%
+of the 39,000 cells of a routed layout, or 1.5% without their 210 tie cells,
+and take about 9,200 um2, 0.4 points of utilization.
+
+The groups are placed in the floorplan stage, before global placement, and
+fixed. They keep at least ten rows from each SRAM's pin edge, where the rows
+are kept for read capture, write drivers and hold delay. No stage may size, move or remove them: spare gates and tie cells are
+kept out of every repair from the floorplan on, and spare registers from the
+end of clock tree synthesis (the tree builder cannot take a register that is
+kept out). The project's spare check compares every spare cell of the final layout
+with the floorplan's, and every revision tie with the global placement's,
+and fails on any difference and on a spare input that is not on its group's
+tie net. Their
+leakage, and the clock power of the spare registers, stand in a row of their
+own in the power table.
+
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO starts, like a functional one, from the rebuilt routed
+database of the latest release, checked by its SHA-256. It changes only
+connections. Spare cells are wired in by moving their input pins from tie
+nets to design nets and giving their outputs nets, and revision bits by
+moving each changed bit's net to the other tie cell of its pair. Every other
+net is held as routed: the router sees it as fixed metal, routes the changed
+nets alone between Metal2 and Metal3, and their new wires are copied into the
+release's database. No cell is added, removed, resized or moved, and the
+base layers are the release's.
+
+The first such change steps the revision field from 0x13 to 0x14 and
+nothing else. The bit nets that it moves lie on Metal1 to Metal3. A change
+that wires a spare cell to a design net routes that net again, on whatever
+layers its new path needs, so such a change names its own layers. The
+revision step is a patch to the sources (the REVISION value, the model's
+value and the bench's expected ID readbacks), built in a copy, and is run on
+release 1.3 to show the metal path. It is recorded, not released. Its
+sign-off uses the block's limits and a frozen start of the rebuilt release
+1.3 database that keeps the base layers, ports, pins, pin order, outline,
+placement and clock tree, and lets only Metal1, Via1, Metal2, Via2 and
+Metal3 change. Equivalence is checked against a synthesis of the changed
+RTL, and the bench reads ID as 0x54535014.
+
+.. list-table:: Targets of the revision step
    :header-rows: 1
 
    * - Figure
      - Target
      - Reason
-   * - cells added
-     - at most 8
-     - 6 gates and the register from the plan, and the leaf buffer
-   * - cells removed
+   * - cells added, removed, resized, moved
      - 0
-     - the old select of tag bit 4 feeds the new one
-   * - cells resized
-     - 0
-     - no start cell changes size
-   * - cells moved
-     - 0
-     - every start cell is locked while the new cells are placed
+     - the tie cells of every value are in the base layout
    * - nets rerouted
-     - at most 40
-     - the patch changes about 25 nets, and the router may move a few
-       neighbours
-
-The ECO is signed off with the same limits as the block, every goal of
-release 1.1 among them, and a frozen start. The frozen comparison keeps the
-ports, pins, pin order, outline, placement and clock tree of the rebuilt
-release 1.1 layout, except for the new register and its leaf buffer. It leaves out the netlist and logic keeps, which a change of
-function alters by definition, and the base layers, since the ECO adds cells
-on every layer.
+     - at most 8
+     - one net for each bit of the field; 0x13 to 0x14 changes bits 0, 1 and 2
+   * - layers changed
+     - Metal1 to Metal3 and Via1, Via2
+     - the pairs are abutted and their readers placed next to them

@@ -16,6 +16,22 @@ set ::env(MACRO_EAST_GAP) 15
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal2
 
+# Spare cells: a group on each point of the lattice that the rows reach,
+# and one more in the middle of each lattice cell of the dense area, which
+# holds reintegration, configuration and the east transmitter
+set ::env(SPARE_GROUPS) 30
+set ::env(SPARE_PITCH) {280 360}
+set ::env(SPARE_DENSE_AREA) {950 230 1970 870}
+# Rows beyond each memory's pin edge and halo that no group may take
+set ::env(SPARE_PIN_EDGE_ROWS) 10
+# Bound on the Manhattan distance from any row site to the farthest cell of
+# the nearest group: the placed lattice's figure, rounded up to 10 um
+set ::env(SPARE_MAX_DISTANCE) 350
+
+# Revision ties: largest distance from the used tie's centre to the centre
+# of the cell that reads its bit
+set ::env(REVISION_READER_DISTANCE) 10
+
 # Routing layers
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5

@@ -53,6 +53,9 @@ puts [format "clock trunk: %d repeaters from the pin at y %.0f um toward the roo
   $repeaters $pin_y $root_x $root_y]
 detailed_placement
 
+# Keep the spare registers from now on, with the tree built to their clock pins
+set_dont_touch [get_cells -filter "ref_name == sg13g2_sdfrbpq_1" spare_*]
+
 # Port budgets follow the tree: read the constraints again with it built
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

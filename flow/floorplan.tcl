@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(LAYOUT_SDC)
@@ -134,6 +135,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
 
 # Swap in the scan flops before the power grid is built
 scan_swap
+
+# Place the spare groups, and report the utilization with and without them.
+# The revision ties follow global placement, beside the cells that read them.
+set spare_area [place_spare_groups]
+puts [format "floorplan: spares %.0f um2, utilization %.1f%% with them, %.1f%% without" $spare_area \
+  [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 report_design_area
 save_stage 2_floorplan

@@ -2,8 +2,18 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage 3_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Keep the revision ties and their bit nets out of every repair, tie
+# splitting and buffer removal
+foreach pair [revision_ties] {
+  lassign $pair bit high low used net reader
+  $high setDoNotTouch 1
+  $low setDoNotTouch 1
+  $net setDoNotTouch 1
+}
 
 # Take out the synthesis buffers, which repair builds again from places
 remove_buffers
@@ -54,6 +64,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock gates: %d moved to their flops' centre, by %.0f um on average" $moved \
   [expr {$moved ? $total_distance / $moved / [$block getDbUnitsPerMicron] : 0}]]
+
+# Fix each revision pair beside its reader, so that the bit's net stays on
+# the lower metals and a new revision changes no layer above Metal3
+place_revision_ties
 
 estimate_parasitics -placement
 report_stage 4_global

@@ -71,6 +71,12 @@ proc repair_clock_slew {{only {}}} {
         incr changed
         continue
       }
+      # A spare buffer that an ECO made a clock leaf keeps its size
+      if {[$driver isDoNotTouch]} {
+        puts [format "eco: clock driver %s (%s) sees %.3f ns at its loads, and is under dont_touch" \
+          [$driver getName] $master $worst]
+        continue
+      }
       if {$size < 0 || $size == [llength $clock_sizes] - 1} {
         puts [format "eco: clock driver %s (%s) sees %.3f ns at its loads, and has no larger size" \
           [$driver getName] $master $worst]

@@ -156,7 +156,9 @@ proc flop_output {inst} {
   return $net
 }
 
-# Remove the buffers and ties that drive nothing once the chains are stitched
+# Remove the buffers and ties that drive nothing once the chains are
+# stitched. Spare cells and revision ties drive nothing on purpose, and
+# dont_touch keeps them.
 proc remove_idle_drivers {} {
   set removed 0
   set found 1
@@ -164,6 +166,7 @@ proc remove_idle_drivers {} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
       if {![regexp {^sg13g2_(buf_[0-9]+|tielo|tiehi)$} [[$inst getMaster] getName]]} continue
+      if {[$inst isDoNotTouch]} continue
       set loads 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

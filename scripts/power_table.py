@@ -26,10 +26,12 @@ NO_POWER = re.compile(r"sg13g2_(fill_\d+|decap_\d+)$")
 UNIT = re.compile(r"^(g_lane\[\d+\]\.u_lane|u_\w+)\.")
 ENTRY = re.compile(r"^g_lane\[\d+\]\.u_lane\.g_entry\[")
 LANE = re.compile(r"^g_lane\[\d+\]\.u_lane\.")
+SPARE_PREFIX = "spare_"
 
 GATED = set()
 CLASSES = ["flops", "clock gates", "clock tree", "combinational", "SRAMs", "fill"]
 PARTS = [
+    ("spare cells and their ties", lambda name, kind: name.startswith(SPARE_PREFIX)),
     ("lane accumulator entry flops", lambda name, kind: kind == "flops" and ENTRY.match(name)),
     ("lane product, copy and tag flops", lambda name, kind: kind == "flops" and LANE.match(name)),
     ("configuration flops", lambda name, kind: kind == "flops" and name.startswith("u_config.")),
@@ -109,6 +111,8 @@ def classify(name, cell, tree, gates):
 
 
 def unit_of(name):
+    if name.startswith(SPARE_PREFIX):
+        return "spare cells"
     match = UNIT.match(name)
     return match.group(1) if match else "(flat: repair, tree, synthesis)"
 

@@ -18,10 +18,11 @@ DEF ?= $(SIGNOFF_DIR)/layout/final.def
 SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 GDS ?= $(BUILD)/final.gds
 
-.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-view-timing checks-selftest \
-  check-commands
+.PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares checks-view-timing \
+  checks-selftest check-commands
 
-CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout views-check checks-view-timing
+CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares views-check \
+  checks-view-timing
 
 # Run every check, and list the results at the end
 checks:
@@ -55,6 +56,38 @@ checks-clocks:
 
 checks-layout:
 	$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(DEF) --gds $(GDS)
+
+# Spare cells as the floorplan placed them and revision ties as global
+# placement placed them, with the bounds from the layout settings, then a
+# bad copy for each fault, which must fail on that fault and on no other
+SPARES_PLAN ?= $(BUILD)/2_floorplan.def
+SPARES_REVISION_PLAN ?= $(BUILD)/4_global.def
+SPARES_CHECK = $(PYTHON) $(CHECKS)/spares.py --plan $(SPARES_PLAN) --config flow/config.tcl
+
+define spares_must_fail
+	$(call must_fail,$(1),$(SPARES_CHECK) $(2),$(3))
+	@! grep -E "^spares: FAIL " $(SELFTEST_DIR)/$(1).log | grep -vE '$(3)' || \
+	  (echo "selftest: $(1) also failed on another fault"; exit 1)
+endef
+
+checks-spares: SELFTEST_DIR := $(CHECKS_DIR)/spares_bad
+checks-spares:
+	$(SPARES_CHECK) --revision-plan $(SPARES_REVISION_PLAN) --def $(DEF)
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) tests/checks/spares_bad.py $(DEF) $(SPARES_REVISION_PLAN) $(SELFTEST_DIR)
+	$(call spares_must_fail,spares_moved,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_moved.def,spare_g05_nand2_1_0 moved from)
+	$(call spares_must_fail,spares_retied,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_retied.def,spare_g07_nor2_1_0/A)
+	$(call spares_must_fail,spares_tie_removed,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_tie_removed.def,spare_g11_tielo_2 is missing|is on spare_g11_low_2[^0-9])
+	$(call spares_must_fail,spares_revision_parted,--revision-plan $(SELFTEST_DIR)/spares_revision_parted.plan.def \
+	  --def $(SELFTEST_DIR)/spares_revision_parted.def,revision bit 3: .* not abutted)
+	$(call spares_must_fail,spares_revision_far,--revision-plan $(SELFTEST_DIR)/spares_revision_far.plan.def \
+	  --def $(SELFTEST_DIR)/spares_revision_far.def,revision bit 5: .* um from its reader .* over)
+	$(call spares_must_fail,spares_revision_metal4,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_revision_metal4.def,revision bit 2: net .* uses Metal4)
+	@echo "selftest: every bad copy of the spares failed on its own fault alone"
 
 # Abstract and timing views in a wrapper, against the block's sign-off slack
 # at its ports

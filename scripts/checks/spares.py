@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+"""Spare cells and revision ties against the stages that placed them"""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+import netlist  # noqa: E402
+from check_floorplan import ROW_HEIGHT, Layout, read_config, read_lef_sizes  # noqa: E402
+
+SPARE = re.compile(r"spare_g(\d+)_")
+REVISION = re.compile(r"u_config\.u_revision\.g_bit\[(\d+)\]\.u_(high|low)$")
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+TIE_LOW = "sg13g2_tielo"
+TIE_HIGH = "sg13g2_tiehi"
+FANOUT_LIMIT = 8
+NO_CELL = re.compile(r"sg13g2_(fill|decap)_\d+$")
+CLOCK_PORT = "clk_core"
+SCAN_ENABLE_PORT = "scan_en"
+SITE_WIDTH = 0.48
+REVISION_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3"}
+
+
+class Design:
+    """Connectivity of one layout, with the direction of every pin."""
+
+    def __init__(self, layout, directions, port_directions):
+        self.layout = layout
+        self.components = layout.components
+        self.directions = directions
+        self.port_directions = port_directions
+        self.pins_of = defaultdict(dict)
+        self.port_net = {}
+        for net, members in layout.nets.items():
+            for instance, pin in members:
+                if instance == "PIN":
+                    self.port_net[pin] = net
+                else:
+                    self.pins_of[instance][pin] = net
+
+    def direction(self, instance, pin):
+        if instance == "PIN":
+            return self.port_directions.get(pin, "INPUT")
+        master = self.components[instance][0]
+        return self.directions.get(master, {}).get(pin, "INPUT")
+
+    def master(self, instance):
+        return self.components.get(instance, ("",))[0]
+
+    def loads(self, net):
+        """Pins that a net drives: cell inputs and output ports."""
+        return [(instance, pin) for instance, pin in self.layout.nets.get(net, [])
+                if (instance == "PIN") == (self.direction(instance, pin) == "OUTPUT")]
+
+    def driver(self, net):
+        for instance, pin in self.layout.nets.get(net, []):
+            if (instance == "PIN") == (self.direction(instance, pin) == "INPUT"):
+                return instance, pin
+        return None
+
+    def repeater_output(self, instance):
+        master = self.master(instance)
+        if netlist.BUFFER.match(master):
+            return self.pins_of[instance].get("X"), False
+        if netlist.INVERTER.match(master):
+            return self.pins_of[instance].get("Y"), True
+        return None, False
+
+    def forward(self, net, through_gates=False):
+        """Nets that a net reaches through buffers and inverters (and clock
+        gates if asked), with their polarity, and the other pins it reaches."""
+        nets = {}
+        ends = []
+        pending = [(net, False)]
+        while pending:
+            current, inverted = pending.pop()
+            if current is None or current in nets:
+                continue
+            nets[current] = inverted
+            for instance, pin in self.loads(current):
+                output, inverts = (None, False) if instance == "PIN" else self.repeater_output(instance)
+                if output is not None:
+                    pending.append((output, inverted != inverts))
+                elif through_gates and self.master(instance) == netlist.CLOCK_GATE and pin == "CLK":
+                    pending.append((self.pins_of[instance].get("GCLK"), inverted))
+                else:
+                    ends.append((instance, pin, inverted))
+        return nets, ends
+
+    def source(self, net):
+        """First pin ahead of a net that is no buffer or inverter, and whether
+        the way there inverts."""
+        inverted = False
+        for _ in range(1000):
+            found = self.driver(net)
+            if found is None or found[0] == "PIN":
+                return found, inverted
+            output, inverts = self.repeater_output(found[0])
+            if output is None:
+                return found, inverted
+            inverted = inverted != inverts
+            net = self.pins_of[found[0]].get("A")
+        return None, inverted
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        print(f"spares: FAIL {message}")
+
+
+def port_directions(path):
+    text = open(path).read()
+    start = text.find("\nPINS ")
+    end = text.find("\nEND PINS", start)
+    directions = {}
+    for block in re.split(r"\n\s*- ", text[start:end])[1:]:
+        direction = re.search(r"\+ DIRECTION (\w+)", block)
+        if direction:
+            directions[block.split()[0].replace("\\", "")] = direction.group(1)
+    return directions
+
+
+def cell_box(sizes, entry):
+    master, _, x, y, orientation = entry
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def check_places(report, plan, final, names):
+    """Each planned cell stands in the final layout as planned, and no other
+    cell has a spare's name."""
+    moved = set()
+    for name in names:
+        master, status, x, y, orientation = plan.components[name]
+        if status != "FIXED":
+            report.fail(f"{name} is {status} in the plan, not FIXED")
+        if name not in final.components:
+            report.fail(f"{name} is missing")
+            moved.add(name)
+            continue
+        final_master, final_status, final_x, final_y, final_orientation = final.components[name]
+        if final_master != master:
+            report.fail(f"{name} changed from {master} to {final_master}")
+            moved.add(name)
+        if (round(final_x, 3), round(final_y, 3), final_orientation) != (round(x, 3), round(y, 3), orientation):
+            report.fail(f"{name} moved from {x:.2f} {y:.2f} {orientation} to {final_x:.2f} {final_y:.2f} "
+                        f"{final_orientation}")
+            moved.add(name)
+        if final_status != "FIXED":
+            report.fail(f"{name} is {final_status}, not FIXED")
+    for name in final.components:
+        if name.startswith("spare_") and name not in plan.components:
+            report.fail(f"{name} has a spare's name but is not in the plan")
+    return moved
+
+
+def check_group_wiring(report, design, group, members, clock_nets, enable_nets):
+    """Inputs on the group's own ties, outputs open, the register in the
+    clock tree and a scan chain."""
+    faulty = set()
+    ties = {name for name in members if design.master(name) in (TIE_LOW, TIE_HIGH)}
+
+    # Ties: own group's loads only, within the fanout limit
+    tie_nets = {}
+    for tie in sorted(ties):
+        output = "L_LO" if design.master(tie) == TIE_LOW else "L_HI"
+        net = design.pins_of[tie].get(output)
+        loads = design.loads(net) if net else []
+        strangers = [f"{instance}/{pin}" for instance, pin in loads if instance not in members]
+        if not loads:
+            report.fail(f"{tie} ties no input")
+            faulty.add(tie)
+        if len(loads) > FANOUT_LIMIT:
+            report.fail(f"{tie} ties {len(loads)} inputs, over the fanout limit of {FANOUT_LIMIT}")
+            faulty.add(tie)
+        if strangers:
+            report.fail(f"{tie} also ties {', '.join(strangers[:3])}, outside group {group}")
+            faulty.add(tie)
+        if net:
+            tie_nets[net] = design.master(tie)
+
+    for name in sorted(members - ties):
+        master = design.master(name)
+        pins = design.directions.get(master, {})
+        for pin, direction in sorted(pins.items()):
+            if pin in ("VDD", "VSS"):
+                continue
+            net = design.pins_of[name].get(pin)
+            where = f"{name}/{pin}"
+            if direction == "OUTPUT":
+                if master == SPARE_FLOP and pin == "Q":
+                    _, ends = design.forward(net)
+                    loose = [f"{instance}/{end}" for instance, end, _ in ends
+                             if not ((end == "SCD" and netlist.SCAN_FLOP.match(design.master(instance)))
+                                     or (instance == "PIN" and end.startswith("scan_out")))]
+                    if net is None or not ends or loose:
+                        report.fail(f"{where} reaches {', '.join(loose[:3]) or 'nothing'}, not the next SCD "
+                                    f"or scan_out alone")
+                        faulty.add(name)
+                elif net is not None and len(design.layout.nets.get(net, [])) > 1:
+                    report.fail(f"{where} is not open: it drives {net}")
+                    faulty.add(name)
+                continue
+            if net is None:
+                report.fail(f"{where} is open")
+                faulty.add(name)
+                continue
+            if master == SPARE_FLOP and pin == "CLK":
+                if clock_nets.get(net) is not False:
+                    report.fail(f"{where} is on {net}, not on the ungated clock of {CLOCK_PORT}")
+                    faulty.add(name)
+            elif master == SPARE_FLOP and pin == "SCE":
+                if enable_nets.get(net) is not False:
+                    report.fail(f"{where} is on {net}, not on {SCAN_ENABLE_PORT}")
+                    faulty.add(name)
+            elif master == SPARE_FLOP and pin == "SCD":
+                found, inverted = design.source(net)
+                chained = found is not None and not inverted and (
+                    (found[0] == "PIN" and found[1].startswith("scan_in"))
+                    or (found[1] == "Q" and netlist.SCAN_FLOP.match(design.master(found[0]))))
+                if not chained:
+                    report.fail(f"{where} is on {net}, which no scan_in or register Q drives")
+                    faulty.add(name)
+            elif master == SPARE_FLOP and pin == "RESET_B":
+                if tie_nets.get(net) != TIE_HIGH:
+                    report.fail(f"{where} is on {net}, not on a tie-high net of group {group}")
+                    faulty.add(name)
+            elif tie_nets.get(net) != TIE_LOW:
+                report.fail(f"{where} is on {net}, not on a tie-low net of group {group}")
+                faulty.add(name)
+    return faulty
+
+
+def check_chain_ends(report, design):
+    """No scan chain ends on a spare register, which reset does not clear."""
+    for port in sorted(design.port_net):
+        if not port.startswith("scan_out"):
+            continue
+        found, _ = design.source(design.port_net[port])
+        if found is not None and found[0].startswith("spare_"):
+            report.fail(f"{port} is driven by the spare register {found[0]}")
+
+
+def via_layers(paths, def_text):
+    """Layers of every via that the tech LEF or the DEF defines."""
+    layers = {}
+    for path in paths:
+        for name, body in re.findall(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\s*$", open(path).read(), re.M | re.S | re.I):
+            layers[name] = set(re.findall(r"^\s*LAYER\s+(\S+)", body, re.M | re.I))
+    section = Layout.section(def_text, "VIAS")
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        found = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        layers[name] = set(found.groups()) if found else set(re.findall(r"\+ (?:RECT|POLYGON) (\S+)", body))
+    return layers
+
+
+def routed_layers(def_text, names, vias):
+    """Layers of the wires and vias of some nets, by net."""
+    section = Layout.section(def_text, "NETS")
+    wanted = {name.replace("\\", "") for name in names}
+    result = {}
+    for block in re.split(r"\n\s*- ", section)[1:]:
+        name = Layout.unescape(block.split()[0])
+        if name not in wanted:
+            continue
+        layers = set()
+        for statement in re.split(r"\b(?:ROUTED|NEW)\s+", block)[1:]:
+            words = statement.replace("(", " ").replace(")", " ").split()
+            layers.add(words[0])
+            for word in words[1:]:
+                if word in ("+", ";"):
+                    break
+                if word in vias:
+                    layers |= vias[word]
+                elif not re.fullmatch(r"-?\d+|\*|RECT|MASK|VIRTUAL|TAPER|TAPERRULE|STYLE", word):
+                    layers.add(f"unknown via {word}")
+        result[name] = layers
+    return result
+
+
+def check_revision(report, design, sizes, names, bound, layers_of):
+    """Each bit's two ties abutted in one row, one of them driving the bit,
+    that one near its reader, and the bit's net on Metal1 to Metal3 alone."""
+    bits = defaultdict(dict)
+    for name in names:
+        match = REVISION.match(name)
+        bits[int(match.group(1))][match.group(2)] = name
+    nets = {}
+    for bit in sorted(bits):
+        pair = bits[bit]
+        if set(pair) != {"high", "low"} or any(name not in design.components for name in pair.values()):
+            report.fail(f"revision bit {bit} lacks a tie cell")
+            continue
+        high = cell_box(sizes, design.components[pair["high"]])
+        low = cell_box(sizes, design.components[pair["low"]])
+        abutted = abs(high[1] - low[1]) < 1e-3 and (abs(high[2] - low[0]) < 1e-3 or abs(low[2] - high[0]) < 1e-3)
+        if not abutted:
+            report.fail(f"revision bit {bit}: {pair['high']} at {high[0]:.2f} {high[1]:.2f} and {pair['low']} at "
+                        f"{low[0]:.2f} {low[1]:.2f} are not abutted")
+        driving = [(side, name) for side, name in pair.items()
+                   if design.loads(design.pins_of[name].get("L_HI" if side == "high" else "L_LO"))]
+        if len(driving) != 1:
+            report.fail(f"revision bit {bit} is driven by {len(driving)} of its two ties")
+            continue
+        side, used = driving[0]
+        net = design.pins_of[used]["L_HI" if side == "high" else "L_LO"]
+        nets[bit] = net
+        loads = design.loads(net)
+        if len(loads) != 1 or loads[0][0] == "PIN":
+            report.fail(f"revision bit {bit}: net {net} has {len(loads)} loads, not one cell")
+            continue
+        reader = loads[0][0]
+        tie_box = cell_box(sizes, design.components[used])
+        reader_box = cell_box(sizes, design.components[reader])
+        distance = abs((tie_box[0] + tie_box[2]) / 2 - (reader_box[0] + reader_box[2]) / 2) + \
+            abs((tie_box[1] + tie_box[3]) / 2 - (reader_box[1] + reader_box[3]) / 2)
+        print(f"spares: revision bit {bit} tie-{side} {distance:.2f} um from its reader {reader} "
+              f"({design.master(reader)}), net {net}")
+        if distance > bound:
+            report.fail(f"revision bit {bit}: {used} lies {distance:.2f} um from its reader {reader}, over "
+                        f"{bound:g} um")
+
+    layers = layers_of(list(nets.values()))
+    for bit, net in sorted(nets.items()):
+        found = layers.get(net, set())
+        print(f"spares: revision bit {bit} net {net} on {', '.join(sorted(found)) or 'no layer'}")
+        if not found:
+            report.fail(f"revision bit {bit}: net {net} is not routed")
+        elif found - REVISION_LAYERS:
+            report.fail(f"revision bit {bit}: net {net} uses {', '.join(sorted(found - REVISION_LAYERS))}, "
+                        f"above Metal3")
+
+
+def group_reach(boxes):
+    """Largest x + y, x - y, y - x and -x - y over the corners of a group's
+    cells. The Manhattan distance from a point to the group's farthest
+    corner follows from these four."""
+    corners = [(x, y) for box in boxes for x in (box[0], box[2]) for y in (box[1], box[3])]
+    return (max(x + y for x, y in corners), max(x - y for x, y in corners), max(y - x for x, y in corners),
+            max(-x - y for x, y in corners))
+
+
+def farthest_site(layout, reaches):
+    """Largest distance from a row site's centre to the farthest cell corner
+    of its nearest group, Manhattan, and where. Along a row each group's
+    distance falls, then rises with slope one, so the peaks of the nearest
+    one lie at the rows' ends and where a falling and a rising branch
+    cross. Only the sites next to those points are measured."""
+    worst = (-1.0, None, None)
+    for x0, y, x1 in layout.rows:
+        middle = y + ROW_HEIGHT / 2
+        # Distance to group g at x is max(falling[g] - x, rising[g] + x)
+        falling = [max(reach[0] - middle, reach[1] + middle) for reach in reaches]
+        rising = [max(reach[2] - middle, reach[3] + middle) for reach in reaches]
+        first = x0 + SITE_WIDTH / 2
+        last = x1 - SITE_WIDTH / 2
+
+        def measure(x):
+            return min((max(falling[g] - x, rising[g] + x), g) for g in range(len(reaches)))
+
+        candidates = [(measure(x)[0] + SITE_WIDTH, x) for x in (first, last)]
+        for down in falling:
+            for up in rising:
+                x = (down - up) / 2
+                if first <= x <= last:
+                    candidates.append(((down + up) / 2 + SITE_WIDTH, x))
+        for bound, x in sorted(candidates, reverse=True):
+            if bound <= worst[0]:
+                break
+            index = round((x - first) / SITE_WIDTH)
+            for site in (index - 1, index, index + 1):
+                centre = first + site * SITE_WIDTH
+                if first - 1e-6 <= centre <= last + 1e-6:
+                    distance, group = measure(centre)
+                    if distance > worst[0]:
+                        worst = (distance, (centre, middle), group)
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the spare cells and revision ties of a layout against "
+                                                 "the stages that placed them.")
+    parser.add_argument("--def", dest="final", required=True, help="layout to judge, such as the final DEF")
+    parser.add_argument("--plan", required=True, help="floorplan DEF that placed the spares")
+    parser.add_argument("--revision-plan", required=True, help="global placement DEF that placed the revision ties")
+    parser.add_argument("--config", required=True, help="layout settings with SPARE_MAX_DISTANCE and "
+                                                        "REVISION_READER_DISTANCE")
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    lefs = [os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, netlist.SRAM + ".lef")]
+    try:
+        config = read_config(args.config)
+        max_distance = float(config["SPARE_MAX_DISTANCE"][0])
+        reader_distance = float(config["REVISION_READER_DISTANCE"][0])
+        sizes = read_lef_sizes(lefs)
+        directions = netlist.lef_pins(lefs)
+        print(f"spares: reading the plan {args.plan}", flush=True)
+        plan = Layout(args.plan)
+        print(f"spares: reading the revision plan {args.revision_plan}", flush=True)
+        revision_plan = Layout(args.revision_plan)
+        print(f"spares: reading {args.final}", flush=True)
+        final = Layout(args.final)
+        final_text = open(args.final).read()
+        vias = via_layers([os.path.join(platform, "sg13g2_tech.lef")], final_text)
+    except (OSError, AttributeError, KeyError, IndexError, ValueError) as error:
+        print(f"spares: FAIL, cannot read the settings or layouts: {error!r}")
+        return 1
+    print(f"spares: bounds {max_distance:g} um from any row site to a whole group, {reader_distance:g} um from "
+          f"each revision tie to its reader", flush=True)
+
+    spares = sorted(name for name in plan.components if name.startswith("spare_"))
+    revision = sorted(name for name in revision_plan.components if REVISION.match(name))
+    groups = defaultdict(set)
+    for name in spares:
+        match = SPARE.match(name)
+        if not match:
+            print(f"spares: FAIL {name} names no group")
+            return 1
+        groups[int(match.group(1))].add(name)
+    print(f"spares: the plan holds {len(spares)} spare cells in {len(groups)} groups, the revision plan "
+          f"{len(revision)} revision ties", flush=True)
+    if not spares or len(revision) != 16:
+        print("spares: FAIL, the plans lack the spare groups or the 16 revision ties")
+        return 1
+
+    report = Report()
+    moved = check_places(report, plan, final, spares)
+    check_places(report, revision_plan, final, revision)
+    design = Design(final, directions, port_directions(args.final))
+    clock_nets, _ = design.forward(design.port_net.get(CLOCK_PORT))
+    enable_nets, _ = design.forward(design.port_net.get(SCAN_ENABLE_PORT))
+    faulty = set()
+    for group in sorted(groups):
+        faulty |= check_group_wiring(report, design, group, groups[group] & set(final.components), clock_nets,
+                                     enable_nets)
+    check_chain_ends(report, design)
+    check_revision(report, design, sizes, [name for name in revision if name in final.components],
+                   reader_distance, lambda nets: routed_layers(final_text, nets, vias))
+
+    # Count the spares among the standard cells, fill left out
+    whole = [group for group in sorted(groups) if not groups[group] & (moved | faulty)]
+    placed = {group: groups[group] & set(final.components) for group in groups}
+    spare_cells = sum(len(members) for members in placed.values())
+    spare_ties = sum(1 for members in placed.values() for name in members
+                     if design.master(name) in (TIE_LOW, TIE_HIGH))
+    cells = sum(1 for master, *_ in final.components.values()
+                if master in sizes and not NO_CELL.match(master) and master != netlist.SRAM)
+    print(f"spares: {spare_cells} spare cells of {cells} standard cells without fill "
+          f"({100.0 * spare_cells / cells:.2f}%), {spare_cells - spare_ties} without their {spare_ties} ties "
+          f"({100.0 * (spare_cells - spare_ties) / cells:.2f}%), {len(whole)} of {len(groups)} groups whole")
+
+    # Measure the farthest row site from a whole group, each group as placed
+    measured = [group for group in sorted(groups) if placed[group]]
+    reaches = [group_reach([cell_box(sizes, final.components[name]) for name in placed[group]])
+               for group in measured]
+    if not reaches:
+        report.fail("no spare group is placed")
+    else:
+        distance, where, group = farthest_site(final, reaches)
+        print(f"spares: farthest row site from a whole group, Manhattan to its farthest cell corner: "
+              f"{distance:.1f} um at {where[0]:.1f} {where[1]:.1f} (group {measured[group]:02d}), "
+              f"bound {max_distance:g} um")
+        if distance > max_distance:
+            report.fail(f"a row site at {where[0]:.1f} {where[1]:.1f} lies {distance:.1f} um from the nearest "
+                        f"whole group, over {max_distance:g} um")
+
+    if report.failures:
+        print(f"spares: FAILED, {len(report.failures)} faults")
+        return 1
+    print("spares: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff check-pins check-pins-placed hold-cells synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff release check-pins check-pins-placed hold-cells synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -57,6 +57,17 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/tsp.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks
+
+# Release: the bench at both lane counts, the layout signed off at the
+# release bars with its views and own checks, then the die, rows and pins
+# against release 1.2, the hold cells, the spare picture and the kit's extra
+# DRC rules, which the release bars leave out at this size
+release:
+	$(MAKE) --no-print-directory model-test bench bench-lanes4 bench-selfcheck
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory check-pins hold-cells
+	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png
+	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc $(SIGNOFF_ARGS) --out build/signoff/tsp_drc_extra
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -295,8 +306,10 @@ picture: $(BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=5_place openroad -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # Spare groups and revision ties on the routed layout
+SPARES_PICTURE ?= runs/tsp_spares.png
+
 spares-picture: $(BUILD)/final.def
-	$(PYTHON) scripts/picture_spares.py --def $(BUILD)/final.def --out runs/tsp_spares.png
+	$(PYTHON) scripts/picture_spares.py --def $(BUILD)/final.def --out $(SPARES_PICTURE)
 
 # Placement colored by unit, and the clock tree and advance gates of the
 # signed-off layout, timed on its extracted wires at slow and fast

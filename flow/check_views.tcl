@@ -22,7 +22,8 @@ puts "check: netlist linked"
 # Annotate every driver from the corner's SPEF
 read_spef $::env(VIEW_SPEF)
 puts "check: parasitics"
-report_parasitic_annotation -report_unannotated
+source scripts/checks/annotation.tcl
+report_annotation
 
 # Read the mode's constraints as the chip reads them
 set file [open $::env(VIEW_SDC)]

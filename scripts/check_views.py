@@ -521,9 +521,11 @@ def check_timer_log(path):
         if line.startswith("check: FAIL"):
             failures.append(f"{os.path.basename(path)}: {line[13:]}")
             continue
-        count = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
+        count = re.match(r"annotation: (\d+) drivers without parasitics, (\d+) partially annotated, "
+                         r"\d+ outputs that drive nothing$", line)
         if count and step == "parasitics":
-            unannotated[count.group(2)] = int(count.group(1))
+            unannotated["unannotated"] = int(count.group(1))
+            unannotated["partially unannotated"] = int(count.group(2))
             continue
         worst = re.match(r"worst slack (max|min) (-?[\d.]+)$", line)
         if worst and step == "slack":

@@ -28,11 +28,10 @@ if {$::env(CHECK_SPEF) eq ""} {
 } else {
   # Refuse a SPEF of another layout, which leaves drivers without parasitics
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_annotation
   set annotation [sta::redirect_string_end]
-  set missing [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation]
-  if {[llength $missing] != 4 || [lindex $missing 1] != 0 || [lindex $missing 3] != 0} {
-    error "clock: $::env(CHECK_SPEF) does not annotate every driver of $::env(DEF)"
+  if {![regexp {annotation: 0 drivers without parasitics, 0 partially annotated} $annotation]} {
+    error "clock: $::env(CHECK_SPEF) does not annotate every driver of $::env(DEF): $annotation"
   }
   puts "clock: corner $corner, parasitics from $::env(CHECK_SPEF)"
 }

@@ -15,6 +15,8 @@ from types import SimpleNamespace
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
 import netlist  # noqa: E402
 
+SPARE_PREFIX = "spare_"
+
 DELAY = re.compile(r"sg13g2_dlygate\w+$")
 INVERTER_MASTER = "sg13g2_inv_1"
 CHECK_ROUNDS = 8
@@ -338,6 +340,12 @@ def compare_points(released, reference, skipped):
             points.append(Point("register", name, pin, ref.pin_net(name, pin), rel.pin_net(name, pin)))
     removed = sorted(released.registers - reference.registers)
 
+    # Spare registers belong to the layout, and only the scan chains read them
+    spares = [name for name in removed if name.startswith(SPARE_PREFIX)]
+    if spares:
+        notes.append(f"{len(spares)} spare registers are only in the released netlist, as laid out")
+        removed = [name for name in removed if not name.startswith(SPARE_PREFIX)]
+
     # Clock gate enables
     for name in sorted(reference.gates):
         if name in released.gates:
@@ -376,6 +384,10 @@ def compare_points(released, reference, skipped):
     return points, added, removed, problems, notes
 
 
+def may_be_removed(name, allowed_removed):
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in allowed_removed)
+
+
 def check_boundary(released, reference, points, added, removed, allowed_removed):
     """Boundary nets that the points read and that have no partner on the other side."""
     problems = []
@@ -399,7 +411,7 @@ def check_boundary(released, reference, points, added, removed, allowed_removed)
             if kind == "constant" or (kind == "port" and key[1] in other.inputs):
                 continue
             if kind == "register" and (key[1] in other.registers or key[1] in added
-                                       or key[1] in allowed_removed):
+                                       or may_be_removed(key[1], allowed_removed)):
                 continue
             if kind == "macro" and key[1] in other.macros:
                 continue
@@ -418,7 +430,7 @@ def check_boundary(released, reference, points, added, removed, allowed_removed)
                 problems.append(f"{side.label} net {net} ({kind} {key[1]} {key[2]}, read by {point}) has no partner "
                                 f"in the {other.label} netlist")
     for name in removed:
-        if name not in allowed_removed:
+        if not may_be_removed(name, allowed_removed):
             problems.append(f"register {name} is only in the released netlist (give --removed to accept it)")
     return problems
 
@@ -1182,7 +1194,7 @@ def main():
     parser.add_argument("--skip-port", action="append", metavar="PORT",
                         help="output port not compared (default: scan_out)")
     parser.add_argument("--removed", action="append", default=[], metavar="REGISTER",
-                        help="register that may be missing from the reference netlist")
+                        help="register that may be missing from the reference netlist, * allowed")
     parser.add_argument("--expect", action="append", metavar="POINT",
                         help="changed or added point that the change must give, by instance or instance/pin")
     args = parser.parse_args()

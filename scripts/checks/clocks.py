@@ -51,8 +51,8 @@ def check_annotation(log_path, spef):
     if not spef:
         return
     text = open(log_path).read()
-    counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)
-    if len(counts) != 2 or any(int(count) for count in counts):
+    counts = re.findall(r"^annotation: (\d+) drivers without parasitics, (\d+) partially annotated", text, re.M)
+    if len(counts) != 1 or any(int(count) for count in counts[0]):
         raise CheckError(f"{spef} does not annotate every driver of the layout, see {log_path}")
 
 

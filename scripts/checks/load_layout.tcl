@@ -1,5 +1,7 @@
 # Layout for a timing session
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
@@ -25,7 +27,7 @@ if {$::env(CHECK_SPEF) ne ""} {
   if {$divider ne "/"} {
     sta::set_path_divider /
   }
-  report_parasitic_annotation
+  report_annotation
 } else {
   source $::env(CHECK_RC)
   estimate_parasitics -placement

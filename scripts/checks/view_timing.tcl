@@ -1,5 +1,7 @@
 # Port slack of the block or of its timing view
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 set side $::env(VIEW_TIMING_SIDE)
 foreach lef $::env(VIEW_TIMING_LEFS) {
   read_lef $lef
@@ -22,7 +24,7 @@ if {$side eq "block"} {
   read_sdc $::env(VIEW_TIMING_SDC)
   set_cmd_units -capacitance pF
   read_spef $::env(VIEW_TIMING_SPEF)
-  report_parasitic_annotation
+  report_annotation
 } elseif {$side eq "wrapper"} {
   read_verilog $::env(VIEW_TIMING_NETLIST)
   link_design $::env(VIEW_TIMING_TOP)

@@ -1,0 +1,28 @@
+# Parasitic annotation of a timing session
+
+# Count the drivers that the SPEF leaves without parasitics. Spare cells and
+# unused revision ties drive no load, on no net or on a net of their own
+# pin, which extraction leaves out and the timer counts as unannotated
+# drivers too, so those are counted apart.
+proc report_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "annotation: the timer's annotation report has no counts"
+  }
+
+  set open 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      incr open
+    } elseif {[get_pins -quiet -of_objects $net -filter "direction == input"] eq ""
+              && [get_ports -quiet -of_objects $net] eq ""} {
+      incr open
+    }
+  }
+  puts "annotation: [expr {$unannotated - $open}] drivers without parasitics, $partial partially annotated,\
+    $open outputs that drive nothing"
+}

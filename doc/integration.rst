@@ -6,25 +6,60 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run of release 1.2 (run 24 of the runs table) unless a
-row names release 1.1's (run 17).
+come from the release run of release 1.3 (run 27 of the runs table) unless
+they name another run.
 
-Release 1.2 differs from release 1.1 in one function: bit 4 of a row word's
-tag is 1 when a channel of the word was clipped (interface description, East
-link). It was made as an ECO on release 1.1's layout, so the outline, pins,
-pin order, supplies and every cell of release 1.1 stand where they stood,
-and the views of release 1.2 replace those of release 1.1 as they are.
-Release 1.1 sends 0 in bit 4, and no register tells the two releases apart,
-so firmware that reads the flag must take the release from the chip's own
-identification.
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the block. Its function is release 1.2's, in
+which bit 4 of a row word's tag is 1 when a channel of the word was clipped
+(interface description, East link). The outline, signal pins, pin order and
+supply pins are those of releases 1.1 and 1.2, and ``make check-pins``
+found the die, rows and all pins of the final layout equal to release 1.2's.
+Every cell was synthesized and placed again, however, so you must replace
+every view of release 1.2 with release 1.3's. Cell and net names inside
+the block can differ from release 1.2's, so a chip script that names anything
+inside the block must be checked against the new netlist.
+
+Two things are new. The layout carries 30 groups of spare cells for later
+metal-only changes (see Spare cells), and the ID register (address 0x00)
+has a revision field, ID.REVISION in bits [7:0], which reads 0x13 in this
+release. Firmware tells the releases apart by that field:
+
+.. list-table:: ID register by release (interface description, Registers)
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Bits [7:0]
+     - Row tag bit 4
+   * - 1.0, 1.1
+     - 0x54535001
+     - 0x01
+     - always 0
+   * - 1.2
+     - 0x54535001
+     - 0x01
+     - clip flag
+   * - 1.3
+     - 0x54535013
+     - 0x13
+     - clip flag
+
+Releases 1.0 to 1.2 had no revision field, so the register does not tell
+them apart from each other. Every signed-off layout after release 1.3 takes
+the next unused REVISION (0x14 for the first), whether it is a new layout or
+an ECO.
 
 Hand-off views
 --------------
 
-``make signoff`` builds the block from RTL to GDS, signs it off, and then
-writes every view from the same final database into ``build/tsp/views/``
-(``$(BUILD)/views`` for another build folder). ``make views`` writes them
-alone from an existing layout.
+``make release`` and ``make signoff`` build the block from RTL to GDS, sign
+it off, and then write every view from the same final database into
+``build/tsp/views/`` (``$(BUILD)/views`` for another build folder). ``make
+views`` writes them alone from an existing layout. Release 1.3's views come
+from ``make release`` in run 27.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +105,10 @@ its read-backs fails on a bad copy of its view:
   ``tsp.v`` at both corners with no warning. Only ``rst_core_n`` has no input
   delay, because it is bounded by ``set_max_delay``.
 
+Every read-back passed in run 27. Release 1.3's ``tsp.gds`` has the
+SHA-256 ``da26b2de5636ebd7d4c3c82b46c018c2ec5a63bbe4da42c53fb4f6d54a33d861``,
+as its sign-off report records, so you can check your copy against it.
+
 Outline and origin
 ------------------
 
@@ -101,11 +140,11 @@ the mean clock arrival at the block's registers, which is given under Clock.
 
 .. include:: pins.rst
 
-``tsp.pins`` gives each bit's position. The outputs are driven by flops
-behind one buffer, and the loads assumed in sign-off are 20 fF on ``tp_*``
-and 10 fF on the other outputs. Inputs were signed off with a
-``sg13g2_buf_4`` driving them and ``clk_core`` with a ``sg13g2_buf_8``, so
-drive them no weaker.
+``tsp.pins`` gives each bit's position. Each output is driven by a flop
+through buffers alone, the last of them a ``sg13g2_buf_1`` at the pin, and
+the loads assumed in sign-off are 20 fF on ``tp_*`` and 10 fF on the other
+outputs. Inputs were signed off with a ``sg13g2_buf_4`` driving them and
+``clk_core`` with a ``sg13g2_buf_8``, so drive them no weaker.
 
 Supplies
 --------
@@ -119,9 +158,10 @@ TopMetal2 carries nothing over the block, so the chip can run its own straps
 and signals across it. Keep the kit's TopMetal2 rules there, including 5 um
 between lines wider than 5 um that run side by side for more than 50 um.
 
-The static drop inside the block is 0.077% (0.92 mV) at 28.3 mW, on a grid fed
-at every TopMetal1 strap (run 24). Each rail has 3% of drop in total, so the
-chip's grid may take up to 2.92% from its pads to the block's pins.
+The static drop inside the block is 0.075% (0.89 mV) on VDD and 0.061%
+(0.74 mV) on VSS at 28.86 mW, on a grid fed at every TopMetal1 strap (run
+27). Each rail has 3% of drop in total, so the chip's grid may take up to
+2.92% from its pads to the block's pins.
 
 Clock
 -----
@@ -129,12 +169,14 @@ Clock
 ``clk_core`` enters in the middle of the west edge and drives one
 ``sg13g2_buf_16`` at the pin. A trunk with two repeaters carries the clock
 along the middle of the block to the root of the block's own tree. With
-them the tree has 1,491 buffers, 9 to 11 levels deep to the registers, and
-227 clock gates, each the root of its own subtree. No pin of the clock
-network sees a transition over 0.18 ns. Balance the chip's tree to the
-block's insertion delay:
+them the tree has 1,538 buffers, 8 to 11 levels deep to the registers and 9
+to the SRAMs, and 227 clock gates, each the root of its own subtree. It
+clocks 7,082 registers, the 30 spare registers among them, and the four
+SRAMs. No pin of the clock network sees a transition over 0.18 ns (the
+worst is 0.153 ns, at slow). Balance the chip's tree to the block's
+insertion delay:
 
-.. list-table:: Insertion delay from ``clk_core`` (run 17, ``make measure``; release 1.2's clock check gives the same mean, first and last arrival)
+.. list-table:: Insertion delay from ``clk_core`` (run 27, ``make measure`` on its sign-off database; the release run's clock check gives the same mean, first and last arrival)
    :header-rows: 1
 
    * - Corner
@@ -142,13 +184,13 @@ block's insertion delay:
      - Registers, min to max
      - SRAM clock pins
    * - slow 1.08 V 125 C
-     - 1.699 ns
-     - 1.554 to 1.774 ns
-     - 1.371 to 1.411 ns
+     - 1.703 ns
+     - 1.585 to 1.790 ns
+     - 1.422 to 1.433 ns
    * - fast 1.32 V -40 C
-     - 0.754 ns
-     - 0.677 to 0.802 ns
-     - 0.635 to 0.638 ns
+     - 0.745 ns
+     - 0.682 to 0.784 ns
+     - 0.616 to 0.659 ns
 
 The timing views carry the same tree as their clock-tree-path arcs. The mean
 is also the reference of every port budget: in the flattened SDC the delays
@@ -173,30 +215,67 @@ Scan and test
 -------------
 
 Every flop is a scan flop, in 8 chains stitched by location, from
-``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
+``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge. The
+chains hold 7,082 flops, of which 30 are spare registers (see Spare cells):
 
-.. list-table:: Scan chains (``make checks``)
+.. list-table:: Scan chains of release 1.3's final layout (run 27)
    :header-rows: 1
 
    * - Chains
-     - Lengths
-     - Shift clock
-     - Controls in shift
-   * - 0, 1, 2, 6
-     - 881 flops
-     - 40 ns or longer (25 MHz)
-     - ``scan_en`` = 1, ``test_mode`` = 1
-   * - 3, 4, 5, 7
-     - 882 flops
-     - 40 ns or longer (25 MHz)
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - Flops in each
+     - Spare registers in each
+   * - 0, 3
+     - 885
+     - 8
+   * - 1, 6
+     - 885
+     - 3
+   * - 2, 4, 5
+     - 885
+     - none
+   * - 7
+     - 887
+     - 8
 
-Release 1.2's flag register joined chain 5 as its 780th flop, behind
-``u_reint.result_data[17]``. All flops use the rising edge of ``clk_core``,
-so the chains hold no lockup latch. Hold ``scan_en`` and ``test_mode`` low in function mode. The SRAMs
-are disabled while either is high, so scan never changes a memory word.
-After test mode, apply a reset and reload the baselines before rows are
-used. The east link is not defined while ``scan_en`` or ``test_mode`` is high.
+Shift with a clock period of 40 ns or longer (25 MHz), with ``scan_en`` and
+``test_mode`` both held at 1. All flops use the rising edge of
+``clk_core``, so the chains hold no lockup latch. Hold ``scan_en`` and
+``test_mode`` low in function mode. The SRAMs are disabled while either is
+high, so scan never changes a memory word. After test mode, apply a reset
+and reload the baselines before rows are used. The east link is not defined
+while ``scan_en`` or ``test_mode`` is high.
+
+A spare register has its data input tied low and its reset tied inactive,
+so it captures 0 and is not cleared by reset. No chain ends on one, and no
+functional output reads one.
+
+Spare cells
+-----------
+
+The layout holds 30 groups of spare cells for later metal-only changes,
+810 cells in all (9,199 um2), fixed in the floorplan and spread so that a
+whole group lies within 340.5 um of every row site. Each group has 20
+working cells (gates, two multiplexers, a data buffer, a clock buffer and a
+scan register with reset) and 7 tie cells. Every spare cell is named
+``spare_gNN_CELL_K`` (group, kit cell, index), so the pattern ``spare_*``
+finds them all. Their data inputs are tied low by their own group's tie
+cells, and their outputs are open, apart from each register's output,
+which feeds the next flop of its scan chain. The specification (Late
+changes, Spare cells) lists the cells of a group.
+
+The revision field is drawn in 16 tie cells, a tie-high and a tie-low cell
+for each bit (``u_config.u_revision.g_bit[b].u_high`` and ``u_low``)
+beside the gate that reads the bit. The cell that a bit does not use has
+its output open. In all, 578 cell outputs of the block drive nothing: 570
+of the spare cells and 8 of the revision ties. Keep every one of these
+cells in the chip's netlist and layout, and let the chip's checks accept
+their open outputs.
+
+A later change of the block may be made in metal alone, with the spare
+cells and the revision ties. It changes only metal and via layers and
+keeps every cell, the base layers, the outline and the pins, so wafers held
+after the base layers can still take it. It still comes with a new set of
+views, which replace all of release 1.3's, and a new ID.REVISION.
 
 SRAMs
 -----
@@ -216,7 +295,7 @@ function constraints without the port driving cells, on the SPEF of that
 corner.
 
 Time the view as follows, which is how it was compared with the block's own
-sign-off timing (runs 17 and 24):
+sign-off timing (run 27):
 
 * Propagate the clock from the chip's tree to ``clk_core``. The view's arcs
   hold the block's tree, so an ideal clock at the pin would take that delay
@@ -230,10 +309,11 @@ sign-off timing (runs 17 and 24):
   tables already hold the block's derates.
 
 Timed so in a wrapper at slow and fast, every port group's worst setup and
-hold slack came out 3 to 8 ps below the block's own. The views carry a guard
-band of 5 ps for this: every setup and hold check is 5 ps harder than
-written, and each output has one clock-to-output arc 5 ps later and one
-5 ps earlier than the block, so that setup and hold are both covered.
+hold slack came out 3 to 8 ps below the block's own (run 27). The views
+carry a guard band of 5 ps for this: every setup and hold check is 5 ps
+harder than written, and each output has one clock-to-output arc 5 ps later
+and one 5 ps earlier than the block, so that setup and hold are both
+covered.
 
 The kit's extraction rules hold one nominal corner. The SPEF files, and the
 views timed on them, take max RC at the slow corner and min RC at the fast
@@ -245,10 +325,29 @@ Power
 -----
 
 On the workload of the testbench (a sustained stream of bursts over 103 us)
-the block draws 28.3 mW at the typical corner: 5.9 mW in the clock network,
-15.3 mW in sequential cells and 0.24 mW in the SRAMs (run 24). The
-accumulator entries are clocked only on the steps that write them, so the
-figure follows the share of cycles with a step, 96% on this workload.
+the block draws 28.86 mW at the typical corner (run 27):
+
+.. list-table:: Power on the workload by part (run 27, ``scripts/power_table.py``)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - clock tree (1,538 buffers) and clock gates (227)
+     - 6.286
+   * - flops of the design (7,052)
+     - 15.366
+   * - logic cells, data buffers and inverters
+     - 6.817
+   * - SRAMs
+     - 0.240
+   * - spare cells and their ties (810), the spare registers' clock pins included
+     - 0.156
+   * - total
+     - 28.864
+
+The accumulator entries are clocked only on the steps that write them, so
+the figure follows the share of cycles with a step, 96% on this workload
+(run 12).
 
 Metal density
 -------------
@@ -258,9 +357,11 @@ block. ``make density`` measures each layer of the kit's density rules on
 the final GDS, over the die and in the rules' windows of 800 um at a step of
 400 um. No layer reaches a maximum density anywhere, so nothing needs to be
 taken out of the block. Activ, Metal1 to Metal5 and both top metals lie
-below their minimums, and the chip's fill must make up the difference:
+below their minimums over the die, and Metal2 to Metal5 also lie below the
+window minimum in every window. The chip's fill must make up the
+difference:
 
-.. list-table:: Density of release 1.1's final GDS in % (run 17, ``make density``; release 1.2 adds 8 cells and reroutes 25 nets, and was not measured)
+.. list-table:: Density of release 1.3's final GDS in % (run 27's GDS, ``make density``)
    :header-rows: 1
 
    * - Layer
@@ -269,70 +370,90 @@ below their minimums, and the chip's fill must make up the difference:
      - Limits over the die
      - Limits in a window
      - Fill to reach the die's minimum
+     - Fill to reach the window minimum in the emptiest window
    * - Activ
-     - 32.98
-     - 32.16 to 35.38
+     - 33.05
+     - 32.59 to 35.30
      - 35 to 55
      - 25 to 65
-     - 48,945 um2
+     - 47,312 um2
+     - none
    * - GatPoly
-     - 23.88
-     - 22.08 to 25.95
+     - 23.79
+     - 22.15 to 25.17
      - at least 15
      - none
      - none
+     - none
    * - Metal1
-     - 26.93
-     - 24.40 to 30.33
+     - 27.04
+     - 25.50 to 30.15
      - 35 to 60
      - 25 to 75
-     - 196,013 um2
+     - 193,205 um2
+     - none
    * - Metal2
-     - 13.65
-     - 8.46 to 14.79
+     - 13.50
+     - 8.43 to 14.60
      - 35 to 60
      - 25 to 75
-     - 518,448 um2
+     - 521,900 um2
+     - 106,031 um2
    * - Metal3
-     - 15.74
-     - 10.02 to 17.59
+     - 16.21
+     - 11.03 to 18.14
      - 35 to 60
      - 25 to 75
-     - 467,534 um2
+     - 456,196 um2
+     - 89,417 um2
    * - Metal4
-     - 15.93
-     - 7.90 to 17.49
+     - 15.98
+     - 8.47 to 17.68
      - 35 to 60
      - 25 to 75
-     - 462,993 um2
+     - 461,886 um2
+     - 105,821 um2
    * - Metal5
-     - 15.70
-     - 10.89 to 17.14
+     - 15.62
+     - 10.17 to 17.48
      - 35 to 60
      - 25 to 75
-     - 468,668 um2
+     - 470,610 um2
+     - 94,937 um2
    * - TopMetal1
      - 5.70
      - 5.70 to 5.97
      - 25 to 70
      - none
      - 468,478 um2
+     - none
    * - TopMetal2
      - 0
      - 0
      - 25 to 70
      - none
      - 606,976 um2
+     - none
+   * - LBE
+     - 0
+     - not measured
+     - at most 20
+     - none
+     - none
+     - none
 
-The emptiest windows lie in the north-west corner for Metal2 to Metal5
-(8 to 11%) and at the east edge for Metal1. The kit's own density deck, run
-through sign-off on the release GDS (``make density-rules``, run 17), flagged
-exactly these minimums (the global rules of Activ, Metal1 to Metal5 and both
-top metals, and the window rules of Metal1 to Metal5) and no maximum.
+The emptiest windows of Metal2 to Metal5 lie at the west end of the block
+(x 0 to 800 um, 8 to 11%). The emptiest of Metal1 and Activ lie at the east
+end, above their window minimum. The kit's own density deck, run through
+sign-off on the same GDS (``make density-rules``, on the GDS of run 27 by
+its SHA-256), flagged exactly these minimums in 48 markers: the global
+rules of Activ, Metal1 to Metal5 and both top metals, and the window rules
+of Metal2 to Metal5 in all 10 windows. It flagged no maximum and no other
+rule.
 
 The abstract's obstructions cover the core for routing only, so the fill
 inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
-the chip again once it is filled. The block has 0.79 ns of setup slack and
-0.130 ns of hold slack to absorb the added coupling (run 24).
+the chip again once it is filled. The block has 0.845 ns of setup slack and
+0.127 ns of hold slack to absorb the added coupling (run 27).

@@ -732,9 +732,9 @@ uses it needs no new clock or scan wiring: it hangs on the ungated clock
 before the clock tree is built, the tree clocks it like any ungated register,
 and the location-ordered stitching puts it in the nearest scan chain. A chain
 never ends on a spare register, because reset does not clear it. The scan
-shift check therefore shifts through every spare register, and sign-off's
-scan and equivalence checks see spare registers that no functional output
-reads.
+shift check therefore shifts through every spare register. Sign-off's
+equivalence check, which compares function mode, sees spare registers that
+no output reads.
 
 All spare cells and their tie cells are named ``spare_gNN_CELL_K`` (group,
 kit cell without its prefix, index), so that the one pattern ``spare_*``
@@ -753,16 +753,15 @@ and take about 9,200 um2, 0.4 points of utilization.
 
 The groups are placed in the floorplan stage, before global placement, and
 fixed. They keep at least ten rows from each SRAM's pin edge, where the rows
-are kept for read capture, write drivers and hold delay. No stage may size, move or remove them: spare gates and tie cells are
-kept out of every repair from the floorplan on, and spare registers from the
-end of clock tree synthesis (the tree builder cannot take a register that is
-kept out). The project's spare check compares every spare cell of the final layout
-with the floorplan's, and every revision tie with the global placement's,
-and fails on any difference and on a spare input that is not on its group's
-tie net. Their
-leakage, and the clock power of the spare registers, stand in a row of their
-own in the power table.
-
+are kept for read capture, write drivers and hold delay. No stage may size,
+move or remove them: spare gates and tie cells are kept out of every repair
+from the floorplan on, and spare registers from the end of clock tree
+synthesis (the tree builder cannot take a register that is kept out). The
+project's spare check compares every spare cell of the final layout with
+the floorplan's, and every revision tie with the global placement's, and
+fails on any difference and on a spare input that is not on its group's tie
+net. The leakage of the spares and the clock power of the spare registers
+stand in a row of their own in the power table.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -1,35 +1,48 @@
-# Release 1.2: functional ECO on the routed release 1.1 layout
-#
-# The release's RTL, bench and scripts stay as they are, so that $(BUILD)
-# rebuilds the release 1.1 database. The ECO's RTL and bench change is a
-# patch, applied to a copy in $(ECO_SRC). The ECO itself is a script on the
-# release's routed database.
+# ECOs on the latest release
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-# The change, as a patch to the sources; none leaves the copy as it is
-ECO_PATCH ?=
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+
+# The change: its patch to the sources, and its kind (metal or functional)
+ECO_PATCH ?= eco/revision_step.patch
+ECO_KIND ?= metal
+
+# The release that every ECO starts from, and the first 12 digits of its
+# final DEF's SHA-256 (run 27)
+RELEASE := 1.3
+RELEASE_DEF_SHA ?= 6f8249ae8b89
+
+ifeq ($(ECO_KIND),metal)
+ECO_LAST := 9_metal
+ECO_SIGNOFF_CONFIG := signoff/tsp_metal.toml
+ECO_SIGNOFF_DIR := build/signoff/tsp_metal
+else ifeq ($(ECO_KIND),functional)
+ECO_LAST := 10_repair
+ECO_SIGNOFF_CONFIG := signoff/tsp_eco.toml
 ECO_SIGNOFF_DIR := build/signoff/tsp_eco
+else
+$(error ECO_KIND is $(ECO_KIND), not metal or functional)
+endif
 
-# SHA-256 of release 1.1's final DEF, which the ECO starts from
-RELEASE_DEF_SHA := 129220ca2708
-
-ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) \
-  LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIST=$(ECO_SYNTH) BUILD_DIR=$(ECO_BUILD) \
+  THREADS=$(THREADS) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
-  eco-paths eco-picture eco-release
+  eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest eco-splice-selftest eco-revision-selftest \
+  eco-metal-dryrun
 
-# Patched copy of the sources and its design file
+# Patched copy of the sources and its design file. The release's own
+# sources stay as they are, so that $(BUILD) rebuilds its database.
 eco-source: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py $(shell git ls-files rtl model tb tests/cases 2>/dev/null)
+$(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revision.py $(shell git ls-files rtl model tb tests/cases 2>/dev/null)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases $(ECO_SRC)/tests/
 	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH))
+	$(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change $(ECO_SRC)/rtl/tsp_pkg.sv
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) -o $@
 
 # The patched bench, in the copy: the model's tests, the cases against the
@@ -38,20 +51,35 @@ eco-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk model-test cases bench bench-lanes4 bench-selfcheck \
 	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
 
-# The start: the rebuilt release 1.1 layout, which must be the released one
+# The start: the rebuilt release layout, which must be the released one
 eco-start: $(ECO_BUILD)/start.checked
 
+# Compare the DEF $(1) with the release's SHA-256 $(2)
 define check_start
-	sha=$$(sha256sum $(1) | cut -c1-12); \
-	if [ "$$sha" != "$(RELEASE_DEF_SHA)" ]; then \
-	  echo "eco: $(1) has SHA-256 $$sha, not release 1.1's $(RELEASE_DEF_SHA): the start differs from the release"; exit 1; fi
+	if ! echo "$(2)" | grep -qE '^[0-9a-f]{12}$$'; then \
+	  echo "eco: RELEASE_DEF_SHA is '$(2)', not the first 12 digits of release $(RELEASE)'s final DEF's SHA-256"; \
+	  exit 1; fi; \
+	actual=$$(sha256sum $(1) | cut -c1-12); \
+	if [ "$$actual" != "$(2)" ]; then \
+	  echo "eco: $(1) has SHA-256 $$actual, not release $(RELEASE)'s $(2): the start differs from the release"; exit 1; fi
 endef
 
 $(ECO_BUILD)/start.checked: $(BUILD)/final.def
 	@mkdir -p $(ECO_BUILD)
-	@$(call check_start,$<)
-	@echo "eco: $< is release 1.1's final DEF ($(RELEASE_DEF_SHA))"
+	@$(call check_start,$<,$(RELEASE_DEF_SHA))
+	@echo "eco: $< is release $(RELEASE)'s final DEF ($(RELEASE_DEF_SHA))"
 	@touch $@
+
+# A start that is not the release must stop the ECO: a copy of the start
+# DEF with one placement changed, against the start's own SHA-256
+eco-start-selftest: $(BUILD)/final.def
+	@mkdir -p $(ECO_BUILD)/start_selftest
+	sed '0,/ PLACED ( 10080 11340 ) N ;/s// PLACED ( 10080 11340 ) FS ;/' $< > $(ECO_BUILD)/start_selftest/final.def
+	@if cmp -s $< $(ECO_BUILD)/start_selftest/final.def; then echo "eco: no placement of the start was changed"; exit 1; fi
+	@sha=$$(sha256sum $< | cut -c1-12); \
+	( $(call check_start,$<,$$sha) ) || { echo "eco: the start itself was refused"; exit 1; }; \
+	if ( $(call check_start,$(ECO_BUILD)/start_selftest/final.def,$$sha) ); then echo "eco: a changed start passed"; exit 1; fi
+	@echo "eco: the changed start was refused"
 
 # Reference netlist of the patched RTL, from the same synthesis
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
@@ -59,36 +87,32 @@ ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 $(ECO_SYNTH): $(ECO_DESIGN) $(SYNTH_INPUTS)
 	$(call synthesize,$(ECO_BUILD),$(ECO_RTL_FILES))
 
+# Functional ECO
+# --------------
 # The logic to add and change, from the released and the new netlists. The
-# change must give these points and no others: the new flag register, and the
-# data input of the tag's bit 4 on the east port.
-ECO_POINTS := u_reint.result_clipped$$_DFF_P_ u_tx_east.tp_tag[4]$$_DFF_PP0_/D
+# change names the points that it must give (ECO_POINTS: registers, or
+# INSTANCE/PIN) and the endpoints whose worst paths are listed (ECO_ENDS).
+ECO_POINTS ?=
+ECO_ENDS ?=
 eco-plan: $(ECO_BUILD)/plan.tcl
 
 $(ECO_BUILD)/plan.json $(ECO_BUILD)/plan.tcl &: $(ECO_BUILD)/start.checked $(ECO_SYNTH) scripts/eco_plan.py scripts/checks/netlist.py
+	@test -n '$(ECO_POINTS)' || (echo "eco: name the change's points in ECO_POINTS"; exit 1)
 	$(PYTHON) scripts/eco_plan.py --released $(BUILD)/final.v --reference $(ECO_SYNTH) --def $(BUILD)/final.def \
 	  $(foreach point,$(ECO_POINTS),--expect '$(point)') -o $(ECO_BUILD)/plan.json --tcl $(ECO_BUILD)/plan.tcl \
 	  --report $(ECO_BUILD)/plan.txt
 
 # The planner must flag a released netlist with a planted fault, and must not
-# take a changed point where the reference is release 1.1's own netlist
+# take a changed point where the reference is the release's own netlist
 eco-plan-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH)
 	$(PYTHON) tests/checks/eco_plan_bad.py --released $(BUILD)/final.v --reference $(ECO_SYNTH) --def $(BUILD)/final.def \
 	  --folder $(ECO_BUILD)/plan_selftest
-	@echo "eco: release 1.1's own netlist as the reference must give no point"
+	@echo "eco: release $(RELEASE)'s own netlist as the reference must give no point"
 	$(PYTHON) scripts/eco_plan.py --released $(BUILD)/final.v --reference $(BUILD)/synth/$(TOP).v \
 	  -o $(ECO_BUILD)/plan_selftest/control.json --report $(ECO_BUILD)/plan_selftest/control.txt
 	@grep -qE "changed points: 0$$" $(ECO_BUILD)/plan_selftest/control.txt \
 	  && grep -qE "added registers: 0$$" $(ECO_BUILD)/plan_selftest/control.txt \
 	  || (echo "eco: the control plan found a change"; exit 1)
-
-# A start that is not the release must stop the ECO: a copy of the release
-# DEF with one placement changed
-eco-start-selftest: $(BUILD)/final.def
-	@mkdir -p $(ECO_BUILD)/start_selftest
-	sed '0,/ PLACED ( 10080 11340 ) N ;/s// PLACED ( 10080 11340 ) FS ;/' $< > $(ECO_BUILD)/start_selftest/final.def
-	@if ( $(call check_start,$(ECO_BUILD)/start_selftest/final.def) ); then echo "eco: a changed start passed"; exit 1; fi
-	@echo "eco: the changed start was refused"
 
 # Patch the routed release, then repair timing and clock slew around it
 $(ECO_BUILD)/9_patch.odb: $(ECO_BUILD)/plan.tcl flow/eco_patch.tcl flow/repair.tcl $(FLOW_COMMON)
@@ -104,9 +128,86 @@ $(ECO_BUILD)/10_repair.odb: $(ECO_BUILD)/9_patch.odb flow/eco_repair.tcl flow/re
 	  || (tail -20 $(ECO_BUILD)/logs/10_repair.log; exit 1)
 	@grep -E "^(eco:|worst slack)" $(ECO_BUILD)/logs/10_repair.log
 
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/10_repair.odb flow/final.tcl $(FLOW_COMMON)
+# Metal-only ECO
+# --------------
+# Move the changed nets in the start database, cut their wiring off the old
+# pins, join it to the new pins in a scratch session that holds every other
+# net as special wiring, and splice the new wiring back into the cut DEF.
+# The change may touch these layers alone.
+METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+
+# Held nets whose Metal2 may give way where it covers a new pin. The hold
+# step names such nets. On release 1.3, _06273_ runs over the tie-low cell
+# of revision bit 1.
+ECO_METAL_FREE ?= _06273_
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+METAL_CHECK := $(ECO_BUILD)/metal_check
+
+define metal_session
+	@echo "layout: 9_metal, $(1)"
+	ECO_METAL_STEP=$(1) $(ECO_ENV) $(LAYOUT_RUN) flow/eco_metal.tcl \
+	  > $(ECO_BUILD)/logs/9_metal_$(1).log 2>&1 || (tail -20 $(ECO_BUILD)/logs/9_metal_$(1).log; exit 1)
+	@grep -E "^eco:" $(ECO_BUILD)/logs/9_metal_$(1).log || true
+endef
+
+# The patched start's netlist must equal the new RTL's, or the change is
+# more than metal can make. The same planner that finds a functional
+# change compares them.
+define metal_control
+	@mkdir -p $(METAL_CHECK)
+	$(PYTHON) scripts/eco_plan.py --released $(1) --reference $(ECO_SYNTH) -o $(METAL_CHECK)/$(2).json \
+	  --report $(METAL_CHECK)/$(2).txt > $(METAL_CHECK)/$(2).log 2>&1 \
+	  || (tail -5 $(METAL_CHECK)/$(2).log; exit 1)
+	@grep -hE "^ *(changed points|added registers):" $(METAL_CHECK)/$(2).txt | sed 's/^ */eco: $(2), /'
+endef
+
+$(ECO_BUILD)/9_metal.odb $(ECO_BUILD)/9_metal.def &: $(ECO_BUILD)/start.checked $(ECO_SYNTH) flow/eco_metal.tcl \
+  scripts/def_splice.py scripts/eco_plan.py $(FLOW_COMMON)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(call metal_session,patch)
+	$(call metal_control,$(ECO_BUILD)/9_metal_patch.v,patched)
+	@grep -qE "changed points: 0$$" $(METAL_CHECK)/patched.txt \
+	  && grep -qE "added registers: 0$$" $(METAL_CHECK)/patched.txt \
+	  || (echo "eco: the new netlist differs from the patched start beyond the moved nets"; exit 1)
+	$(PYTHON) scripts/def_splice.py hold --into $(ECO_BUILD)/9_metal_patch.def --moves $(ECO_BUILD)/9_metal.moves \
+	  --free '$(ECO_METAL_FREE)' --lef $(TECH_LEF) --scratch $(ECO_BUILD)/9_metal_hold.def \
+	  --routed-nets $(ECO_BUILD)/9_metal.routed -o $(ECO_BUILD)/9_metal_cut.def
+	$(call metal_session,route)
+	$(PYTHON) scripts/def_splice.py splice --into $(ECO_BUILD)/9_metal_cut.def --routed $(ECO_BUILD)/9_metal_route.def \
+	  --nets $(ECO_BUILD)/9_metal.routed --lef $(TECH_LEF) --layers $(METAL_LAYERS) -o $(ECO_BUILD)/9_metal_joined.def
+	$(call metal_session,save)
+	@echo "layout: 9_metal, against the start"
+	$(PYTHON) scripts/def_splice.py compare --start $(BUILD)/final.def --result $(ECO_BUILD)/9_metal.def \
+	  --nets $(ECO_BUILD)/9_metal.routed --lef $(TECH_LEF) --layers $(METAL_LAYERS) > $(ECO_BUILD)/logs/9_metal.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/logs/9_metal.log; exit $$status
+
+# The control must see the change on the unpatched start, and the splice
+# must refuse its bad inputs
+eco-metal-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH) eco-splice-selftest
+	@echo "eco: the unpatched start against the new netlist must give changed points"
+	$(call metal_control,$(BUILD)/final.v,unpatched)
+	@if grep -qE "changed points: 0$$" $(METAL_CHECK)/unpatched.txt; then \
+	  echo "eco: the control found no change on the unpatched start"; exit 1; fi
+
+# A change must raise REVISION: the release's own package must be refused
+eco-revision-selftest:
+	@if $(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change rtl/tsp_pkg.sv; then \
+	  echo "eco: an unchanged REVISION passed"; exit 1; fi
+	@echo "eco: an unchanged REVISION was refused"
+
+eco-splice-selftest:
+	$(PYTHON) tests/checks/def_splice_bad.py --folder $(METAL_CHECK)/splice_bad
+
+eco-metal-layout:
+	$(MAKE) --no-print-directory eco-layout ECO_KIND=metal
+
+eco-metal-signoff:
+	$(MAKE) --no-print-directory eco-signoff ECO_KIND=metal
+
+# Final reports and GDS of either kind
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/$(ECO_LAST).odb flow/final.tcl $(FLOW_COMMON)
 	@echo "layout: final"
-	FINAL_FROM=10_repair $(ECO_ENV) $(LAYOUT_RUN) flow/final.tcl > $(ECO_BUILD)/logs/final.log 2>&1 \
+	FINAL_FROM=$(ECO_LAST) $(ECO_ENV) $(LAYOUT_RUN) flow/final.tcl > $(ECO_BUILD)/logs/final.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/final.log; exit 1)
 	@grep -E "^(worst slack|tns)" $(ECO_BUILD)/logs/final.log
 
@@ -117,23 +218,28 @@ eco-layout: $(ECO_BUILD)/final.gds
 # take them as they stand, without the block's own layout stages, and move
 # this file's own rules aside.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_STAGES=no ECO_BUILD=$(ECO_BUILD)/unused \
-  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=build/checks_eco CHECK_SYNTH_NETLIST=$(ECO_SYNTH) CHECK_DESIGN=$(ECO_DESIGN)
+  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=$(ECO_BUILD)/checks CHECK_SYNTH_NETLIST=$(ECO_SYNTH) \
+  CHECK_DESIGN=$(ECO_DESIGN)
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_SYNTH)
-	signoff run signoff/tsp_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco-paths eco-picture
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_DIR) \
+	  $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS)
+	$(if $(filter functional,$(ECO_KIND)),$(MAKE) --no-print-directory eco-paths eco-picture)
 	$(ECO_MAKE) views
 	$(ECO_MAKE) checks
 
-# The flag's worst paths in sign-off's timing: into the new register and
-# into the tag's bit 4, then every path through the new register's scan links
-ECO_ENDS := u_reint.result_clipped$$_DFF_P_/D u_tx_east.tp_tag[4]$$_DFF_PP0_/D
-
-eco-paths:
+# The change's worst paths in sign-off's timing: into the endpoints that it
+# names, then every path through the scan links of each register it adds
+eco-paths: $(ECO_BUILD)/plan.json
+	@test -n '$(ECO_ENDS)' || (echo "eco: name the change's endpoints in ECO_ENDS"; exit 1)
 	$(PYTHON) scripts/eco_paths.py --signoff $(ECO_SIGNOFF_DIR) $(foreach end,$(ECO_ENDS),--end '$(end)') \
 	  > $(ECO_BUILD)/paths.txt; status=$$?; cat $(ECO_BUILD)/paths.txt; exit $$status
-	$(PYTHON) scripts/eco_paths.py --signoff $(ECO_SIGNOFF_DIR) --end 'u_reint.result_clipped$$_DFF_P_/SCD' \
-	  --start 'u_reint.result_clipped$$_DFF_P_/Q' > $(ECO_BUILD)/scan_paths.txt; status=$$?; cat $(ECO_BUILD)/scan_paths.txt; exit $$status
+	@rm -f $(ECO_BUILD)/scan_paths.txt
+	for register in $$($(PYTHON) -c 'import json; print(" ".join(point["name"] for point in \
+	  json.load(open("$(ECO_BUILD)/plan.json"))["points"] if point["kind"] == "added"))'); do \
+	  $(PYTHON) scripts/eco_paths.py --signoff $(ECO_SIGNOFF_DIR) --end "$$register/SCD" --start "$$register/Q" \
+	    >> $(ECO_BUILD)/scan_paths.txt || exit 1; \
+	done; touch $(ECO_BUILD)/scan_paths.txt; cat $(ECO_BUILD)/scan_paths.txt
 
 eco-picture: $(ECO_BUILD)/final.def
 	$(KLAYOUT_PYTHON) scripts/picture_eco.py --start $(BUILD)/final.def --def $(ECO_BUILD)/final.def \
@@ -141,13 +247,24 @@ eco-picture: $(ECO_BUILD)/final.def
 
 # The ECO's bench in sign-off's CI groups
 eco-signoff-ci: $(ECO_DESIGN)
-	signoff run signoff/tsp_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench,mutants,coverage \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_BUILD) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/eco_ci
 
-# Release 1.2 from a clean clone: the release 1.1 base, the ECO, its
+# A functional ECO from a clean clone: the release base, the ECO, its
 # sign-off at the release bars with the views, and the own checks
 eco-release:
+	$(MAKE) --no-print-directory eco-bench ECO_KIND=functional
+	$(MAKE) --no-print-directory eco-start-selftest ECO_KIND=functional
+	$(MAKE) --no-print-directory eco-plan-selftest ECO_KIND=functional
+	$(MAKE) --no-print-directory eco-signoff ECO_KIND=functional ECO_SIGNOFF_ARGS=--release
+
+# The metal-only dry run from a clean clone: the bench, the start and its
+# check, the layout, its sign-off with the views and own checks, and the
+# metal path's own checks
+eco-metal-dryrun:
+	$(MAKE) --no-print-directory eco-revision-selftest
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-start-selftest
-	$(MAKE) --no-print-directory eco-plan-selftest
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory eco-start
+	$(MAKE) --no-print-directory eco-metal-signoff
+	$(MAKE) --no-print-directory eco-metal-selftest ECO_KIND=metal

@@ -1,4 +1,6 @@
-# Release 1.2: the row tag's clip flag as an ECO on the routed release 1.1
+# Functional ECO on the routed release. The frozen exceptions and the
+# targets below are release 1.2's change (the clip flag on release 1.1); a
+# new change states its own.
 include = "signoff/tsp.common.toml"
 design = "$eco/design.json"
 

@@ -1,0 +1,151 @@
+# tsp metal-only ECO on the routed release
+
+source flow/setup.tcl
+
+switch $::env(ECO_METAL_STEP) {
+  patch {
+    read_db $::env(ECO_START)
+    set block [ord::get_db_block]
+
+    # Find the revision cells of the new netlist and the bits that they give.
+    # The cell of a bit whose output net reaches another pin is the one in use.
+    set stream [open $::env(ECO_NETLIST)]
+    set text [read $stream]
+    close $stream
+    set uses [regsub -all -line {^\s*wire\s.*$} $text {}]
+    set pattern {sg13g2_tie(?:hi|lo)\s+\\u_config\.u_revision\.g_bit\[(\d+)\]\.u_(high|low)\s*\(\s*\.L_(?:HI|LO)\(\s*([^\s()]+)\s*\)\s*\)}
+    set wanted [dict create]
+    foreach {match bit side net} [regexp -all -inline $pattern $text] {
+      set quoted [string map {\\ \\\\ . \\. [ \\[ ] \\] $ \\$} $net]
+      set count [regexp -all "(^|\[^\\w\$\\\\\])${quoted}(\[^\\w\$\]|$)" $uses]
+      if {$count > 1} { dict lappend wanted $bit $side }
+    }
+
+    # Find the same cells in the release's database, and the one in use
+    set pairs [dict create]
+    set used [dict create]
+    foreach inst [$block getInsts] {
+      if {![regexp {^u_config\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} continue
+      set pin [$inst findITerm [expr {$side eq "high" ? "L_HI" : "L_LO"}]]
+      dict set pairs $bit $side $pin
+      set net [$pin getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict lappend used $bit $side
+      }
+    }
+
+    # Stop on anything but a pair per bit with one cell in use, in both
+    set bits [lsort -integer [dict keys $pairs]]
+    if {[llength $bits] == 0} { error "eco: the start database has no revision cells" }
+    if {$bits ne [lsort -integer [dict keys $wanted]]} {
+      error "eco: the new netlist uses revision bits [lsort -integer [dict keys $wanted]], the start has $bits"
+    }
+    foreach bit $bits {
+      if {[llength [dict get $wanted $bit]] != 1} {
+        error "eco: bit $bit of the new netlist uses [llength [dict get $wanted $bit]] cells of its pair"
+      }
+      if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} {
+        error "eco: bit $bit of the start database lacks a cell of its pair"
+      }
+      if {![dict exists $used $bit] || [llength [dict get $used $bit]] != 1} {
+        error "eco: bit $bit of the start database does not use exactly one cell of its pair"
+      }
+    }
+
+    # Move each changed bit's net to the other cell of its pair, and the
+    # open net of that cell to the one that it leaves. The moved net keeps
+    # its wiring: only its via onto the old pin is cut later.
+    set moves {}
+    set value_before 0
+    set value_after 0
+    foreach bit $bits {
+      set side [dict get $used $bit]
+      set target [dict get $wanted $bit]
+      if {$side eq "high"} { incr value_before [expr {1 << $bit}] }
+      if {$target eq "high"} { incr value_after [expr {1 << $bit}] }
+      if {$side eq $target} continue
+
+      set old_pin [dict get $pairs $bit $side]
+      set new_pin [dict get $pairs $bit $target]
+      set net [$old_pin getNet]
+      set open [$new_pin getNet]
+      if {$open ne "NULL" && [$open getWire] ne "NULL"} { error "eco: the open net [$open getName] has wiring" }
+      set touched {}
+      foreach item [list $net $open [$old_pin getInst] [$new_pin getInst]] {
+        if {$item eq "NULL"} continue
+        lappend touched $item [$item isDoNotTouch]
+        $item setDoNotTouch 0
+      }
+      $old_pin disconnect
+      if {$open ne "NULL"} { $new_pin disconnect }
+      $new_pin connect $net
+      if {$open ne "NULL"} { $old_pin connect $open }
+      foreach {item held} $touched { $item setDoNotTouch $held }
+
+      set line [list [$net getName]]
+      foreach pin [list $old_pin $new_pin] {
+        set area [$pin getBBox]
+        if {$pin eq $new_pin} { lappend line "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+        lappend line [$area xMin] [$area yMin] [$area xMax] [$area yMax]
+      }
+      lappend moves [join $line]
+      set names [lmap pin [list $old_pin $new_pin] { string map {\\ {}} [[$pin getInst] getName] }]
+      puts "eco: bit $bit, net [$net getName] moves from [lindex $names 0] to [lindex $names 1]"
+    }
+    puts [format "eco: revision 0x%02x to 0x%02x, %d nets moved" $value_before $value_after [llength $moves]]
+    if {[llength $moves] == 0} { error "eco: the new netlist changes no revision bit" }
+
+    set stream [open $build_dir/9_metal.moves w]
+    puts $stream [join $moves \n]
+    close $stream
+    write_def $build_dir/9_metal_patch.def
+    write_verilog $build_dir/9_metal_patch.v
+  }
+
+  route {
+    # Route in a scratch session from the DEF, since the router moves
+    # neighbours and clock trunks even under FIXED wires and dont_touch. In
+    # its DEF every other net is special wiring, with its shapes as drawn,
+    # so that the router only sees them as metal to avoid, and each cut
+    # net keeps its new pins and a pin at each point where the rest of its
+    # wiring, held by a stand-in net, is to be joined again.
+    read_def $build_dir/9_metal_hold.def
+    set block [ord::get_db_block]
+
+    # Route the cut nets on Metal2 and Metal3 alone
+    set cells [llength [$block getInsts]]
+    set_routing_layers -signal Metal2-Metal3
+    global_route
+    detailed_route -output_drc $build_dir/reports/9_metal_drc.rpt
+    if {[llength [$block getInsts]] != $cells} { error "eco: the router added cells" }
+
+    # Count the violations of the new wiring. Those between stand-in nets
+    # alone come from the room left round the joins, not from the layout.
+    set stream [open $build_dir/reports/9_metal_drc.rpt]
+    set report [read $stream]
+    close $stream
+    set violations 0
+    set stand_in 0
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+      set others [lsearch -all -inline -not -glob [split [string trim $sources]] net:eco_rest_*]
+      if {[llength $others] > 0} { incr violations } else { incr stand_in }
+    }
+    puts "eco: $violations violations of the new wiring, $stand_in of stand-in nets alone"
+    if {$violations > 0} {
+      error "eco: the cut nets route with violations, see $build_dir/reports/9_metal_drc.rpt"
+    }
+
+    # Write the new wiring alone, without the held shapes, some of which a
+    # DEF cannot hold as special wiring
+    foreach net [$block getNets] {
+      if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { $net destroySWires }
+    }
+    write_def $build_dir/9_metal_route.def
+  }
+
+  save {
+    read_def $build_dir/9_metal_joined.def
+    save_stage 9_metal
+    write_verilog $build_dir/9_metal.v
+  }
+}

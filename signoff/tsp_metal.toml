@@ -1,0 +1,44 @@
+# Metal-only ECO: the revision field stepped on the routed release
+include = "signoff/tsp.common.toml"
+design = "$eco/design.json"
+
+[vars]
+build = "build/tsp"
+eco = "build/eco"
+
+# The equivalence check compares the rewired layout with the changed RTL's
+# netlist, and the RTL check with the changed RTL
+[files]
+synth = "$eco/synth/tsp.v"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
+
+[frozen]
+start = "$build/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The layers that stay as released. Metal1 to Metal3 and their vias may
+# change, since the moved nets are routed on Metal2 and Metal3 and reach
+# the cells' pins on Metal1.
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change moves each changed revision bit's net to the other tie cell of its pair and routes the moved nets again"
+
+# The change's own targets (specification, Metal-only ECO)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8

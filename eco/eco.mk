@@ -130,9 +130,10 @@ $(ECO_BUILD)/10_repair.odb: $(ECO_BUILD)/9_patch.odb flow/eco_repair.tcl flow/re
 
 # Metal-only ECO
 # --------------
-# Move the changed nets in the start database, cut their wiring off the old
-# pins, join it to the new pins in a scratch session that holds every other
-# net as special wiring, and splice the new wiring back into the cut DEF.
+# Move the changed nets in the start database, remove their wiring, route
+# them again in a scratch session that holds every other net as special
+# wiring, and splice the new wiring back into the cut DEF. A held net that
+# covers a new pin and is named free gives way there and is joined again.
 # The change may touch these layers alone.
 METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 

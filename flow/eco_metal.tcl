@@ -53,8 +53,8 @@ switch $::env(ECO_METAL_STEP) {
     }
 
     # Move each changed bit's net to the other cell of its pair, and the
-    # open net of that cell to the one that it leaves. The moved net keeps
-    # its wiring: only its via onto the old pin is cut later.
+    # open net of that cell to the one that it leaves. The moved net is
+    # routed again whole later, on the lower metals where it lies.
     set moves {}
     set value_before 0
     set value_after 0
@@ -106,8 +106,8 @@ switch $::env(ECO_METAL_STEP) {
     # Route in a scratch session from the DEF, since the router moves
     # neighbours and clock trunks even under FIXED wires and dont_touch. In
     # its DEF every other net is special wiring, with its shapes as drawn,
-    # so that the router only sees them as metal to avoid, and each cut
-    # net keeps its new pins and a pin at each point where the rest of its
+    # so that the router only sees them as metal to avoid. A moved net keeps
+    # its pins, and a freed net a pin at each point where the rest of its
     # wiring, held by a stand-in net, is to be joined again.
     read_def $build_dir/9_metal_hold.def
     set block [ord::get_db_block]

@@ -359,15 +359,20 @@ def hold(args):
                 vias_at.append((via[0], layer, via[1], via[2]))
         return rects, vias_at
 
-    # The moves: each net's old pin, to cut it off, and its new pin
+    # The moves: each net's old pin, to cut it off, and its new pin. A moved
+    # net is routed again whole, since a join between its kept wiring and the
+    # new wiring can leave a notch that the router, seeing the kept part as
+    # another net's, does not mend.
     cuts = []
     new_pins = {}
+    whole = set()
     with open(args.moves) as stream:
         for line in stream:
             words = line.split()
             if not words:
                 continue
             name = words[0]
+            whole.add(name)
             cuts.append((name, {"Metal1", "Via1"}, tuple(int(value) for value in words[1:5])))
             new_pins.setdefault(name, []).append((words[5], tuple(int(value) for value in words[6:10])))
     if not cuts:
@@ -417,6 +422,8 @@ def hold(args):
             (removed if drawn & layers and overlaps(box, area) else kept).append(statement)
         if not removed:
             raise SpliceError(f"net {name} has no wiring on {','.join(sorted(layers))} in {area}")
+        if name in whole:
+            removed, kept = removed + kept, []
         found = []
         for gone in removed:
             for other in kept:
@@ -449,6 +456,11 @@ def hold(args):
         pins, use, _ = net_parts(head)
         mine = [pin for pin, _ in new_pins.get(name, [])]
         terms = [f"( {pin.rsplit('/', 1)[0]} {pin.rsplit('/', 1)[1]} )" for pin in mine]
+        if not kept_by_net[name]:
+            # Nothing kept: the router connects every pin of the net
+            terms += [f"( {inst} {term} )" for inst, term in PIN.findall(pins) if f"{inst}/{term}" not in mine]
+            nets.append(f"    - {name} {' '.join(terms)} + USE {use} ;")
+            continue
         rest = " ".join(f"( {inst} {term} )" for inst, term in PIN.findall(pins)
                         if f"{inst}/{term}" not in mine)
         gaps = []

@@ -112,8 +112,8 @@ def main():
     # Good inputs must pass
     code, text = hold("good_hold")
     scratch = open(path("good_hold_scratch.def")).read() if code == 0 else ""
-    if code != 0 or "joined again at Metal2 ( 5280 4200 )" not in text or "SPECIALNETS 3 ;" not in scratch \
-            or "( tie_low L_LO ) ( PIN eco_join_1 )" not in scratch:
+    if code != 0 or "0 kept, joined again at no point" not in text or "SPECIALNETS 2 ;" not in scratch \
+            or "eco_join" in scratch or "( tie_low L_LO ) (" not in scratch:
         report(f"FAIL, the good hold ended with {code}, see {folder}/good_hold.log")
         return 1
     code, text = splice("good_splice", routed)
@@ -124,7 +124,7 @@ def main():
     if code != 0 or "wiring changed on 1 nets" not in text or "pins changed on 2 nets" not in text:
         report(f"FAIL, the good comparison ended with {code}, see {folder}/good_compare.log")
         return 1
-    report("good hold, splice and comparison pass: the via on the old pin cut, 1 net rewired, 2 nets with new pins")
+    report("good hold, splice and comparison pass: the moved net cut whole, 1 net rewired, 2 nets with new pins")
 
     # Each bad input must fail with its own message
     cases = [

@@ -30,11 +30,11 @@ include scripts/density.mk
 include eco/eco.mk
 
 # Continuous integration: the bench, the clip flag's mutants, then the flow
-# through global placement with its checks, the equivalence proof and
-# sign-off's early checks. Every step runs, and the last line
-# counts the passed and failed ones.
+# through global placement with its checks, the equivalence proof,
+# sign-off's early checks, and the metal ECO's splice and revision checks.
+# Every step runs, and the last line counts the passed and failed ones.
 CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants ci-flow equivalence early \
-  check-floorplan check-pins-placed
+  check-floorplan check-pins-placed eco-splice-selftest eco-revision-selftest
 
 ci:
 	@passed=0; failed=0; failures=""; \

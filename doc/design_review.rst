@@ -347,8 +347,8 @@ tie splitting and buffer removal left kept cells alone in trial sessions.
      - Every signed-off layout takes the next unused value from 0x13 up,
        without wrap, and the interface lists the values. The ECO flow stops
        on a patch that does not raise REVISION.
-     - the revision step's own run, and the ECO flow's refusal of an
-       unchanged patch
+     - the revision step's run (run 28), and ``make eco-revision-selftest``
+       (an unchanged REVISION refused), in CI
    * - RS-4
      - The interface's register table still gave ID as 0x54535001 with one
        field, against the RTL and the model.
@@ -379,7 +379,8 @@ tie splitting and buffer removal left kept cells alone in trial sessions.
      - minor
      - The specification says that a spare change names its own layers.
        Routing only a new branch is left open.
-     - open in the README
+     - open in the README; the revision step (run 28) routes its moved nets
+       again whole, on Metal1 to Metal3
    * - RS-8
      - The spacing was measured to a group's centre, while the specification
        speaks of a whole group; the far corner adds up to 19 um.

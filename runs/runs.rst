@@ -35,6 +35,11 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 22   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `first release run of the ECO <r22_release.rst>`_
 23   ECO sign-off   +0.791    0.00      +0.130     --             0             1,343,468 (57.0%)        `six gates instead of eight <r23_eco_merge.rst>`_
 24   ECO sign-off   +0.791    0.00      +0.130     --             0 (0 in DRC)  1,343,468 (57.0%)        `release 1.2 <r24_release.rst>`_
+25   sign-off       +0.876    0.00      +0.147     3 tracks       0             1,348,888 (57.2%)        `spare cells, first plan <r25_spares.rst>`_
+26   sign-off       +0.845    0.00      +0.127     1 track        0 (0 in DRC)  1,353,186 (57.4%)        `pairs beside their readers <r25_spares.rst>`_
+27   sign-off       +0.845    0.00      +0.127     1 track        0 (0 in DRC)  1,353,186 (57.4%)        `release 1.3 <r27_release.rst>`_
+28   ECO sign-off   +0.845    0.00      +0.127     --             0 (0 in DRC)  1,353,186 (57.4%)        `metal-only revision step <r28_metal_dryrun.rst>`_
+29   sign-off       +0.880    0.00      +0.104     --             0             1,349,868 (57.3%)        `smaller shift hold margin <r29_hold_margin.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -46,8 +51,19 @@ brackets the count from sign-off's DRC deck where it ran.
 
 ``signoff.csv`` holds sign-off's main figures for its record check. Its
 ``tsp`` rows are written by ``signoff run signoff/tsp.toml --record`` (run
-16) and its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml
---record`` (run 23), never by hand.
+16), its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml --record``
+(run 23) and its ``tsp_metal`` rows by ``signoff run signoff/tsp_metal.toml
+--record`` (run 28), never by hand. Release 1.3's figures are within the
+record check's bounds of release 1.1's ``tsp`` rows, which were kept.
+
+Runs 25 to 29 are release 1.3's, from the sources with the clip flag folded
+in and the revision field. Runs 25 and 29 signed off only some groups
+(structure, placement, routing and slack in run 25, slack in run 29), and
+run 29 was made in a clone and not adopted. Run 26 is the development
+layout of ``make signoff`` at the release bars, whose final DEF run 27
+rebuilt byte for byte (SHA-256 ``6f8249ae8b89``). Run 28 is a metal-only
+ECO on run 27's layout, recorded and not released. The area counts the
+spare cells.
 
 Runs 19, 20, 22, 23 and 24 are the ECO of release 1.2 on the routed release
 1.1 layout, so they have no global route of their own, and their slack is

@@ -116,4 +116,14 @@ see below.
 Extra DRC rules
 ---------------
 
-Not finished when this record was written.
+``signoff run signoff/tsp_metal.toml -D build=build/tsp -D eco=build/metal13
+--only drc -j 8`` ran the main deck and the kit's extra rules on that layout's
+GDS:
+
+::
+
+  PASS  drc          3 of 3 items passed, 3377 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Its deck item reads ``ran 862 KLayout rules``, with 0 markers.

@@ -8,6 +8,28 @@ revision ties (29,179 cells, 7,052 registers). The flow now takes about
 three minutes from synthesis to the final DEF at 8 threads, and three runs
 from the floorplan on gave byte-identical DEFs and netlists at every stage.
 
+Expected lines that the revision field changed
+----------------------------------------------
+
+With ID at 0x54535013, ``make cases`` regenerated the cases from the model,
+and exactly these expected readback lines changed (file, line, before and
+after). The cases added since, ``clip_reset`` and ``bad_clip_reset``, read
+0x54535013 from the start.
+
+::
+
+  tests/cases/bad_expect.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/clipping.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/config.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/config.rdbk line 11: 0000a0000000054535001 -> 0000a0000000054535013
+  tests/cases/config.rdbk line 36: 000230000000054535001 -> 000230000000054535013
+  tests/cases/first_frame.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/framing.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/memory.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/pacing.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/reset.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+  tests/cases/workload.rdbk line 3: 000020000000054535001 -> 000020000000054535013
+
 Run 25: the first plan
 ----------------------
 

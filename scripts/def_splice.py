@@ -147,40 +147,18 @@ def lef_widths(path, units):
 
 def statement_shapes(statement, width, default_width):
     """Rectangles and via of one path of a net's wiring, as drawn."""
-    words = statement.split()
-    layer = words[0]
-    if "TAPER" in words:
+    layer, points, via, rect, keywords = read_path(statement)
+    for word in ("STYLE", "TAPERRULE"):
+        if word in keywords:
+            raise SpliceError(f"{word} in '{statement}' is not read")
+    if "TAPER" in keywords:
         width = default_width
-    points = []
     rects = []
-    via = None
-    index = 1
-    while index < len(words):
-        word = words[index]
-        if word == "(":
-            end = words.index(")", index)
-            values = words[index + 1:end]
-            x = points[-1][0] if values[0] == "*" else int(values[0])
-            y = points[-1][1] if values[1] == "*" else int(values[1])
-            points.append((x, y, int(values[2]) if len(values) > 2 else width // 2))
-            index = end + 1
-        elif word in ("RECT", "VIRTUAL"):
-            end = words.index(")", index)
-            if word == "RECT":
-                x, y, _ = points[-1]
-                dx1, dy1, dx2, dy2 = (int(value) for value in words[index + 2:end])
-                rects.append((layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
-            index = end + 1
-        elif word in ("MASK", "STYLE", "TAPERRULE"):
-            if word != "MASK":
-                raise SpliceError(f"{word} in '{statement}' is not read")
-            index += 2
-        elif word == "TAPER":
-            index += 1
-        else:
-            via = (word, points[-1][0], points[-1][1])
-            index += 1
+    if rect is not None:
+        (x, y), (dx1, dy1, dx2, dy2) = rect
+        rects.append((layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
     half = width // 2
+    points = [(x, y, half if extension is None else extension) for x, y, extension in points]
     for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
         if (x1, y1) > (x2, y2):
             (x1, y1, e1), (x2, y2, e2) = (x2, y2, e2), (x1, y1, e1)
@@ -204,13 +182,15 @@ def statement_layers(statement, vias):
     return layers
 
 
-def parse_statement(statement):
-    """Layer, points, via and patch of one path of a net's wiring."""
+def read_path(statement):
+    """Layer, points with their extensions, via at its point, patch at its
+    point and the keywords of one path of a net's wiring."""
     words = statement.split()
     layer = words[0]
     points = []
     via = None
     rect = None
+    keywords = set()
     index = 1
     while index < len(words):
         word = words[index]
@@ -219,21 +199,29 @@ def parse_statement(statement):
             values = words[index + 1:end]
             x = points[-1][0] if values[0] == "*" else int(values[0])
             y = points[-1][1] if values[1] == "*" else int(values[1])
-            points.append((x, y))
+            points.append((x, y, int(values[2]) if len(values) > 2 else None))
             index = end + 1
         elif word in ("RECT", "VIRTUAL"):
             end = words.index(")", index)
             if word == "RECT":
-                rect = tuple(int(value) for value in words[index + 2:end])
+                rect = (points[-1][:2], tuple(int(value) for value in words[index + 2:end]))
             index = end + 1
         elif word in ("MASK", "STYLE", "TAPERRULE"):
+            keywords.add(word)
             index += 2
         elif word == "TAPER":
+            keywords.add(word)
             index += 1
         else:
-            via = word
+            via = (word, points[-1][0], points[-1][1])
             index += 1
-    return layer, points, via, rect
+    return layer, points, via, rect, keywords
+
+
+def parse_statement(statement):
+    """Layer, points, via and patch of one path of a net's wiring."""
+    layer, points, via, rect, _ = read_path(statement)
+    return layer, [(x, y) for x, y, _ in points], via and via[0], rect and rect[1]
 
 
 def overlaps(box, area):
@@ -331,10 +319,10 @@ def clipped(box, gap):
 
 
 def hold(args):
-    """Cut each moved net off its old pin, and any freed net off the new pins
-    that it covers, then write the scratch DEF in which every other net is
-    special wiring, each cut net keeps its new pins and a pin at each of its
-    joins, and a stand-in net holds the rest of its wiring."""
+    """Take each moved net's wiring away, and cut any freed net off the new
+    pins that it covers, then write the scratch DEF in which every other net
+    is special wiring, each moved net keeps its pins, and each freed net a pin
+    at each of its joins, with a stand-in net for the rest of its wiring."""
     start = Def(args.into)
     vias = lef_via_layers(args.lef)
     vias.update(start.via_layers())
@@ -380,11 +368,13 @@ def hold(args):
 
     # Find the held Metal2 that covers a new pin, which only a freed net may
     problems = []
+    net_shapes = {}
     for name in start.entries("NETS"):
         head, statements = net_head(start.text("NETS", name))
         if not statements:
             continue
-        rects, _ = shapes(name, statements)
+        net_shapes[name] = shapes(name, statements)
+        rects, _ = net_shapes[name]
         for owner, pins in new_pins.items():
             for pin, area in pins:
                 if owner == name or not any(layer == "Metal2" and overlaps(box, area) for layer, box in rects):
@@ -446,9 +436,9 @@ def hold(args):
     for name in start.entries("NETS"):
         if name in kept_by_net:
             continue
-        head, statements = net_head(start.text("NETS", name))
+        head, _ = net_head(start.text("NETS", name))
         pins, use, _ = net_parts(head)
-        special.append(special_entry(name, pins, use, *shapes(name, statements)))
+        special.append(special_entry(name, pins, use, *net_shapes.get(name, ([], []))))
     nets = []
     ports = []
     for number, name in enumerate(kept_by_net, 1):
@@ -666,7 +656,7 @@ def main():
     command.add_argument("--lef", help="technology LEF, for the layers of its vias")
     command.add_argument("--layers", help="layers, by comma, that the nets may be wired on")
     command.add_argument("-o", "--output", required=True)
-    command = commands.add_parser("hold", help="cut the moved nets off their old pins and write the scratch DEF")
+    command = commands.add_parser("hold", help="take the moved nets' wiring away and write the scratch DEF")
     command.add_argument("--into", required=True, help="DEF whose nets have moved")
     command.add_argument("--moves", required=True, help="file with a net, its old pin's box, its new pin and that "
                          "pin's box a line")

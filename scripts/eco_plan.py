@@ -384,10 +384,6 @@ def compare_points(released, reference, skipped):
     return points, added, removed, problems, notes
 
 
-def may_be_removed(name, allowed_removed):
-    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in allowed_removed)
-
-
 def check_boundary(released, reference, points, added, removed, allowed_removed):
     """Boundary nets that the points read and that have no partner on the other side."""
     problems = []
@@ -411,7 +407,7 @@ def check_boundary(released, reference, points, added, removed, allowed_removed)
             if kind == "constant" or (kind == "port" and key[1] in other.inputs):
                 continue
             if kind == "register" and (key[1] in other.registers or key[1] in added
-                                       or may_be_removed(key[1], allowed_removed)):
+                                       or key[1] in allowed_removed):
                 continue
             if kind == "macro" and key[1] in other.macros:
                 continue
@@ -430,7 +426,7 @@ def check_boundary(released, reference, points, added, removed, allowed_removed)
                 problems.append(f"{side.label} net {net} ({kind} {key[1]} {key[2]}, read by {point}) has no partner "
                                 f"in the {other.label} netlist")
     for name in removed:
-        if not may_be_removed(name, allowed_removed):
+        if name not in allowed_removed:
             problems.append(f"register {name} is only in the released netlist (give --removed to accept it)")
     return problems
 
@@ -1194,7 +1190,7 @@ def main():
     parser.add_argument("--skip-port", action="append", metavar="PORT",
                         help="output port not compared (default: scan_out)")
     parser.add_argument("--removed", action="append", default=[], metavar="REGISTER",
-                        help="register that may be missing from the reference netlist, * allowed")
+                        help="register that may be missing from the reference netlist")
     parser.add_argument("--expect", action="append", metavar="POINT",
                         help="changed or added point that the change must give, by instance or instance/pin")
     args = parser.parse_args()

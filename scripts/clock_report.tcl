@@ -27,11 +27,10 @@ if {$::env(CHECK_SPEF) eq ""} {
   puts "clock: corner $corner, parasitics estimated from placement"
 } else {
   # Refuse a SPEF of another layout, which leaves drivers without parasitics
-  sta::redirect_string_begin
-  report_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {annotation: 0 drivers without parasitics, 0 partially annotated} $annotation]} {
-    error "clock: $::env(CHECK_SPEF) does not annotate every driver of $::env(DEF): $annotation"
+  lassign $::annotation missing partial
+  if {$missing != 0 || $partial != 0} {
+    error "clock: $::env(CHECK_SPEF) does not annotate every driver of $::env(DEF): $missing drivers without\
+      parasitics, $partial partially annotated"
   }
   puts "clock: corner $corner, parasitics from $::env(CHECK_SPEF)"
 }

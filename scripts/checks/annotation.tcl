@@ -3,7 +3,8 @@
 # Count the drivers that the SPEF leaves without parasitics. Spare cells and
 # unused revision ties drive no load, on no net or on a net of their own
 # pin, which extraction leaves out and the timer counts as unannotated
-# drivers too, so those are counted apart.
+# drivers too, so those are counted apart. Returns the drivers without
+# parasitics and those partially annotated.
 proc report_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation
@@ -23,6 +24,8 @@ proc report_annotation {} {
       incr open
     }
   }
-  puts "annotation: [expr {$unannotated - $open}] drivers without parasitics, $partial partially annotated,\
-    $open outputs that drive nothing"
+  set missing [expr {$unannotated - $open}]
+  puts "annotation: $missing drivers without parasitics, $partial partially annotated, $open outputs that drive\
+    nothing"
+  return [list $missing $partial]
 }

@@ -27,7 +27,7 @@ if {$::env(CHECK_SPEF) ne ""} {
   if {$divider ne "/"} {
     sta::set_path_divider /
   }
-  report_annotation
+  set ::annotation [report_annotation]
 } else {
   source $::env(CHECK_RC)
   estimate_parasitics -placement

@@ -181,7 +181,7 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
    * - 0x00
      - ID
      - RO
-     - 0x54535013
+     - 0x54535015
      - [31:8] block identifier 0x545350, [7:0] REVISION
    * - 0x01
      - LANES
@@ -217,7 +217,8 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
      - [0] LENGTH_REJECTED, [1] BURST_ABANDONED, [2] ROW_REJECTED,
        [3] BAD_PACKET (sticky, write 1 to clear); [4] BURST_OPEN (read-only,
        1 from the cycle after a burst-start packet is accepted until the
-       burst's last sample beat)
+       burst's last sample beat); [5] ROW_CLIPPED (sticky, write 1 to
+       clear, from release 1.4), set by each row word sent with tag bit 4
    * - 0x07
      - DROPPED_BEATS
      - RW
@@ -235,6 +236,9 @@ identifier in bits [31:8] stays. Releases 1.0 to 1.2 had no revision field
 and read 0x54535001. Release 1.3 reads 0x13, and every later signed-off
 layout, whether a new base, a functional ECO or a metal-only ECO, takes the
 next unused value. Values never wrap, so 0x01 to 0x12 are never used again.
+A value counts as used once a layout that reads it has passed sign-off,
+released or not. The metal-only dry run on release 1.3 passed sign-off with
+0x14, so release 1.4 reads 0x15.
 
 .. list-table:: Revision values
    :header-rows: 1
@@ -245,8 +249,10 @@ next unused value. Values never wrap, so 0x01 to 0x12 are never used again.
      - 0x54535001
    * - release 1.3
      - 0x54535013
-   * - the first layout after release 1.3
+   * - metal-only dry run on release 1.3 (signed off, not released)
      - 0x54535014
+   * - release 1.4
+     - 0x54535015
 
 When registers take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,6 +263,16 @@ When registers take effect
   write accepted before a burst's last sample beat reaches that row. A write
   accepted after it reaches the next row, because ``afe_ready`` stays low until
   the snapshot has been taken.
+* STATUS.ROW_CLIPPED is set by every row word on the east port (``tp_valid``
+  high, ``tp_kind`` low) whose tag bit 4 is 1. A register read accepted in
+  the same cycle as that word, or later, returns the bit set. A read
+  accepted in the cycle before returns its earlier value.
+* A STATUS write with bit 5 set, accepted in cycle t, clears exactly the
+  words that a read accepted in cycle t would report. A clipped word on the
+  east port in cycle t + 1 sets the bit at the same clock edge at which the
+  write clears it, and the bit stays set, so a clear never removes a word
+  that a read accepted with it could not have reported. A write with bit 5
+  clear leaves the bit as it is, and reset clears it.
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~

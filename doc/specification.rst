@@ -776,6 +776,14 @@ nets alone between Metal2 and Metal3, and their new wires are copied into the
 release's database. No cell is added, removed, resized or moved, and the
 base layers are the release's.
 
+A net that only gains pins keeps its wiring, on whatever layers it has, and
+the router adds a branch to each new pin. In the routing session Metal4,
+Metal5, Via3 and Via4 are blocked everywhere except exactly round the kept
+wiring of such nets, and a kept via's hole leaves no room for a second cut,
+so a branch cannot climb above Metal3. A net that loses a pin (a tie net, or
+a design net that a spare cell cuts) is routed again whole, and must lie on
+Metal1 to Metal3 already.
+
 The first such change steps the revision field from 0x13 to 0x14 and
 nothing else. The bit nets that it moves lie on Metal1 to Metal3. A change
 that wires a spare cell to a design net routes that net again, on whatever
@@ -804,3 +812,144 @@ RTL, and the bench reads ID as 0x54535014.
    * - layers changed
      - Metal1 to Metal3 and Via1, Via2
      - the pairs are abutted and their readers placed next to them
+
+Release 1.4: STATUS.ROW_CLIPPED
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds STATUS bit 5, ROW_CLIPPED, on release 1.3 as a metal-only
+ECO, and steps ID.REVISION to 0x15 (0x14 was used by the signed-off dry
+run). The interface (Registers, When registers take effect) gives its
+rules. The change is kept as a patch on release 1.3's sources
+(``eco/row_clipped.patch``), so that the sources still build release 1.3's
+base layout, and its layout change is the connection list
+``eco/row_clipped.tcl``.
+
+The bit is built from seven spare cells. The set term reads the east port's
+registers, whose outputs are the port's words, so the bit sets at the end of
+the cycle in which the clipped word is on the port.
+
+.. list-table:: Gates of ROW_CLIPPED
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Net
+     - Cell
+     - Function
+   * - word_n
+     - NAND2, group 28
+     - not (tp_tag[4] and tp_valid)
+   * - set
+     - NOR2, group 28
+     - tp_kind nor word_n, that is tp_valid and not tp_kind and tp_tag[4]
+   * - keep
+     - NAND2, group 12
+     - not (write_status and register_data[5])
+   * - next
+     - AO21, group 12
+     - (q and keep) or set
+   * - q
+     - register, group 12
+     - next at each rising edge of the ungated clock, 0 in reset
+   * - read
+     - AND2, group 12
+     - a register read packet to address 0x06 in the pin register
+   * - data[5]
+     - MUX2, group 12
+     - q when read is 1, else the queue's data bit 5 as released
+
+The AO21 is the register's hold multiplexer: it keeps q while keep is 1 and
+lets a set win over a clear at the same edge. No MUX2 is needed for the
+hold, since the spare register already stands on the ungated clock. The
+readback term selects q only for a read of STATUS, whose bit 5 the released
+logic drives to 0, so every other request's data bit 5 is unchanged.
+
+The design nets that the change joins are found by their function in
+release 1.3's netlist (a decode of the pin register on random packets) and
+named as the database names them:
+
+.. list-table:: Design nets joined and cut
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Function
+     - Net
+     - Change
+   * - tp_valid, tp_kind, tp_tag[4] registers
+     - net5488, net6042, net6049
+     - each gains a NAND2 or NOR2 input of group 28
+   * - write_status, register_data[5]
+     - _06353_, _06396_
+     - gain the inputs of the NAND2 keep
+   * - address 0x06 packet, register read packet
+     - _06064_, net2739
+     - gain the inputs of the AND2 read
+   * - the queue's data bit 5
+     - _06401_
+     - loses the D inputs of the four queue entries' bit 5 to the MUX2, and
+       feeds the MUX2's A0
+   * - reset leaf
+     - net7103
+     - gains the register's RESET_B (3 loads before)
+   * - the spare register's scan output
+     - spare_g12_sdfrbpq_1_0_scan_q
+     - gains the AO21 and MUX2 inputs; the scan chain stays as laid
+
+Group 12 (x 1,257 um, y 544 um) is the group nearest to the queue entries
+whose D inputs the MUX2 takes over (about 90 um) and to the configuration
+decode (170 to 230 um). Group 28 (x 1,396 um, y 726 um) is the group nearest
+to the east port's registers (90 to 185 um). The set term sits there, so that
+the three port registers, which also drive the port's long wires, each take
+a short branch, and only the one set net (about 300 um) crosses to group 12.
+Group 29 lies on the port's wires, but 600 um from group 12. Within each
+group the cells are taken so that as few tie nets as possible lose inputs:
+four tie-low nets and the tie-high net in group 12, two tie-low nets in
+group 28.
+
+The patch step checks the patched netlist against the synthesis of the
+changed RTL with the same planner that finds functional changes, the spare
+register compared under the RTL register's name: no point may differ and
+no register may be missing. It also estimates the new paths from the
+placement (release 1.3's flow constraints, both corners):
+
+.. list-table:: Timing estimate from the placement
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup slack, slow corner
+     - Hold slack, fast corner
+   * - ROW_CLIPPED register D
+     - 2.32 ns
+     - 0.26 ns
+   * - queue entries' data bit 5 D (4)
+     - 1.89 ns
+     - 0.32 ns
+   * - tp_valid, tp_kind, tp_tag[4] ports
+     - 1.73, 2.43, 2.44 ns
+     - 0.65, 0.46, 0.45 ns
+
+Every new path meets hold with margin, so no spare buffer is needed as a
+delay. The queue entries stand on gated clocks that reach them later than
+the spare register's ungated leaf, and their hold slack is the closest.
+
+.. list-table:: Targets of release 1.4
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Figure
+     - Target
+     - Reason
+   * - cells added, removed, resized, moved
+     - 0
+     - the spare cells and the revision ties are in the base layout
+   * - nets rerouted
+     - at most 30
+     - the plan changes 26: 6 new nets, 9 nets that keep their wiring and
+       gain a branch, 8 routed again whole (the queue's data bit 5, six tie
+       nets that lose inputs and the register's tie-high net), and the
+       revision step's 3 (two bit nets and one held net that gives way over
+       bit 1's tie-low cell). The allowance of 4 is for held nets that cover
+       a new pin and must give way.
+   * - masks changed
+     - Metal1, Via1, Metal2, Via2, Metal3
+     - the new nets and branches are routed on Metal2 and Metal3 and reach
+       the cells' pins on Metal1; Via3 and above are blocked during routing

@@ -31,10 +31,11 @@ include eco/eco.mk
 
 # Continuous integration: the bench, the clip flag's mutants, then the flow
 # through global placement with its checks, the equivalence proof,
-# sign-off's early checks, and the metal ECO's splice and revision checks.
+# sign-off's early checks, the metal ECO's splice and revision checks, and
+# release 1.4's change in its patched copy: its bench and its mutants.
 # Every step runs, and the last line counts the passed and failed ones.
 CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants ci-flow equivalence early \
-  check-floorplan check-pins-placed eco-splice-selftest eco-revision-selftest
+  check-floorplan check-pins-placed eco-splice-selftest eco-revision-selftest eco-bench eco-mutants
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -5,9 +5,15 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 
-# The change: its patch to the sources, and its kind (metal or functional)
-ECO_PATCH ?= eco/revision_step.patch
+# The change: its patch to the sources, and its kind (metal or functional).
+# A metal change lists its new connections on the start's cells, the
+# spare registers that it puts to use under the reference's names, and the
+# points whose timing the patch step estimates.
+ECO_PATCH ?= eco/row_clipped.patch
 ECO_KIND ?= metal
+ECO_CONNECTIONS ?= eco/row_clipped.tcl
+ECO_REGISTERS ?= spare_g12_sdfrbpq_1_0=u_config.row_clipped_sticky$$_DFF_PP0_
+ECO_ESTIMATE ?= spare_g12_sdfrbpq_1_0/D u_config.g_entry*.entry?5?$$_SDFF_PP0_/D tp_valid tp_kind tp_tag[4]
 
 # The release that every ECO starts from, and the first 12 digits of its
 # final DEF's SHA-256 (run 27)
@@ -27,11 +33,12 @@ $(error ECO_KIND is $(ECO_KIND), not metal or functional)
 endif
 
 ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIST=$(ECO_SYNTH) BUILD_DIR=$(ECO_BUILD) \
-  THREADS=$(THREADS) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  THREADS=$(THREADS) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_CONNECTIONS='$(ECO_CONNECTIONS)' \
+  ECO_ESTIMATE='$(ECO_ESTIMATE)'
 
 .PHONY: eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
   eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest eco-splice-selftest eco-revision-selftest \
-  eco-metal-dryrun
+  eco-mutants eco-masks eco-metal-picture eco-metal-release
 
 # Patched copy of the sources and its design file. The release's own
 # sources stay as they are, so that $(BUILD) rebuilds its database.
@@ -157,25 +164,27 @@ endef
 define metal_control
 	@mkdir -p $(METAL_CHECK)
 	$(PYTHON) scripts/eco_plan.py --released $(1) --reference $(ECO_SYNTH) -o $(METAL_CHECK)/$(2).json \
-	  --report $(METAL_CHECK)/$(2).txt > $(METAL_CHECK)/$(2).log 2>&1 \
+	  $(foreach pair,$(3),--rename '$(pair)') --report $(METAL_CHECK)/$(2).txt > $(METAL_CHECK)/$(2).log 2>&1 \
 	  || (tail -5 $(METAL_CHECK)/$(2).log; exit 1)
 	@grep -hE "^ *(changed points|added registers):" $(METAL_CHECK)/$(2).txt | sed 's/^ */eco: $(2), /'
 endef
 
 $(ECO_BUILD)/9_metal.odb $(ECO_BUILD)/9_metal.def &: $(ECO_BUILD)/start.checked $(ECO_SYNTH) flow/eco_metal.tcl \
-  scripts/def_splice.py scripts/eco_plan.py $(FLOW_COMMON)
+  scripts/def_splice.py scripts/eco_plan.py $(ECO_CONNECTIONS) $(FLOW_COMMON)
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(call metal_session,patch)
-	$(call metal_control,$(ECO_BUILD)/9_metal_patch.v,patched)
+	$(call metal_control,$(ECO_BUILD)/9_metal_patch.v,patched,$(ECO_REGISTERS))
 	@grep -qE "changed points: 0$$" $(METAL_CHECK)/patched.txt \
 	  && grep -qE "added registers: 0$$" $(METAL_CHECK)/patched.txt \
 	  || (echo "eco: the new netlist differs from the patched start beyond the moved nets"; exit 1)
 	$(PYTHON) scripts/def_splice.py hold --into $(ECO_BUILD)/9_metal_patch.def --moves $(ECO_BUILD)/9_metal.moves \
-	  --free '$(ECO_METAL_FREE)' --lef $(TECH_LEF) --scratch $(ECO_BUILD)/9_metal_hold.def \
+	  --changes $(ECO_BUILD)/9_metal.changes --layers $(METAL_LAYERS) --free '$(ECO_METAL_FREE)' --lef $(TECH_LEF) \
+	  --scratch $(ECO_BUILD)/9_metal_hold.def --blockages $(ECO_BUILD)/9_metal_blockages.txt \
 	  --routed-nets $(ECO_BUILD)/9_metal.routed -o $(ECO_BUILD)/9_metal_cut.def
 	$(call metal_session,route)
 	$(PYTHON) scripts/def_splice.py splice --into $(ECO_BUILD)/9_metal_cut.def --routed $(ECO_BUILD)/9_metal_route.def \
-	  --nets $(ECO_BUILD)/9_metal.routed --lef $(TECH_LEF) --layers $(METAL_LAYERS) -o $(ECO_BUILD)/9_metal_joined.def
+	  --nets $(ECO_BUILD)/9_metal.routed --branch $(ECO_BUILD)/9_metal.routed.branch --lef $(TECH_LEF) \
+	  --layers $(METAL_LAYERS) -o $(ECO_BUILD)/9_metal_joined.def
 	$(call metal_session,save)
 	@echo "layout: 9_metal, against the start"
 	$(PYTHON) scripts/def_splice.py compare --start $(BUILD)/final.def --result $(ECO_BUILD)/9_metal.def \
@@ -259,13 +268,46 @@ eco-release:
 	$(MAKE) --no-print-directory eco-plan-selftest ECO_KIND=functional
 	$(MAKE) --no-print-directory eco-signoff ECO_KIND=functional ECO_SIGNOFF_ARGS=--release
 
-# The metal-only dry run from a clean clone: the bench, the start and its
-# check, the layout, its sign-off with the views and own checks, and the
-# metal path's own checks
-eco-metal-dryrun:
+# The change's mutants in the patched copy, at 8 and at 4 lanes
+eco-mutants: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk row-clipped-mutants \
+	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
+
+# The masks that the change altered: its GDS against the release's, layer by
+# layer, and a bad copy that must be refused
+MASKS_ALLOWED := Metal1,Via1,Metal2,Via2,Metal3
+eco-masks: $(ECO_BUILD)/final.gds
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --allowed $(MASKS_ALLOWED) \
+	  --threads $(THREADS) --report $(ECO_BUILD)/masks.txt
+	$(KLAYOUT_PYTHON) tests/checks/mask_diff_bad.py --gds $(BUILD)/final.gds --folder $(ECO_BUILD)/masks_bad
+
+eco-metal-picture: $(ECO_BUILD)/final.def
+	$(KLAYOUT_PYTHON) scripts/picture_metal_eco.py --start $(BUILD)/final.def --def $(ECO_BUILD)/final.def \
+	  --out $(ECO_BUILD)/tsp_metal_eco.png
+
+# Release 1.4 from a clean clone: the change's bench and mutants, the start
+# and its check, the layout signed off at the release bars with its views
+# and own checks, the metal path's checks, the masks and the picture, then
+# the kit's density deck and its extra DRC rules, which the release bars
+# leave out at this size and which run beside the rest
+eco-metal-release:
 	$(MAKE) --no-print-directory eco-revision-selftest
 	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory eco-start-selftest
 	$(MAKE) --no-print-directory eco-start
-	$(MAKE) --no-print-directory eco-metal-signoff
-	$(MAKE) --no-print-directory eco-metal-selftest ECO_KIND=metal
+	$(MAKE) --no-print-directory $(ECO_BUILD)/final.gds
+	@mkdir -p build/signoff
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --only drc -j 4 \
+	  --out build/signoff/tsp_metal_drc_extra > build/signoff/tsp_metal_drc_extra.log 2>&1 & echo $$! > build/signoff/drc_extra.pid
+	$(MAKE) --no-print-directory eco-metal-signoff ECO_SIGNOFF_ARGS="--release $(ECO_SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory eco-metal-selftest
+	$(MAKE) --no-print-directory eco-masks eco-metal-picture
+	signoff run signoff/tsp_density.toml -D build=$(ECO_BUILD) --only drc -j 4 --out build/signoff/density_metal \
+	  > build/signoff/density_metal.log 2>&1 || true
+	@grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/density_metal.log || (echo "release: the density deck did not run"; exit 1)
+	@echo "release: waiting for the extra DRC rules"
+	@while kill -0 $$(cat build/signoff/drc_extra.pid) 2>/dev/null; do sleep 30; done
+	@tail -4 build/signoff/tsp_metal_drc_extra.log
+	@grep -qE "^SIGNOFF PARTIAL" build/signoff/tsp_metal_drc_extra.log && grep -qE "^PASS +drc" build/signoff/tsp_metal_drc_extra.log \
+	  || (echo "release: the extra DRC rules failed"; exit 1)

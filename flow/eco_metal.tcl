@@ -2,6 +2,47 @@
 
 source flow/setup.tcl
 
+# Move a pin to a net, which is made if the design lacks it, and note the
+# pins of every net that changes
+proc eco_connect {instance pin net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $instance]] }
+  if {$inst eq "NULL"} { error "eco: the start has no instance $instance" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: $instance has no pin $pin" }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    lappend ::eco_new_nets $net_name
+  }
+  set old [$iterm getNet]
+  if {$old eq $net} { error "eco: $instance/$pin is on $net_name already" }
+  foreach item [list $net $old] {
+    if {$item eq "NULL" || [dict exists $::eco_pins_before [$item getName]]} continue
+    set pins [lmap term [$item getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    dict set ::eco_pins_before [$item getName] $pins
+  }
+
+  set touched {}
+  foreach item [list $inst $net $old] {
+    if {$item eq "NULL"} continue
+    lappend touched $item [$item isDoNotTouch]
+    $item setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach {item held} $touched { $item setDoNotTouch $held }
+
+  foreach item [list $net $old] {
+    if {$item eq "NULL"} continue
+    set pins [lmap term [$item getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    dict set ::eco_pins_after [$item getName] $pins
+  }
+  set area [$iterm getBBox]
+  lappend ::eco_new_pins "pin $net_name [$inst getName]/$pin [$area xMin] [$area yMin] [$area xMax] [$area yMax]"
+}
+
 switch $::env(ECO_METAL_STEP) {
   patch {
     read_db $::env(ECO_START)
@@ -95,11 +136,58 @@ switch $::env(ECO_METAL_STEP) {
     puts [format "eco: revision 0x%02x to 0x%02x, %d nets moved" $value_before $value_after [llength $moves]]
     if {[llength $moves] == 0} { error "eco: the new netlist changes no revision bit" }
 
+    # Rewire the change onto spare cells, as its connection list gives
+    set ::eco_pins_before [dict create]
+    set ::eco_pins_after [dict create]
+    set ::eco_new_nets {}
+    set ::eco_new_pins {}
+    if {$::env(ECO_CONNECTIONS) ne ""} {
+      source $::env(ECO_CONNECTIONS)
+    }
+
+    # A net that lost a pin, or is new, is routed again whole. One that
+    # only gained pins keeps its wiring and gets a branch to each new pin.
+    set changes {}
+    foreach name [lsort [dict keys $::eco_pins_after]] {
+      set before [lsort [dict get $::eco_pins_before $name]]
+      set after [lsort [dict get $::eco_pins_after $name]]
+      set lost [llength [lmap pin $before { if {$pin in $after} continue; set pin }]]
+      set kind [expr {$name in $::eco_new_nets || $lost > 0 ? "whole" : "branch"}]
+      lappend changes "$kind $name"
+      puts "eco: net $name, [llength $before] pins to [llength $after], routed [expr {$kind eq "whole" ? "again whole" : "with branches"}]"
+    }
+    set changes [concat $changes $::eco_new_pins]
+    set stream [open $build_dir/9_metal.changes w]
+    puts $stream [join $changes \n]
+    close $stream
+    puts "eco: [llength [dict keys $::eco_pins_after]] nets rewired, [llength $::eco_new_nets] of them new"
+
     set stream [open $build_dir/9_metal.moves w]
     puts $stream [join $moves \n]
     close $stream
     write_def $build_dir/9_metal_patch.def
     write_verilog $build_dir/9_metal_patch.v
+
+    # Estimate the new paths from the placement, at both corners
+    if {[llength $::eco_new_pins] > 0} {
+      read_sdc $::env(LAYOUT_SDC)
+      source_wire_values
+      estimate_parasitics -placement
+      foreach point $::env(ECO_ESTIMATE) {
+        set pins [get_pins -quiet $point]
+        if {[llength $pins] == 0} { set pins [get_ports -quiet $point] }
+        if {[llength $pins] == 0} { error "eco: the estimate's point $point matches nothing" }
+        foreach pin $pins {
+          set line "eco: estimate [get_full_name $pin]"
+          foreach {corner kind} {slow max fast min} {
+            set path [lindex [find_timing_paths -to $pin -path_delay $kind -corner $corner] 0]
+            set slack [expr {$path eq "" ? "untimed" : [format %.3f [get_property $path slack]]}]
+            append line ", $kind $corner $slack"
+          }
+          puts $line
+        }
+      }
+    }
   }
 
   route {
@@ -112,25 +200,40 @@ switch $::env(ECO_METAL_STEP) {
     read_def $build_dir/9_metal_hold.def
     set block [ord::get_db_block]
 
-    # Route the cut nets on Metal2 and Metal3 alone
+    # Route the cut nets on Metal2 and Metal3 alone. A net that keeps its
+    # wiring may have some on Metal4 and Metal5, which the router would tear
+    # up beyond its top layer, so those layers are blocked everywhere but
+    # round that wiring.
     set cells [llength [$block getInsts]]
+    set tech [ord::get_db_tech]
+    set stream [open $build_dir/9_metal_blockages.txt]
+    foreach line [split [string trim [read $stream]] \n] {
+      lassign $line layer x0 y0 x1 y1
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    close $stream
     set_routing_layers -signal Metal2-Metal3
     global_route
-    detailed_route -output_drc $build_dir/reports/9_metal_drc.rpt
+    detailed_route -output_drc $build_dir/reports/9_metal_drc.rpt -bottom_routing_layer Metal2 \
+      -top_routing_layer Metal5
     if {[llength [$block getInsts]] != $cells} { error "eco: the router added cells" }
 
-    # Count the violations of the new wiring. Those between stand-in nets
-    # alone come from the room left round the joins, not from the layout.
+    # Count the violations that touch a routed net. Those between held or
+    # stand-in nets and the blockages alone come from this session's set-up.
+    set routed {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} { lappend routed "net:[$net getName]" }
+    }
     set stream [open $build_dir/reports/9_metal_drc.rpt]
     set report [read $stream]
     close $stream
     set violations 0
-    set stand_in 0
+    set held 0
     foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
-      set others [lsearch -all -inline -not -glob [split [string trim $sources]] net:eco_rest_*]
-      if {[llength $others] > 0} { incr violations } else { incr stand_in }
+      set ours [lmap source [split [string trim $sources]] { if {$source ni $routed} continue; set source }]
+      if {[llength $ours] > 0} { incr violations } else { incr held }
     }
-    puts "eco: $violations violations of the new wiring, $stand_in of stand-in nets alone"
+    puts "eco: $violations violations of the routed nets, $held between held wiring and blockages alone"
     if {$violations > 0} {
       error "eco: the cut nets route with violations, see $build_dir/reports/9_metal_drc.rpt"
     }

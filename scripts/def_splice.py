@@ -2,6 +2,7 @@
 """Net wiring cut from a DEF, spliced into it and compared"""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -10,6 +11,8 @@ ENTRY = re.compile(r"^\s*- (\S+)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 CUT_LAYER = re.compile(r"(Cont|Via|TopVia)")
+BLOCKED = ("Metal4", "Metal5")
+BLOCKED_CUTS = ("Via3", "Via4")
 
 
 class SpliceError(Exception):
@@ -60,6 +63,13 @@ class Def:
         if name is not None:
             raise SpliceError(f"{self.path}: the entry of {name} has no end")
         return entries
+
+    def die_area(self):
+        for line in self.lines[:200]:
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+            if match:
+                return tuple(int(value) for value in match.groups())
+        raise SpliceError(f"{self.path} has no rectangular DIEAREA")
 
     def entries(self, section):
         return self.sections[section][2] if self.sections[section] else {}
@@ -318,6 +328,21 @@ def clipped(box, gap):
     return parts
 
 
+def blocked_area(die, holes, margin):
+    """The die less the holes grown by a margin, as rectangles in bands."""
+    grown = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in holes]
+    edges = sorted({die[1], die[3]} | {y for box in grown for y in (box[1], box[3]) if die[1] < y < die[3]})
+    boxes = []
+    for bottom, top in zip(edges, edges[1:]):
+        covered = sorted((box[0], box[2]) for box in grown if box[1] <= bottom and box[3] >= top)
+        x = die[0]
+        for left, right in covered + [(die[2], die[2])]:
+            if left > x:
+                boxes.append((x, bottom, min(left, die[2]), top))
+            x = max(x, right)
+    return boxes
+
+
 def hold(args):
     """Take each moved net's wiring away, and cut any freed net off the new
     pins that it covers, then write the scratch DEF in which every other net
@@ -366,6 +391,31 @@ def hold(args):
     if not cuts:
         raise SpliceError(f"{args.moves} names no net")
 
+    # The rewired nets: each new or cut one is routed again whole, and each
+    # that only gained pins keeps its wiring and gets branches to them
+    branch = set()
+    renewed = set()
+    if args.changes:
+        with open(args.changes) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("whole", "branch") and len(words) == 2:
+                    (renewed if words[0] == "whole" else branch).add(words[1])
+                elif words[0] == "pin" and len(words) == 7:
+                    new_pins.setdefault(words[1], []).append((words[2], tuple(int(value) for value in words[3:7])))
+                else:
+                    raise SpliceError(f"{args.changes}: cannot read '{line.strip()}'")
+        for name in sorted(renewed | branch):
+            if name not in start.entries("NETS"):
+                raise SpliceError(f"net {name} is not in {args.into}")
+        for name in new_pins:
+            if name not in renewed | branch | whole:
+                raise SpliceError(f"{args.changes} gives net {name} a new pin but does not route it")
+        if (renewed | branch) & whole:
+            raise SpliceError(f"nets {' '.join(sorted((renewed | branch) & whole))} are both moved and rewired")
+
     # Find the held Metal2 that covers a new pin, which only a freed net may
     problems = []
     net_shapes = {}
@@ -375,6 +425,8 @@ def hold(args):
             continue
         net_shapes[name] = shapes(name, statements)
         rects, _ = net_shapes[name]
+        if name in renewed:
+            continue
         for owner, pins in new_pins.items():
             for pin, area in pins:
                 if owner == name or not any(layer == "Metal2" and overlaps(box, area) for layer, box in rects):
@@ -426,6 +478,40 @@ def hold(args):
         log(f"{name}: {len(removed)} paths cut, {len(kept)} kept, joined again at "
             + (", ".join(f"{layer} ( {x} {y} )" for layer, (x, y) in found) or "no point"))
 
+    allowed = set(args.layers.split(",")) if args.layers else None
+    for name in sorted(renewed):
+        _, statements = net_head(start.text("NETS", name))
+        wired = set()
+        for statement in statements:
+            wired |= statement_layers(statement, vias)
+        if allowed is not None and wired - allowed:
+            raise SpliceError(f"net {name} would be routed again whole, but has wiring on "
+                              f"{', '.join(sorted(wired - allowed))}, outside {args.layers}")
+        kept_by_net[name] = []
+        log(f"{name}: {len(statements)} paths cut, routed again whole")
+
+    # Metal4, Metal5 and their vias are blocked in the routing session but
+    # round the kept wiring of the nets that get branches. A kept via's hole
+    # leaves no room for a second cut, so a branch cannot climb to Metal4.
+    holes = {layer: [] for layer in BLOCKED + BLOCKED_CUTS}
+    for name in sorted(branch):
+        rects, vias_at = net_shapes.get(name, ([], []))
+        for layer, box in rects:
+            if layer in BLOCKED:
+                holes[layer].append(box)
+        for via, _, x, y in vias_at:
+            for layer in vias[via] & set(holes):
+                holes[layer].append((x - args.via_reach, y - args.via_reach, x + args.via_reach, y + args.via_reach))
+    blockages = []
+    for layer, boxes in holes.items():
+        margin = args.hole if layer in BLOCKED else 0
+        for box in blocked_area(start.die_area(), boxes, margin):
+            blockages.append(f"{layer} {' '.join(str(value) for value in box)}")
+    with open(args.blockages, "w") as stream:
+        stream.write("\n".join(blockages) + "\n")
+    log(f"{len(branch)} nets keep their wiring for branches; {len(blockages)} blockages on "
+        f"{', '.join(BLOCKED + BLOCKED_CUTS)} leave {sum(len(boxes) for boxes in holes.values())} holes")
+
     # The cut DEF, into which the new wiring is spliced later
     replaced = {name: net_text(net_head(start.text("NETS", name))[0], kept) for name, kept in kept_by_net.items()}
     write_replaced(start, replaced, args.output)
@@ -433,13 +519,16 @@ def hold(args):
     # The scratch DEF: held nets and stand-ins as special wiring, cut nets
     # with their new pins and joins
     special = []
+    nets = []
+    for name in sorted(branch):
+        head, statements = net_head(start.text("NETS", name))
+        nets.append(net_text(head, statements))
     for name in start.entries("NETS"):
-        if name in kept_by_net:
+        if name in kept_by_net or name in branch:
             continue
         head, _ = net_head(start.text("NETS", name))
         pins, use, _ = net_parts(head)
         special.append(special_entry(name, pins, use, *net_shapes.get(name, ([], []))))
-    nets = []
     ports = []
     for number, name in enumerate(kept_by_net, 1):
         head, _ = net_head(start.text("NETS", name))
@@ -492,7 +581,9 @@ def hold(args):
     with open(args.scratch, "w") as stream:
         stream.write("\n".join(lines))
     with open(args.routed_nets, "w") as stream:
-        stream.write("\n".join(kept_by_net) + "\n")
+        stream.write("\n".join(list(kept_by_net) + sorted(branch)) + "\n")
+    with open(args.routed_nets + ".branch", "w") as stream:
+        stream.write("".join(f"{name}\n" for name in sorted(branch)))
     log(f"{len(kept_by_net)} nets cut into {args.output}; {len(special)} special nets, {len(joins)} joins in "
         f"{args.scratch}")
 
@@ -561,6 +652,7 @@ def splice(args):
     vias.update(into.via_layers())
     allowed = set(args.layers.split(",")) if args.layers else None
 
+    branch = set(read_names(args.branch)) if args.branch and os.path.getsize(args.branch) else set()
     replaced = {}
     for name in names:
         if name not in into.entries("NETS"):
@@ -573,15 +665,36 @@ def splice(args):
         routed_pins = [pin for pin in routed_pins if pin[0] != "PIN"]
         if not set(routed_pins) <= set(pins):
             raise SpliceError(f"net {name} has pins {routed_pins} in {args.routed}, {pins} in {args.into}")
+        head, kept = net_head(text)
+        if not statements and len(pins) < 2:
+            replaced[name] = net_text(head, [])
+            log(f"{name}: {len(pins)} pin left, no wiring")
+            continue
         if not statements:
             raise SpliceError(f"net {name} has no wiring in {args.routed}")
+
+        # A net with branches comes back whole from the router, its kept
+        # wiring among the rest
+        if name in branch:
+            changed = (Counter(statements) - Counter(kept)) + (Counter(kept) - Counter(statements))
+            layers = set()
+            for statement in changed:
+                layers |= statement_layers(statement, vias)
+            if allowed is not None and layers - allowed:
+                raise SpliceError(f"net {name} changed on {', '.join(sorted(layers - allowed))}, outside "
+                                  f"{args.layers}")
+            replaced[name] = net_text(head, statements)
+            log(f"{name}: {sum((Counter(statements) - Counter(kept)).values())} new paths on "
+                f"{' '.join(sorted(layers))}, {sum((Counter(kept) & Counter(statements)).values())} of "
+                f"{len(kept)} kept")
+            continue
+
         layers = set()
         for statement in statements:
             layers |= statement_layers(statement, vias)
         if allowed is not None and layers - allowed:
             raise SpliceError(f"net {name} is wired on {', '.join(sorted(layers - allowed))}, outside "
                               f"{args.layers}")
-        head, kept = net_head(text)
         replaced[name] = net_text(head, kept + statements)
         log(f"{name}: {len(statements)} new paths on {' '.join(sorted(layers))}, {len(kept)} kept")
 
@@ -610,10 +723,16 @@ def compare(args):
 
     old = start.entries("NETS")
     new = result.entries("NETS")
+    added = sorted(name for name in set(new) - set(old) if expected is not None and name in expected)
     for name in sorted(set(old) ^ set(new)):
-        problems.append(f"net {name} is only in {args.start if name in old else args.result}")
+        if name not in added:
+            problems.append(f"net {name} is only in {args.start if name in old else args.result}")
+    log(f"{len(added)} new nets: {' '.join(added)}")
     pins_changed = []
     wiring_changed = {}
+    for name in added:
+        _, _, new_wiring = split_net(result.text("NETS", name))
+        wiring_changed[name] = layer_changes([], new_wiring, vias)
     for name in sorted(set(old) & set(new)):
         before = start.text("NETS", name)
         after = result.text("NETS", name)
@@ -655,12 +774,19 @@ def main():
     command.add_argument("--nets", required=True, help="file that names the nets, one a line")
     command.add_argument("--lef", help="technology LEF, for the layers of its vias")
     command.add_argument("--layers", help="layers, by comma, that the nets may be wired on")
+    command.add_argument("--branch", help="file that names the nets whose routed wiring includes their kept wiring")
     command.add_argument("-o", "--output", required=True)
     command = commands.add_parser("hold", help="take the moved nets' wiring away and write the scratch DEF")
     command.add_argument("--into", required=True, help="DEF whose nets have moved")
     command.add_argument("--moves", required=True, help="file with a net, its old pin's box, its new pin and that "
                          "pin's box a line")
     command.add_argument("--free", help="held nets, by space, that may give way where they cover a new pin")
+    command.add_argument("--changes", help="rewired nets: 'whole NET' or 'branch NET', and 'pin NET PIN X0 Y0 X1 Y1' "
+                         "for each new pin")
+    command.add_argument("--layers", help="layers, by comma, that a net routed again whole may be wired on")
+    command.add_argument("--blockages", required=True, help="file for the blockages of the routing session")
+    command.add_argument("--hole", type=int, default=300, help="room round kept wiring in the blockages")
+    command.add_argument("--via-reach", type=int, default=600, help="half size of a kept via's hole in the blockages")
     command.add_argument("--lef", required=True, help="technology LEF, for widths and the layers of its vias")
     command.add_argument("--reach", type=int, default=100, help="half width of a path, in database units")
     command.add_argument("--join", type=int, default=100, help="half size of a join's pin, in database units")

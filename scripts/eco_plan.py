@@ -1012,12 +1012,33 @@ def write_report(path, plan, released, reference, builder, counts, notes):
         stream.write("\n".join(lines))
 
 
+def renamed_copy(path, pairs, copy):
+    """A copy of a netlist with instances renamed, such as a spare register
+    that the change put to use, named as the reference's register."""
+    text = open(path).read()
+    for pair in pairs:
+        old, _, new = pair.partition("=")
+        if not old or not new:
+            raise PlanError(f"--rename {pair} is not OLD=NEW")
+        pattern = re.compile(r"(^\s*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), text)
+        if count != 1:
+            raise PlanError(f"{path} has {count} instances named {old}, not one")
+        log(f"instance {old} is compared as {new}")
+    with open(copy, "w") as stream:
+        stream.write(text)
+    return copy
+
+
 def run(args, held, skipped, start):
     pins = netlist.lef_pins()
     functions = netlist.liberty_functions(bitwise=True)
 
     log(f"reading released netlist {args.released}")
-    released_design = netlist.Netlist(args.released, pins)
+    released_path = args.released
+    if args.rename:
+        released_path = renamed_copy(args.released, args.rename, args.output + ".renamed.v")
+    released_design = netlist.Netlist(released_path, pins)
     released = Side("released", released_design, functions, held)
     log(f"reading reference netlist {args.reference}")
     reference = Side("reference", netlist.Netlist(args.reference, pins), functions, held)
@@ -1189,6 +1210,8 @@ def main():
                         help="input held in function mode (default: scan_en=0 and test_mode=0)")
     parser.add_argument("--skip-port", action="append", metavar="PORT",
                         help="output port not compared (default: scan_out)")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="instance of the released netlist to compare under the reference's name")
     parser.add_argument("--removed", action="append", default=[], metavar="REGISTER",
                         help="register that may be missing from the reference netlist")
     parser.add_argument("--expect", action="append", metavar="POINT",

@@ -1,4 +1,5 @@
-# Metal-only ECO: the revision field stepped on the routed release
+# Metal-only ECO on the routed release: STATUS.ROW_CLIPPED from spare cells
+# and the revision field stepped
 include = "signoff/tsp.common.toml"
 design = "$eco/design.json"
 
@@ -17,10 +18,10 @@ gds = "$eco/final.gds"
 start = "$build/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The layers that stay as released. Metal1 to Metal3 and their vias may
-# change, since the moved nets are routed on Metal2 and Metal3 and reach
+# change, since the changed nets are routed on Metal2 and Metal3 and reach
 # the cells' pins on Metal1.
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change moves each changed revision bit's net to the other tie cell of its pair and routes the moved nets again"
+reason = "a metal-only change wires spare cells into the design for STATUS.ROW_CLIPPED, moves each changed revision bit's net to the other tie cell of its pair, and routes only the changed nets on Metal1 to Metal3"
 
 # The change's own targets (specification, Metal-only ECO)
 [[goal]]
@@ -41,4 +42,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 30

@@ -97,14 +97,16 @@ def main():
     routed = small_def(path("routed.def"), NEW_WIRING, other_end=0)
     common = ["--lef", TECH_LEF, "--layers", LAYERS]
 
-    def hold(name, into=patched, moves_file=moves, free=""):
+    def hold(name, into=patched, moves_file=moves, free="", changes=None):
+        extra = ["--changes", changes, "--layers", LAYERS] if changes else []
         return run(folder, name, ["hold", "--into", into, "--moves", moves_file, "--free", free, "--lef", TECH_LEF,
                                   "--scratch", path(f"{name}_scratch.def"), "--routed-nets", path(f"{name}.nets"),
-                                  "-o", path(f"{name}.def")])
+                                  "--blockages", path(f"{name}.blockages"), "-o", path(f"{name}.def")] + extra)
 
-    def splice(name, routed_path, into=path("good_hold.def")):
+    def splice(name, routed_path, into=path("good_hold.def"), branch=None):
+        extra = ["--branch", branch] if branch else []
         return run(folder, name, ["splice", "--into", into, "--routed", routed_path, "--nets", nets, "-o",
-                                  path(f"{name}.def")] + common)
+                                  path(f"{name}.def")] + common + extra)
 
     def compare(name, result):
         return run(folder, name, ["compare", "--start", start, "--result", result, "--nets", nets] + common)
@@ -144,6 +146,19 @@ def main():
         ("splice, layer", "is wired on Metal4",
          lambda: splice("layer", small_def(path("layer_in.def"), NEW_WIRING.replace("Metal2 ( 5280 4620 )",
                                                                                     "Metal4 ( 5280 4620 )")))),
+        ("hold, whole net above Metal3", "would be routed again whole, but has wiring on Metal4",
+         lambda: hold("hold_high", into=write("high_in.def", open(patched).read().replace(
+             "ROUTED Metal2 ( 10080 4200 )", "ROUTED Metal4 ( 10080 4200 )")), changes=write("changes_high",
+                                                                                         "whole out\n"))),
+        ("hold, unread change", "cannot read 'swap out'",
+         lambda: hold("hold_unread", changes=write("changes_unread", "swap out\n"))),
+        ("splice, branch on a held layer", "changed on Metal4",
+         lambda: splice("branch_high", small_def(path("branch_high_in.def"), START_WIRING.replace(
+             "NEW Metal3 ( 5280 5460 ) ( 9600 * )", "NEW Metal4 ( 5280 5460 ) ( 9600 * )")),
+             into=patched, branch=nets)),
+        ("compare, unlisted new net", "net extra is only in",
+         lambda: compare("extra_net", write("extra_in.def", open(start).read().replace(
+             "END NETS", "    - extra ( gate Y ) + USE SIGNAL ;\nEND NETS")))),
         ("compare, other wiring", "net out has new wiring",
          lambda: compare("other_wiring", small_def(path("other_in.def"), START_WIRING, other_end=6720))),
         ("compare, moved cell", "components differ",

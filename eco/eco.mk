@@ -229,7 +229,8 @@ eco-layout: $(ECO_BUILD)/final.gds
 # this file's own rules aside.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_STAGES=no ECO_BUILD=$(ECO_BUILD)/unused \
   SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=$(ECO_BUILD)/checks CHECK_SYNTH_NETLIST=$(ECO_SYNTH) \
-  CHECK_DESIGN=$(ECO_DESIGN) SPARES_PLAN=$(BUILD)/2_floorplan.def SPARES_REVISION_PLAN=$(BUILD)/4_global.def
+  CHECK_DESIGN=$(ECO_DESIGN) SPARES_PLAN=$(BUILD)/2_floorplan.def SPARES_REVISION_PLAN=$(BUILD)/4_global.def \
+  SPARES_USED=$(if $(filter metal,$(ECO_KIND)),$(ECO_CONNECTIONS))
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_SYNTH)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_DIR) \

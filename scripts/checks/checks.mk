@@ -59,10 +59,14 @@ checks-layout:
 
 # Spare cells as the floorplan placed them and revision ties as global
 # placement placed them, with the bounds from the layout settings, then a
-# bad copy for each fault, which must fail on that fault and on no other
+# bad copy for each fault, which must fail on that fault and on no other.
+# SPARES_USED names a metal-only change's connection list, whose spare
+# cells are then in use, and adds the bad copies of that change.
 SPARES_PLAN ?= $(BUILD)/2_floorplan.def
 SPARES_REVISION_PLAN ?= $(BUILD)/4_global.def
-SPARES_CHECK = $(PYTHON) $(CHECKS)/spares.py --plan $(SPARES_PLAN) --config flow/config.tcl
+SPARES_USED ?=
+SPARES_PLAIN_CHECK = $(PYTHON) $(CHECKS)/spares.py --plan $(SPARES_PLAN) --config flow/config.tcl
+SPARES_CHECK = $(SPARES_PLAIN_CHECK) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 define spares_must_fail
 	$(call must_fail,$(1),$(SPARES_CHECK) $(2),$(3))
@@ -87,6 +91,17 @@ checks-spares:
 	  --def $(SELFTEST_DIR)/spares_revision_far.def,revision bit 5: .* um from its reader .* over)
 	$(call spares_must_fail,spares_revision_metal4,--revision-plan $(SPARES_REVISION_PLAN) \
 	  --def $(SELFTEST_DIR)/spares_revision_metal4.def,revision bit 2: net .* uses Metal4)
+ifneq ($(SPARES_USED),)
+	$(PYTHON) tests/checks/spares_used_bad.py $(DEF) $(SPARES_USED) $(SELFTEST_DIR)
+	$(call spares_must_fail,spares_used_unlisted,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_used_unlisted.def,spare_g20_nand2_1_0/A is on _[0-9]+_. not on a tie-low net of group 20)
+	$(call spares_must_fail,spares_used_tied,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_used_tied.def,spare_g28_nor2_1_1/A is on spare_g28_low_1. not on .* as the change)
+	$(call spares_must_fail,spares_used_reset,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_used_reset.def,spare_g12_sdfrbpq_1_0/RESET_B is on spare_g12_high. not on .* as the change)
+	$(call must_fail,spares_used_unreadable,$(SPARES_PLAIN_CHECK) --used $(SELFTEST_DIR)/spares_used_unreadable.tcl \
+	  --revision-plan $(SPARES_REVISION_PLAN) --def $(DEF),spares_used_unreadable.tcl line [0-9]+ cannot be read)
+endif
 	@echo "selftest: every bad copy of the spares failed on its own fault alone"
 
 # Abstract and timing views in a wrapper, against the block's sign-off slack

@@ -116,6 +116,119 @@ class Report:
         print(f"spares: FAIL {message}")
 
 
+class Change:
+    """Spare pins that a metal-only change lists, and the floorplan's own
+    wiring of every spare pin."""
+
+    def __init__(self, listed, plan):
+        self.listed = listed
+        self.used = defaultdict(dict)
+        for (instance, pin), net in listed.items():
+            self.used[instance][pin] = net
+        self.plan_nets = plan.nets
+        self.planned = {}
+        for net, members in plan.nets.items():
+            for instance, pin in members:
+                if instance.startswith("spare_"):
+                    self.planned[(instance, pin)] = net
+
+    def former_loads(self, tie, output):
+        net = self.planned.get((tie, output))
+        return [(instance, pin) for instance, pin in self.plan_nets.get(net, []) if instance != tie]
+
+
+class ListError(Exception):
+    pass
+
+
+def tcl_words(line):
+    """Words of one Tcl command line, each as its text and the literal text
+    ahead of its first substitution, or None where it has none."""
+    words = []
+    at = 0
+    while True:
+        while at < len(line) and line[at] in " \t":
+            at += 1
+        if at == len(line) or line[at] == ";" or (line[at] == "#" and not words):
+            return words
+        text = ""
+        prefix = None
+        if line[at] == "{":
+            close = line.find("}", at)
+            if close < 0 or "{" in line[at + 1:close]:
+                raise ListError("a braced word that this reader does not take")
+            text = line[at + 1:close]
+            at = close + 1
+        else:
+            quoted = line[at] == '"'
+            at += quoted
+            while True:
+                if at == len(line):
+                    if quoted:
+                        raise ListError("an open quote")
+                    break
+                char = line[at]
+                if quoted and char == '"':
+                    at += 1
+                    break
+                if not quoted and char in " \t;":
+                    break
+                if char == "\\":
+                    if at + 1 == len(line):
+                        raise ListError("a continued line")
+                    text += line[at + 1]
+                    at += 2
+                    continue
+                follows = line[at + 1:at + 2]
+                if prefix is None and (char == "[" or (char == "$" and re.match(r"[\w{:]", follows))):
+                    prefix = text
+                text += char
+                at += 1
+        if at < len(line) and line[at] not in " \t;":
+            raise ListError("text straight after a closing quote or brace")
+        words.append((text, prefix))
+
+
+def may_be_spare(text, prefix):
+    if prefix is None:
+        return text.startswith("spare_")
+    return prefix.startswith("spare_") or "spare_".startswith(prefix)
+
+
+def read_connections(path):
+    """Pins that the eco_connect lines of an ECO's list put on new nets, on
+    spare cells alone, and the lines on other cells."""
+    connections = {}
+    others = []
+    for number, line in enumerate(open(path), 1):
+        if not re.search(r"\beco_connect\b", line):
+            continue
+        where = f"{path} line {number}"
+        try:
+            words = tcl_words(line.strip())
+        except ListError as error:
+            raise ListError(f"{where} cannot be read: {error}")
+        if not words:
+            continue
+        if words[0] != ("eco_connect", None):
+            raise ListError(f"{where} cannot be read: eco_connect is not its command")
+        if len(words) != 4:
+            raise ListError(f"{where} cannot be read: eco_connect takes an instance, a pin and a net, not "
+                            f"{len(words) - 1} words")
+        (instance, instance_prefix), (pin, pin_prefix), (net, net_prefix) = words[1:]
+        if not may_be_spare(instance, instance_prefix):
+            others.append((number, instance))
+            continue
+        if instance_prefix is not None or pin_prefix is not None or net_prefix is not None:
+            raise ListError(f"{where} cannot be read: {instance} {pin} {net} holds a Tcl substitution")
+        earlier = connections.get((instance, pin))
+        if earlier and earlier[0] != net:
+            raise ListError(f"{where} cannot be read: {instance}/{pin} goes to {net} here and to {earlier[0]} on "
+                            f"line {earlier[1]}")
+        connections[(instance, pin)] = (net, number)
+    return {key: net for key, (net, _) in connections.items()}, others
+
+
 def port_directions(path):
     text = open(path).read()
     start = text.find("\nPINS ")
@@ -164,11 +277,13 @@ def check_places(report, plan, final, names):
     return moved
 
 
-def check_group_wiring(report, design, group, members, clock_nets, enable_nets):
+def check_group_wiring(report, design, group, members, clock_nets, enable_nets, change=None):
     """Inputs on the group's own ties, outputs open, the register in the
-    clock tree and a scan chain."""
+    clock tree and a scan chain. With a change, the cells that it uses are
+    wired as it lists and every other pin as the floorplan tied it."""
     faulty = set()
     ties = {name for name in members if design.master(name) in (TIE_LOW, TIE_HIGH)}
+    listed = change.listed if change else {}
 
     # Ties: own group's loads only, within the fanout limit
     tie_nets = {}
@@ -177,7 +292,18 @@ def check_group_wiring(report, design, group, members, clock_nets, enable_nets):
         net = design.pins_of[tie].get(output)
         loads = design.loads(net) if net else []
         strangers = [f"{instance}/{pin}" for instance, pin in loads if instance not in members]
-        if not loads:
+        if change and tie in change.used:
+            strangers = []
+
+        # Accept an idle tie whose former loads all went to the change
+        idle = False
+        if not loads and change and tie not in change.used:
+            former = change.former_loads(tie, output)
+            idle = bool(former) and all(instance in change.used for instance, _ in former)
+            if idle:
+                print(f"spares: {tie} ties no input, since the change took every pin it tied "
+                      f"({', '.join(f'{instance}/{pin}' for instance, pin in former)})")
+        if not loads and not idle:
             report.fail(f"{tie} ties no input")
             faulty.add(tie)
         if len(loads) > FANOUT_LIMIT:
@@ -197,9 +323,19 @@ def check_group_wiring(report, design, group, members, clock_nets, enable_nets):
                 continue
             net = design.pins_of[name].get(pin)
             where = f"{name}/{pin}"
+            register_pin = master == SPARE_FLOP and pin in ("CLK", "SCE", "SCD", "Q")
+            if (name, pin) in listed:
+                if net != listed[(name, pin)]:
+                    report.fail(f"{where} is on {net or 'no net'}, not on {listed[(name, pin)]} as the change "
+                                f"lists")
+                    faulty.add(name)
+                if not register_pin:
+                    continue
             if direction == "OUTPUT":
                 if master == SPARE_FLOP and pin == "Q":
                     _, ends = design.forward(net)
+                    if change and name in change.used:
+                        ends = [end for end in ends if end[:2] not in listed]
                     loose = [f"{instance}/{end}" for instance, end, _ in ends
                              if not ((end == "SCD" and netlist.SCAN_FLOP.match(design.master(instance)))
                                      or (instance == "PIN" and end.startswith("scan_out")))]
@@ -238,7 +374,32 @@ def check_group_wiring(report, design, group, members, clock_nets, enable_nets):
             elif tie_nets.get(net) != TIE_LOW:
                 report.fail(f"{where} is on {net}, not on a tie-low net of group {group}")
                 faulty.add(name)
+            elif change and change.planned.get((name, pin), net) != net:
+                report.fail(f"{where} is on {net}, not on {change.planned[(name, pin)]} as the floorplan tied it")
+                faulty.add(name)
     return faulty
+
+
+def check_chain_kept(report, design, stitched, change):
+    """Each spare register keeps the chain neighbours that global placement
+    stitched to it, with the change's own loads on Q left out."""
+    for name in sorted(design.components):
+        if not name.startswith("spare_") or design.master(name) != SPARE_FLOP or name not in stitched.components:
+            continue
+        found, _ = design.source(design.pins_of[name].get("SCD"))
+        before, _ = stitched.source(stitched.pins_of[name].get("SCD"))
+        if found != before:
+            report.fail(f"{name}/SCD comes from {'/'.join(found or ('nothing',))}, not from "
+                        f"{'/'.join(before or ('nothing',))} as global placement stitched it")
+        _, ends = design.forward(design.pins_of[name].get("Q"))
+        _, ends_before = stitched.forward(stitched.pins_of[name].get("Q"))
+        if name in change.used:
+            ends = [end for end in ends if end[:2] not in change.listed]
+        after = sorted(f"{instance}/{pin}" for instance, pin, _ in ends)
+        before = sorted(f"{instance}/{pin}" for instance, pin, _ in ends_before)
+        if after != before:
+            report.fail(f"{name}/Q reaches {', '.join(after) or 'nothing'}, not {', '.join(before) or 'nothing'} "
+                        f"as global placement stitched it")
 
 
 def check_chain_ends(report, design):
@@ -341,6 +502,48 @@ def check_revision(report, design, sizes, names, bound, layers_of):
                         f"above Metal3")
 
 
+def report_use(report, design, plan, groups, change):
+    """Spare cells in use with the nets of their pins, and the working
+    cells left in each group."""
+    for name in sorted(change.used):
+        if name not in plan.components:
+            report.fail(f"the change lists {name}, which the floorplan did not place")
+            continue
+        master = plan.components[name][0]
+        for pin in sorted(change.used[name]):
+            if pin not in design.directions.get(master, {}) or pin in ("VDD", "VSS"):
+                report.fail(f"the change lists {name}/{pin}, which {master} does not have")
+
+    rows = []
+    for name in sorted(change.used):
+        if name in design.components:
+            master = design.master(name)
+            pins = [pin for pin in sorted(design.directions.get(master, {})) if pin not in ("VDD", "VSS")]
+            rows.append((name, master, ", ".join(f"{pin} {design.pins_of[name].get(pin, 'open')}" for pin in pins)))
+    width = max([len(row[0]) for row in rows] + [4])
+    print(f"spares: {len(rows)} spare cells in use")
+    print(f"spares:   {'cell':<{width}}  {'kit cell':<17} pins and nets")
+    for name, master, pins in rows:
+        print(f"spares:   {name:<{width}}  {master:<17} {pins}")
+
+    # Count the working cells, ties left out
+    working = {group: {name for name in members if plan.components[name][0] not in (TIE_LOW, TIE_HIGH)}
+               for group, members in groups.items()}
+    total = sum(len(names) for names in working.values())
+    taken = {group: names & set(change.used) for group, names in working.items()}
+    used = sum(len(names) for names in taken.values())
+    print(f"spares: {used} of the {total} working cells in use, {total - used} left")
+    for group in sorted(groups):
+        if taken[group]:
+            print(f"spares:   group {group:02d}: {len(taken[group])} of {len(working[group])} in use, "
+                  f"{len(working[group]) - len(taken[group])} left")
+    untouched = [group for group in groups if not taken[group]]
+    sizes = sorted({len(working[group]) for group in untouched})
+    if untouched:
+        print(f"spares:   the other {len(untouched)} groups: none in use, "
+              f"{' or '.join(str(size) for size in sizes)} left each")
+
+
 def group_reach(boxes):
     """Largest x + y, x - y, y - x and -x - y over the corners of a group's
     cells. The Manhattan distance from a point to the group's farthest
@@ -395,7 +598,25 @@ def main():
     parser.add_argument("--revision-plan", required=True, help="global placement DEF that placed the revision ties")
     parser.add_argument("--config", required=True, help="layout settings with SPARE_MAX_DISTANCE and "
                                                         "REVISION_READER_DISTANCE")
+    parser.add_argument("--used", metavar="FILE", help="connection list of a metal-only change (eco_connect "
+                                                       "lines), whose spare cells are then in use")
     args = parser.parse_args()
+
+    listed = None
+    if args.used:
+        try:
+            listed, others = read_connections(args.used)
+        except (OSError, ListError) as error:
+            print(f"spares: FAIL {error}")
+            return 1
+        print(f"spares: {args.used} connects {len(listed)} pins of {len({name for name, _ in listed})} spare "
+              f"cells", flush=True)
+        for number, instance in others:
+            print(f"spares: {args.used} line {number} connects {instance}, no spare cell, which this check "
+                  f"leaves alone")
+        if not listed:
+            print(f"spares: FAIL {args.used} connects no spare cell")
+            return 1
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     lefs = [os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, netlist.SRAM + ".lef")]
@@ -435,21 +656,29 @@ def main():
         return 1
 
     report = Report()
+    design = Design(final, directions, port_directions(args.final))
+    change = None
+    if listed is not None:
+        change = Change(listed, plan)
+        report_use(report, design, plan, groups, change)
     moved = check_places(report, plan, final, spares)
     check_places(report, revision_plan, final, revision)
-    design = Design(final, directions, port_directions(args.final))
     clock_nets, _ = design.forward(design.port_net.get(CLOCK_PORT))
     enable_nets, _ = design.forward(design.port_net.get(SCAN_ENABLE_PORT))
     faulty = set()
     for group in sorted(groups):
         faulty |= check_group_wiring(report, design, group, groups[group] & set(final.components), clock_nets,
-                                     enable_nets)
+                                     enable_nets, change)
     check_chain_ends(report, design)
+    if change:
+        stitched = Design(revision_plan, directions, port_directions(args.revision_plan))
+        check_chain_kept(report, design, stitched, change)
     check_revision(report, design, sizes, [name for name in revision if name in final.components],
                    reader_distance, lambda nets: routed_layers(final_text, nets, vias))
 
     # Count the spares among the standard cells, fill left out
-    whole = [group for group in sorted(groups) if not groups[group] & (moved | faulty)]
+    spent = set(change.used) if change else set()
+    whole = [group for group in sorted(groups) if not groups[group] & (moved | faulty | spent)]
     placed = {group: groups[group] & set(final.components) for group in groups}
     spare_cells = sum(len(members) for members in placed.values())
     spare_ties = sum(1 for members in placed.values() for name in members

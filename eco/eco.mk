@@ -277,7 +277,7 @@ eco-mutants: $(ECO_DESIGN)
 # The masks that the change altered: its GDS against the release's, layer by
 # layer, and a bad copy that must be refused
 MASKS_ALLOWED := Metal1,Via1,Metal2,Via2,Metal3
-eco-masks: $(ECO_BUILD)/final.gds
+eco-masks: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --allowed $(MASKS_ALLOWED) \
 	  --threads $(THREADS) --report $(ECO_BUILD)/masks.txt
 	$(KLAYOUT_PYTHON) tests/checks/mask_diff_bad.py --gds $(BUILD)/final.gds --folder $(ECO_BUILD)/masks_bad

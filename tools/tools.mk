@@ -29,20 +29,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS)
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-# Equivalence: the last netlist of the flow against the RTL, scan held off
-# It refuses paths through links, so it runs in the real build folder
-EQUIV_DIR = $(shell readlink -f $(BUILD))/equiv
-
-equiv-check: $(BUILD)/4_global.v
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# Equivalence: a netlist against the RTL, scan held off. It refuses paths
+# through links, so it runs in the real folder. Arguments: the folder, the
+# netlist, the RTL files and synthesis's stage hints.
+define equiv_prove
+	@rm -rf $(1) && mkdir -p $(1)/in
 	@echo "equivalence: reference from the RTL"
 	$(SYNTH_TOOL) ref --top $(TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib --blackbox $(SRAM) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(BUILD)/logs/equiv_ref.log 2>&1
-	$(PYTHON) tools/equiv_netlist.py $(BUILD)/4_global.v $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(EQUIV_DIR)/in/
-	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	@echo "equivalence: proving $(BUILD)/4_global.v"
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  --remove-port scan_out -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || (tail -5 $(1)/ref.log; exit 1)
+	$(PYTHON) tools/equiv_netlist.py $(2) $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
+	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(1)/in/
+	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(1)/job.yaml
+	@echo "equivalence: proving $(2)"
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -5 equiv.log; echo "equivalence: exit $$status"; exit $$status
+endef
+
+EQUIV_DIR = $(shell readlink -f $(BUILD))/equiv
+
+equiv-check: $(BUILD)/4_global.v
+	$(call equiv_prove,$(EQUIV_DIR),$(BUILD)/4_global.v,$(RTL_FILES),$(BUILD)/synth/stages)

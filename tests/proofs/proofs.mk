@@ -33,3 +33,10 @@ mutant-proofs:
 	$(call run_proof,snapshot,lanes8,PASS,snapshot load lanes 8)
 	$(call run_proof,snapshot,lanes4,PASS,snapshot load lanes 4)
 	$(call run_proof,snapshot,early,FAIL,snapshot load early,snapshot_check\.load_without_step)
+
+# STATUS.ROW_CLIPPED's set term reads tp_valid, which a mutant drops without
+# a failing case: with no word on the east port, kind and tag are 0
+east-proof:
+	@mkdir -p $(PROOFS_DIR)
+	$(call run_proof,east,proof,PASS,east port idle words)
+	$(call run_proof,east,control,FAIL,east port control,east_check\.no_readback)

@@ -20,6 +20,10 @@ ECO_ESTIMATE ?= spare_g12_sdfrbpq_1_0/D u_config.g_entry*.entry?5?$$_SDFF_PP0_/D
 RELEASE := 1.3
 RELEASE_DEF_SHA ?= 6f8249ae8b89
 
+# ID.REVISION values that signed-off layouts after the release have read:
+# the metal-only dry run (run 28)
+REVISIONS_USED := 0x14
+
 ifeq ($(ECO_KIND),metal)
 ECO_LAST := 9_metal
 ECO_SIGNOFF_CONFIG := signoff/tsp_metal.toml
@@ -44,12 +48,14 @@ ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIS
 # sources stay as they are, so that $(BUILD) rebuilds its database.
 eco-source: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revision.py $(shell git ls-files rtl model tb tests/cases 2>/dev/null)
+$(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revision.py \
+  $(shell git ls-files rtl model tb tests/cases tests/mutants 2>/dev/null)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases $(ECO_SRC)/tests/
+	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases tests/mutants $(ECO_SRC)/tests/
 	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH))
-	$(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change $(ECO_SRC)/rtl/tsp_pkg.sv
+	$(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change $(ECO_SRC)/rtl/tsp_pkg.sv \
+	  --used '$(REVISIONS_USED)'
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) -o $@
 
 # The patched bench, in the copy: the model's tests, the cases against the
@@ -151,6 +157,10 @@ ECO_METAL_FREE ?= _06273_
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 METAL_CHECK := $(ECO_BUILD)/metal_check
 
+# The random comparison can miss a decode of one exact register address, so
+# the patched netlist is also proved equal to the changed RTL before routing
+METAL_EQUIV = $(shell readlink -f $(ECO_BUILD))/metal_equiv
+
 define metal_session
 	@echo "layout: 9_metal, $(1)"
 	ECO_METAL_STEP=$(1) $(ECO_ENV) $(LAYOUT_RUN) flow/eco_metal.tcl \
@@ -177,6 +187,7 @@ $(ECO_BUILD)/9_metal.odb $(ECO_BUILD)/9_metal.def &: $(ECO_BUILD)/start.checked 
 	@grep -qE "changed points: 0$$" $(METAL_CHECK)/patched.txt \
 	  && grep -qE "added registers: 0$$" $(METAL_CHECK)/patched.txt \
 	  || (echo "eco: the new netlist differs from the patched start beyond the moved nets"; exit 1)
+	$(call equiv_prove,$(METAL_EQUIV),$(if $(ECO_REGISTERS),$(METAL_CHECK)/patched.json.renamed.v,$(ECO_BUILD)/9_metal_patch.v),$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
 	$(PYTHON) scripts/def_splice.py hold --into $(ECO_BUILD)/9_metal_patch.def --moves $(ECO_BUILD)/9_metal.moves \
 	  --changes $(ECO_BUILD)/9_metal.changes --layers $(METAL_LAYERS) --free '$(ECO_METAL_FREE)' --lef $(TECH_LEF) \
 	  --scratch $(ECO_BUILD)/9_metal_hold.def --blockages $(ECO_BUILD)/9_metal_blockages.txt \
@@ -199,11 +210,17 @@ eco-metal-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH) eco-splice-selftest
 	@if grep -qE "changed points: 0$$" $(METAL_CHECK)/unpatched.txt; then \
 	  echo "eco: the control found no change on the unpatched start"; exit 1; fi
 
-# A change must raise REVISION: the release's own package must be refused
+# A change must take the next unused REVISION: the release's own package,
+# and a copy that takes a value already used, must be refused
 eco-revision-selftest:
-	@if $(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change rtl/tsp_pkg.sv; then \
-	  echo "eco: an unchanged REVISION passed"; exit 1; fi
+	@if $(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change rtl/tsp_pkg.sv \
+	  --used '$(REVISIONS_USED)'; then echo "eco: an unchanged REVISION passed"; exit 1; fi
 	@echo "eco: an unchanged REVISION was refused"
+	@mkdir -p $(ECO_BUILD)/revision_selftest
+	sed "s/REVISION = 8'h13;/REVISION = 8'h14;/" rtl/tsp_pkg.sv > $(ECO_BUILD)/revision_selftest/tsp_pkg.sv
+	@if $(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change $(ECO_BUILD)/revision_selftest/tsp_pkg.sv \
+	  --used '$(REVISIONS_USED)'; then echo "eco: a used REVISION passed"; exit 1; fi
+	@echo "eco: a used REVISION was refused"
 
 eco-splice-selftest:
 	$(PYTHON) tests/checks/def_splice_bad.py --folder $(METAL_CHECK)/splice_bad
@@ -269,16 +286,21 @@ eco-release:
 	$(MAKE) --no-print-directory eco-plan-selftest ECO_KIND=functional
 	$(MAKE) --no-print-directory eco-signoff ECO_KIND=functional ECO_SIGNOFF_ARGS=--release
 
-# The change's mutants in the patched copy, at 8 and at 4 lanes
+# The change's mutants in the patched copy, at 8 and at 4 lanes, and the
+# proof that answers the one that survives
 eco-mutants: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk row-clipped-mutants \
 	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
+	$(MAKE) --no-print-directory east-proof PROOFS_DIR=$(ECO_BUILD)/proofs
 
-# The masks that the change altered: its GDS against the release's, layer by
-# layer, and a bad copy that must be refused
+# The masks that the change altered: its GDS against the release's,
+# layer by layer, and a bad copy that must be refused. Metal1 may change
+# where a new Via1 lands outside a cell's pin, and this change has none.
 MASKS_ALLOWED := Metal1,Via1,Metal2,Via2,Metal3
+MASKS_EXPECTED := Via1,Metal2,Via2,Metal3
 eco-masks: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --allowed $(MASKS_ALLOWED) \
+	  --expect $(MASKS_EXPECTED) \
 	  --threads $(THREADS) --report $(ECO_BUILD)/masks.txt
 	$(KLAYOUT_PYTHON) tests/checks/mask_diff_bad.py --gds $(BUILD)/final.gds --folder $(ECO_BUILD)/masks_bad
 

@@ -168,24 +168,32 @@ switch $::env(ECO_METAL_STEP) {
     write_def $build_dir/9_metal_patch.def
     write_verilog $build_dir/9_metal_patch.v
 
-    # Estimate the new paths from the placement, at both corners
+    # Estimate the new paths, and the released paths through each net that
+    # gained a branch, from the placement with the built clock tree
     if {[llength $::eco_new_pins] > 0} {
+      set ::clock_tree_built 1
       read_sdc $::env(LAYOUT_SDC)
+      set_propagated_clock [all_clocks]
       source_wire_values
       estimate_parasitics -placement
+      set points {}
       foreach point $::env(ECO_ESTIMATE) {
         set pins [get_pins -quiet $point]
         if {[llength $pins] == 0} { set pins [get_ports -quiet $point] }
         if {[llength $pins] == 0} { error "eco: the estimate's point $point matches nothing" }
-        foreach pin $pins {
-          set line "eco: estimate [get_full_name $pin]"
-          foreach {corner kind} {slow max fast min} {
-            set path [lindex [find_timing_paths -to $pin -path_delay $kind -corner $corner] 0]
-            set slack [expr {$path eq "" ? "untimed" : [format %.3f [get_property $path slack]]}]
-            append line ", $kind $corner $slack"
-          }
-          puts $line
+        foreach pin $pins { lappend points -to $pin }
+      }
+      foreach name [lsort [dict keys $::eco_pins_after]] {
+        if {"branch $name" in $changes} { lappend points -through [get_nets $name] }
+      }
+      foreach {way point} $points {
+        set line "eco: estimate $way [get_full_name $point]"
+        foreach {corner kind} {slow max fast min} {
+          set path [lindex [find_timing_paths $way $point -path_delay $kind -corner $corner] 0]
+          set slack [expr {$path eq "" ? "untimed" : [format %.3f [get_property $path slack]]}]
+          append line ", $kind $corner $slack"
         }
+        puts $line
       }
     }
   }

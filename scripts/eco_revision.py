@@ -17,16 +17,26 @@ def revision(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Require a change to raise ID.REVISION over the release's.")
+    parser = argparse.ArgumentParser(description="Require a change to take the next unused ID.REVISION.")
     parser.add_argument("--release", required=True, help="the release's package")
     parser.add_argument("--change", required=True, help="the changed copy's package")
+    parser.add_argument("--used", default="", help="values, by comma, that signed-off layouts after the release "
+                        "have read, such as 0x14")
     args = parser.parse_args()
 
     before = revision(args.release)
     after = revision(args.change)
-    print(f"eco_revision: release 0x{before:02x}, change 0x{after:02x}")
-    if after <= before:
-        sys.exit(f"eco_revision: FAIL, the change must raise REVISION over the release's 0x{before:02x}")
+    try:
+        used = [before] + [int(value, 16) for value in args.used.split(",") if value.strip()]
+    except ValueError:
+        sys.exit(f"eco_revision: FAIL, cannot read the used values '{args.used}'")
+    wanted = max(used) + 1
+    print(f"eco_revision: release 0x{before:02x}, used {', '.join(f'0x{value:02x}' for value in used)}, "
+          f"change 0x{after:02x}")
+    if wanted > 0xFF:
+        sys.exit("eco_revision: FAIL, every value is used, and the field never wraps")
+    if after != wanted:
+        sys.exit(f"eco_revision: FAIL, the change must take the next unused value 0x{wanted:02x}")
     return 0
 
 

@@ -396,3 +396,109 @@ tie splitting and buffer removal left kept cells alone in trial sessions.
 
 CF-1 is closed by the revision field: release 1.3 reads 0x54535013, and
 releases 1.0 to 1.2 read 0x54535001.
+
+Release 1.4: STATUS.ROW_CLIPPED from spare cells
+------------------------------------------------
+
+The plan of release 1.4 (specification, Release 1.4: STATUS.ROW_CLIPPED,
+and the interface's rules for bit 5) was read against release 1.3's layout
+by a reviewer who had no part in it, with the first ECO layout to work cases
+on. The reviewer evaluated the cone of every joined net of release 1.3's
+netlist exhaustively and found each to have the function that the plan
+gives, simulated the patched gates against the RTL's equations on 45,056
+cases (every opcode, bad ones included, and addresses 0x06, 0x46 and 0x86),
+found that no released net already has the function of any of the seven
+cells, and timed the ECO layout with its extracted parasitics. No finding
+is a fault of the gates or of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - A copy of the patched netlist whose read gate decodes register 0x05
+       (``_06075_``) for 0x06 makes STATUS bit 5 read 0 and NCO_STEP bit 5
+       read ROW_CLIPPED. The planner's random comparison passed it with
+       seeds 3, 4 and 7, so the metal path could have routed it.
+     - minor
+     - The patch step also proves the patched netlist equal to the changed
+       RTL formally, before routing.
+     - the 9_metal stage; on that copy the proof ends NOT-EQUIVALENT and
+       names the AND2 (run 30)
+   * - RR-2
+     - The plan's timing estimate used ideal clocks. With the built tree the
+       queue entries' hold slack is 0.26 ns, not 0.32, since their gated
+       leaf arrives 0.1 ns after the spare register's.
+     - minor
+     - The estimate propagates the clocks; the plan's table gives the new
+       figures.
+     - the patch step's estimate lines
+   * - RR-3
+     - The estimate left out released paths through joined nets. Two NOR2_1
+       decode nets grew from 69 and 130 um to about 300 um and 0.85 ns of
+       slew, and setup through ``_06064_`` fell from 2.75 to 2.26 ns.
+     - minor
+     - The estimate also times every path through each net that gains a
+       branch.
+     - the plan's table; sign-off's electrical and slack checks
+   * - RR-4
+     - The plan named five masks, but Metal1 does not change: every new
+       Via1 lands inside a cell's own Metal1 pin.
+     - minor
+     - The target names Via1, Metal2, Via2 and Metal3, and the mask
+       comparison requires exactly those.
+     - ``make eco-masks``
+   * - RR-5
+     - The revision check only required a value above the release's, so a
+       patch with 0x14, which the signed-off dry run had used, or 0x16
+       would have passed.
+     - minor
+     - The flow keeps the used values and requires the next one.
+     - ``make eco-revision-selftest`` (a 0x14 copy must be refused)
+   * - RR-6
+     - The first patch held only the RTL, so the bench and the workload
+       still expected ID 0x54535013, and sign-off's power and IR checks
+       stopped on the workload.
+     - minor
+     - The patch holds the model, the bench and every changed case.
+     - ``make eco-bench``, in CI
+   * - RR-7
+     - The interface implied that a read after a clipped word always returns
+       the bit, said nothing of a clear between, gave no way to know whether
+       the bit exists, and had no collision row for a write against a word.
+       A read in cycle 100, a clipped word in cycle 101 and a write of 0x2F
+       in cycle 102 clear a word that no read reported.
+     - minor
+     - The interface states the clear between, advises writing back only the
+       bits read as 1, gives REVISION 0x15 as the first layout with the bit,
+       and adds the collision row.
+     - the row_clipped case (writes of 0x20 and 0x0F after reads)
+   * - RR-8
+     - The flow starts every ECO from release 1.3 with one patch, so a later
+       change would lose ROW_CLIPPED.
+     - note
+     - Open: the next change must start from release 1.4, with this patch
+       and its own applied in turn, or from a base that folds it in.
+     - the README's open items
+   * - RR-9
+     - The plan called group 12 the nearest to the configuration decode;
+       groups 11 and 27 are nearer.
+     - note
+     - The specification gives the distances and why group 12 is still
+       taken.
+     - --
+   * - RR-10
+     - ``net2739`` now drives exactly 8 loads, the kit's fanout limit. The
+       used register keeps its laid-out net name, and the power table's
+       spare row still counts the used cells.
+     - note
+     - Stated; the fanout is within the limit that sign-off checks.
+     - sign-off's electrical check
+
+RS-7 is closed: a net that gains a pin now keeps its wiring and gets a
+branch, so Metal4 and above stay as laid even where a joined net uses them.

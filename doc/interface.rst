@@ -265,14 +265,20 @@ When registers take effect
   the snapshot has been taken.
 * STATUS.ROW_CLIPPED is set by every row word on the east port (``tp_valid``
   high, ``tp_kind`` low) whose tag bit 4 is 1. A register read accepted in
-  the same cycle as that word, or later, returns the bit set. A read
-  accepted in the cycle before returns its earlier value.
-* A STATUS write with bit 5 set, accepted in cycle t, clears exactly the
-  words that a read accepted in cycle t would report. A clipped word on the
-  east port in cycle t + 1 sets the bit at the same clock edge at which the
-  write clears it, and the bit stays set, so a clear never removes a word
-  that a read accepted with it could not have reported. A write with bit 5
-  clear leaves the bit as it is, and reset clears it.
+  the same cycle as that word, or later, returns the bit set, unless a
+  STATUS write with bit 5 set was accepted after the word. A read accepted
+  in the cycle before the word returns the earlier value.
+* A STATUS write with bit 5 set, accepted in cycle t, clears the words sent
+  up to cycle t, which are those that a read accepted in cycle t would
+  report. A clipped word on the east port in cycle t + 1 sets the bit at the
+  same clock edge at which the write clears it, and the bit stays set. A
+  write with bit 5 clear leaves the bit as it is, and reset clears it.
+* The link accepts one packet a cycle, so a clipped word sent between a
+  STATUS read and the write that follows it is cleared unreported if that
+  write sets bit 5 regardless. To lose no word, write back exactly the
+  sticky bits that the read returned as 1.
+* Layouts with REVISION 0x15 or later have ROW_CLIPPED. Before them, bit 5
+  reads 0 and a write to it is ignored.
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,6 +394,10 @@ Collisions and their outcome
      - Rejected, the old value stays, STATUS.LENGTH_REJECTED is set.
    * - unknown opcode or register address
      - Ignored (a read returns 0), STATUS.BAD_PACKET is set.
+   * - STATUS write with bit 5 set against a clipped row word
+     - A word on the east port in the cycle after the write's acceptance, or
+       later, sets ROW_CLIPPED again, since the set wins at the shared clock
+       edge (see When registers take effect).
    * - first frame after reset
      - A row is averaged only once its own image has been written since the
        reset. Until then tag bit 3 is 0 and the row is not averaged.

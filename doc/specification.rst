@@ -673,8 +673,9 @@ tie cells. Each bit has a tie-high and a tie-low cell side by side, and the
 bit's net is wired to one of them. The other cell's output stays open.
 Release 1.3 reads 0x13, and every later signed-off layout takes the next
 unused value, a functional or metal-only ECO included (interface, Registers).
-An ECO's patch must therefore raise REVISION, and the ECO flow stops on a
-patch that does not. A new value moves the net of each bit that changes from
+An ECO's patch must therefore take the next unused value, and the ECO
+flow stops on a patch that does not. The flow keeps the values used since
+the release (0x14, by the metal-only dry run). A new value moves the net of each bit that changes from
 one cell to the other, which is a change of Metal1 to Metal3 and their vias
 near the pair, and of no other layer or cell.
 
@@ -895,8 +896,10 @@ named as the database names them:
      - gains the AO21 and MUX2 inputs; the scan chain stays as laid
 
 Group 12 (x 1,257 um, y 544 um) is the group nearest to the queue entries
-whose D inputs the MUX2 takes over (about 90 um) and to the configuration
-decode (170 to 230 um). Group 28 (x 1,396 um, y 726 um) is the group nearest
+whose D inputs the MUX2 takes over (80 to 100 um). Groups 11 and 27 lie
+nearer to the configuration decode (130 to 190 um against 210 to 230 um),
+but in either the MUX2 and the register would be far from the entries, and
+two more nets would cross between groups. Group 28 (x 1,396 um, y 726 um) is the group nearest
 to the east port's registers (90 to 185 um). The set term sits there, so that
 the three port registers, which also drive the port's long wires, each take
 a short branch, and only the one set net (about 300 um) crosses to group 12.
@@ -906,30 +909,43 @@ four tie-low nets and the tie-high net in group 12, two tie-low nets in
 group 28.
 
 The patch step checks the patched netlist against the synthesis of the
-changed RTL with the same planner that finds functional changes, the spare
-register compared under the RTL register's name: no point may differ and
-no register may be missing. It also estimates the new paths from the
-placement (release 1.3's flow constraints, both corners):
+changed RTL twice before any routing: with the planner that finds
+functional changes (no point may differ and no register may be missing),
+and with a formal equivalence proof, since random patterns rarely hit a
+decode of one exact register address. The spare register is compared under
+the RTL register's name. The step then estimates, from the placement with
+the built clock tree, the new paths and every released path through a net
+that gains a branch (release 1.3's flow constraints):
 
 .. list-table:: Timing estimate from the placement
    :header-rows: 1
 
-   * - Endpoint
+   * - Paths
      - Setup slack, slow corner
      - Hold slack, fast corner
-   * - ROW_CLIPPED register D
-     - 2.32 ns
-     - 0.26 ns
-   * - queue entries' data bit 5 D (4)
-     - 1.89 ns
-     - 0.32 ns
-   * - tp_valid, tp_kind, tp_tag[4] ports
-     - 1.73, 2.43, 2.44 ns
-     - 0.65, 0.46, 0.45 ns
+   * - to the ROW_CLIPPED register's D
+     - 2.18 ns
+     - 0.27 ns
+   * - to the queue entries' data bit 5 D (4)
+     - 1.73 to 1.76 ns
+     - 0.27 to 0.28 ns
+   * - to tp_valid, tp_kind, tp_tag[4]
+     - 1.57, 2.24, 2.26 ns
+     - 0.59, 0.41, 0.40 ns
+   * - through write_status, register_data[5]
+     - 2.18, 3.60 ns
+     - 0.58, 0.61 ns
+   * - through the address 0x06 and read decodes
+     - 1.99, 2.26 ns
+     - 1.25, 0.89 ns
+   * - through the reset leaf, the register's output
+     - 1.72, 6.91 ns
+     - 0.97, 0.19 ns
 
-Every new path meets hold with margin, so no spare buffer is needed as a
-delay. The queue entries stand on gated clocks that reach them later than
-the spare register's ungated leaf, and their hold slack is the closest.
+Every path meets hold with margin over the flow's 0.15 ns, so no spare
+buffer is needed as a delay. The queue entries stand on gated clocks that
+reach them about 0.1 ns after the spare register's ungated leaf, and their
+hold slack is among the closest. The block's worst paths lie elsewhere.
 
 .. list-table:: Targets of release 1.4
    :header-rows: 1
@@ -950,6 +966,8 @@ the spare register's ungated leaf, and their hold slack is the closest.
        bit 1's tie-low cell). The allowance of 4 is for held nets that cover
        a new pin and must give way.
    * - masks changed
-     - Metal1, Via1, Metal2, Via2, Metal3
-     - the new nets and branches are routed on Metal2 and Metal3 and reach
-       the cells' pins on Metal1; Via3 and above are blocked during routing
+     - Via1, Metal2, Via2, Metal3
+     - the new nets and branches are routed on Metal2 and Metal3, and every
+       new Via1 lands inside a cell's own Metal1 pin; Via3 and above are
+       blocked during routing. Metal1 may change where a Via1 lands outside
+       a pin, so the frozen check allows it.

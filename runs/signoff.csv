@@ -45,7 +45,7 @@ tsp_metal,burst_lane_cycles,8192
 tsp_metal,cell_area_um2,752776
 tsp_metal,core_area_um2,2.35632e+06
 tsp_metal,die_area_um2,2.4279e+06
-tsp_metal,excepted_endpoints,1386
+tsp_metal,excepted_endpoints,1388
 tsp_metal,exceptions,6
 tsp_metal,hold_slack_ns,0.127008
 tsp_metal,max_delays_ns,4
@@ -54,5 +54,5 @@ tsp_metal,power_mw,28.8644
 tsp_metal,row_latency_spread,0
 tsp_metal,setup_slack_ns,0.845004
 tsp_metal,synth_cells,29157
-tsp_metal,timed_endpoints,30507
+tsp_metal,timed_endpoints,30511
 tsp_metal,wire_length_um,2.12895e+06

@@ -204,11 +204,17 @@ $(ECO_BUILD)/9_metal.odb $(ECO_BUILD)/9_metal.def &: $(ECO_BUILD)/start.checked 
 
 # The control must see the change on the unpatched start, and the splice
 # must refuse its bad inputs
+# The planner's own functional plan of a change that adds a register can
+# fail, since it does not use spares; only its count of changed points is
+# read here.
 eco-metal-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH) eco-splice-selftest
 	@echo "eco: the unpatched start against the new netlist must give changed points"
-	$(call metal_control,$(BUILD)/final.v,unpatched)
-	@if grep -qE "changed points: 0$$" $(METAL_CHECK)/unpatched.txt; then \
-	  echo "eco: the control found no change on the unpatched start"; exit 1; fi
+	@mkdir -p $(METAL_CHECK) && rm -f $(METAL_CHECK)/unpatched.txt
+	-$(PYTHON) scripts/eco_plan.py --released $(BUILD)/final.v --reference $(ECO_SYNTH) \
+	  -o $(METAL_CHECK)/unpatched.json --report $(METAL_CHECK)/unpatched.txt > $(METAL_CHECK)/unpatched.log 2>&1
+	@grep -hE "^ *(changed points|added registers):" $(METAL_CHECK)/unpatched.txt | sed 's/^ */eco: unpatched, /'
+	@grep -qE "changed points: [1-9]" $(METAL_CHECK)/unpatched.txt || \
+	  (echo "eco: the control found no change on the unpatched start"; exit 1)
 
 # A change must take the next unused REVISION: the release's own package,
 # and a copy that takes a value already used, must be refused
@@ -325,6 +331,7 @@ eco-metal-release:
 	  --out build/signoff/tsp_metal_drc_extra > build/signoff/tsp_metal_drc_extra.log 2>&1 & echo $$! > build/signoff/drc_extra.pid
 	$(MAKE) --no-print-directory eco-metal-signoff ECO_SIGNOFF_ARGS="--release $(ECO_SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory eco-metal-selftest
+	$(ECO_MAKE) check-pins PIN_FRAME_DEF=$(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory eco-masks eco-metal-picture
 	signoff run signoff/tsp_density.toml -D build=$(ECO_BUILD) --only drc -j 4 --out build/signoff/density_metal \
 	  > build/signoff/density_metal.log 2>&1 || true

@@ -46,11 +46,31 @@ release. Firmware tells the releases apart by that field:
      - 0x54535013
      - 0x13
      - clip flag
+   * - 1.4
+     - 0x54535015
+     - 0x15
+     - clip flag, and STATUS bit 5 ROW_CLIPPED
 
 Releases 1.0 to 1.2 had no revision field, so the register does not tell
 them apart from each other. Every signed-off layout after release 1.3 takes
-the next unused REVISION (0x14 for the first), whether it is a new layout or
-an ECO.
+the next unused REVISION, whether it is a new layout or an ECO. The first,
+0x14, went to a signed-off dry run that was not released, so release 1.4
+reads 0x15.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout changed in metal alone. Every cell, the
+base layers, the outline, the pins and the pin order are release 1.3's, and
+only the Via1, Metal2, Via2 and Metal3 masks differ (``make eco-masks``).
+Wafers of release 1.3 held before Via1 can take it. Its function adds
+STATUS bit 5, ROW_CLIPPED, which a row word sent with tag bit 4 sets
+(interface description, Registers and When registers take effect), and ID
+reads 0x54535015. Seven spare cells are now in use (five of group 12, two of
+group 28), and the ECO's own views (``make eco-metal-signoff`` writes them
+into ``build/eco/views/``) replace release 1.3's. The LEF's pins are release
+1.3's. Timing, power and IR drop are release 1.3's within their last digit
+(README, Status).
 
 Hand-off views
 --------------

@@ -40,6 +40,8 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 27   sign-off       +0.845    0.00      +0.127     1 track        0 (0 in DRC)  1,353,186 (57.4%)        `release 1.3 <r27_release.rst>`_
 28   ECO sign-off   +0.845    0.00      +0.127     --             0 (0 in DRC)  1,353,186 (57.4%)        `metal-only revision step <r28_metal_dryrun.rst>`_
 29   sign-off       +0.880    0.00      +0.104     --             0             1,349,868 (57.3%)        `smaller shift hold margin <r29_hold_margin.rst>`_
+30   ECO sign-off   +0.845    0.00      +0.127     --             0             1,353,186 (57.4%)        `ROW_CLIPPED on spare cells <r30_row_clipped_eco.rst>`_
+31   ECO sign-off   +0.845    0.00      +0.127     --             0 (0 in DRC)  1,353,186 (57.4%)        `release 1.4 <r31_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -64,6 +66,13 @@ layout of ``make signoff`` at the release bars, whose final DEF run 27
 rebuilt byte for byte (SHA-256 ``6f8249ae8b89``). Run 28 is a metal-only
 ECO on run 27's layout, recorded and not released. The area counts the
 spare cells.
+
+Runs 30 and 31 are release 1.4, a metal-only ECO on run 27's layout, so
+they have no global route of their own. Run 30 is the working layout, whose
+sign-off left out the bench groups and the decks. Run 31 is the release
+run, from a clean clone; its first attempt stopped on the record check's
+endpoint counts, which were then written, and the run was made again from
+a new clone.
 
 Runs 19, 20, 22, 23 and 24 are the ECO of release 1.2 on the routed release
 1.1 layout, so they have no global route of their own, and their slack is

@@ -203,10 +203,9 @@ $(ECO_BUILD)/9_metal.odb $(ECO_BUILD)/9_metal.def &: $(ECO_BUILD)/start.checked 
 	  status=$$?; cat $(ECO_BUILD)/logs/9_metal.log; exit $$status
 
 # The control must see the change on the unpatched start, and the splice
-# must refuse its bad inputs
-# The planner's own functional plan of a change that adds a register can
-# fail, since it does not use spares; only its count of changed points is
-# read here.
+# must refuse its bad inputs. Only the planner's count of changed points is
+# read, since its own functional plan of a change that adds a register can
+# fail, as it does not use spares.
 eco-metal-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH) eco-splice-selftest
 	@echo "eco: the unpatched start against the new netlist must give changed points"
 	@mkdir -p $(METAL_CHECK) && rm -f $(METAL_CHECK)/unpatched.txt

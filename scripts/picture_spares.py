@@ -52,8 +52,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
 
-    sizes = read_lef_sizes([os.path.join(netlist.PLATFORM_LEF, "sg13g2_stdcell.lef"),
-                            os.path.join(netlist.PLATFORM_LEF, netlist.SRAM + ".lef")])
+    sizes = read_lef_sizes(netlist.CELL_LEFS)
     print(f"spares-picture: reading {args.def_file}", flush=True)
     layout = Layout(args.def_file)
     unknown = sorted({master for master, _, _, _ in layout.components.values() if master not in sizes})

@@ -425,8 +425,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
 
-    lefs = [os.path.join(netlist.PLATFORM_LEF, "sg13g2_stdcell.lef"),
-            os.path.join(netlist.PLATFORM_LEF, netlist.SRAM + ".lef")]
+    lefs = netlist.CELL_LEFS
     sizes = read_lef_sizes(lefs)
     directions = netlist.lef_pins(lefs)
 

@@ -8,6 +8,7 @@ PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "plat
 LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
                        "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+CELL_LEFS = [os.path.join(PLATFORM_LEF, "sg13g2_stdcell.lef"), os.path.join(PLATFORM_LEF, SRAM + ".lef")]
 
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -31,7 +32,7 @@ class NetlistError(Exception):
 def lef_pins(paths=None):
     """Pin directions of every cell, {cell: {pin: INPUT|OUTPUT|INOUT}}."""
     if paths is None:
-        paths = [os.path.join(PLATFORM_LEF, "sg13g2_stdcell.lef"), os.path.join(PLATFORM_LEF, SRAM + ".lef")]
+        paths = CELL_LEFS
     cells = {}
     for path in paths:
         cell = None

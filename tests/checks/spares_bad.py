@@ -2,9 +2,11 @@
 """Bad copies of a layout's spare cells and revision ties"""
 
 import argparse
-import os
+import functools
 import re
 import sys
+
+from def_edit import moved, net_with, unpinned, write
 
 parser = argparse.ArgumentParser(description="Write bad copies of a DEF with spare cells, one fault each, and of "
                                              "the revision plan where a fault is in the placement itself.")
@@ -15,6 +17,7 @@ args = parser.parse_args()
 
 good = open(args.good).read()
 revision_plan = open(args.revision_plan).read()
+write = functools.partial(write, args.folder)
 
 
 def component(text, name):
@@ -31,34 +34,12 @@ def shifted(text, name, dx):
         + text[match.end():]
 
 
-def net_with(text, pin):
-    """Start and end of the net statement that holds the pin."""
-    start = text.index("\nNETS ")
-    at = text.find(f" {pin} ", start)
-    if at < 0:
-        sys.exit(f"bad input: no net holds {pin} in {args.good}")
-    begin = text.rindex("\n    - ", start, at) + 1
-    return begin, text.index(";", at) + 1
-
-
-def write(name, text, fault):
-    path = os.path.join(args.folder, name)
-    open(path, "w").write(text)
-    print(f"bad input: {fault} in {path}")
-
-
 # Move a spare gate ten sites east, inside its group's box
 write("spares_moved.def", shifted(good, "spare_g05_nand2_1_0", 4800), "spare_g05_nand2_1_0 moved 4.8 um east")
 
 # Tie a spare input to another group's tie
 pin = "( spare_g07_nor2_1_0 A )"
-begin, end = net_with(good, pin)
-retied = good[:begin] + good[begin:end].replace(pin + " ", "", 1).replace(pin, "", 1) + good[end:]
-head = re.search(r"^    - spare_g08_low_0 ", retied, re.M)
-if not head:
-    sys.exit(f"bad input: no net spare_g08_low_0 in {args.good}")
-retied = retied[:head.end()] + pin + " " + retied[head.end():]
-write("spares_retied.def", retied, "spare_g07_nor2_1_0/A tied by spare_g08_low_0")
+write("spares_retied.def", moved(good, pin, "spare_g08_low_0", args.good), "spare_g07_nor2_1_0/A tied by spare_g08_low_0")
 
 # Remove a spare tie cell and its pin
 match = component(good, "spare_g11_tielo_2")
@@ -66,8 +47,7 @@ removed = good[:match.start()] + good[match.end():]
 count = re.search(r"^COMPONENTS (\d+) ;", removed, re.M)
 removed = removed[:count.start()] + f"COMPONENTS {int(count.group(1)) - 1} ;" + removed[count.end():]
 pin = "( spare_g11_tielo_2 L_LO )"
-begin, end = net_with(removed, pin)
-removed = removed[:begin] + removed[begin:end].replace(pin + " ", "", 1).replace(pin, "", 1) + removed[end:]
+removed = unpinned(removed, pin, args.good)
 write("spares_tie_removed.def", removed, "spare_g11_tielo_2 removed")
 
 # Part a revision pair by one site, in the layout and in the plan alike
@@ -93,7 +73,7 @@ wired = None
 for pin in (r"( u_config.u_revision.g_bit\[2\].u_high L_HI )", r"( u_config.u_revision.g_bit\[2\].u_low L_LO )"):
     if good.find(f" {pin} ", good.index("\nNETS ")) < 0:
         continue
-    begin, end = net_with(good, pin)
+    begin, end = net_with(good, pin, args.good)
     if len(re.findall(r"\( \S+ \S+ \)", good[begin:end].split("+")[0])) > 1:
         wired = begin, end
 if wired is None:

@@ -2,9 +2,11 @@
 """Bad copies of a metal-only change's spare wiring"""
 
 import argparse
-import os
+import functools
 import re
 import sys
+
+from def_edit import moved, net_with, write
 
 parser = argparse.ArgumentParser(description="Write bad copies of the DEF of a metal-only change, one fault each, "
                                              "and of its connection list.")
@@ -15,37 +17,13 @@ args = parser.parse_args()
 
 good = open(args.good).read()
 connections = open(args.connections).read()
+write = functools.partial(write, args.folder)
 nets_at = good.index("\nNETS ")
 
 
-def net_with(text, pin):
-    """Start and end of the net statement that holds the pin."""
-    at = text.find(f" {pin} ", nets_at)
-    if at < 0:
-        sys.exit(f"bad input: no net holds {pin} in {args.good}")
-    begin = text.rindex("\n    - ", nets_at, at) + 1
-    return begin, text.index(";", at) + 1
-
-
 def net_name(text, pin):
-    begin, _ = net_with(text, pin)
+    begin, _ = net_with(text, pin, args.good)
     return text[begin:].split()[1]
-
-
-def moved(text, pin, net):
-    """Take the pin off its net and put it on another."""
-    begin, end = net_with(text, pin)
-    text = text[:begin] + text[begin:end].replace(pin + " ", "", 1) + text[end:]
-    head = re.compile(r"^    - " + re.escape(net) + " ", re.M).search(text, nets_at)
-    if not head:
-        sys.exit(f"bad input: no net {net} in {args.good}")
-    return text[:head.end()] + pin + " " + text[head.end():]
-
-
-def write(name, text, fault):
-    path = os.path.join(args.folder, name)
-    open(path, "w").write(text)
-    print(f"bad input: {fault} in {path}")
 
 
 # Move an input of an unlisted spare gate to a design net that neither the
@@ -61,20 +39,20 @@ for match in re.finditer(r"^    - (_\d+_) (.*)$", good[nets_at:], re.M):
         break
 if design_net is None:
     sys.exit(f"bad input: no design net to take a spare pin in {args.good}")
-write("spares_used_unlisted.def", moved(good, pin, design_net),
+write("spares_used_unlisted.def", moved(good, pin, design_net, args.good),
       f"spare_g20_nand2_1_0/A moved from {tie} to {design_net}")
 
 # Leave a listed gate input on its tie
 pin = "( spare_g28_nor2_1_1 A )"
 if not re.search(r"^\s*eco_connect spare_g28_nor2_1_1 A \S+", connections, re.M):
     sys.exit(f"bad input: {args.connections} does not list spare_g28_nor2_1_1/A")
-write("spares_used_tied.def", moved(good, pin, "spare_g28_low_1"), "spare_g28_nor2_1_1/A left on spare_g28_low_1")
+write("spares_used_tied.def", moved(good, pin, "spare_g28_low_1", args.good), "spare_g28_nor2_1_1/A left on spare_g28_low_1")
 
 # Leave the used register's reset on its tie-high
 pin = "( spare_g12_sdfrbpq_1_0 RESET_B )"
 if not re.search(r"^\s*eco_connect spare_g12_sdfrbpq_1_0 RESET_B \S+", connections, re.M):
     sys.exit(f"bad input: {args.connections} does not list spare_g12_sdfrbpq_1_0/RESET_B")
-write("spares_used_reset.def", moved(good, pin, "spare_g12_high"),
+write("spares_used_reset.def", moved(good, pin, "spare_g12_high", args.good),
       "spare_g12_sdfrbpq_1_0/RESET_B left on spare_g12_high")
 
 # Drop the net from one line of the list

@@ -4,7 +4,9 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -141,90 +143,43 @@ class ListError(Exception):
     pass
 
 
-def tcl_words(line):
-    """Words of one Tcl command line, each as its text and the literal text
-    ahead of its first substitution, or None where it has none."""
-    words = []
-    at = 0
-    while True:
-        while at < len(line) and line[at] in " \t":
-            at += 1
-        if at == len(line) or line[at] == ";" or (line[at] == "#" and not words):
-            return words
-        text = ""
-        prefix = None
-        if line[at] == "{":
-            close = line.find("}", at)
-            if close < 0 or "{" in line[at + 1:close]:
-                raise ListError("a braced word that this reader does not take")
-            text = line[at + 1:close]
-            at = close + 1
-        else:
-            quoted = line[at] == '"'
-            at += quoted
-            while True:
-                if at == len(line):
-                    if quoted:
-                        raise ListError("an open quote")
-                    break
-                char = line[at]
-                if quoted and char == '"':
-                    at += 1
-                    break
-                if not quoted and char in " \t;":
-                    break
-                if char == "\\":
-                    if at + 1 == len(line):
-                        raise ListError("a continued line")
-                    text += line[at + 1]
-                    at += 2
-                    continue
-                follows = line[at + 1:at + 2]
-                if prefix is None and (char == "[" or (char == "$" and re.match(r"[\w{:]", follows))):
-                    prefix = text
-                text += char
-                at += 1
-        if at < len(line) and line[at] not in " \t;":
-            raise ListError("text straight after a closing quote or brace")
-        words.append((text, prefix))
-
-
-def may_be_spare(text, prefix):
-    if prefix is None:
-        return text.startswith("spare_")
-    return prefix.startswith("spare_") or "spare_".startswith(prefix)
+# Run the list in Tcl itself, so that loops and substitutions give the pins
+# that the layout's patch step connects
+LIST_READER = """
+proc eco_connect {instance pin net} {
+  puts [join [list [dict get [info frame -1] line] $instance $pin $net] \\t]
+}
+if {[catch {source [lindex $argv 0]} message]} {
+  if {![regexp {\\(file "[^"]*" line (\\d+)\\)} $::errorInfo -> line]} { set line 0 }
+  puts stderr "$line $message"
+  exit 1
+}
+"""
 
 
 def read_connections(path):
-    """Pins that the eco_connect lines of an ECO's list put on new nets, on
-    spare cells alone, and the lines on other cells."""
+    """Pins that the eco_connect calls of an ECO's list put on nets, on spare
+    cells alone, and the calls on other cells."""
+    if not os.path.exists(path):
+        raise ListError(f"{path} does not exist")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as reader:
+        reader.write(LIST_READER)
+        reader.flush()
+        result = subprocess.run(["tclsh", reader.name, path], capture_output=True, text=True)
+    if result.returncode != 0:
+        number, _, message = result.stderr.strip().partition(" ")
+        raise ListError(f"{path} line {number} cannot be read: {message or result.stderr.strip()}")
     connections = {}
     others = []
-    for number, line in enumerate(open(path), 1):
-        if not re.search(r"\beco_connect\b", line):
-            continue
-        where = f"{path} line {number}"
-        try:
-            words = tcl_words(line.strip())
-        except ListError as error:
-            raise ListError(f"{where} cannot be read: {error}")
-        if not words:
-            continue
-        if words[0] != ("eco_connect", None):
-            raise ListError(f"{where} cannot be read: eco_connect is not its command")
-        if len(words) != 4:
-            raise ListError(f"{where} cannot be read: eco_connect takes an instance, a pin and a net, not "
-                            f"{len(words) - 1} words")
-        (instance, instance_prefix), (pin, pin_prefix), (net, net_prefix) = words[1:]
-        if not may_be_spare(instance, instance_prefix):
+    for line in result.stdout.splitlines():
+        number, instance, pin, net = line.split("\t")
+        if not instance.startswith("spare_"):
             others.append((number, instance))
             continue
-        if instance_prefix is not None or pin_prefix is not None or net_prefix is not None:
-            raise ListError(f"{where} cannot be read: {instance} {pin} {net} holds a Tcl substitution")
         earlier = connections.get((instance, pin))
         if earlier and earlier[0] != net:
-            raise ListError(f"{where} cannot be read: {instance}/{pin} goes to {net} here and to {earlier[0]} on "
-                            f"line {earlier[1]}")
+            raise ListError(f"{path} line {number} cannot be read: {instance}/{pin} goes to {net} here and to "
+                            f"{earlier[0]} on line {earlier[1]}")
         connections[(instance, pin)] = (net, number)
     return {key: net for key, (net, _) in connections.items()}, others
 
@@ -618,8 +573,7 @@ def main():
             print(f"spares: FAIL {args.used} connects no spare cell")
             return 1
 
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
-    lefs = [os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, netlist.SRAM + ".lef")]
+    lefs = netlist.CELL_LEFS
     try:
         config = read_config(args.config)
         max_distance = float(config["SPARE_MAX_DISTANCE"][0])
@@ -633,7 +587,7 @@ def main():
         print(f"spares: reading {args.final}", flush=True)
         final = Layout(args.final)
         final_text = open(args.final).read()
-        vias = via_layers([os.path.join(platform, "sg13g2_tech.lef")], final_text)
+        vias = via_layers([os.path.join(netlist.PLATFORM_LEF, "sg13g2_tech.lef")], final_text)
     except (OSError, AttributeError, KeyError, IndexError, ValueError) as error:
         print(f"spares: FAIL, cannot read the settings or layouts: {error!r}")
         return 1

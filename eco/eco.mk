@@ -295,7 +295,7 @@ eco-release:
 # proof that answers the one that survives
 eco-mutants: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk row-clipped-mutants \
-	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
+	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench MUTANT_JOBS=12
 	$(MAKE) --no-print-directory east-proof PROOFS_DIR=$(ECO_BUILD)/proofs
 
 # The masks that the change altered: its GDS against the release's,

@@ -29,13 +29,15 @@ include tests/proofs/proofs.mk
 include scripts/density.mk
 include eco/eco.mk
 
-# Continuous integration: the bench, the clip flag's mutants, then the flow
+# Continuous integration: the model and its cases, the bench at both lane
+# counts with its bad cases, sign-off's CI groups, the mutants of the clip
+# flag and of STATUS.ROW_CLIPPED with the east port's proof, then the flow
 # through global placement with its checks, the equivalence proof,
-# sign-off's early checks, the metal ECO's splice and revision checks, and
-# release 1.4's change in its patched copy: its bench and its mutants.
-# Every step runs, and the last line counts the passed and failed ones.
-CI_STEPS := model-test bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants ci-flow equivalence early \
-  check-floorplan check-pins-placed eco-splice-selftest eco-revision-selftest eco-bench eco-mutants
+# sign-off's early checks, the metal ECO's splice check and the ECO
+# targets' stop on these sources. Every step runs, and the last line counts
+# the passed and failed ones.
+CI_STEPS := model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
+  ci-flow equivalence early check-floorplan check-pins-placed eco-splice-selftest eco-guard-selftest
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -40,7 +40,8 @@
       "+test=reset +seed=2",
       "+test=reset +seed=3",
       "+test=clipping",
-      "+test=clip_reset"
+      "+test=clip_reset",
+      "+test=row_clipped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,21 +8,56 @@ ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 # The change: its patch to the sources, and its kind (metal or functional).
 # A metal change lists its new connections on the start's cells, the
 # spare registers that it puts to use under the reference's names, and the
-# points whose timing the patch step estimates.
-ECO_PATCH ?= eco/row_clipped.patch
+# points whose timing the patch step estimates. Release 1.4's change is in
+# the sources now, and no change is named.
+ECO_PATCH ?=
 ECO_KIND ?= metal
-ECO_CONNECTIONS ?= eco/row_clipped.tcl
-ECO_REGISTERS ?= spare_g12_sdfrbpq_1_0=u_config.row_clipped_sticky$$_DFF_PP0_
-ECO_ESTIMATE ?= spare_g12_sdfrbpq_1_0/D u_config.g_entry*.entry?5?$$_SDFF_PP0_/D tp_valid tp_kind tp_tag[4]
+ECO_CONNECTIONS ?=
+ECO_REGISTERS ?=
+ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
 # final DEF's SHA-256 (run 27)
 RELEASE := 1.3
 RELEASE_DEF_SHA ?= 6f8249ae8b89
 
+# Only release 1.3's sources rebuild that layout: the first 12 digits of the
+# SHA-256 of design.json's RTL files, in its order, at commits b1e283c and
+# 11c9c98. These sources hold release 1.4's function and another REVISION,
+# so every target that needs the start stops here, before any layout step,
+# and names the commit that builds it.
+RELEASE_RTL_SHA := 27c0baeb060d
+ECO_NEEDS_START := eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout \
+  eco-signoff eco-signoff-ci eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest \
+  eco-mutants eco-masks eco-metal-picture eco-metal-release
+ifneq ($(filter $(ECO_NEEDS_START) $(ECO_BUILD)/%,$(MAKECMDGOALS)),)
+SOURCES_RTL_SHA := $(shell cat $(RTL_FILES) | sha256sum | cut -c1-12)
+ifneq ($(SOURCES_RTL_SHA),$(RELEASE_RTL_SHA))
+$(error eco: the sources are not release $(RELEASE)'s (RTL SHA-256 $(SOURCES_RTL_SHA), release $(RELEASE)'s \
+$(RELEASE_RTL_SHA)), so they cannot rebuild the layout that an ECO starts from. Release 1.4 builds at commit \
+11c9c98: git worktree add ../tsp-1.4 11c9c98, then make eco-metal-release SIGNOFF_ARGS="-j 10" in ../tsp-1.4. \
+Release 1.2 builds at commit 0734145 with make eco-release. An ECO of these sources starts from their own base \
+layout, once it is signed off)
+endif
+endif
+
+# The stop must hold on these sources, naming the commit, and must let an
+# ECO through where the sources are release 1.3's (here, by naming their own
+# SHA-256 as the release's)
+eco-guard-selftest:
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory -n eco-start > build/eco_guard.log 2>&1; then \
+	  echo "eco: eco-start was not stopped on these sources"; exit 1; fi
+	@grep -q "git worktree add ../tsp-1.4 11c9c98" build/eco_guard.log \
+	  || (cat build/eco_guard.log; echo "eco: eco-start stopped without naming the commit"; exit 1)
+	@echo "eco: eco-start stops on these sources and names commit 11c9c98"
+	@$(MAKE) --no-print-directory -n eco-start RELEASE_RTL_SHA=$$(cat $(RTL_FILES) | sha256sum | cut -c1-12) \
+	  > build/eco_guard_control.log 2>&1 || (tail -3 build/eco_guard_control.log; echo "eco: the control was stopped"; exit 1)
+	@echo "eco: with the sources' own SHA-256 as the release's, eco-start goes on"
+
 # ID.REVISION values that signed-off layouts after the release have read:
-# the metal-only dry run (run 28)
-REVISIONS_USED := 0x14
+# the metal-only dry run (run 28) and release 1.4
+REVISIONS_USED := 0x14,0x15
 
 ifeq ($(ECO_KIND),metal)
 ECO_LAST := 9_metal
@@ -41,7 +76,7 @@ ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIS
   ECO_ESTIMATE='$(ECO_ESTIMATE)'
 
 .PHONY: eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
-  eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest eco-splice-selftest eco-revision-selftest \
+  eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest eco-splice-selftest eco-guard-selftest \
   eco-mutants eco-masks eco-metal-picture eco-metal-release
 
 # Patched copy of the sources and its design file. The release's own
@@ -215,18 +250,6 @@ eco-metal-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH) eco-splice-selftest
 	@grep -qE "changed points: [1-9]" $(METAL_CHECK)/unpatched.txt || \
 	  (echo "eco: the control found no change on the unpatched start"; exit 1)
 
-# A change must take the next unused REVISION: the release's own package,
-# and a copy that takes a value already used, must be refused
-eco-revision-selftest:
-	@if $(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change rtl/tsp_pkg.sv \
-	  --used '$(REVISIONS_USED)'; then echo "eco: an unchanged REVISION passed"; exit 1; fi
-	@echo "eco: an unchanged REVISION was refused"
-	@mkdir -p $(ECO_BUILD)/revision_selftest
-	sed "s/REVISION = 8'h13;/REVISION = 8'h14;/" rtl/tsp_pkg.sv > $(ECO_BUILD)/revision_selftest/tsp_pkg.sv
-	@if $(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change $(ECO_BUILD)/revision_selftest/tsp_pkg.sv \
-	  --used '$(REVISIONS_USED)'; then echo "eco: a used REVISION passed"; exit 1; fi
-	@echo "eco: a used REVISION was refused"
-
 eco-splice-selftest:
 	$(PYTHON) tests/checks/def_splice_bad.py --folder $(METAL_CHECK)/splice_bad
 
@@ -319,7 +342,6 @@ eco-metal-picture: $(ECO_BUILD)/final.def
 # the kit's density deck and its extra DRC rules, which the release bars
 # leave out at this size and which run beside the rest
 eco-metal-release:
-	$(MAKE) --no-print-directory eco-revision-selftest
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory eco-start-selftest

@@ -25,8 +25,13 @@ OP_END = 15
 FLAG_ROW = 1
 FLAG_MEASURE_FIRST = 2
 FLAG_MEASURE_LAST = 4
+FLAG_AT_WORD = 8
+FLAG_MEETS_CLIP = 16
 
 READBACK_LANES = 1
+
+# First cycle after a row's last beat in which afe_ready is high, at 8 and 4 lanes
+READY_AFTER_ROW = {8: 5, 4: 6}
 
 SINE = [round(2047 * math.sin(2 * math.pi * j / 1024)) for j in range(1024)]
 
@@ -119,6 +124,11 @@ class Case:
         self.in_segment = False
         self.counts = {"bursts": 0, "beats": 0, "packets": 0, "resets": 0}
 
+        # Cycles since the latest row's last beat at each lane count, where known
+        self.clock = None
+        self.requests = 0
+        self.last_tags = None
+
     # Stimulus entries
 
     def emit(self, op, param=0, flags=0, cfg=0, data=0):
@@ -126,16 +136,67 @@ class Case:
             raise ValueError("parameter does not fit 20 bits")
         self.entries.append((op, param, flags, cfg, data))
 
-    def transfer(self, cfg, data, gap=0, flags=0):
-        rows, readbacks = self.model.accept(cfg, data)
+    def advance(self, cfg, data, gap, at_word):
+        """Count the transfer's cycle from the latest row's last beat, at 8 and
+        at 4 lanes, while it is known. The bench takes a transfer at row word k
+        exactly k cycles after the row's word 0 is on the east port. A later
+        packet is taken after its gap, or once afe_ready rises after the last
+        beat. The request queue cannot hold it back while fewer than 4 requests
+        have come since the burst start, because the burst lasts at least 256
+        cycles and empties the queue of older ones."""
+        if at_word is not None:
+            if self.last_tags is None:
+                raise ValueError("a transfer at a row word needs a row before it")
+            clock = {lanes: latency + at_word for lanes, latency in m.ROW_LATENCY.items()}
+            if self.clock is not None and clock[8] <= self.clock[8]:
+                raise ValueError(f"a transfer at row word {at_word} comes too late")
+            self.clock = clock
+        elif self.clock is not None and cfg and self.requests < 4:
+            self.clock = {lanes: max(cycle + gap + 1, READY_AFTER_ROW[lanes])
+                          for lanes, cycle in self.clock.items()}
+        else:
+            self.clock = None
+        opcode = data >> 92 if cfg else 0
+        if opcode in (m.OP_REGISTER_READ, m.OP_MEMORY_WRITE, m.OP_MEMORY_READ):
+            self.requests += 1
+
+        # The same case runs at 4 and 8 lanes, so a STATUS access must see the
+        # same clipped words at both
+        if opcode in (m.OP_REGISTER_WRITE, m.OP_REGISTER_READ) \
+                and ((data >> 80) & 0xFF) == m.REG_STATUS and self.clock is not None:
+            for word in self.model.clipped_cycles:
+                seen = {lanes: latency + word - self.model.latency <= self.clock[lanes]
+                        for lanes, latency in m.ROW_LATENCY.items()}
+                if len(set(seen.values())) > 1:
+                    raise ValueError("a STATUS access meets a clipped word in different cycles "
+                                     "at 4 and 8 lanes")
+        cycle = None if self.clock is None else self.clock[8]
+        if opcode == m.OP_BURST_START and (data & 0x3F) < m.ROWS:
+            self.clock = None
+            self.requests = 0
+        return cycle
+
+    def transfer(self, cfg, data, gap=0, flags=0, at_word=None):
+        cycle = self.advance(cfg, data, gap, at_word)
+        rows, readbacks = self.model.accept(cfg, data, cycle)
         if rows:
             flags |= FLAG_ROW
             for row in rows:
                 self.row_words += list(zip(row.tags, row.words))
+            self.clock = dict.fromkeys(m.ROW_LATENCY, 0)
+            self.last_tags = rows[-1].tags
         for readback in readbacks:
             self.readbacks.append((READBACK_LANES if readback.lanes else 0, readback.tag,
                                    readback.data))
-        self.emit(OP_TRANSFER, gap, flags, cfg, data)
+        if flags & FLAG_MEETS_CLIP:
+            if at_word is None or not 0 <= at_word + 1 < m.ROW_WORDS \
+                    or not self.last_tags[at_word + 1] & 0x10:
+                raise ValueError("a transfer marked to meet a clipped word is not followed by one")
+        param = gap
+        if at_word is not None:
+            flags |= FLAG_AT_WORD
+            param = at_word & 0xFFFFF
+        self.emit(OP_TRANSFER, param, flags, cfg, data)
         self.estimate += 2 * (gap + 1) + (10 if rows else 0)
         if cfg:
             self.counts["packets"] += 1
@@ -155,12 +216,12 @@ class Case:
 
     # Packets
 
-    def write_register(self, address, value, gap=0):
-        self.transfer(1, m.register_write(address, value, self.filler()), gap)
+    def write_register(self, address, value, gap=0, at_word=None, flags=0):
+        self.transfer(1, m.register_write(address, value, self.filler()), gap, flags, at_word)
 
-    def read_register(self, address, gap=0, tag=None):
+    def read_register(self, address, gap=0, tag=None, at_word=None):
         tag = self.tag() if tag is None else tag
-        self.transfer(1, m.register_read(address, tag, self.filler()), gap)
+        self.transfer(1, m.register_read(address, tag, self.filler()), gap, at_word=at_word)
 
     def write_memory(self, memory, address, word, gap=0):
         self.transfer(1, m.memory_write(memory, address, word, self.filler()), gap)
@@ -207,6 +268,7 @@ class Case:
         self.emit(OP_DRAIN, idle)
         self.estimate += 4 * 80 + idle
         self.model.settle()
+        self.clock = None
 
     def reset(self, length=2):
         if self.in_segment:
@@ -218,6 +280,7 @@ class Case:
         self.model.reset(quiet=True)
 
     def arm(self, earliest, latest):
+        self.clock = None
         self.emit(OP_ARM, 0, 0, 0, earliest | (latest << 20))
         self.estimate += latest + 8
         self.in_segment = True
@@ -227,6 +290,7 @@ class Case:
         self.emit(OP_MARK)
         self.in_segment = False
         self.model.reset(quiet=False)
+        self.clock = None
 
     def scan(self, cycles, packets):
         """Offer packets in test mode; the bench then resets, so none may take effect."""
@@ -244,6 +308,7 @@ class Case:
             if rows or readbacks:
                 raise ValueError("repeated beats must be dropped")
         self.emit(OP_REPEAT, count, 0, 0, beat)
+        self.clock = None
         self.estimate += 2 * count
         self.counts["beats"] += count
 
@@ -1108,6 +1173,155 @@ def bad_clip_reset():
     return case
 
 
+def status_clipped(name, seed):
+    """STATUS.ROW_CLIPPED against the words of a row on the east port. A
+    transfer at word k is taken k cycles after the row's word 0 is on the
+    port, which is the same at 4 and 8 lanes."""
+    case = Case(name, seed)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x2000, 0
+    codes = [rng.between(120, 136) for _ in range(m.VALUES)]
+    row = 19
+    top, bottom = 32767, -32768
+    case.status_reads = []
+
+    def setup():
+        case.write_register(m.REG_BURST_LENGTH, 64)
+        case.write_register(m.REG_NCO_START, start)
+        case.write_register(m.REG_NCO_STEP, step)
+        case.write_codes(codes)
+        case.write_register(m.REG_CONTROL, 0)
+
+    def words(clipped_words):
+        result = []
+        for w in range(m.ROW_WORDS):
+            word = [rng.choice([top, bottom, rng.between(-30000, 30000)]) for _ in range(4)]
+            if w in clipped_words:
+                word[rng.below(4)] = rng.choice([32768 + rng.below(64), -32769 - rng.below(64)])
+            result.append(word)
+        return result
+
+    def send(clipped_words, averaged=False, gap=0, inserts=None):
+        instants = aim_row(case, row, words(clipped_words), averaged, start, step, codes)
+        case.drain(0)
+        case.burst(row, instants, gap=gap, inserts=inserts)
+
+    def status(at_word=None, tag=None):
+        case.read_register(m.REG_STATUS, tag=tag, at_word=at_word)
+        case.status_reads.append(len(case.readbacks) - 1)
+
+    def clear(value=m.ROW_CLIPPED, at_word=None, flags=0):
+        case.write_register(m.REG_STATUS, value, at_word=at_word, flags=flags)
+
+    # Clear after reset, and left clear by clean rows, plain and averaged, and
+    # by readback words with tag bit 4
+    setup()
+    status(tag=0x010)
+    send(())
+    status(at_word=-1, tag=0x010)
+    status(at_word=8, tag=0xFF0)
+    case.write_register(m.REG_CONTROL, 1)
+    send((), averaged=True)
+    status(at_word=8, tag=0x7D0)
+    case.write_register(m.REG_CONTROL, 0)
+    case.drain(0)
+    status()
+
+    # Set by a clipped word from its own cycle on
+    send({3})
+    status(at_word=2)
+    status(at_word=3)
+    case.drain(0)
+    status()
+
+    # Kept by writes of 0 to the bit and by writes of other registers, cleared
+    # by a write of 1
+    for value in (0, 0xFFFFFFDF, m.BURST_OPEN):
+        clear(value)
+        status()
+    case.write_register(m.REG_ID, 0xFFFFFFFF)
+    case.write_register(m.REG_CONTROL, 0xFFFFFFFE)
+    status()
+    clear()
+    status()
+    clear(0)
+    status()
+
+    # A write clears the word on the port in its own cycle. A write in the
+    # cycle before a clipped word meets it at the same edge, and the word wins.
+    send({2, 5})
+    clear(at_word=2)
+    status(at_word=3)
+    clear(at_word=4, flags=FLAG_MEETS_CLIP)
+    status(at_word=5)
+    case.drain(0)
+    status()
+    send({0})
+    clear(at_word=-1, flags=FLAG_MEETS_CLIP)
+    status(at_word=0)
+    case.drain(0)
+    status()
+
+    # With the other sticky bits, and BURST_OPEN beside them
+    clear(0xFFFFFFFF)
+    status()
+    case.start(row)
+    case.beats(random_instants(rng, 2, 500), count=5)
+    inserts = {40: [lambda: case.write_register(m.REG_BURST_LENGTH, 63),
+                    lambda: case.start(60),
+                    lambda: case.transfer(1, m.raw_packet(9, rng.bits(92)))],
+               41: [status]}
+    send({6}, inserts=inserts)
+    case.drain(0)
+    status()
+    clear()
+    status()
+    send({1, 4})
+    case.drain(0)
+    status()
+    clear(0xF)
+    status()
+    clear()
+    status()
+
+    # Reset after a clipped row, and in clipping rows after their first words
+    # (positions as in reset_in_row)
+    send({7})
+    case.reset(2)
+    status()
+    last = 4 * 64 - 1
+    for position in (50, 53):
+        setup()
+        send(range(m.ROW_WORDS), gap=lambda index: 2 if index == last else 0,
+             inserts={last: [lambda position=position: case.arm(position, position)]})
+        case.mark()
+        status()
+
+    # Set again after the reset
+    setup()
+    send({7})
+    status(at_word=6)
+    status(at_word=7)
+    case.drain()
+    return case
+
+
+def row_clipped():
+    return status_clipped("row_clipped", 11)
+
+
+def bad_row_clipped():
+    """The first STATUS read after a clipped word expected with ROW_CLIPPED clear,
+    so the bench must fail."""
+    case = status_clipped("bad_row_clipped", 11)
+    index = next(index for index in case.status_reads
+                 if case.readbacks[index][2] & m.ROW_CLIPPED)
+    flags, tag, data = case.readbacks[index]
+    case.readbacks[index] = (flags, tag, data & ~m.ROW_CLIPPED)
+    return case
+
+
 def bad_expect():
     """A short run whose expected results are wrong on purpose, so the bench must fail."""
     case = Case("bad_expect", 8)
@@ -1147,7 +1361,7 @@ def main():
 
 
 RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, clip_reset,
-        bad_expect, bad_clip_reset]
+        row_clipped, bad_expect, bad_clip_reset, bad_row_clipped]
 
 if __name__ == "__main__":
     main()

@@ -218,6 +218,148 @@ class ClipFlag(unittest.TestCase):
         self.check_flags(words, [1, 0, 1, 0, 0, 1, 0, 1])
 
 
+class RowClipped(unittest.TestCase):
+
+    # Cycles count from the row's last beat, so word w is on the east port in
+    # cycle 45 + w at 8 lanes and 46 + w at 4 lanes
+    SET = m.ROW_CLIPPED
+
+    def send_row(self, model, clipped_words, row=5):
+        """A row whose words in clipped_words have one channel past a limit, and
+        whose other channels lie on the limits."""
+        targets = []
+        for w in range(m.ROW_WORDS):
+            word = [32767, -32768, 32767, -32768]
+            if w in clipped_words:
+                word[w % 4] = 32768 if word[w % 4] > 0 else -32769
+            targets += word
+        samples = [1000 if target > 0 else -1000 for target in targets]
+        preview = m.compute_row(row, [samples] * 64, 0, 0, [0] * 33, [0] * 8, None, False)
+        baseline = [y - target for y, target in zip(preview.y, targets)]
+        self.assertTrue(all(-32768 <= b <= 32767 for b in baseline), "target out of reach")
+        for w in range(m.ROW_WORDS):
+            word = m.pack16(baseline[4 * w:4 * w + 4])
+            model.accept(1, m.memory_write(m.BASELINE, 8 * row + w, word))
+        result = constant_burst(model, row, samples)[0]
+        flags = [w for w, tag in enumerate(result.tags) if tag & 0x10]
+        self.assertEqual(flags, sorted(clipped_words))
+        return result
+
+    def read(self, model, cycle=None):
+        model.accept(1, m.register_read(m.REG_STATUS, 0x10), cycle)
+        return model.readbacks[-1].data
+
+    def write(self, model, value, cycle=None):
+        model.accept(1, m.register_write(m.REG_STATUS, value), cycle)
+
+    def test_set_in_the_cycle_of_the_clipped_word(self):
+        for lanes, latency in ((8, 45), (4, 46)):
+            model = m.TspModel(lanes)
+            self.send_row(model, {3})
+            self.assertEqual(self.read(model, latency + 2), 0, f"{lanes} lanes")
+            self.assertEqual(self.read(model, latency + 3), self.SET, f"{lanes} lanes")
+            model.settle()
+            self.assertEqual(self.read(model), self.SET)
+
+    def test_clean_row_leaves_it_clear(self):
+        model = m.TspModel()
+        self.send_row(model, set())
+        self.assertEqual(self.read(model, 45 + 8), 0)
+        model.settle()
+        self.assertEqual(self.read(model), 0)
+
+    def test_every_clipped_word_sets_it(self):
+        model = m.TspModel()
+        self.send_row(model, {0, 7})
+        self.assertEqual(self.read(model, 45), self.SET)
+        self.write(model, self.SET, 46)
+        self.assertEqual(self.read(model, 51), 0)
+        self.assertEqual(self.read(model, 52), self.SET)
+
+    def test_write_one_clears_and_zero_keeps(self):
+        model = m.TspModel()
+        self.send_row(model, {6})
+        model.settle()
+        for value in (0, 0xFFFFFFDF, m.BURST_OPEN):
+            self.write(model, value)
+            self.assertEqual(self.read(model), self.SET, f"write {value:#x}")
+        self.write(model, self.SET)
+        self.assertEqual(self.read(model), 0)
+        self.write(model, 0)
+        self.assertEqual(self.read(model), 0)
+        self.send_row(model, {6})
+        model.settle()
+        self.write(model, 0xFFFFFFFF)
+        self.assertEqual(self.read(model), 0)
+
+    def test_write_clears_the_words_up_to_its_cycle(self):
+        # The word on the port in the write's own cycle is cleared with the older ones
+        model = m.TspModel()
+        self.send_row(model, {2, 5})
+        self.write(model, self.SET, 45 + 2)
+        self.assertEqual(self.read(model, 45 + 3), 0)
+
+    def test_set_and_clear_at_the_same_edge(self):
+        # The write accepted in cycle e - 1 takes effect at the edge that ends
+        # cycle e, where the clipped word in cycle e sets the bit
+        for lanes, latency in ((8, 45), (4, 46)):
+            model = m.TspModel(lanes)
+            self.send_row(model, {2, 5})
+            self.write(model, self.SET, latency + 4)
+            self.assertEqual(self.read(model, latency + 5), self.SET, f"{lanes} lanes")
+            model.settle()
+            self.assertEqual(self.read(model), self.SET)
+
+    def test_reset_clears_it(self):
+        model = m.TspModel()
+        self.send_row(model, {1})
+        model.settle()
+        self.assertEqual(self.read(model), self.SET)
+        model.reset(quiet=True)
+        self.assertEqual(self.read(model), 0)
+
+    def test_reset_in_a_clipping_row(self):
+        # The words after the reset are never sent
+        model = m.TspModel()
+        self.send_row(model, set(range(8)))
+        self.assertEqual(self.read(model, 47), self.SET)
+        model.reset()
+        self.assertEqual(self.read(model), 0)
+        model.settle()
+        self.assertEqual(self.read(model), 0)
+
+    def test_with_the_other_sticky_bits(self):
+        model = m.TspModel()
+        model.accept(1, m.register_write(m.REG_BURST_LENGTH, 63))
+        model.accept(1, m.burst_start(60))
+        model.accept(1, m.raw_packet(9))
+        self.send_row(model, {4})
+        model.settle()
+        every = m.LENGTH_REJECTED | m.ROW_REJECTED | m.BAD_PACKET | self.SET
+        self.assertEqual(self.read(model), every)
+        model.accept(1, m.burst_start(5))
+        self.assertEqual(self.read(model), every | m.BURST_OPEN)
+        self.write(model, self.SET | m.BURST_OPEN)
+        self.assertEqual(self.read(model), every & ~self.SET | m.BURST_OPEN)
+        self.write(model, 0xF)
+        self.assertEqual(self.read(model), m.BURST_OPEN)
+
+    def test_next_row_passes_the_last_rows_words(self):
+        model = m.TspModel()
+        self.send_row(model, {7})
+        self.send_row(model, set())
+        self.assertEqual(self.read(model, 10), self.SET)
+
+    def test_access_while_words_are_due_needs_its_cycle(self):
+        model = m.TspModel()
+        self.send_row(model, {0})
+        with self.assertRaises(m.UnknownTiming):
+            self.read(model)
+        with self.assertRaises(m.UnknownTiming):
+            self.write(model, self.SET)
+        self.assertEqual(model.read_register(m.REG_ID), m.ID_VALUE)
+
+
 class Framing(unittest.TestCase):
 
     def test_beats_outside_a_burst(self):
@@ -280,7 +422,7 @@ class Framing(unittest.TestCase):
         for address, tag in ((0, 1), (1, 2), (2, 3), (5, 4), (0x60, 5), (0x3F, 6)):
             model.accept(1, m.register_read(address, tag, ONES))
         data = [(r.tag, r.data, r.lanes) for r in model.readbacks]
-        self.assertEqual(data, [(1, 0x54535013, False), (2, 4, True), (3, 0, False),
+        self.assertEqual(data, [(1, 0x54535015, False), (2, 4, True), (3, 0, False),
                                 (4, 0x1234, False), (5, 0x3FF, False), (6, 0, False)])
         self.assertEqual(model.status, m.BAD_PACKET)
         for opcode in (0, 6, 15):
@@ -290,11 +432,11 @@ class Framing(unittest.TestCase):
 
     def test_revision_field(self):
         model = m.TspModel()
-        self.assertEqual(m.REVISION, 0x13)
-        self.assertEqual(model.read_register(m.REG_ID), 0x54535013)
-        for value in (0x54535014, 0x000000FF, 0xFFFFFFFF, 0):
+        self.assertEqual(m.REVISION, 0x15)
+        self.assertEqual(model.read_register(m.REG_ID), 0x54535015)
+        for value in (0x54535013, 0x54535014, 0x000000FF, 0xFFFFFFFF, 0):
             model.accept(1, m.register_write(m.REG_ID, value, ONES))
-            self.assertEqual(model.read_register(m.REG_ID), 0x54535013)
+            self.assertEqual(model.read_register(m.REG_ID), 0x54535015)
         self.assertEqual(model.status, 0)
 
     def test_unused_packet_bits_are_ignored(self):

@@ -40,7 +40,7 @@ REG_DROPPED_BEATS = 0x07
 REG_PHASE_CODE = 0x40
 
 # Revision field of ID, stepped by every metal-only ECO
-REVISION = 0x13
+REVISION = 0x15
 ID_VALUE = 0x54535000 | REVISION
 
 LENGTH_REJECTED = 1 << 0
@@ -48,6 +48,11 @@ BURST_ABANDONED = 1 << 1
 ROW_REJECTED = 1 << 2
 BAD_PACKET = 1 << 3
 BURST_OPEN = 1 << 4
+ROW_CLIPPED = 1 << 5
+STATUS_CLEARED = LENGTH_REJECTED | BURST_ABANDONED | ROW_REJECTED | BAD_PACKET | ROW_CLIPPED
+
+# Cycles from a row's last beat to its word 0 on the east port
+ROW_LATENCY = {8: 45, 4: 46}
 
 MASK64 = (1 << 64) - 1
 MASK96 = (1 << 96) - 1
@@ -56,6 +61,10 @@ Readback = namedtuple("Readback", "tag data lanes")
 
 
 class UnknownMemory(Exception):
+    pass
+
+
+class UnknownTiming(Exception):
     pass
 
 
@@ -304,6 +313,7 @@ class TspModel:
 
     def __init__(self, lanes=8):
         self.lanes = lanes
+        self.latency = ROW_LATENCY[lanes]
         self.stats = Counter()
         self.memories = [[None] * MEMORY_DEPTH for _ in range(4)]
         self.rows = []
@@ -331,6 +341,7 @@ class TspModel:
         self.nco_start = 0
         self.nco_step = 0
         self.status = 0
+        self.clipped_cycles = []
         self.dropped_beats = 0
         self.phase_codes = [0] * VALUES
         self.image_valid = [False] * ROWS
@@ -339,13 +350,30 @@ class TspModel:
     def settle(self):
         """Mark rows and confirmed memory writes as done (the testbench drained)."""
         self.unsettled = set()
+        self._pass_clipped_words(None)
 
     def _confirm(self):
         self.unconfirmed = set()
 
     # Registers
 
-    def read_register(self, address):
+    def _pass_clipped_words(self, cycle):
+        """Set ROW_CLIPPED for the latest row's clipped words that are on the east
+        port in or before the cycle, counted from the row's last beat. None passes
+        every word, which only a drain or the next row's last beat may do."""
+        due = [word for word in self.clipped_cycles if cycle is not None and word > cycle]
+        if len(due) < len(self.clipped_cycles):
+            self.status |= ROW_CLIPPED
+        self.clipped_cycles = due
+
+    def _status_access(self, cycle):
+        if self.clipped_cycles and cycle is None:
+            raise UnknownTiming("a STATUS access while clipped row words are due on the east "
+                                "port needs its cycle")
+        if cycle is not None:
+            self._pass_clipped_words(cycle)
+
+    def read_register(self, address, cycle=None):
         if address == REG_ID:
             return ID_VALUE
         if address == REG_LANES:
@@ -359,6 +387,7 @@ class TspModel:
         if address == REG_NCO_STEP:
             return self.nco_step
         if address == REG_STATUS:
+            self._status_access(cycle)
             return self.status | (BURST_OPEN if self.burst is not None else 0)
         if address == REG_DROPPED_BEATS:
             return self.dropped_beats
@@ -367,7 +396,7 @@ class TspModel:
         self.status |= BAD_PACKET
         return 0
 
-    def write_register(self, address, value):
+    def write_register(self, address, value, cycle=None):
         if address in (REG_ID, REG_LANES):
             return
         if address == REG_CONTROL:
@@ -383,7 +412,9 @@ class TspModel:
         elif address == REG_NCO_STEP:
             self.nco_step = value & 0xFFFF
         elif address == REG_STATUS:
-            self.status &= ~(value & 0xF)
+            # A clipped word in the next cycle sets the bit again at the same edge
+            self._status_access(cycle)
+            self.status &= ~(value & STATUS_CLEARED)
         elif address == REG_DROPPED_BEATS:
             self.dropped_beats = 0
         elif REG_PHASE_CODE <= address < REG_PHASE_CODE + VALUES:
@@ -407,12 +438,14 @@ class TspModel:
 
     # Transfers
 
-    def accept(self, cfg, data):
-        """Take one accepted transfer and return the rows and readbacks it causes."""
+    def accept(self, cfg, data, cycle=None):
+        """Take one accepted transfer and return the rows and readbacks it causes.
+        cycle counts from the latest row's last beat. A STATUS access needs it
+        while that row's clipped words are due on the east port."""
         self.rows_out = []
         self.readbacks_out = []
         if cfg:
-            self._packet(data)
+            self._packet(data, cycle)
         else:
             self._beat(data)
         self.rows.extend(self.rows_out)
@@ -422,7 +455,7 @@ class TspModel:
     def _readback(self, tag, data, lanes=False):
         self.readbacks_out.append(Readback(tag, data, lanes))
 
-    def _packet(self, data):
+    def _packet(self, data, cycle=None):
         opcode = (data >> 92) & 0xF
         memory = (data >> 90) & 3
         address = (data >> 80) & 0x1FF
@@ -438,10 +471,10 @@ class TspModel:
                 "row": row, "length": self.burst_length, "start": self.nco_start,
                 "step": self.nco_step, "beats": [], "instants": []}
         elif opcode == OP_REGISTER_WRITE:
-            self.write_register(address & 0xFF, data & 0xFFFFFFFF)
+            self.write_register(address & 0xFF, data & 0xFFFFFFFF, cycle)
         elif opcode == OP_REGISTER_READ:
             register = address & 0xFF
-            self._readback(tag, self.read_register(register), register == REG_LANES)
+            self._readback(tag, self.read_register(register, cycle), register == REG_LANES)
         elif opcode == OP_MEMORY_WRITE:
             self.write_memory(memory, address, data & MASK64)
         elif opcode == OP_MEMORY_READ:
@@ -480,6 +513,11 @@ class TspModel:
         for w in range(ROW_WORDS):
             self.write_memory(IMAGE, 8 * row + w, result.words[w], by_row=True)
         self.image_valid[row] = True
+
+        # The last row's words left long before this last beat, as a burst takes
+        # at least 256 cycles
+        self._pass_clipped_words(None)
+        self.clipped_cycles = [self.latency + w for w, tag in enumerate(result.tags) if tag & 0x10]
         self.stats["rows"] += 1
         self.stats["rows_averaged"] += int(averaged)
         self.rows_out.append(result)

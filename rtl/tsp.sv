@@ -94,6 +94,9 @@ module tsp
   logic                                row_window;
   logic                                east_reserved;
 
+  // East port
+  logic                                row_clipped;
+
   // Memories
   logic                                config_load_i;
   logic                                config_load_q;
@@ -299,6 +302,7 @@ module tsp
     .burst_abandoned (burst_abandoned),
     .row_rejected    (row_rejected),
     .beat_dropped    (beat_dropped),
+    .row_clipped     (row_clipped),
     .average_enable  (average_enable),
     .burst_length    (burst_length),
     .nco_start_phase (nco_start_phase),
@@ -398,6 +402,10 @@ module tsp
     .write_data   (memory_din[MEM_IMAGE]),
     .read_data    (read_data[MEM_IMAGE])
   );
+
+  // A row word with its clip flag (tag bit 4) is on the east port: it sets
+  // STATUS.ROW_CLIPPED at the end of that cycle
+  assign row_clipped = tp_valid & ~tp_kind & tp_tag[4];
 
   tsp_tx_east u_tx_east (
     .clk            (clk_core),

@@ -22,6 +22,7 @@ module tsp_config
   input  logic                     burst_abandoned,
   input  logic                     row_rejected,
   input  logic                     beat_dropped,
+  input  logic                     row_clipped,
 
   // Register values
   output logic                     average_enable,
@@ -75,6 +76,7 @@ module tsp_config
   logic [REGISTER_WIDTH-1:0] register_value;
   logic [REVISION_WIDTH-1:0] revision;
   logic [3:0]                status_sticky;
+  logic                      row_clipped_sticky;
   logic [15:0]               dropped_beats;
   logic [3:0]                status_events;
 
@@ -156,6 +158,7 @@ module tsp_config
       average_enable <= 1'b0;
       burst_length <= BURST_LENGTH_RESET;
       status_sticky <= '0;
+      row_clipped_sticky <= 1'b0;
       dropped_beats <= '0;
     end else begin
       if (write_control) begin
@@ -168,6 +171,11 @@ module tsp_config
         status_sticky <= (status_sticky & ~register_data[3:0]) | status_events;
       end else begin
         status_sticky <= status_sticky | status_events;
+      end
+      if (write_status) begin
+        row_clipped_sticky <= (row_clipped_sticky & ~register_data[STATUS_ROW_CLIPPED]) | row_clipped;
+      end else begin
+        row_clipped_sticky <= row_clipped_sticky | row_clipped;
       end
       if (write_dropped) begin
         dropped_beats <= '0;
@@ -258,7 +266,7 @@ module tsp_config
         REG_BURST_LENGTH: register_value = REGISTER_WIDTH'(burst_length);
         REG_NCO_START: register_value = REGISTER_WIDTH'(nco_start_phase);
         REG_NCO_STEP: register_value = REGISTER_WIDTH'(nco_step);
-        REG_STATUS: register_value = REGISTER_WIDTH'({burst_open, status_sticky});
+        REG_STATUS: register_value = REGISTER_WIDTH'({row_clipped_sticky, burst_open, status_sticky});
         REG_DROPPED_BEATS: register_value = REGISTER_WIDTH'(dropped_beats);
         default: register_value = '0;
       endcase

@@ -78,7 +78,7 @@ package tsp_pkg;
   // metal-only ECO steps the revision (specification, Revision field).
   localparam logic [23:0] ID_BLOCK = 24'h54_5350;
   localparam int REVISION_WIDTH = 8;
-  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h13;
+  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h15;
   localparam logic [10:0] BURST_LENGTH_RESET = 11'd256;
   localparam int MIN_BURST = 64;
   localparam int MAX_BURST = 1024;
@@ -88,6 +88,7 @@ package tsp_pkg;
   localparam int STATUS_BURST_ABANDONED = 1;
   localparam int STATUS_ROW_REJECTED = 2;
   localparam int STATUS_BAD_PACKET = 3;
+  localparam int STATUS_ROW_CLIPPED = 5;
 
   // Request queue
   localparam int QUEUE_DEPTH = 4;

@@ -4,7 +4,7 @@ PYTHON ?= python3
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
 
-.PHONY: bench bench-lanes4 bench-selfcheck cases model-test clip-mutants
+.PHONY: bench bench-lanes4 bench-selfcheck cases model-test clip-mutants row-clipped-mutants
 
 bench:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) --latency 45 --lanes 8
@@ -15,10 +15,11 @@ bench-lanes4:
 		--define TSP_LANES=4 --latency 46 --lanes 4
 
 # The bad cases have wrong expected words, so the bench must fail on each: two
-# in bad_expect, and in bad_clip_reset tag bit 4 left set on the first row after a reset
+# in bad_expect, in bad_clip_reset tag bit 4 left set on the first row after a reset,
+# and in bad_row_clipped STATUS.ROW_CLIPPED clear after a clipped word
 bench-selfcheck:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) \
-		--runs +test=bad_expect +test=bad_clip_reset --expect-fail
+		--runs +test=bad_expect +test=bad_clip_reset +test=bad_row_clipped --expect-fail
 
 # Other checks keep their own bad inputs in tests/cases, so compare the bench's files only
 cases: model-test
@@ -39,3 +40,12 @@ model-test:
 clip-mutants:
 	$(PYTHON) tests/mutants/clip_mutants.py --lanes 8 --threads $(BENCH_THREADS) --folder $(BENCH_DIR)/clip_mutants8
 	$(PYTHON) tests/mutants/clip_mutants.py --lanes 4 --threads $(BENCH_THREADS) --folder $(BENCH_DIR)/clip_mutants4
+
+# Every mutant of STATUS.ROW_CLIPPED's RTL lines must fail the row_clipped or
+# clip_reset case, at 8 and at 4 lanes
+MUTANT_JOBS ?= 6
+row-clipped-mutants:
+	$(PYTHON) tests/mutants/row_clipped_mutants.py --lanes 8 --threads 1 --jobs $(MUTANT_JOBS) \
+		--folder $(BENCH_DIR)/row_clipped_mutants8
+	$(PYTHON) tests/mutants/row_clipped_mutants.py --lanes 4 --threads 1 --jobs $(MUTANT_JOBS) \
+		--folder $(BENCH_DIR)/row_clipped_mutants4

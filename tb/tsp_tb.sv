@@ -24,6 +24,8 @@ module tsp_tb;
   localparam int FLAG_ROW = 0;
   localparam int FLAG_MEASURE_FIRST = 1;
   localparam int FLAG_MEASURE_LAST = 2;
+  localparam int FLAG_AT_WORD = 3;
+  localparam int FLAG_MEETS_CLIP = 4;
 
   typedef enum int {
     FETCH,
@@ -119,6 +121,10 @@ module tsp_tb;
   bit armed = 0;
   longint reset_at = 0;
   longint ready_low_until = 0;
+  longint last_row_beat = 0;
+  bit timed = 0;
+  longint clip_meeting_at = 0;
+  int clip_meetings = 0;
 
   pending_row_t rows_pending[$];
   pending_readback_t readbacks_pending[$];
@@ -184,6 +190,8 @@ module tsp_tb;
     reads_accepted = 0;
     readbacks_seen = 0;
     measuring = 1'b0;
+    timed = 1'b0;
+    clip_meeting_at = 0;
     resets++;
     $display("progress: cycle %0d, reset for %0d cycles", cycle, length);
   endfunction
@@ -217,6 +225,8 @@ module tsp_tb;
   function automatic void accept(logic [127:0] accepted);
     logic [3:0] opcode;
     transfers++;
+    if (accepted[97 + FLAG_MEETS_CLIP])
+      clip_meeting_at = cycle + 1;
     if (!accepted[96]) begin
       if (lanes == 0)
         fail("sample beat sent before LANES was read");
@@ -237,6 +247,7 @@ module tsp_tb;
         // Memory accesses accepted before the last beat are done by the row's baseline read
         settles.push_back('{cycle + 41, last_memory_request});
         rows_pending.push_back('{cycle, row_next, 0, 0, 1'b0});
+        last_row_beat = cycle;
         row_next += ROW_WORDS;
         ready_low_until = later(ready_low_until, cycle + (lanes == 4 ? 5 : 4));
       end
@@ -360,6 +371,18 @@ module tsp_tb;
         check_readback();
     end
 
+    // A transfer marked to meet a clipped row word takes effect at the edge
+    // that ends the word's cycle, so the word must follow it directly
+    if (cycle == clip_meeting_at) begin
+      if (tp_valid && !tp_kind && tp_tag[4]) begin
+        clip_meetings++;
+        $display("progress: cycle %0d, clipped row word %03h meets the transfer of cycle %0d",
+                 cycle, tp_tag, cycle - 1);
+      end else begin
+        fail("no clipped row word on the east port in the cycle after its marked transfer");
+      end
+    end
+
     // Missing and lost words
     if (due && !delivered) begin
       if (head.word != 0) begin
@@ -401,6 +424,7 @@ module tsp_tb;
   function automatic void drive();
     logic [19:0] earliest;
     logic [19:0] latest;
+    longint target;
 
     // Fire an armed reset
     if (armed && cycle >= reset_at) begin
@@ -417,6 +441,17 @@ module tsp_tb;
           case (entry[127:124])
             OP_TRANSFER: begin
               count = int'(entry[123:104]);
+              if (entry[97 + FLAG_AT_WORD]) begin
+                // Offer in the cycle that is the signed count after the latest row's word 0
+                target = last_row_beat + latency_expected + longint'($signed(entry[123:104]));
+                if (target < cycle) begin
+                  fail($sformatf("stimulus entry %0d is due in cycle %0d, already past", pointer,
+                                 target));
+                  target = cycle;
+                end
+                count = int'(target - cycle);
+                timed = 1'b1;
+              end
               mode = GAP;
             end
             OP_REPEAT: begin
@@ -479,6 +514,9 @@ module tsp_tb;
           afe_valid = 1'b1;
           afe_cfg = entry[96];
           afe_data = entry[95:0];
+          if (timed && !afe_ready)
+            fail($sformatf("afe_ready is low in the cycle due for stimulus entry %0d", pointer));
+          timed = 1'b0;
           if (afe_ready) begin
             accept(entry);
             pointer++;
@@ -587,6 +625,8 @@ module tsp_tb;
       $display("FIGURE burst_cycles %0d", burst_cycles);
       $display("FIGURE lanes %0d", lanes);
     end
+    if (clip_meetings > 0)
+      $display("progress: %0d transfers met a clipped row word at the same edge", clip_meetings);
     $display("summary: test=%s seed=%0d lanes=%0d cycles=%0d transfers=%0d rows=%0d readbacks=%0d resets=%0d queue_stalls=%0d errors=%0d",
              test_name, seed, lanes, cycle, transfers, rows_checked, readbacks_checked, resets,
              queue_stalls, errors);

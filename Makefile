@@ -30,14 +30,15 @@ include scripts/density.mk
 include eco/eco.mk
 
 # Continuous integration: the model and its cases, the bench at both lane
-# counts with its bad cases, sign-off's CI groups, the mutants of the clip
+# counts with its bad inputs, sign-off's CI groups, the mutants of the clip
 # flag and of STATUS.ROW_CLIPPED with the east port's proof, then the flow
 # through global placement with its checks, the equivalence proof,
-# sign-off's early checks, the metal ECO's splice check and the ECO
-# targets' stop on these sources. Every step runs, and the last line counts
-# the passed and failed ones.
+# sign-off's early checks, the metal ECO's splice check, the revision check
+# and the ECO targets' stop on these sources. Every step runs, and the last
+# line counts the passed and failed ones.
 CI_STEPS := model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
-  ci-flow equivalence early check-floorplan check-pins-placed eco-splice-selftest eco-guard-selftest
+  ci-flow equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
+  eco-guard-selftest
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -61,12 +62,12 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks
 
-# Release: the bench at both lane counts, the layout signed off at the
-# release bars with its views and own checks, then the die, rows and pins
-# against release 1.2, the hold cells, the spare picture and the kit's extra
-# DRC rules, which the release bars leave out at this size
+# Release: the revision check, the bench at both lane counts, the layout
+# signed off at the release bars with its views and own checks, then the die,
+# rows and pins against release 1.2, the hold cells, the spare picture and
+# the kit's extra DRC rules, which the release bars leave out at this size
 release:
-	$(MAKE) --no-print-directory model-test bench bench-lanes4 bench-selfcheck
+	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory check-pins hold-cells
 	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png

@@ -27,7 +27,7 @@
     "top": "tsp_tb",
     "files": ["tb/tsp_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "model/revision.hex"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

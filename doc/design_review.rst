@@ -502,3 +502,97 @@ is a fault of the gates or of the RTL.
 
 RS-7 is closed: a net that gains a pin now keeps its wiring and gets a
 branch, so Metal4 and above stay as laid even where a joined net uses them.
+
+Revision out of the expected readbacks
+--------------------------------------
+
+After release 1.4 the sources took its patch in, and the revision left the
+expected readback lines: an ID line holds the block identifier with flag 2,
+and the testbench checks the revision byte against the model's revision
+file, which it reads at run time (specification, Revision field). Before it
+was committed, the change was read by a reviewer who had no part in it,
+looking for ways it could pass a wrong ID. The reviewer ran the model's
+tests, the case generator, the revision check with its bad inputs and the
+bench's bad inputs in a copy of the tree, and probed the revision file's
+readers with malformed files. Gate-level simulation, sign-off, the 4-lane
+runs and the mutant runs were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The ECO's design file pointed the bench at the root's revision file,
+       so the sign-off of any ECO that steps the revision would fail its
+       bench on "revision 17 seen, the model's is 16".
+     - major
+     - The ECO's design file adds ``+revision_file`` of the patched copy to
+       every run.
+     - none on these sources, since every ECO target stops on them
+   * - RV-2
+     - ``eco-bench`` ran the bench's bad inputs in the patched copy, which
+       lacked ``tests/checks``, so every ECO release would stop there.
+     - major
+     - The copy takes ``tests/checks`` too.
+     - none on these sources, as RV-1
+   * - RV-3
+     - ``make release`` never ran the revision check, so an RTL package and
+       a revision file that both took a used value would pass the bench and
+       sign-off.
+     - minor
+     - ``make release`` starts with ``make revision-check``.
+     - ``make release``
+   * - RV-4
+     - With no value reserved, the sources check refused sources that
+       rebuild a signed-off base layout, whose value is used. The used values
+       live in each commit's ECO make include, so an ECO built in an older
+       worktree does not see values used later.
+     - minor
+     - With none reserved, the sources must take a used value. The ECO
+       release runs only the check's self-test, and the ECO copy is judged
+       as a change. The used list must be brought up to date by hand in an
+       older worktree (``REVISIONS_USED`` on the command line).
+     - ``make revision-selftest`` (sources_released, sources_unreleased)
+   * - RV-5
+     - The revision check's pattern read a REVISION line inside a comment
+       and missed one written with ``8'H``, so a package set to 0x15 passed
+       as 0x16. The bench caught it.
+     - minor
+     - Comments are removed first, ``'H`` is read, and any second REVISION
+       assignment fails.
+     - ``make revision-selftest`` (package_comment, package_twice)
+   * - RV-6
+     - The bench read the revision file with ``$readmemh``, which takes
+       ``016``, ``0x16``, ``1_6`` and ``@0 16`` as 0x16, while the model
+       refused them and took ``+6`` as 0x06.
+     - minor
+     - The bench parses the file itself, and the model and the check take
+       exactly one token of two hex digits. Sixteen forms gave the same
+       verdict in the bench and the model.
+     - ``make bench-selfcheck`` (loose_revision), the model's tests
+   * - RV-7
+     - Nothing stopped an ECO's patch from editing the testbench or its
+       cases, which the ECO's sign-off reads from the patched copy.
+     - minor
+     - The patched copy's ``tb/`` and ``tests/cases/`` must equal the
+       tree's, or the ECO stops.
+     - none on these sources, as RV-1
+   * - RV-8
+     - ``design.json`` did not list the revision file among the bench's data,
+       and a ``+revision_file`` plusarg there would redirect sign-off's
+       bench without notice.
+     - note
+     - The file is listed. No plusarg names it in ``design.json``.
+     - sign-off's design and bench groups
+   * - RV-9
+     - ``--expect-message`` requires the named error, not that it is the
+       only one. The used list left out 0x01, the value of releases 1.0 to
+       1.2.
+     - note
+     - 0x01 is listed as used. The message check is stated as it is.
+     - --

@@ -55,7 +55,7 @@ Releases 1.0 to 1.2 had no revision field, so the register does not tell
 them apart from each other. Every signed-off layout after release 1.3 takes
 the next unused REVISION, whether it is a new layout or an ECO. The first,
 0x14, went to a signed-off dry run that was not released, so release 1.4
-reads 0x15.
+reads 0x15. The next base layout will read 0x16, which no ECO may take.
 
 Release 1.4
 -----------
@@ -67,8 +67,8 @@ Wafers of release 1.3 held before Via1 can take it. Its function adds
 STATUS bit 5, ROW_CLIPPED, which a row word sent with tag bit 4 sets
 (interface description, Registers and When registers take effect), and ID
 reads 0x54535015. Seven spare cells are now in use (five of group 12, two of
-group 28), and the ECO's own views (``make eco-metal-signoff`` writes them
-into ``build/eco/views/``) replace release 1.3's. The LEF's pins are release
+group 28), and the ECO's own views (``make eco-metal-signoff`` at commit
+``11c9c98`` writes them into ``build/eco/views/``) replace release 1.3's. The LEF's pins are release
 1.3's. Timing, power and IR drop are release 1.3's within their last digit
 (README, Status).
 

@@ -181,8 +181,8 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
    * - 0x00
      - ID
      - RO
-     - 0x54535015
-     - [31:8] block identifier 0x545350, [7:0] REVISION
+     - 0x54535016
+     - [31:8] block identifier 0x545350, [7:0] REVISION (revision values below)
    * - 0x01
      - LANES
      - RO
@@ -238,7 +238,10 @@ layout, whether a new base, a functional ECO or a metal-only ECO, takes the
 next unused value. Values never wrap, so 0x01 to 0x12 are never used again.
 A value counts as used once a layout that reads it has passed sign-off,
 released or not. The metal-only dry run on release 1.3 passed sign-off with
-0x14, so release 1.4 reads 0x15.
+0x14, so release 1.4 reads 0x15. The sources after release 1.4 take 0x16,
+which is reserved for their next signed-off base layout: no ECO may take
+it, so an ECO of release 1.4 would take 0x17. The register table gives the
+sources' value.
 
 .. list-table:: Revision values
    :header-rows: 1
@@ -253,6 +256,8 @@ released or not. The metal-only dry run on release 1.3 passed sign-off with
      - 0x54535014
    * - release 1.4
      - 0x54535015
+   * - the sources after release 1.4, reserved for their next base layout (not yet signed off)
+     - 0x54535016
 
 When registers take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -673,11 +673,21 @@ tie cells. Each bit has a tie-high and a tie-low cell side by side, and the
 bit's net is wired to one of them. The other cell's output stays open.
 Release 1.3 reads 0x13, and every later signed-off layout takes the next
 unused value, a functional or metal-only ECO included (interface, Registers).
-An ECO's patch must therefore take the next unused value, and the ECO
-flow stops on a patch that does not. The flow keeps the values used since
-the release (0x14, by the metal-only dry run). A new value moves the net of each bit that changes from
-one cell to the other, which is a change of Metal1 to Metal3 and their vias
-near the pair, and of no other layer or cell.
+The sources take 0x16, which is reserved for their next signed-off base
+layout, so an ECO of release 1.4 would take 0x17. A new value moves the net
+of each bit that changes from one cell to the other, which is a change of
+Metal1 to Metal3 and their vias near the pair, and of no other layer or
+cell.
+
+The value is written in two places: REVISION in the RTL package, which the
+layout draws, and the model's revision file (``model/revision.hex``), which
+the model and the testbench read. A revision step changes these two and
+nothing in the testbench or its cases. ``make revision-check`` requires them
+to agree and the sources to take the reserved value. The ECO flow requires
+its patched copy to take the next value above every used and reserved one,
+with the two places agreeing and the testbench and its cases unchanged, and
+stops on a patch that fails. ``make revision-selftest`` shows the check
+refusing its bad inputs.
 
 The 16 cells are named ``u_config.u_revision.g_bit[b].u_high`` and
 ``u_low``. Synthesis keeps them (keep attribute). After global placement the
@@ -688,8 +698,17 @@ Metal4, and a later value would then change that layer too. The spare check
 fails unless each pair is abutted, stands where global placement put it,
 lies within 10 um of its reader, and each bit net is on Metal1 to Metal3
 only. The sign-off equivalence check compares the bits' value with the
-RTL, and the bench reads the ID register in the reset, configuration,
-framing, workload and clipping cases.
+RTL.
+
+The testbench reads the ID register in every case. An expected ID line
+holds the block identifier, with the revision byte as 00 and flag 2 (the
+interface's readback format is unchanged, the flag only marks the line). The
+testbench checks the identifier against the line and the revision byte
+against the model's revision file, which it reads at run time and never
+from the RTL (plusarg ``+revision_file`` names another file). It fails a run
+whose revision differs from the file's, whose identifier differs from the
+line's, whose flagged line holds a revision byte, whose unflagged line
+holds an ID value, or whose revision file is missing.
 
 Spare cells
 ~~~~~~~~~~~
@@ -820,10 +839,11 @@ Release 1.4: STATUS.ROW_CLIPPED
 Release 1.4 adds STATUS bit 5, ROW_CLIPPED, on release 1.3 as a metal-only
 ECO, and steps ID.REVISION to 0x15 (0x14 was used by the signed-off dry
 run). The interface (Registers, When registers take effect) gives its
-rules. The change is kept as a patch on release 1.3's sources
-(``eco/row_clipped.patch``), so that the sources still build release 1.3's
-base layout, and its layout change is the connection list
-``eco/row_clipped.tcl``.
+rules. At commit ``11c9c98`` the change was a patch on release 1.3's sources
+(``eco/row_clipped.patch``), so that the sources still built release 1.3's
+base layout, and its layout change was the connection list
+``eco/row_clipped.tcl``. The sources have since taken the patch in (see
+Sources after release 1.4), and release 1.4 is built from that commit.
 
 The bit is built from seven spare cells. The set term reads the east port's
 registers, whose outputs are the port's words, so the bit sets at the end of
@@ -971,3 +991,18 @@ hold slack is among the closest. The block's worst paths lie elsewhere.
        new Via1 lands inside a cell's own Metal1 pin; Via3 and above are
        blocked during routing. Metal1 may change where a Via1 lands outside
        a pin, so the frozen check allows it.
+
+Sources after release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources hold release 1.4's function: the patch of commit ``11c9c98`` is
+in the RTL, the model, the testbench and its cases, apart from the revision.
+The sources take ID.REVISION 0x16, reserved for their next signed-off base
+layout, and no layout of them has been released. The expected readback
+lines no longer hold the revision (Revision field), so a later revision step
+leaves the testbench and its cases as they are.
+
+Only release 1.3's sources rebuild the layout that the ECO flow starts from,
+so every ECO target stops before any layout step on these sources and names
+the commit to build instead. An ECO of these sources will start from their
+own base layout once it is signed off.

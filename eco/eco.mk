@@ -55,9 +55,12 @@ eco-guard-selftest:
 	  > build/eco_guard_control.log 2>&1 || (tail -3 build/eco_guard_control.log; echo "eco: the control was stopped"; exit 1)
 	@echo "eco: with the sources' own SHA-256 as the release's, eco-start goes on"
 
-# ID.REVISION values that signed-off layouts after the release have read:
-# the metal-only dry run (run 28) and release 1.4
-REVISIONS_USED := 0x14,0x15
+# ID.REVISION values that signed-off layouts have read, released or not
+# (releases 1.0 to 1.2 without the field, release 1.3, the metal-only dry run
+# of run 28, release 1.4), and the value
+# that the sources take, reserved for their next signed-off base layout
+REVISIONS_USED := 0x01,0x13,0x14,0x15
+REVISION_RESERVED := 0x16
 
 ifeq ($(ECO_KIND),metal)
 ECO_LAST := 9_metal
@@ -76,7 +79,7 @@ ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIS
   ECO_ESTIMATE='$(ECO_ESTIMATE)'
 
 .PHONY: eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout eco-signoff eco-signoff-ci \
-  eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest eco-splice-selftest eco-guard-selftest \
+  eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest eco-splice-selftest revision-check revision-selftest eco-guard-selftest \
   eco-mutants eco-masks eco-metal-picture eco-metal-release
 
 # Patched copy of the sources and its design file. The release's own
@@ -84,13 +87,16 @@ ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIS
 eco-source: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revision.py \
-  $(shell git ls-files rtl model tb tests/cases tests/mutants 2>/dev/null)
+  $(shell git ls-files rtl model tb tests/cases tests/mutants tests/checks 2>/dev/null)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases tests/mutants $(ECO_SRC)/tests/
+	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases tests/mutants tests/checks $(ECO_SRC)/tests/
 	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH))
-	$(PYTHON) scripts/eco_revision.py --release rtl/tsp_pkg.sv --change $(ECO_SRC)/rtl/tsp_pkg.sv \
-	  --used '$(REVISIONS_USED)'
+	@# Keep the testbench and its cases as they stand, since a revision step needs neither
+	@diff -rq tb $(ECO_SRC)/tb && diff -rq tests/cases $(ECO_SRC)/tests/cases \
+	  || (echo "eco: the change edits the testbench or its cases"; exit 1)
+	$(PYTHON) scripts/eco_revision.py change --package $(ECO_SRC)/rtl/tsp_pkg.sv --model $(ECO_SRC)/model/revision.hex \
+	  --used '$(REVISIONS_USED)' --reserved '$(REVISION_RESERVED)'
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) -o $@
 
 # The patched bench, in the copy: the model's tests, the cases against the
@@ -250,6 +256,19 @@ eco-metal-selftest: $(ECO_BUILD)/start.checked $(ECO_SYNTH) eco-splice-selftest
 	@grep -qE "changed points: [1-9]" $(METAL_CHECK)/unpatched.txt || \
 	  (echo "eco: the control found no change on the unpatched start"; exit 1)
 
+# The sources take the reserved REVISION in the RTL package and the model's
+# revision file alike
+revision-check:
+	$(PYTHON) scripts/eco_revision.py sources --package rtl/tsp_pkg.sv --model model/revision.hex \
+	  --used '$(REVISIONS_USED)' --reserved '$(REVISION_RESERVED)'
+
+# The check must refuse its bad inputs: an RTL package or a model that
+# differs, a used value, a value hidden behind a comment or set twice, and
+# for an ECO the reserved value or one that skips
+revision-selftest:
+	$(PYTHON) tests/checks/revision_bad.py --folder build/revision_bad --used '$(REVISIONS_USED)' \
+	  --reserved '$(REVISION_RESERVED)'
+
 eco-splice-selftest:
 	$(PYTHON) tests/checks/def_splice_bad.py --folder $(METAL_CHECK)/splice_bad
 
@@ -342,6 +361,7 @@ eco-metal-picture: $(ECO_BUILD)/final.def
 # the kit's density deck and its extra DRC rules, which the release bars
 # leave out at this size and which run beside the rest
 eco-metal-release:
+	$(MAKE) --no-print-directory revision-selftest
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory eco-start-selftest

@@ -28,7 +28,12 @@ FLAG_MEASURE_LAST = 4
 FLAG_AT_WORD = 8
 FLAG_MEETS_CLIP = 16
 
+# Readback flags. A LANES read may give 4 or 8. An ID read's line holds the
+# block identifier with the revision byte as 00: the bench takes the revision
+# from the model's revision file at run time, so that a revision step leaves
+# the cases as they are.
 READBACK_LANES = 1
+READBACK_ID = 2
 
 # First cycle after a row's last beat in which afe_ready is high, at 8 and 4 lanes
 READY_AFTER_ROW = {8: 5, 4: 6}
@@ -186,8 +191,13 @@ class Case:
             self.clock = dict.fromkeys(m.ROW_LATENCY, 0)
             self.last_tags = rows[-1].tags
         for readback in readbacks:
-            self.readbacks.append((READBACK_LANES if readback.lanes else 0, readback.tag,
-                                   readback.data))
+            if readback.ident:
+                if readback.data != m.ID_VALUE:
+                    raise ValueError(f"an ID read gave {readback.data:#x}, not {m.ID_VALUE:#x}")
+                self.readbacks.append((READBACK_ID, readback.tag, readback.data & ~0xFF))
+            else:
+                self.readbacks.append((READBACK_LANES if readback.lanes else 0, readback.tag,
+                                       readback.data))
         if flags & FLAG_MEETS_CLIP:
             if at_word is None or not 0 <= at_word + 1 < m.ROW_WORDS \
                     or not self.last_tags[at_word + 1] & 0x10:
@@ -1341,6 +1351,19 @@ def bad_expect():
     return case
 
 
+def bad_id_part():
+    """An ID read whose line expects block identifier 0x545351, so the bench must
+    fail on the part field."""
+    case = Case("bad_id_part", 8)
+    case.prologue()
+    case.read_register(m.REG_ID)
+    case.drain()
+    index = max(index for index, (flags, _, _) in enumerate(case.readbacks) if flags == READBACK_ID)
+    flags, tag, data = case.readbacks[index]
+    case.readbacks[index] = (flags, tag, data ^ (1 << 8))
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("folder")
@@ -1361,7 +1384,7 @@ def main():
 
 
 RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, clip_reset,
-        row_clipped, bad_expect, bad_clip_reset, bad_row_clipped]
+        row_clipped, bad_expect, bad_clip_reset, bad_row_clipped, bad_id_part]
 
 if __name__ == "__main__":
     main()

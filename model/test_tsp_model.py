@@ -3,6 +3,7 @@
 import math
 import os
 import sys
+import tempfile
 import unittest
 from fractions import Fraction
 
@@ -422,7 +423,7 @@ class Framing(unittest.TestCase):
         for address, tag in ((0, 1), (1, 2), (2, 3), (5, 4), (0x60, 5), (0x3F, 6)):
             model.accept(1, m.register_read(address, tag, ONES))
         data = [(r.tag, r.data, r.lanes) for r in model.readbacks]
-        self.assertEqual(data, [(1, 0x54535015, False), (2, 4, True), (3, 0, False),
+        self.assertEqual(data, [(1, m.ID_VALUE, False), (2, 4, True), (3, 0, False),
                                 (4, 0x1234, False), (5, 0x3FF, False), (6, 0, False)])
         self.assertEqual(model.status, m.BAD_PACKET)
         for opcode in (0, 6, 15):
@@ -431,13 +432,38 @@ class Framing(unittest.TestCase):
             self.assertEqual(model.status, m.BAD_PACKET)
 
     def test_revision_field(self):
+        # The revision comes from the revision file alone; ID writes are ignored
         model = m.TspModel()
-        self.assertEqual(m.REVISION, 0x15)
-        self.assertEqual(model.read_register(m.REG_ID), 0x54535015)
+        self.assertEqual(m.REVISION, m.read_revision(m.REVISION_FILE))
+        self.assertEqual(m.ID_PART, 0x54535000)
+        self.assertEqual(model.read_register(m.REG_ID), 0x54535000 | m.REVISION)
         for value in (0x54535013, 0x54535014, 0x000000FF, 0xFFFFFFFF, 0):
             model.accept(1, m.register_write(m.REG_ID, value, ONES))
-            self.assertEqual(model.read_register(m.REG_ID), 0x54535015)
+            self.assertEqual(model.read_register(m.REG_ID), 0x54535000 | m.REVISION)
         self.assertEqual(model.status, 0)
+
+    def test_id_read_is_marked(self):
+        model = m.TspModel()
+        model.accept(1, m.register_read(m.REG_ID, 7, ONES))
+        model.accept(1, m.register_read(0x80, 8, ONES))
+        model.accept(1, m.register_read(m.REG_LANES, 9, ONES))
+        model.accept(1, m.register_read(m.REG_STATUS, 10, ONES))
+        self.assertEqual([(r.tag, r.lanes, r.ident) for r in model.readbacks],
+                         [(7, False, True), (8, False, False), (9, True, False), (10, False, False)])
+
+    def test_revision_file(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "revision.hex")
+            for text, value in (("16\n", 0x16), ("// comment\n  a5 // after\n", 0xA5)):
+                with open(path, "w") as stream:
+                    stream.write(text)
+                self.assertEqual(m.read_revision(path), value)
+            for text in ("", "// only a comment\n", "16 17\n", "016\n", "6\n", "zz\n", "16\n17\n", "+6\n",
+                         "0x16\n", "1_6\n", "@0 16\n", "/* 17 */ 16\n"):
+                with open(path, "w") as stream:
+                    stream.write(text)
+                with self.assertRaises(m.RevisionFileError, msg=repr(text)):
+                    m.read_revision(path)
 
     def test_unused_packet_bits_are_ignored(self):
         packet = m.memory_read(m.IMAGE, 0x1FF, 0xABC, ONES)

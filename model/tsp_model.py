@@ -1,6 +1,8 @@
 # Pontoise-TSP reference model
 
 import math
+import os
+import re
 from collections import Counter, namedtuple
 
 ROWS = 56
@@ -39,9 +41,28 @@ REG_STATUS = 0x06
 REG_DROPPED_BEATS = 0x07
 REG_PHASE_CODE = 0x40
 
-# Revision field of ID, stepped by every metal-only ECO
-REVISION = 0x15
-ID_VALUE = 0x54535000 | REVISION
+# ID: the block identifier in bits [31:8] and the revision field in [7:0].
+# The revision is defined once, in revision.hex beside this file, which the
+# testbench reads at run time as well.
+ID_PART = 0x54535000
+REVISION_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "revision.hex")
+
+
+class RevisionFileError(Exception):
+    pass
+
+
+def read_revision(path=REVISION_FILE):
+    """The one value in a revision file: two hex digits, with // comments."""
+    with open(path) as stream:
+        words = [word for line in stream for word in line.split("//", 1)[0].split()]
+    if len(words) != 1 or not re.fullmatch(r"[0-9a-fA-F]{2}", words[0]):
+        raise RevisionFileError(f"{path} holds {words}, not one byte as two hex digits")
+    return int(words[0], 16)
+
+
+REVISION = read_revision()
+ID_VALUE = ID_PART | REVISION
 
 LENGTH_REJECTED = 1 << 0
 BURST_ABANDONED = 1 << 1
@@ -57,7 +78,9 @@ ROW_LATENCY = {8: 45, 4: 46}
 MASK64 = (1 << 64) - 1
 MASK96 = (1 << 96) - 1
 
-Readback = namedtuple("Readback", "tag data lanes")
+# lanes marks a LANES read and ident an ID read, whose revision byte the
+# testbench takes from the revision file and not from the case
+Readback = namedtuple("Readback", "tag data lanes ident", defaults=(False,))
 
 
 class UnknownMemory(Exception):
@@ -452,8 +475,8 @@ class TspModel:
         self.readbacks.extend(self.readbacks_out)
         return self.rows_out, self.readbacks_out
 
-    def _readback(self, tag, data, lanes=False):
-        self.readbacks_out.append(Readback(tag, data, lanes))
+    def _readback(self, tag, data, lanes=False, ident=False):
+        self.readbacks_out.append(Readback(tag, data, lanes, ident))
 
     def _packet(self, data, cycle=None):
         opcode = (data >> 92) & 0xF
@@ -474,7 +497,8 @@ class TspModel:
             self.write_register(address & 0xFF, data & 0xFFFFFFFF, cycle)
         elif opcode == OP_REGISTER_READ:
             register = address & 0xFF
-            self._readback(tag, self.read_register(register, cycle), register == REG_LANES)
+            self._readback(tag, self.read_register(register, cycle), register == REG_LANES,
+                           register == REG_ID)
         elif opcode == OP_MEMORY_WRITE:
             self.write_memory(memory, address, data & MASK64)
         elif opcode == OP_MEMORY_READ:

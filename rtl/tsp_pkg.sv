@@ -75,10 +75,13 @@ package tsp_pkg;
   localparam logic [7:0] REG_PHASE_CODE = 8'h40;
 
   // ID register: the block identifier above the revision field. Every
-  // metal-only ECO steps the revision (specification, Revision field).
+  // signed-off layout takes the next unused revision, and these sources take
+  // the one reserved for their next base layout (specification, Revision
+  // field). The model's revision file holds the same value, which the
+  // testbench reads; a revision step changes the two together.
   localparam logic [23:0] ID_BLOCK = 24'h54_5350;
   localparam int REVISION_WIDTH = 8;
-  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h15;
+  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h16;
   localparam logic [10:0] BURST_LENGTH_RESET = 11'd256;
   localparam int MIN_BURST = 64;
   localparam int MAX_BURST = 1024;

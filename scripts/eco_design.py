@@ -34,6 +34,10 @@ def main():
     if cases:
         bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
 
+    # The bench reads the revision from the copy's model, not the root's
+    revision = inside("model/revision.hex")
+    bench["plusargs"] = [f"{entry} +revision_file={revision}" for entry in bench["plusargs"]]
+
     with open(args.output, "w") as stream:
         json.dump(design, stream, indent=2)
         stream.write("\n")

@@ -16,10 +16,18 @@ bench-lanes4:
 
 # The bad cases have wrong expected words, so the bench must fail on each: two
 # in bad_expect, in bad_clip_reset tag bit 4 left set on the first row after a reset,
-# and in bad_row_clipped STATUS.ROW_CLIPPED clear after a clipped word
+# and in bad_row_clipped STATUS.ROW_CLIPPED clear after a clipped word. In
+# bad_id_part an ID line expects block identifier 0x545351, and the bench
+# must fail on the part field. The ID check's other bad inputs (an RTL
+# revision other than the model's, old whole ID lines, a revision byte in an
+# ID line, no revision file, a revision file that the model refuses) each
+# fail with their own message.
 bench-selfcheck:
 	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) \
 		--runs +test=bad_expect +test=bad_clip_reset +test=bad_row_clipped --expect-fail
+	$(PYTHON) tb/run_bench.py --folder $(BENCH_DIR)/lanes8 --threads $(BENCH_THREADS) \
+		--runs +test=bad_id_part --expect-fail --expect-message "ID readback: part field"
+	$(PYTHON) tests/checks/bench_id_bad.py --folder $(BENCH_DIR)/id_bad
 
 # Other checks keep their own bad inputs in tests/cases, so compare the bench's files only
 cases: model-test

@@ -66,6 +66,11 @@ def run(binary, folder, plusargs, period):
     return name, passed, seconds, figures, log_path
 
 
+def has_error(log_path, message):
+    with open(log_path) as log:
+        return any(line.startswith("ERROR") and message in line for line in log)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench and run its runs.")
     parser.add_argument("--folder", default="build/bench/lanes8")
@@ -76,7 +81,11 @@ def main():
     parser.add_argument("--lanes", type=int, help="required lanes figure")
     parser.add_argument("--expect-fail", action="store_true",
                         help="every run must fail, for a case with wrong expected results")
+    parser.add_argument("--expect-message",
+                        help="with --expect-fail, the text that each run's ERROR lines must hold")
     args = parser.parse_args()
+    if args.expect_message and not args.expect_fail:
+        parser.error("--expect-message needs --expect-fail")
 
     os.makedirs(args.folder, exist_ok=True)
     binary = build(args.folder, args.define, args.threads)
@@ -91,6 +100,9 @@ def main():
         if args.expect_fail:
             if passed:
                 problems.append("passed, but its expected results are wrong")
+            elif args.expect_message and not has_error(log_path, args.expect_message):
+                problems.append(f"failed without an ERROR line holding '{args.expect_message}', "
+                                f"see {log_path}")
         elif not passed:
             problems.append(f"failed, see {log_path}")
         if args.latency is not None and not args.expect_fail:

@@ -21,6 +21,12 @@ module tsp_tb;
   localparam logic [3:0] OP_SCAN = 4'd7;
   localparam logic [3:0] OP_END = 4'd15;
 
+  // Readback flags: a LANES read may give 4 or 8, and an ID read's line holds
+  // the block identifier with the revision byte as 00
+  localparam int READBACK_LANES = 80;
+  localparam int READBACK_ID = 81;
+  localparam logic [31:8] ID_BLOCK = 24'h545350;
+
   localparam int FLAG_ROW = 0;
   localparam int FLAG_MEASURE_FIRST = 1;
   localparam int FLAG_MEASURE_LAST = 2;
@@ -100,6 +106,11 @@ module tsp_tb;
 
   string test_name;
   string cases_dir;
+
+  // ID.REVISION, defined once in the model's revision file and read at run
+  // time, never from the design
+  string revision_file;
+  logic [7:0] revision = '0;
   int unsigned seed = 0;
   int unsigned random_state = 0;
   real period_ns = 0.0;
@@ -325,7 +336,22 @@ module tsp_tb;
     if (request.request > requests_done)
       requests_done = request.request;
     readbacks_checked++;
-    if (expected[80]) begin
+    if (expected[READBACK_ID]) begin
+      if (expected[7:0] != 8'h00)
+        fail($sformatf("ID line of tag %03h holds revision byte %02h: the revision comes from %s",
+                       expected[75:64], expected[7:0], revision_file));
+      else if (tp_tag != expected[75:64])
+        fail($sformatf("readback: expected tag %03h (ID), seen tag %03h", expected[75:64], tp_tag));
+      else if (tp_data[63:8] != expected[63:8])
+        fail($sformatf("ID readback: part field %014h seen, the case expects %014h",
+                       tp_data[63:8], expected[63:8]));
+      else if (tp_data[7:0] != revision)
+        fail($sformatf("ID readback: revision %02h seen, the model's (%s) is %02h",
+                       tp_data[7:0], revision_file, revision));
+    end else if (expected[63:32] == 32'd0 && expected[31:8] == ID_BLOCK) begin
+      fail($sformatf("readback line of tag %03h holds an ID value without the ID flag",
+                     expected[75:64]));
+    end else if (expected[READBACK_LANES]) begin
       if (tp_tag != expected[75:64] || (tp_data != 64'd8 && tp_data != 64'd4)) begin
         fail($sformatf("LANES readback: tag %03h data %0d", tp_tag, tp_data));
       end else begin
@@ -637,7 +663,62 @@ module tsp_tb;
     $finish;
   endtask
 
+  // Read the revision file as the model does: one byte as two hex digits,
+  // with // comments. Anything else gives -1, since $readmemh would take
+  // forms such as 016 or 0x16 that the model refuses.
+  function automatic bit is_hex(byte c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F");
+  endfunction
+
+  function automatic int read_revision(string path);
+    int file;
+    int tokens;
+    int value;
+    string line;
+    string token;
+    byte c;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    tokens = 0;
+    value = -1;
+    while ($fgets(line, file) > 0) begin
+      token = "";
+      for (int i = 0; i <= line.len(); i++) begin
+        c = i < line.len() ? line.getc(i) : 8'd32;
+        if (c == "/" && i + 1 < line.len() && line.getc(i + 1) == "/")
+          c = 8'd0;
+        if (c == 8'd0 || c == " " || c == "\t" || c == "\n" || c == "\r") begin
+          if (token.len() > 0) begin
+            tokens++;
+            if (token.len() == 2 && is_hex(token.getc(0)) && is_hex(token.getc(1)))
+              value = token.atohex();
+            else
+              value = -1;
+          end
+          token = "";
+          if (c == 8'd0)
+            break;
+        end else begin
+          token = {token, string'(c)};
+        end
+      end
+    end
+    $fclose(file);
+    return tokens == 1 ? value : -1;
+  endfunction
+
+  // A run that cannot start ends at once; the delay lets $finish take effect
+  // before the rest of the start-up runs
+  task automatic stop_now(string message);
+    $display("ERROR: %s", message);
+    $display("BENCH FAIL");
+    $finish;
+    #1;
+  endtask
+
   initial begin
+    int revision_value;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_dir))
@@ -646,6 +727,8 @@ module tsp_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
+    if (!$value$plusargs("revision_file=%s", revision_file))
+      revision_file = "model/revision.hex";
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
@@ -655,16 +738,17 @@ module tsp_tb;
     $readmemh({cases_dir, "/", test_name, ".stim"}, stimulus);
     $readmemh({cases_dir, "/", test_name, ".rows"}, row_expect);
     $readmemh({cases_dir, "/", test_name, ".rdbk"}, readback_expect);
-    if (stimulus[0][127:124] != OP_BEGIN) begin
-      $display("ERROR: %s/%s.stim is missing or has no header entry", cases_dir, test_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
+    if (stimulus[0][127:124] != OP_BEGIN)
+      stop_now($sformatf("%s/%s.stim is missing or has no header entry", cases_dir, test_name));
+    revision_value = read_revision(revision_file);
+    if (revision_value < 0)
+      stop_now($sformatf("%s is missing or holds no revision byte", revision_file));
+    revision = revision_value[7:0];
     watchdog = longint'(stimulus[0][31:0]);
     rows_total = int'(stimulus[0][63:32]);
     readbacks_total = int'(stimulus[0][95:64]);
-    $display("progress: test=%s seed=%0d period %0.3f ns, %0d row words and %0d readbacks owed from %s",
-             test_name, seed, period_ns, rows_total, readbacks_total, cases_dir);
+    $display("progress: test=%s seed=%0d period %0.3f ns, %0d row words and %0d readbacks owed from %s, revision %02h from %s",
+             test_name, seed, period_ns, rows_total, readbacks_total, cases_dir, revision, revision_file);
 
     fork
       forever begin

@@ -90,6 +90,9 @@ def copy_root(root):
     shutil.copy("design.json", root)
     shutil.copytree("rtl", os.path.join(root, "rtl"))
     shutil.copytree("tb/models", os.path.join(root, "tb", "models"))
+    # The bench reads the revision from the model's revision file
+    os.makedirs(os.path.join(root, "model"))
+    shutil.copy("model/revision.hex", os.path.join(root, "model"))
     for name in ("tsp_tb.sv", "run_bench.py"):
         shutil.copy(os.path.join("tb", name), os.path.join(root, "tb"))
 

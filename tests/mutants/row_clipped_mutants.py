@@ -21,7 +21,12 @@ WRITE = ("      if (write_status) begin\n"
 HOLD = "        row_clipped_sticky <= row_clipped_sticky | row_clipped;\n"
 READ = "        REG_STATUS: register_value = REGISTER_WIDTH'({row_clipped_sticky, burst_open, status_sticky});\n"
 BIT = "  localparam int STATUS_ROW_CLIPPED = 5;\n"
-REVISION = "  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h15;\n"
+# The revision mutants step the RTL package's REVISION away from the
+# model's, which the bench reads at run time
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import tsp_model as m  # noqa: E402
+
+REVISION = f"  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h{m.REVISION:02x};\n"
 
 CLEARED = "(row_clipped_sticky & ~register_data[STATUS_ROW_CLIPPED])"
 
@@ -59,8 +64,8 @@ MUTANTS = {
     "read_bit_6": edit(READ, "row_clipped_sticky, burst_open", "row_clipped_sticky, 1'b0, burst_open"),
     "read_missing": edit(READ, "row_clipped_sticky, burst_open", "burst_open"),
     "read_inverted": edit(READ, "{row_clipped_sticky", "{~row_clipped_sticky"),
-    "revision_0x14": edit(REVISION, "8'h15", "8'h14", PACKAGE),
-    "revision_0x13": edit(REVISION, "8'h15", "8'h13", PACKAGE),
+    "revision_minus_1": edit(REVISION, f"8'h{m.REVISION:02x}", f"8'h{m.REVISION - 1:02x}", PACKAGE),
+    "revision_minus_2": edit(REVISION, f"8'h{m.REVISION:02x}", f"8'h{m.REVISION - 2:02x}", PACKAGE),
 
     # tp_kind and tp_tag are cleared with tp_valid in every branch of the east
     # output register and in reset, and its gated clock holds them only while
@@ -97,6 +102,9 @@ def copy_root(root):
     shutil.copy("design.json", root)
     shutil.copytree("rtl", os.path.join(root, "rtl"))
     shutil.copytree("tb/models", os.path.join(root, "tb", "models"))
+    # The bench reads the revision from the model's revision file
+    os.makedirs(os.path.join(root, "model"))
+    shutil.copy("model/revision.hex", os.path.join(root, "model"))
     for name in ("tsp_tb.sv", "run_bench.py"):
         shutil.copy(os.path.join("tb", name), os.path.join(root, "tb"))
 

@@ -245,12 +245,12 @@ views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/che
 	@VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEW_CHECKS)/bad/$(TOP)_func_bad.sdc \
 	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_sdc.log 2>&1 || true
 	$(call must_fail,sdc,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_sdc.log,sources another file)
-	$(call must_fail,pin_order,$(PYTHON) scripts/pin_order.py tests/cases/pin_order_bad.def -o $(VIEW_CHECKS)/bad/pins,touches no edge)
+	$(call must_fail,pin_order,$(PYTHON) scripts/pin_order.py tests/checks/pin_order_bad.def -o $(VIEW_CHECKS)/bad/pins,touches no edge)
 	@echo "views: every bad copy failed on its fault"
 
 # Checks of the flow through global placement: constraints that match
 # nothing or leave endpoints open, macros off the rules, loose supplies
-$(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl tests/cases/layout_check_bad.sdc
+$(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl tests/checks/layout_check_bad.sdc
 	@for mode in func shift; do \
 	  echo "check: $$mode mode"; \
 	  MODE_SDC=constraints/tsp_$$mode.sdc $(FLOW_ENV) $(LAYOUT_RUN) flow/check.tcl > $(BUILD)/logs/check_$$mode.log 2>&1; \
@@ -258,8 +258,8 @@ $(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl tests/cases/layo
 	  if [ $$status -ne 0 ] || grep -q "STA-0[0-9]*\] .* not found" $(BUILD)/logs/check_$$mode.log; then \
 	    grep -E "not found|Error" $(BUILD)/logs/check_$$mode.log; echo "check: $$mode mode FAILED"; exit 1; fi; \
 	done
-	@echo "check: the faults in tests/cases/layout_check_bad.sdc must fail"
-	@MODE_SDC=tests/cases/layout_check_bad.sdc $(FLOW_ENV) $(LAYOUT_RUN) flow/check.tcl > $(BUILD)/logs/check_bad.log 2>&1; \
+	@echo "check: the faults in tests/checks/layout_check_bad.sdc must fail"
+	@MODE_SDC=tests/checks/layout_check_bad.sdc $(FLOW_ENV) $(LAYOUT_RUN) flow/check.tcl > $(BUILD)/logs/check_bad.log 2>&1; \
 	  status=$$?; grep -E "^check: FAIL|not found" $(BUILD)/logs/check_bad.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "STA-0[0-9]*\] .* not found" $(BUILD)/logs/check_bad.log; then \
 	    echo "check: the faulty constraints passed"; exit 1; fi
@@ -279,9 +279,9 @@ $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 check-floorplan: $(BUILD)/5_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/5_place.def --floorplan-def $(BUILD)/2_floorplan.def \
 	  --config flow/config.tcl
-	@echo "check-floorplan: the bad settings in tests/cases/floorplan_bad_config.tcl must fail"
+	@echo "check-floorplan: the bad settings in tests/checks/floorplan_bad_config.tcl must fail"
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/5_place.def --floorplan-def $(BUILD)/2_floorplan.def \
-	  --config tests/cases/floorplan_bad_config.tcl > $(BUILD)/logs/check_floorplan_bad.log; then \
+	  --config tests/checks/floorplan_bad_config.tcl > $(BUILD)/logs/check_floorplan_bad.log; then \
 	  echo "check-floorplan: the bad settings passed"; exit 1; fi
 	@grep -c FAIL $(BUILD)/logs/check_floorplan_bad.log | sed 's/^/check-floorplan: bad settings failed /'
 

@@ -29,14 +29,15 @@ bench-selfcheck:
 		--runs +test=bad_id_part --expect-fail --expect-message "ID readback: part field"
 	$(PYTHON) tests/checks/bench_id_bad.py --folder $(BENCH_DIR)/id_bad
 
-# Other checks keep their own bad inputs in tests/cases, so compare the bench's files only
+# tests/cases holds the bench's cases alone: every file there is the
+# model's, byte for byte, and every case that the model writes is there
 cases: model-test
 	rm -rf $(BENCH_DIR)/cases
 	$(PYTHON) model/gen_cases.py $(BENCH_DIR)/cases
 	@status=0; \
-	for file in $(BENCH_DIR)/cases/* tests/cases/*.stim tests/cases/*.rows tests/cases/*.rdbk; do \
+	for file in $(BENCH_DIR)/cases/* tests/cases/*; do \
 	  name=$$(basename $$file); \
-	  cmp -s $(BENCH_DIR)/cases/$$name tests/cases/$$name || { echo "cases: $$name differs"; status=1; }; \
+	  cmp -s $(BENCH_DIR)/cases/$$name tests/cases/$$name || { echo "cases: $$name differs or is missing"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] && echo "cases: tests/cases matches the model"; exit $$status
 

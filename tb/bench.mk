@@ -52,7 +52,7 @@ clip-mutants:
 
 # Every mutant of STATUS.ROW_CLIPPED's RTL lines must fail the row_clipped or
 # clip_reset case, at 8 and at 4 lanes
-MUTANT_JOBS ?= 6
+MUTANT_JOBS ?= 12
 row-clipped-mutants:
 	$(PYTHON) tests/mutants/row_clipped_mutants.py --lanes 8 --threads 1 --jobs $(MUTANT_JOBS) \
 		--folder $(BENCH_DIR)/row_clipped_mutants8

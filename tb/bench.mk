@@ -3,6 +3,7 @@
 PYTHON ?= python3
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
+MUTANT_JOBS ?= 12
 
 .PHONY: bench bench-lanes4 bench-selfcheck cases model-test clip-mutants row-clipped-mutants
 
@@ -47,12 +48,11 @@ model-test:
 # Every single-point mutant of the clip flag's RTL lines must fail the
 # clipping or clip_reset case, at 8 and at 4 lanes
 clip-mutants:
-	$(PYTHON) tests/mutants/clip_mutants.py --lanes 8 --threads $(BENCH_THREADS) --folder $(BENCH_DIR)/clip_mutants8
-	$(PYTHON) tests/mutants/clip_mutants.py --lanes 4 --threads $(BENCH_THREADS) --folder $(BENCH_DIR)/clip_mutants4
+	$(PYTHON) tests/mutants/clip_mutants.py --lanes 8 --threads 1 --jobs $(MUTANT_JOBS) --folder $(BENCH_DIR)/clip_mutants8
+	$(PYTHON) tests/mutants/clip_mutants.py --lanes 4 --threads 1 --jobs $(MUTANT_JOBS) --folder $(BENCH_DIR)/clip_mutants4
 
 # Every mutant of STATUS.ROW_CLIPPED's RTL lines must fail the row_clipped or
 # clip_reset case, at 8 and at 4 lanes
-MUTANT_JOBS ?= 12
 row-clipped-mutants:
 	$(PYTHON) tests/mutants/row_clipped_mutants.py --lanes 8 --threads 1 --jobs $(MUTANT_JOBS) \
 		--folder $(BENCH_DIR)/row_clipped_mutants8

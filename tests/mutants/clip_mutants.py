@@ -2,10 +2,12 @@
 # Clip flag mutants
 
 import argparse
+import concurrent.futures
 import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 REINT = "rtl/tsp_reint.sv"
@@ -151,6 +153,7 @@ def main():
                         help="cases run on every mutant; the first gets the wrong-tag copies")
     parser.add_argument("--only", nargs="*", help="mutant names, default all")
     parser.add_argument("--lanes", type=int, choices=sorted(LANES), default=8)
+    parser.add_argument("--jobs", type=int, default=1, help="copies that run mutants side by side")
     args = parser.parse_args()
 
     folder = os.path.abspath(args.folder)
@@ -185,24 +188,37 @@ def main():
     if not passed:
         sys.exit("clip mutants: the bench passes a case with a wrong tag bit 4")
 
-    # One mutant at a time in the same copy, so the bench rebuilds only what changed
+    # Mutants in turn in each of several copies, so that each bench rebuilds
+    # only what changed
     survivors = []
-    for number, name in enumerate(names, 1):
-        source, line, new = MUTANTS[name]
-        mutant_path = os.path.join(root, source)
-        with open(mutant_path, "w") as stream:
-            stream.write(mutate(originals[source], source, line, new))
-        started = time.time()
-        passed, lines = bench(root, args.threads, runs, args.lanes)
-        verdict = "SURVIVES" if passed else "caught"
-        caught_by = [entry.split()[0] for entry in lines if "FAIL" in entry]
-        print(f"clip mutants: {number:2d}/{len(names)} {name:29s} {verdict} "
-              f"({time.time() - started:.0f} s)  {changed_lines(line, new)}"
-              + (f"  [{' '.join(caught_by)}]" if caught_by else ""), flush=True)
-        if passed:
-            survivors.append(name)
-        with open(mutant_path, "w") as stream:
-            stream.write(originals[source])
+    printing = threading.Lock()
+    copies = [root] + [os.path.join(folder, f"root{job}") for job in range(1, args.jobs)]
+    for copy in copies[1:]:
+        copy_root(copy)
+
+    def run_share(job):
+        copy = copies[job]
+        for number, name in list(enumerate(names, 1))[job::len(copies)]:
+            source, line, new = MUTANTS[name]
+            mutant_path = os.path.join(copy, source)
+            with open(mutant_path, "w") as stream:
+                stream.write(mutate(originals[source], source, line, new))
+            started = time.time()
+            passed, lines = bench(copy, args.threads, runs, args.lanes)
+            with printing:
+                verdict = "SURVIVES" if passed else "caught"
+                caught_by = [entry.split()[0] for entry in lines if "FAIL" in entry]
+                print(f"clip mutants: {number:2d}/{len(names)} {name:29s} {verdict} "
+                      f"({time.time() - started:.0f} s)  {changed_lines(line, new)}"
+                      + (f"  [{' '.join(caught_by)}]" if caught_by else ""), flush=True)
+                if passed:
+                    survivors.append(name)
+            with open(mutant_path, "w") as stream:
+                stream.write(originals[source])
+
+    with concurrent.futures.ThreadPoolExecutor(len(copies)) as pool:
+        for result in [pool.submit(run_share, job) for job in range(len(copies))]:
+            result.result()
     caught = len(names) - len(survivors)
     print(f"clip mutants: {caught} of {len(names)} caught at {args.lanes} lanes")
     if survivors:

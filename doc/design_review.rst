@@ -347,8 +347,8 @@ tie splitting and buffer removal left kept cells alone in trial sessions.
      - Every signed-off layout takes the next unused value from 0x13 up,
        without wrap, and the interface lists the values. The ECO flow stops
        on a patch that does not raise REVISION.
-     - the revision step's run (run 28), and ``make eco-revision-selftest``
-       (an unchanged REVISION refused), in CI
+     - the revision step's run (run 28), and ``make revision-selftest``
+       (a used value refused), in CI
    * - RS-4
      - The interface's register table still gave ID as 0x54535001 with one
        field, against the RTL and the model.
@@ -459,14 +459,16 @@ is a fault of the gates or of the RTL.
        would have passed.
      - minor
      - The flow keeps the used values and requires the next one.
-     - ``make eco-revision-selftest`` (a 0x14 copy must be refused)
+     - ``make revision-selftest`` (a used or skipping value must be
+       refused)
    * - RR-6
      - The first patch held only the RTL, so the bench and the workload
        still expected ID 0x54535013, and sign-off's power and IR checks
        stopped on the workload.
      - minor
-     - The patch holds the model, the bench and every changed case.
-     - ``make eco-bench``, in CI
+     - The patch holds the model, the bench and every changed case. The
+       sources now hold them, and ID lines no longer name the revision.
+     - the bench, in CI
    * - RR-7
      - The interface implied that a read after a clipped word always returns
        the bit, said nothing of a clear between, gave no way to know whether
@@ -482,9 +484,9 @@ is a fault of the gates or of the RTL.
      - The flow starts every ECO from release 1.3 with one patch, so a later
        change would lose ROW_CLIPPED.
      - note
-     - Open: the next change must start from release 1.4, with this patch
-       and its own applied in turn, or from a base that folds it in.
-     - the README's open items
+     - The sources fold the patch in, and the ECO targets stop on them
+       until their own base layout is signed off.
+     - ``make eco-guard-selftest``, in CI
    * - RR-9
      - The plan called group 12 the nearest to the configuration decode;
        groups 11 and 27 are nearer.

@@ -42,6 +42,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 29   sign-off       +0.880    0.00      +0.104     --             0             1,349,868 (57.3%)        `smaller shift hold margin <r29_hold_margin.rst>`_
 30   ECO sign-off   +0.845    0.00      +0.127     --             0             1,353,186 (57.4%)        `ROW_CLIPPED on spare cells <r30_row_clipped_eco.rst>`_
 31   ECO sign-off   +0.845    0.00      +0.127     --             0 (0 in DRC)  1,353,186 (57.4%)        `release 1.4 <r31_release.rst>`_
+32   placement      +0.53     0.00      --         --             --            1,298,217 (55%)          `release 1.4's function folded in <r32_fold.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -73,6 +74,10 @@ sign-off left out the bench groups and the decks. Run 31 is the release
 run, from a clean clone; its first attempt stopped on the record check's
 endpoint counts, which were then written, and the run was made again from
 a new clone.
+
+Run 32 took the sources with release 1.4's function folded in, and
+ID.REVISION 0x16, through detailed placement in CI's clean clone. No global
+route ran, and hold waits for the clock tree.
 
 Runs 19, 20, 22, 23 and 24 are the ECO of release 1.2 on the routed release
 1.1 layout, so they have no global route of their own, and their slack is

@@ -71,9 +71,9 @@ The review (design review, RR-1 to RR-10) ran on this layout. For RR-1 it
 made a copy of the patched netlist whose read gate decodes register 0x05.
 The planner's random comparison passed that copy with some seeds. The
 formal proof, which the stage now runs on the patched netlist before
-routing, ended ``Verdict: NOT-EQUIVALENT (exit 1)`` on it and named the
-AND2 (``may have to be fed by _06064_ in place of _06075_``), and passes on
-the real patched netlist.
+routing, found that copy not equivalent (exit status 1) and named the
+AND2, whose input must come from ``_06064_`` instead of ``_06075_``, and it
+passes on the real patched netlist.
 
 The estimate of the patch step, with the built clock tree (RR-2 and RR-3),
 is in the specification's plan. Not run here: the DRC and LVS decks, the

@@ -212,7 +212,7 @@ steps in 27 minutes (with another sign-off run on the machine beside it):
 ::
 
   equivalence: proving build/tsp/4_global.v
-  Verdict: EQUIVALENT (exit 0)
+  equivalence: exit 0
   PASS  exceptions   3 of 3 items passed
   PASS  constrained  19 of 19 items passed
   PASS  sdc          20 of 20 items passed

@@ -38,7 +38,7 @@ patched RTL apart from the package's REVISION and its comment, so
   changed  tb/run_bench.py
   changed  tb/tsp_tb.sv
   added    tests/cases/bad_id_part.rdbk, .rows, .stim
-  changed  14 expected readback files (tests/cases/*.rdbk)
+  changed  13 expected readback files (tests/cases/*.rdbk)
   moved    tests/cases/floorplan_bad_config.tcl to tests/checks/floorplan_bad_config.tcl
   moved    tests/cases/layout_check_bad.sdc to tests/checks/layout_check_bad.sdc
   moved    tests/cases/pin_order_bad.def to tests/checks/pin_order_bad.def
@@ -67,7 +67,7 @@ Every difference is one of these exceptions:
      - an ID read is written with flag 2 and revision byte 00, and the bad
        case ``bad_id_part`` is new
    * - ``tests/cases/*.rdbk``
-     - 15 ID lines rewritten (flag 2, revision byte 00) in 14 files, and no
+     - 15 ID lines rewritten (flag 2, revision byte 00) in 13 files, and no
        other line changed
    * - ``tests/cases/bad_id_part.*`` (new)
      - a case whose second ID line expects block identifier 0x545351

@@ -15,10 +15,16 @@ Used values are those that signed-off layouts have read, released or not;
 values never wrap."""
 
 import argparse
+import os
 import re
 import sys
 
-PATTERN = re.compile(r"localparam\s+logic\s*\[[^\]]*\]\s*REVISION\s*=\s*8'[hH]([0-9a-fA-F]{2})\s*;")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import tsp_model  # noqa: E402
+
+# The package's REVISION line: its text before the value, the value, and after
+PATTERN = re.compile(r"(localparam\s+logic\s*\[[^\]]*\]\s*REVISION\s*=\s*8'[hH])([0-9a-fA-F]{2})(\s*;)")
 ASSIGNED = re.compile(r"\bREVISION\s*=")
 COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
 
@@ -37,16 +43,19 @@ def package_revision(path):
     if len(found) != 1 or assigned != 1:
         fail(f"{path} sets REVISION {assigned} times, {len(found)} of them as "
              f"localparam logic [..] REVISION = 8'hXX, not once")
-    return int(found[0], 16)
+    return int(found[0][1], 16)
+
+
+def with_revision(text, value):
+    """The package's text with REVISION set to value, and the count of lines set"""
+    return PATTERN.subn(lambda match: f"{match[1]}{value:02x}{match[3]}", text)
 
 
 def model_revision(path):
-    """The model's revision file: one byte as two hex digits, with // comments"""
-    with open(path) as stream:
-        words = [word for line in stream for word in line.split("//", 1)[0].split()]
-    if len(words) != 1 or not re.fullmatch(r"[0-9a-fA-F]{2}", words[0]):
-        fail(f"{path} holds {words}, not one byte as two hex digits")
-    return int(words[0], 16)
+    try:
+        return tsp_model.read_revision(path)
+    except tsp_model.RevisionFileError as error:
+        fail(str(error))
 
 
 def values(text, name):

@@ -21,17 +21,17 @@ bad_id_part (tb/bench.mk, bench-selfcheck)."""
 
 import argparse
 import os
-import re
 import shutil
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 
 import tsp_model as m  # noqa: E402
+from eco_revision import with_revision  # noqa: E402
 
 PACKAGE = "rtl/tsp_pkg.sv"
-REVISION_LINE = re.compile(r"(localparam\s+logic\s*\[[^\]]*\]\s*REVISION\s*=\s*8'h)([0-9a-fA-F]{2})(\s*;)")
 ID_FLAG = 2
 
 
@@ -82,7 +82,7 @@ def main():
     package = os.path.join(source, PACKAGE)
     text = open(package).read()
     other = m.REVISION ^ 0x01
-    changed, count = REVISION_LINE.subn(lambda match: f"{match[1]}{other:02x}{match[3]}", text)
+    changed, count = with_revision(text, other)
     if count != 1:
         sys.exit(f"bench_id_bad: FAIL, {PACKAGE} sets REVISION {count} times, not once")
     with open(package, "w") as stream:

@@ -1,23 +1,24 @@
 #!/usr/bin/env python3
 """Bad inputs of the revision check (scripts/eco_revision.py), each of which
-must be refused with its own message, beside two controls that must pass."""
+must be refused with its own message, beside three controls that must pass."""
 
 import argparse
 import os
-import re
 import shutil
 import subprocess
 import sys
 
 CHECK = "scripts/eco_revision.py"
-PATTERN = re.compile(r"(localparam\s+logic\s*\[[^\]]*\]\s*REVISION\s*=\s*8'h)([0-9a-fA-F]{2})(\s*;)")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+
+from eco_revision import PATTERN, values, with_revision  # noqa: E402
 
 
 def copy(folder, name, rtl, model, package, revision_file, edit=None):
     """A package and a revision file that take the given values"""
     target = os.path.join(folder, name)
     os.makedirs(target)
-    text, count = PATTERN.subn(lambda match: f"{match[1]}{rtl:02x}{match[3]}", open(package).read())
+    text, count = with_revision(open(package).read(), rtl)
     if count != 1:
         sys.exit(f"revision_bad: {package} sets REVISION {count} times, not once")
     if edit:
@@ -45,8 +46,8 @@ def main():
     shutil.rmtree(args.folder, ignore_errors=True)
     os.makedirs(args.folder)
 
-    used = [int(value, 16) for value in re.split(r"[,\s]+", args.used) if value]
-    reserved = int(args.reserved, 16)
+    used = values(args.used, "used")
+    reserved = values(args.reserved, "reserved")[0]
     last = max(used)
     following = reserved + 1
     def commented(text):

@@ -90,6 +90,12 @@ Every difference is one of these exceptions:
 Placement
 ---------
 
+.. image:: tsp_fold_placed.png
+   :alt: Placement of the folded sources
+
+The picture is ``make picture`` on the CI clone of ``c50f382``, whose placed
+DEF is the same.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25

@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff release check-pins check-pins-placed hold-cells synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -69,7 +69,7 @@ signoff: $(BUILD)/final.gds
 release:
 	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
-	$(MAKE) --no-print-directory check-pins hold-cells
+	$(MAKE) --no-print-directory check-pins hold-cells area-classes
 	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png
 	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc $(SIGNOFF_ARGS) --out build/signoff/tsp_drc_extra
 
@@ -304,6 +304,31 @@ check-pins-placed:
 # Hold cells of the final layout by the endpoints that they delay
 hold-cells: $(BUILD)/final.v
 	$(PYTHON) scripts/hold_cells.py $< | tee $(BUILD)/reports/hold_cells.txt
+
+# Hold slack per endpoint on the flow's extraction of the final layout
+# against sign-off's, by endpoint class, which the hold margins come from
+HOLD_GAP_DIR := $(BUILD)/hold_gap
+
+hold-gap:
+	@mkdir -p $(HOLD_GAP_DIR)
+	GAP_DIR=$(HOLD_GAP_DIR) $(FLOW_ENV) $(LAYOUT_RUN) scripts/hold_gap.tcl > $(HOLD_GAP_DIR)/timing.log 2>&1 \
+	  || (tail -20 $(HOLD_GAP_DIR)/timing.log; exit 1)
+	$(PYTHON) scripts/hold_gap.py --flow-dir $(HOLD_GAP_DIR) --signoff $(SIGNOFF_DIR) | tee $(HOLD_GAP_DIR)/gap.txt
+
+# Standard-cell area of the final layout by class, then two bad copies of the
+# build folder, which must fail
+AREA_BAD := $(BUILD)/area_bad
+
+area-classes: SELFTEST_DIR := $(AREA_BAD)
+area-classes: $(BUILD)/final.def $(BUILD)/final.v
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/area_classes.py $(BUILD) --csv $(BUILD)/reports/area_classes.csv > $(BUILD)/reports/area_classes.txt; \
+	  status=$$?; cat $(BUILD)/reports/area_classes.txt; exit $$status
+	@rm -rf $(AREA_BAD) && mkdir -p $(AREA_BAD)
+	$(PYTHON) tests/checks/area_classes_bad.py $(BUILD) $(AREA_BAD)
+	$(call must_fail,area_unknown_cell,$(PYTHON) scripts/area_classes.py $(AREA_BAD)/area_unknown_cell,unclassified: mystery_buffer)
+	$(call must_fail,area_log_mismatch,$(PYTHON) scripts/area_classes.py $(AREA_BAD)/area_log_mismatch,differ from final.log)
+	@echo "area-classes: both bad copies failed"
 
 # Layout picture of the placement
 picture: $(BUILD)/5_place.def

@@ -50,6 +50,47 @@ def unit_of(instance):
     return re.sub(r"\[\d+\]$", "", first)
 
 
+def chain_ends(netlist, hold, ports, first):
+    """Cells of the hold chain that starts at first, and the (kind, instance) ends it reaches."""
+    members = []
+    ends = []
+    passed = []
+    frontier = [first]
+    while frontier:
+        cell = frontier.pop()
+        members.append(cell)
+        output = next((netlist.pin_net(cell, pin) for pin in ("X", "Y") if netlist.pin_net(cell, pin)), None)
+        if output is None:
+            ends.append(("open", cell))
+            continue
+        loads = netlist.loads.get(output, [])
+        if output in ports:
+            ends.append(("output port", output))
+        for load, pin in loads:
+            if load in hold:
+                frontier.append(load)
+            elif REPEATER.match(netlist.cells[load]):
+                passed.append(load)
+            else:
+                ends.append((endpoint_kind(netlist, load, pin), load))
+        # Follow repair and port buffers to the pins behind them
+        while passed:
+            repeater = passed.pop()
+            net = next((netlist.pin_net(repeater, pin) for pin in ("X", "Y") if netlist.pin_net(repeater, pin)), None)
+            if net is None:
+                continue
+            if net in ports:
+                ends.append(("output port", net))
+            for load, pin in netlist.loads.get(net, []):
+                if load in hold:
+                    ends.append(("hold chain behind a buffer", load))
+                elif REPEATER.match(netlist.cells[load]):
+                    passed.append(load)
+                else:
+                    ends.append((endpoint_kind(netlist, load, pin), load))
+    return members, ends
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the hold cells of a routed netlist by the endpoints they delay.")
     parser.add_argument("netlist")
@@ -80,42 +121,7 @@ def main():
         if driver is not None and driver[0] in hold:
             continue
         chains += 1
-        members = []
-        ends = []
-        passed = []
-        frontier = [name]
-        while frontier:
-            cell = frontier.pop()
-            members.append(cell)
-            output = next((netlist.pin_net(cell, pin) for pin in ("X", "Y") if netlist.pin_net(cell, pin)), None)
-            if output is None:
-                ends.append(("open", cell))
-                continue
-            loads = netlist.loads.get(output, [])
-            if output in ports:
-                ends.append(("output port", output))
-            for load, pin in loads:
-                if load in hold:
-                    frontier.append(load)
-                elif REPEATER.match(netlist.cells[load]):
-                    passed.append(load)
-                else:
-                    ends.append((endpoint_kind(netlist, load, pin), load))
-            # Follow repair and port buffers to the pins behind them
-            while passed:
-                repeater = passed.pop()
-                net = next((netlist.pin_net(repeater, pin) for pin in ("X", "Y") if netlist.pin_net(repeater, pin)), None)
-                if net is None:
-                    continue
-                if net in ports:
-                    ends.append(("output port", net))
-                for load, pin in netlist.loads.get(net, []):
-                    if load in hold:
-                        ends.append(("hold chain behind a buffer", load))
-                    elif REPEATER.match(netlist.cells[load]):
-                        passed.append(load)
-                    else:
-                        ends.append((endpoint_kind(netlist, load, pin), load))
+        members, ends = chain_ends(netlist, hold, ports, name)
         kinds = sorted({kind for kind, _ in ends})
         key = " + ".join(kinds) if kinds else "nothing"
         by_end[key] += len(members)

@@ -109,14 +109,14 @@ $(BUILD)/4_global.odb $(BUILD)/4_global.v &: $(BUILD)/3_pdn.odb flow/place_globa
 $(BUILD)/5_place.odb: $(BUILD)/4_global.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call stage,flow/place_detail.tcl)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/hold.tcl $(FLOW_COMMON)
 	$(call stage,flow/cts.tcl)
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(call stage,flow/route.tcl)
 
 # Timing ECO on the extracted routed design: repair, then route the touched nets again
-$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/repair.tcl $(FLOW_COMMON)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/repair.tcl flow/hold.tcl $(FLOW_COMMON)
 	$(call stage,flow/eco.tcl)
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)

@@ -416,10 +416,112 @@ sent. ``afe_ready`` is low during reset and rises in the cycle after the
 logic leaves reset, so no transfer is accepted while the logic behind the port
 is in reset.
 
-Scan is full. Every flop is a scan flop, in 8 chains of about 800 flops,
-stitched by location, ``scan_in`` on the west edge and ``scan_out`` on the
-east edge. All flops use the rising edge of one clock, so chains need no
-lockup latches. No chain ends on the reset synchronizer's first stage.
+Scan is full. Every flop is a scan flop, in 8 chains of 885 or 886 flops,
+``scan_in`` on the west edge and ``scan_out`` on the east edge. All flops use
+the rising edge of one clock, so chains need no lockup latches. No chain ends
+on the reset synchronizer's first stage, and each chain ends on a flop that
+reset clears, so that ``scan_out`` is known after reset in function mode.
+
+Scan order
+~~~~~~~~~~
+
+A hop from one flop's Q to the next flop's SCD has almost no delay, so its
+hold slack is the two flops' clock skew plus the clock-to-output delay. Two
+branches of the gated tree can differ by a large part of the tree's skew
+bound, and a hop between them then needs hold cells. The chains are
+therefore stitched by clock branch first. A branch is the clock gate that
+clocks a flop, or the ungated clock for the flops behind no gate (the
+spare registers among them). The stitcher takes the flops after the first
+global placement and groups them by branch. It sorts the branches by their
+centres into 8 bands of equal flop counts from north to south, walks each
+band from west to east, and orders each branch's flops nearest first. The sequence is then cut into 8 chains of equal length. One
+flop that reset clears is taken out for each chain's end, the one nearest
+the chain's cut. The reset synchronizer's later stages ride behind its
+first stage.
+
+With B branches and C chains, the walk changes branch at most B - 1 times.
+A flop taken out for a chain's end joins no new branches where it leaves,
+and adds at most one link between branches where it ends its chain. The
+synchronizer's stages add at most two, so at most (B - 1) + C + 2 links join
+two branches. The design has 228 branches (227 gates and the ungated
+clock), so the bound is 237 of about 7,075 links. The bands follow the
+flop count, so each chain runs from the west edge toward the east edge, as
+its ports do. ``make check-scan-order`` follows every chain from
+``scan_in[k]`` to ``scan_out[k]`` and fails when the chains are not 8, their
+lengths differ by more than one flop, a flop is on no chain, or the links
+between branches exceed the bound. It also reports the links between the
+tree's leaf buffers, which the tree builder decides, for information.
+
+Hold margins
+~~~~~~~~~~~~
+
+Sign-off requires hold slack of at least +0.03 ns at the fast and slow
+corners in both modes. The flow repairs hold on its own extraction, which
+differs from sign-off's, so each endpoint class gets a margin that covers
+the largest difference seen in that class:
+
+.. list-table:: Hold repair margins (fast corner)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints near hold
+     - Median gap
+     - Largest gap near hold
+     - Margin
+   * - SRAM inputs
+     - 280 of 304
+     - 0.031 ns
+     - 0.064 ns
+     - 0.11 ns
+   * - Register data inputs (D, clock gate enables, resets)
+     - 2,806 of 7,180
+     - 0.009 ns
+     - 0.059 ns
+     - 0.10 ns
+   * - Scan inputs (SCD)
+     - 6,780 of 7,074
+     - 0.003 ns
+     - 0.058 ns
+     - 0.10 ns
+   * - Paths from input ports
+     - 83 of 106
+     - 0.029 ns
+     - 0.046 ns
+     - 0.09 ns
+   * - Paths to output ports
+     - 76 of 87
+     - -0.055 ns
+     - -0.042 ns
+     - 0.09 ns
+
+The gap is the flow's hold slack on its routed extraction minus sign-off's,
+per endpoint, measured on release 1.3's layout (run 33, ``make hold-gap``).
+An endpoint is near hold when the flow gives it under 0.3 ns. The margin is
+the bar of 0.03 ns, plus the largest gap near hold, plus 10 ps for a sample
+of one layout, rounded up to 10 ps. The output ports, where the flow is the
+more pessimistic, take the input ports' margin.
+
+The gap grows with the delay of the path. Over all endpoints the largest
+gap at the registers is 0.073 ns, and every register endpoint with a gap
+over 0.06 ns has more than 0.6 ns of hold slack, which no margin reaches. At the slow corner every gap is under 0.06 ns and every
+endpoint has more than 0.38 ns, so the fast corner binds. The removal
+checks on the resets were not part of the sample, and at 0.48 ns of slack
+they are far from any margin.
+
+The SRAM inputs differ most, because their hold requirement depends on the
+edges. At the fast corner the model's hold figures run from 0.08 to 0.64 ns
+over its tables, and rise by about 0.8 ps for each ps of clock-pin
+transition on ``A_ADDR`` and fall by about as much for each ps of data
+transition on ``A_DIN``. An error in the extracted slews moves the
+requirement with it, and the median gap at the SRAM inputs is 0.031 ns,
+against 0.003 to 0.009 ns at the registers.
+
+The flow repairs each class to its own margin with the other classes out of
+the repair's sight, and pads only the endpoints under the margin. It does
+so after the clock tree on estimated wires and after routing on its
+extraction, and not on global routes. A last pass at a margin of zero
+catches any endpoint that a later class's repair left short, and the log
+gives each class's worst slack after the repair.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -750,8 +852,9 @@ open. The register's reset is tied high through the group's tie-high cell.
 Its clock, shift enable and scan input are the design's, so that a fix that
 uses it needs no new clock or scan wiring: it hangs on the ungated clock
 before the clock tree is built, the tree clocks it like any ungated register,
-and the location-ordered stitching puts it in the nearest scan chain. A chain
-never ends on a spare register, because reset does not clear it. The scan
+and the stitching puts it on a chain with the other flops of the ungated
+clock. A chain never ends on a spare register, because reset does not clear
+it. The scan
 shift check therefore shifts through every spare register. Sign-off's
 equivalence check, which compares function mode, sees spare registers that
 no output reads.
@@ -782,6 +885,20 @@ the floorplan's, and every revision tie with the global placement's, and
 fails on any difference and on a spare input that is not on its group's tie
 net. The leakage of the spares and the clock power of the spare registers
 stand in a row of their own in the power table.
+
+A metal-only change reaches an open pin (a spare cell's output, or the
+revision pair's unused tie) from above, with a Via1 on the pin's Metal1
+shape and Metal2 from there, and it must not free another net to do so.
+Before global routing the flow therefore obstructs Metal2 over every open
+pin of the spare cells and revision ties. The router keeps its Metal2
+spacing from each obstruction, and the obstructions stay in the final DEF,
+so that a later change's own routing keeps the other pins clear too. The
+tied inputs are not obstructed, since their tie nets must reach them.
+``make checks-spares`` reports each open pin as covered where another
+net's Metal1, Via1 or Metal2 lies within the Metal2 spacing of the pin's
+Metal1 shape, and fails on any covered pin. Release 1.3 had covered pins,
+among them the bit-1 tie-low under net ``_06273_`` and a NOR2 output of
+group 28.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -62,12 +62,14 @@ set ::env(CLOCK_TRUNK_SPACING) 350
 # slews about 20% under sign-off's at the slow corner, so it aims at 0.14 ns
 # for the limit of 0.18 ns.
 set ::env(CLOCK_SLEW_AIM) 0.14
-set ::env(HOLD_SLACK_MARGIN) 0.15
 
-# A functional ECO on the routed release repairs hold to 0.1 ns on the
-# flow's extraction. The release reads 0.14 ns there, so its own paths keep
-# their buffers and only the patch's new paths are repaired.
-set ::env(ECO_HOLD_MARGIN) 0.1
+# Hold repair margins by endpoint class, derived in the specification's
+# section on hold margins from the gap between the flow's extraction and
+# sign-off's
+set ::env(HOLD_MARGIN_SRAM) 0.11
+set ::env(HOLD_MARGIN_DATA) 0.10
+set ::env(HOLD_MARGIN_SCAN) 0.10
+set ::env(HOLD_MARGIN_PORT) 0.09
 
 # Fill cells only: decap cells break the kit's Metal1 rules
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,6 +1,7 @@
 # tsp clock tree
 
 source flow/setup.tcl
+source flow/hold.tcl
 load_stage 5_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -61,10 +62,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold at both corners with margin for the SRAM inputs
+# Repair setup, then hold at both corners, each endpoint class to its own
+# margin
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_by_class
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/hold.tcl
 load_stage 7_route
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -12,7 +13,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 extract_routed 7_route
 report_stage 8_eco_before
 
-# Repair setup, then hold with the flow's margin, on the extracted wires
+# Repair setup, then hold by endpoint class, on the extracted wires
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
@@ -20,7 +21,7 @@ set before [net_pins]
 # Bring the clock network's slews under the flow's aim
 repair_clock_slew
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_by_class
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # tsp metal-only ECO on the routed release
 
 source flow/setup.tcl
+source flow/spares.tcl
 
 # Move a pin to a net, which is made if the design lacks it, and note the
 # pins of every net that changes
@@ -123,6 +124,10 @@ switch $::env(ECO_METAL_STEP) {
       if {$open ne "NULL"} { $old_pin connect $open }
       foreach {item held} $touched { $item setDoNotTouch $held }
 
+      # Move the release's keep-out from the pin now used to the one left open
+      clear_pin $new_pin
+      obstruct_pin $old_pin
+
       set line [list [$net getName]]
       foreach pin [list $old_pin $new_pin] {
         set area [$pin getBBox]
@@ -157,6 +162,18 @@ switch $::env(ECO_METAL_STEP) {
       puts "eco: net $name, [llength $before] pins to [llength $after], routed [expr {$kind eq "whole" ? "again whole" : "with branches"}]"
     }
     set changes [concat $changes $::eco_new_pins]
+
+    # Take the release's keep-outs off the spare pins that the change uses
+    set cleared 0
+    foreach name [dict keys $::eco_pins_after] {
+      foreach pin [dict get $::eco_pins_after $name] {
+        if {$pin in [dict get $::eco_pins_before $name]} continue
+        set slash [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+        incr cleared [clear_pin [$inst findITerm [string range $pin [expr {$slash + 1}] end]]]
+      }
+    }
+    puts "eco: $cleared keep-out shapes taken off the pins that the change uses"
     set stream [open $build_dir/9_metal.changes w]
     puts $stream [join $changes \n]
     close $stream

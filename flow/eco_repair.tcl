@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/hold.tcl
 load_stage 9_patch
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -17,9 +18,10 @@ global_route -start_incremental
 set before [net_pins]
 
 # Repair with every cell held in place, so that the repairs can only add
-# buffers beside the cells that stand. Setup and hold are repaired only where
-# the patch broke them: setup repair would also resize cells, and the
-# router's hold repair pads the release's port paths at any margin.
+# buffers beside the cells that stand. Setup is repaired only where the
+# patch broke it, since setup repair would also resize cells. Hold is
+# repaired by class, which pads only the endpoints under their margins, and
+# the release's endpoints meet them on the same extraction.
 set block [ord::get_db_block]
 set start_status [dict create]
 foreach inst [$block getInsts] {
@@ -34,7 +36,7 @@ set patched [split [string trim [read $stream]] \n]
 close $stream
 repair_clock_slew $patched
 if {[sta::worst_slack -max] < 0} { repair_timing -setup }
-if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) }
+repair_hold_by_class
 detailed_placement
 
 dict for {inst status} $start_status { $inst setPlacementStatus $status }

@@ -21,8 +21,9 @@ remove_buffers
 # Place once by wire length to find where the flops lie
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
-# Stitch the chains by location, then remove the ties they replace
-scan_stitch 20
+# Stitch the chains by clock branch and location, then remove the ties
+# they replace
+scan_stitch
 remove_idle_drivers
 global_connect
 

@@ -56,9 +56,58 @@ proc reset_sync_stages {} {
   return $stages
 }
 
-# Stitch the chains by location: equal bands from north to south, each
-# walked west to east in columns that snake up and down.
-proc scan_stitch {column_width} {
+# The clock branch of a flop: the clock gate that clocks it, or the clock
+# port, found through the buffers and inverters ahead of its clock pin
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} { return [$net getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The index of the flop nearest a point, of a list of {inst x y}
+proc nearest_flop {flops x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Order flops nearest first from a point, and return the order and the
+# last flop's place. The ungated branch holds flops spread over the block,
+# the spare registers among them, which columns would cross many times.
+proc nearest_order {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best [nearest_flop $flops $x $y]
+    lassign [lindex $flops $best] inst x y
+    lappend order $inst
+    set flops [lreplace $flops $best $best]
+  }
+  return [list $order $x $y]
+}
+
+# Stitch the chains by clock branch, then by location. A hop between two
+# branches sees their skew on a path with almost no delay, so the flops of
+# one branch follow each other, and the sequence of branches is cut into
+# chains of equal length.
+proc scan_stitch {} {
   set block [ord::get_db_block]
   set chains $::env(SCAN_CHAINS)
   set scan_masters [dict values [dict create {*}$::env(SCAN_FLOP_MAP)]]
@@ -67,46 +116,78 @@ proc scan_stitch {column_width} {
   set stages [reset_sync_stages]
   set followers [lrange $stages 1 end]
 
-  set flops {}
+  # Group the flops by branch
+  set branches [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters && $inst ni $followers} {
+    if {[[$inst getMaster] getName] ni $scan_masters || $inst in $followers} continue
+    lassign [$inst getLocation] x y
+    dict lappend branches [clock_branch $inst] [list $inst $x $y]
+  }
+
+  # Walk the branches west to east in bands of equal flop counts, north to
+  # south, so that each chain runs from the west edge's scan_in toward the
+  # east edge's scan_out
+  set keyed {}
+  set count 0
+  dict for {branch flops} $branches {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    lappend keyed [list $branch [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] [llength $flops]]
+    incr count [llength $flops]
+  }
+  set banded {}
+  set before 0
+  foreach item [lsort -real -decreasing -index 2 $keyed] {
+    lassign $item branch centre_x centre_y size
+    lappend banded [list $branch [expr {int(($before + $size / 2.0) * $chains / $count)}] $centre_x]
+    incr before $size
+  }
+  set sequence {}
+  set x 0
+  set y 0
+  foreach item [lsort -integer -index 1 [lsort -real -index 2 $banded]] {
+    lassign [nearest_order [dict get $branches [lindex $item 0]] $x $y] order x y
+    lappend sequence {*}$order
+  }
+  set at [lsearch -exact $sequence [lindex $stages 0]]
+  set sequence [linsert $sequence [expr {$at + 1}] {*}$followers]
+
+  # Take out a flop that reset clears for each chain's end, so that scan_out
+  # is known after reset in function mode. Each is the nearest such flop to
+  # where its chain would end, and a flop taken out joins no new branches.
+  set count [llength $sequence]
+  set length [expr {$count - $chains}]
+  set candidates {}
+  foreach inst $sequence {
+    if {$inst ni $stages && [reset_cleared $inst]} {
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      lappend candidates [list $inst $x $y]
     }
   }
-  set flops [lsort -integer -decreasing -index 2 $flops]
-  set count [llength $flops]
-
-  set column [expr {round($column_width * [$block getDbUnitsPerMicron])}]
+  if {[llength $candidates] < $chains} { error "scan: [llength $candidates] flops that reset clears for $chains chains" }
+  set ends {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-
-    # Order by column, then up or down within it
-    set keyed {}
-    foreach flop $band {
-      lassign $flop inst x y
-      set index [expr {$x / $column}]
-      set height [expr {$index % 2 ? -$y : $y}]
-      lappend keyed [list $inst $index $height]
-    }
-    set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $flop 0 }]
-
-    set at [lsearch -exact $order [lindex $stages 0]]
-    if {$at >= 0} { set order [linsert $order [expr {$at + 1}] {*}$followers] }
-
-    # End the chain on a flop that reset clears, nearest the chain's east end,
-    # so that scan_out is known after reset in function mode
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-      set inst [lindex $order $last]
-      if {$inst ni $stages && [reset_cleared $inst]} break
-    }
-    if {$last < 0} { error "scan: chain $chain holds no flop that reset clears" }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-    connect_chain $chain $order
+    set tail [lindex $sequence [expr {($chain + 1) * $length / $chains - 1}]]
+    lassign [$tail getLocation] x y
+    set at [nearest_flop $candidates $x $y]
+    lappend ends [lindex $candidates $at 0]
+    set candidates [lreplace $candidates $at $at]
   }
-  incr count [llength $followers]
-  puts "scan: $count flops in $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]"
+  foreach end $ends {
+    set at [lsearch -exact $sequence $end]
+    set sequence [lreplace $sequence $at $at]
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lrange $sequence [expr {$chain * $length / $chains}] [expr {($chain + 1) * $length / $chains - 1}]]
+    connect_chain $chain [concat $order [list [lindex $ends $chain]]]
+  }
+  puts "scan: $count flops in $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}],\
+ [dict size $branches] clock branches"
 }
 
 # A flop is cleared by reset when its RESET_B is driven, through buffers only,
@@ -136,7 +217,8 @@ proc connect_chain {chain order} {
   }
 
   # Drive scan_out from the last flop through a buffer of its own, on a net
-  # of its own: the RTL tied every scan_out low on one shared net.
+  # of its own: the RTL tied every scan_out low on one shared net. Repair
+  # would otherwise take the buffer out behind the port's own.
   set port [$block findBTerm "scan_out\[$chain\]"]
   $port disconnect
   set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
@@ -144,6 +226,7 @@ proc connect_chain {chain order} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $port_net
+  $buffer setDoNotTouch 1
 }
 
 proc flop_output {inst} {

@@ -16,6 +16,7 @@ read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
 
 # Options that only some routers offer come from the build's hooks
 proc clock_tree_bounds {} { return {} }
+proc hold_repair_options {} { return {} }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -371,3 +371,79 @@ proc place_revision_ties {} {
       [expr {abs($used_x - $reader_x) + abs($used_y - $reader_y)}] [$reader getName] [[$reader getMaster] getName]]
   }
 }
+
+# Obstruct Metal2 over each shape of every open pin of the spare cells and
+# revision ties (a pin on no net, or alone on its net), so that no signal
+# wire lies where a metal-only change drops its Via1 onto the pin. The
+# router keeps its spacing from each obstruction. A pin's bounding box
+# would shut in the inputs beside it.
+proc keep_open_pins_clear {} {
+  set block [ord::get_db_block]
+  set revision {}
+  foreach pair [revision_ties] { lappend revision [lindex $pair 1] [lindex $pair 2] }
+  set pins 0
+  set shapes 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] && $inst ni $revision} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      incr shapes [obstruct_pin $iterm]
+      incr pins
+    }
+  }
+  puts "spares: Metal2 obstructed over $shapes shapes of $pins open pins"
+}
+
+# The Metal1 shapes of a placed pin, in database units
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} continue
+      lassign [place_box $master [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      lappend shapes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $shapes
+}
+
+proc obstruct_pin {iterm} {
+  set block [ord::get_db_block]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set shapes [pin_shapes $iterm]
+  foreach shape $shapes { odb::dbObstruction_create $block $metal2 {*}$shape }
+  return [llength $shapes]
+}
+
+# Remove the obstructions over a pin that a change connects
+proc clear_pin {iterm} {
+  set shapes [pin_shapes $iterm]
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "Metal2"} continue
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $shapes} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# A master's box in an orientation, from the instance's origin
+proc place_box {master orient x1 y1 x2 y2} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch $orient {
+    R0 { return [list $x1 $y1 $x2 $y2] }
+    MX { return [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+    MY { return [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+    R180 { return [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+  }
+  error "spares: orientation $orient of [$master getName] is not handled"
+}

@@ -206,7 +206,7 @@ switch $::env(ECO_METAL_STEP) {
       foreach {way point} $points {
         set line "eco: estimate $way [get_full_name $point]"
         foreach {corner kind} {slow max fast min} {
-          set path [lindex [find_timing_paths $way $point -path_delay $kind -corner $corner] 0]
+          set path [lindex [find_timing_paths $way $point -path_delay $kind -scenes $corner] 0]
           set slack [expr {$path eq "" ? "untimed" : [format %.3f [get_property $path slack]]}]
           append line ", $kind $corner $slack"
         }

@@ -16,24 +16,14 @@ proc hold_endpoints {class} {
   error "hold: no endpoint class $class"
 }
 
-# Hide the hold checks that a pass must not see, or show them again
-proc hold_exceptions {command class ends} {
-  set registers [all_registers]
-  set inputs [all_inputs -no_clocks]
-  set outputs [all_outputs]
+# The hold checks that a pass must not see, as path specifications
+proc hidden_paths {class ends} {
   switch $class {
-    inputs {
-      $command -hold -from $registers
-    }
-    outputs {
-      $command -hold -to [concat {*}[dict values $ends]]
-      $command -hold -from $inputs
-    }
-    default {
-      $command -hold -to [concat {*}[lmap other [dict keys $ends] { if {$other eq $class} continue; dict get $ends $other }] $outputs]
-      $command -hold -from $inputs
-    }
+    inputs { return [list [list -from [all_registers]]] }
+    outputs { return [list [list -to [concat {*}[dict values $ends]]] [list -from [all_inputs -no_clocks]]] }
   }
+  set others [lmap other [dict keys $ends] { if {$other eq $class} continue; dict get $ends $other }]
+  return [list [list -to [concat {*}$others [all_outputs]]] [list -from [all_inputs -no_clocks]]]
 }
 
 # Repair each class to its own margin, with the other classes' checks out of
@@ -47,10 +37,11 @@ proc repair_hold_by_class {} {
     data $::env(HOLD_MARGIN_DATA) inputs $::env(HOLD_MARGIN_PORT) outputs $::env(HOLD_MARGIN_PORT)]
 
   dict for {class margin} $margins {
-    hold_exceptions set_false_path $class $ends
+    set hidden [hidden_paths $class $ends]
+    foreach paths $hidden { set_false_path -hold {*}$paths }
     puts [format "hold: %s, margin %.3f ns" $class $margin]
     repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
-    hold_exceptions unset_path_exceptions $class $ends
+    foreach paths $hidden { unset_path_exceptions -hold {*}$paths }
   }
 
   puts "hold: every endpoint, margin 0"
@@ -59,14 +50,15 @@ proc repair_hold_by_class {} {
   # Report each class's worst slack, since a later pass can speed up a net
   # that an earlier class shares
   dict for {class margin} $margins {
-    hold_exceptions set_false_path $class $ends
+    set hidden [hidden_paths $class $ends]
+    foreach paths $hidden { set_false_path -hold {*}$paths }
     set worst {}
     foreach corner {fast slow} {
       set slacks [lmap path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
         get_property $path slack }]
       if {[llength $slacks] > 0} { lappend worst [format "%s %.3f ns" $corner [tcl::mathfunc::min {*}$slacks]] }
     }
-    hold_exceptions unset_path_exceptions $class $ends
+    foreach paths $hidden { unset_path_exceptions -hold {*}$paths }
     puts "hold: $class worst [join $worst {, }], margin $margin ns"
   }
 }

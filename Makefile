@@ -25,6 +25,7 @@ FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT
 include tools/tools.mk
 include tb/bench.mk
 include scripts/checks/checks.mk
+include scripts/checks/scan_order.mk
 include tests/proofs/proofs.mk
 include scripts/density.mk
 include eco/eco.mk
@@ -32,12 +33,13 @@ include eco/eco.mk
 # Continuous integration: the model and its cases, the bench at both lane
 # counts with its bad inputs, sign-off's CI groups, the mutants of the clip
 # flag and of STATUS.ROW_CLIPPED with the east port's proof, then the flow
-# through global placement with its checks, the equivalence proof,
+# through global placement with its checks, the scan order by clock branch,
+# the equivalence proof,
 # sign-off's early checks, the metal ECO's splice check, the revision check
 # and the ECO targets' stop on these sources. Every step runs, and the last
 # line counts the passed and failed ones.
 CI_STEPS := model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
-  ci-flow equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
+  ci-flow check-scan-order equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
   eco-guard-selftest
 
 ci:

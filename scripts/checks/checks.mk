@@ -68,9 +68,11 @@ SPARES_USED ?=
 SPARES_PLAIN_CHECK = $(PYTHON) $(CHECKS)/spares.py --plan $(SPARES_PLAN) --config flow/config.tcl
 SPARES_CHECK = $(SPARES_PLAIN_CHECK) $(if $(SPARES_USED),--used $(SPARES_USED))
 
+# A fourth argument names faults that the planted one brings along, such as
+# an open pin that a moved cell now has under other wiring
 define spares_must_fail
 	$(call must_fail,$(1),$(SPARES_CHECK) $(2),$(3))
-	@! grep -E "^spares: FAIL " $(SELFTEST_DIR)/$(1).log | grep -vE '$(3)' || \
+	@! grep -E "^spares: FAIL " $(SELFTEST_DIR)/$(1).log | grep -vE '$(3)$(if $(4),|$(4))' || \
 	  (echo "selftest: $(1) also failed on another fault"; exit 1)
 endef
 
@@ -80,7 +82,7 @@ checks-spares:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
 	$(PYTHON) tests/checks/spares_bad.py $(DEF) $(SPARES_REVISION_PLAN) $(SELFTEST_DIR)
 	$(call spares_must_fail,spares_moved,--revision-plan $(SPARES_REVISION_PLAN) \
-	  --def $(SELFTEST_DIR)/spares_moved.def,spare_g05_nand2_1_0 moved from)
+	  --def $(SELFTEST_DIR)/spares_moved.def,spare_g05_nand2_1_0 moved from,spare_g05_nand2_1_0/Y is covered)
 	$(call spares_must_fail,spares_retied,--revision-plan $(SPARES_REVISION_PLAN) \
 	  --def $(SELFTEST_DIR)/spares_retied.def,spare_g07_nor2_1_0/A)
 	$(call spares_must_fail,spares_tie_removed,--revision-plan $(SPARES_REVISION_PLAN) \
@@ -88,9 +90,11 @@ checks-spares:
 	$(call spares_must_fail,spares_revision_parted,--revision-plan $(SELFTEST_DIR)/spares_revision_parted.plan.def \
 	  --def $(SELFTEST_DIR)/spares_revision_parted.def,revision bit 3: .* not abutted)
 	$(call spares_must_fail,spares_revision_far,--revision-plan $(SELFTEST_DIR)/spares_revision_far.plan.def \
-	  --def $(SELFTEST_DIR)/spares_revision_far.def,revision bit 5: .* um from its reader .* over)
+	  --def $(SELFTEST_DIR)/spares_revision_far.def,revision bit 5: .* um from its reader .* over,g_bit\[5\]\.u_[a-z]+/L_[A-Z]+ is covered)
 	$(call spares_must_fail,spares_revision_metal4,--revision-plan $(SPARES_REVISION_PLAN) \
 	  --def $(SELFTEST_DIR)/spares_revision_metal4.def,revision bit 2: net .* uses Metal4)
+	$(call spares_must_fail,spares_pin_covered,--revision-plan $(SPARES_REVISION_PLAN) \
+	  --def $(SELFTEST_DIR)/spares_pin_covered.def,spare_g09_inv_1_0/Y is covered: Metal2 of [^ ]+)
 ifneq ($(SPARES_USED),)
 	$(PYTHON) tests/checks/spares_used_bad.py $(DEF) $(SPARES_USED) $(SELFTEST_DIR)
 	$(call spares_must_fail,spares_used_unlisted,--revision-plan $(SPARES_REVISION_PLAN) \

@@ -545,17 +545,385 @@ def farthest_site(layout, reaches):
     return worst
 
 
+class AccessError(Exception):
+    pass
+
+
+def layer_rules(path, names):
+    """Default width and smallest spacing of some routing layers, in um."""
+    rules = {}
+    text = open(path).read()
+    for name in names:
+        body = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}\s*$", text, re.M | re.S)
+        if not body:
+            raise AccessError(f"{path} has no layer {name}")
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body.group(1), re.M)
+        spacing = re.search(r"PARALLELRUNLENGTH[^;]*?WIDTH\s+0(?:\.0*)?\s+([\d.]+)", body.group(1), re.S) or \
+            re.search(r"^\s*SPACING\s+([\d.]+)", body.group(1), re.M)
+        if not width or not spacing:
+            raise AccessError(f"{path} gives no width or spacing for {name}")
+        rules[name] = (float(width.group(1)), float(spacing.group(1)))
+    return rules
+
+
+def via_shapes(path, def_text, units):
+    """Metal shapes of every via that the tech LEF or the DEF defines, in
+    database units about the via's origin."""
+    shapes = {}
+    text = open(path).read()
+    for name, body in re.findall(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
+        via = defaultdict(list)
+        for layer, rects in re.findall(r"^\s*LAYER\s+(\S+)\s*;(.*?)(?=^\s*LAYER|\Z)", body, re.M | re.S):
+            for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", rects):
+                via[layer].append(tuple(round(float(value) * units) for value in rect))
+        shapes[name] = dict(via)
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", Layout.section(def_text, "VIAS"), re.M | re.S):
+        via = defaultdict(list)
+        if "+ VIARULE" in body:
+            if re.search(r"\+ (ORIGIN|OFFSET|PATTERN)", body):
+                raise AccessError(f"via {name} uses an origin, offset or pattern, which this check does not read")
+            cut_x, cut_y = (int(value) for value in re.search(r"\+ CUTSIZE (\d+) (\d+)", body).groups())
+            bottom, _, top = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body).groups()
+            space_x, space_y = (int(value) for value in re.search(r"\+ CUTSPACING (\d+) (\d+)", body).groups())
+            enclosure = [int(value) for value in re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", body).groups()]
+            found = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
+            rows, columns = (int(value) for value in found.groups()) if found else (1, 1)
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            for layer, grow_x, grow_y in ((bottom, enclosure[0], enclosure[1]), (top, enclosure[2], enclosure[3])):
+                via[layer].append((round(-half_x - grow_x), round(-half_y - grow_y), round(half_x + grow_x),
+                                   round(half_y + grow_y)))
+        else:
+            for layer, *rect in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
+                x1, y1, x2, y2 = (int(value) for value in rect)
+                via[layer].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            if "POLYGON" in body:
+                raise AccessError(f"via {name} has a polygon, which this check does not read")
+        shapes[name] = dict(via)
+    return shapes
+
+
+def pin_shapes(paths, layer="Metal1"):
+    """Rectangles of every cell pin on one layer, {cell: {pin: [box]}}, in um."""
+    cells = {}
+    for path in paths:
+        for cell, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", open(path).read(), re.M | re.S):
+            pins = cells.setdefault(cell, {})
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                boxes = []
+                for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin_body, re.M | re.S):
+                    for on, rects in re.findall(r"^\s*LAYER (\S+)\s*;(.*?)(?=^\s*LAYER|\Z)", port, re.M | re.S):
+                        if on == layer:
+                            boxes += [tuple(float(value) for value in rect) for rect in
+                                      re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", rects)]
+                        if on == layer and "POLYGON" in rects:
+                            raise AccessError(f"{cell}/{pin} has a {layer} polygon, which this check does not read")
+                pins[pin] = boxes
+    return cells
+
+
+def placed_box(box, entry, size):
+    """A cell's box in um moved to where the instance stands."""
+    _, _, x, y, orientation = entry
+    width, height = size
+    x1, y1, x2, y2 = box
+    placed = {"N": (x1, y1, x2, y2), "S": (width - x2, height - y2, width - x1, height - y1),
+              "FN": (width - x2, y1, width - x1, y2), "FS": (x1, height - y2, x2, height - y1)}
+    if orientation not in placed:
+        raise AccessError(f"orientation {orientation} is not a row orientation")
+    x1, y1, x2, y2 = placed[orientation]
+    return x + x1, y + y1, x + x2, y + y2
+
+
+def open_pins(layout, directions, shapes, sizes):
+    """Signal pins of the spare cells and revision ties that no net joins to
+    another pin, with their Metal1 boxes in um."""
+    joined = set()
+    alone = {}
+    for net, members in layout.nets.items():
+        for instance, pin in members:
+            if len(members) > 1:
+                joined.add((instance, pin))
+            else:
+                alone[(instance, pin)] = net
+    found = []
+    for name in sorted(layout.components):
+        if not (name.startswith("spare_") or REVISION.match(name)):
+            continue
+        entry = layout.components[name]
+        master = entry[0]
+        for pin in sorted(directions.get(master, {})):
+            if pin in ("VDD", "VSS") or (name, pin) in joined:
+                continue
+            boxes = shapes.get(master, {}).get(pin)
+            if not boxes:
+                raise AccessError(f"{name}/{pin} has no Metal1 shape in the cell LEF")
+            found.append((name, pin, [placed_box(box, entry, sizes[master]) for box in boxes],
+                          alone.get((name, pin))))
+    return found
+
+
+ROUTING_WORD = re.compile(r"-?\d+|\*")
+
+
+def routed_shapes(section, vias, widths, layers, rule_widths=None):
+    """Shapes of a NETS or SPECIALNETS section on some layers, as (net,
+    layer, box in database units, kind). A wire is as wide as its
+    statement, its rule or its layer, and is grown on every side by half
+    its width or by a point's own extension, whichever is larger."""
+    rule_widths = rule_widths or {}
+    for block in re.split(r"\n\s*- ", section)[1:]:
+        net = Layout.unescape(block.split()[0])
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", block)
+        rule = rule.group(1) if rule else None
+        for statement in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(?=[A-Za-z])", block)[1:]:
+            words = statement.replace("(", " ( ").replace(")", " ) ").split()
+            layer = words[0]
+            index = 1
+            width = rule_widths.get((rule, layer), widths.get(layer, 0))
+            if index < len(words) and re.fullmatch(r"\d+", words[index]):
+                width = int(words[index])
+                index += 1
+            points = []
+            while index < len(words):
+                word = words[index]
+                if word in (";", "+") and not (word == "+" and words[index + 1:index + 2] == ["SHAPE"]):
+                    break
+                if word == "+":
+                    index += 3
+                elif word == "TAPER":
+                    width = widths.get(layer, 0)
+                    index += 1
+                elif word in ("TAPERRULE", "STYLE", "MASK"):
+                    index += 2
+                elif word in ("(", "VIRTUAL"):
+                    if word == "VIRTUAL":
+                        index += 1
+                        points = []
+                    close = words.index(")", index)
+                    values = words[index + 1:close]
+                    if not 2 <= len(values) <= 3 or not all(ROUTING_WORD.fullmatch(value) for value in values):
+                        raise AccessError(f"net {net}: cannot read the point ( {' '.join(values)} )")
+                    last = points[-1] if points else (None, None, None)
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    extension = int(values[2]) if len(values) == 3 and values[2] != "*" else width // 2
+                    if x is None or y is None:
+                        raise AccessError(f"net {net}: a point repeats no earlier point")
+                    if points and layer in layers:
+                        x0, y0, extension0 = points[-1]
+                        grow = max(width // 2, extension0, extension)
+                        yield net, layer, (min(x0, x) - grow, min(y0, y) - grow, max(x0, x) + grow,
+                                           max(y0, y) + grow), "wire"
+                    points.append((x, y, extension))
+                    index = close + 1
+                elif word == "RECT":
+                    dx1, dy1, dx2, dy2 = (int(value) for value in words[index + 2:index + 6])
+                    if not points:
+                        raise AccessError(f"net {net}: a patch has no point")
+                    x, y, _ = points[-1]
+                    if layer in layers:
+                        yield net, layer, (x + dx1, y + dy1, x + dx2, y + dy2), "patch"
+                    index += 7
+                elif word in vias:
+                    if not points:
+                        raise AccessError(f"net {net}: via {word} has no point")
+                    x, y, _ = points[-1]
+                    for via_layer, boxes in vias[word].items():
+                        if via_layer in layers:
+                            for x1, y1, x2, y2 in boxes:
+                                yield net, via_layer, (x + x1, y + y1, x + x2, y + y2), f"via {word}"
+                    index += 1
+                else:
+                    raise AccessError(f"net {net}: cannot read '{word}' in its routing")
+
+
+def find_near(pins, shapes, reach):
+    """Shapes of other nets within a reach of each open pin's Metal1 boxes,
+    by pin. The reach is in database units, by layer."""
+    zones = defaultdict(list)
+    bucket = 5000
+    for number, (_, _, boxes, _) in enumerate(pins):
+        for layer, grow in reach.items():
+            for box in boxes:
+                zone = (box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow)
+                for column in range(zone[0] // bucket, zone[2] // bucket + 1):
+                    for row in range(zone[1] // bucket, zone[3] // bucket + 1):
+                        zones[(layer, column, row)].append((number, zone))
+    near = defaultdict(list)
+    for net, layer, box, kind in shapes:
+        seen = set()
+        for column in range(box[0] // bucket, box[2] // bucket + 1):
+            for row in range(box[1] // bucket, box[3] // bucket + 1):
+                for number, zone in zones.get((layer, column, row), ()):
+                    if number in seen or net == pins[number][3]:
+                        continue
+                    if box[0] < zone[2] and zone[0] < box[2] and box[1] < zone[3] and zone[1] < box[3]:
+                        seen.add(number)
+                        near[number].append((layer, net, kind, box))
+    return near
+
+
+def free_point(region, forbidden):
+    """A point of a closed region that lies inside no open forbidden box, or
+    None. Some free point, if any, has each coordinate on an edge of the
+    region or of a forbidden box, so only those are tried."""
+    x1, y1, x2, y2 = region
+    xs = sorted({x1, x2} | {value for box in forbidden for value in (box[0], box[2]) if x1 <= value <= x2})
+    ys = sorted({y1, y2} | {value for box in forbidden for value in (box[1], box[3]) if y1 <= value <= y2})
+    for x in xs:
+        for y in ys:
+            if not any(box[0] < x < box[2] and box[1] < y < box[3] for box in forbidden):
+                return x, y
+    return None
+
+
+def pin_access(boxes, near, landing):
+    """Where a Via1 fits on a pin, and the nets in the way of the places
+    tried. Each enclosure is tried inside each Metal1 box of the pin."""
+    blocking = set()
+    for box in boxes:
+        for half_x, half_y in landing["enclosures"]:
+            region = (box[0] + half_x, box[1] + half_y, box[2] - half_x, box[3] - half_y)
+            if region[0] > region[2] or region[1] > region[3]:
+                continue
+            forbidden = []
+            for layer, net, _, shape in near:
+                if layer == "Metal1":
+                    grow_x, grow_y = half_x + landing["spacing1"], half_y + landing["spacing1"]
+                else:
+                    grow_x, grow_y = landing["pad_x"] + landing["spacing2"], landing["pad_y"] + landing["spacing2"]
+                zone = (shape[0] - grow_x, shape[1] - grow_y, shape[2] + grow_x, shape[3] + grow_y)
+                if zone[0] < region[2] and region[0] < zone[2] and zone[1] < region[3] and region[1] < zone[3]:
+                    forbidden.append(zone)
+                    blocking.add((layer, net))
+            point = free_point(region, forbidden)
+            if point:
+                return point, set()
+    return None, blocking
+
+
+def access_inputs(def_text, units):
+    """Layer rules, via shapes, rule widths and the Via1 landing that the
+    access check reads, in database units."""
+    tech = os.path.join(netlist.PLATFORM_LEF, "sg13g2_tech.lef")
+    rules = layer_rules(tech, ("Metal1", "Metal2"))
+    widths = {layer: round(width * units) for layer, (width, _) in rules.items()}
+    vias = via_shapes(tech, def_text, units)
+    rule_widths = {}
+    for rule, body in re.findall(r"^\s*- (\S+)(.*?);", Layout.section(def_text, "NONDEFAULTRULES"), re.M | re.S):
+        for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", body):
+            rule_widths[(rule, layer)] = int(width)
+
+    # Take the Metal2 pad as long as the layer's minimum area asks, since a
+    # lone via pad is too small to stand by itself
+    area = re.search(r"^LAYER Metal2\s*$.*?^\s*AREA\s+([\d.]+)", open(tech).read(), re.M | re.S)
+    if not area:
+        raise AccessError(f"{tech} gives no Metal2 area")
+    pad_x = widths["Metal2"] // 2
+    pad_y = max(max(box[3] for box in vias[name]["Metal2"]) for name in ("Via1_XY", "Via1_YY"))
+    pad_y = max(pad_y, round(float(area.group(1)) / rules["Metal2"][0] * units / 2))
+    enclosures = sorted({(box[2], box[3]) for name in ("Via1_XY", "Via1_YY") for box in vias[name]["Metal1"]})
+    landing = {"enclosures": enclosures, "pad_x": pad_x, "pad_y": pad_y,
+               "spacing1": round(rules["Metal1"][1] * units), "spacing2": round(rules["Metal2"][1] * units)}
+    return widths, vias, rule_widths, landing
+
+
+def covering(boxes, near, spacing):
+    """Nets whose shapes come nearer a pin's Metal1 boxes than the minimum
+    spacing of their own layer, by layer. A shape at exactly that spacing
+    does not count."""
+    found = set()
+    for layer, net, _, shape in near:
+        grow = spacing[layer]
+        if any(shape[0] < box[2] + grow and box[0] - grow < shape[2] and shape[1] < box[3] + grow
+               and box[1] - grow < shape[3] for box in boxes):
+            found.add((layer, net))
+    return found
+
+
+def check_access(report, layout, def_text, directions, sizes):
+    """Open pins that a metal-only change must reach from above. A pin is
+    covered when any routed Metal2 of another net (wire, patch or the Metal2
+    of a Via1 or Via2) comes within the Metal2 minimum spacing of any of the
+    pin's Metal1 boxes, or any routed Metal1 of another net within the
+    Metal1 minimum spacing. The power grid is listed apart and judged not.
+    Where a Via1 with a Metal2 pad of minimum area would still fit on a
+    covered pin at minimum spacing, the listing says so, for information."""
+    units = layout.units
+    widths, vias, rule_widths, landing = access_inputs(def_text, units)
+    pins = [(name, pin, [tuple(round(value * units) for value in box) for box in boxes], net)
+            for name, pin, boxes, net in open_pins(layout, directions, pin_shapes(netlist.CELL_LEFS), sizes)]
+    spacing = {"Metal1": landing["spacing1"], "Metal2": landing["spacing2"]}
+    reach = {"Metal1": max(max(enclosure) for enclosure in landing["enclosures"]) + landing["spacing1"],
+             "Metal2": landing["pad_y"] + landing["spacing2"]}
+    near = find_near(pins, routed_shapes(Layout.section(def_text, "NETS"), vias, widths, {"Metal1", "Metal2"},
+                                         rule_widths), reach)
+    power = find_near(pins, routed_shapes(Layout.section(def_text, "SPECIALNETS"), vias, widths, {"Metal2"}),
+                      {"Metal2": 0})
+
+    # List every open pin with its state
+    covered = {}
+    for number, (name, pin, boxes, _) in enumerate(pins):
+        found = covering(boxes, near.get(number, []), spacing)
+        state = "clear"
+        if found:
+            covered[number] = found
+            point, _ = pin_access(boxes, near.get(number, []), landing)
+            state = (f"covered, a Via1 would still fit at {point[0] / units:.3f} {point[1] / units:.3f}" if point
+                     else "covered, no room for a Via1")
+        under = sorted({net for _, net, _, _ in power.get(number, [])})
+        if under:
+            state += f", under {', '.join(under)} Metal2"
+        print(f"spares:   {name}/{pin} at {min(box[0] for box in boxes) / units:.3f} "
+              f"{min(box[1] for box in boxes) / units:.3f} {max(box[2] for box in boxes) / units:.3f} "
+              f"{max(box[3] for box in boxes) / units:.3f} {state}")
+    print(f"spares: open pins {len(pins)}, covered {len(covered)}")
+    for number in sorted(covered):
+        name, pin, _, _ = pins[number]
+        report.fail(f"{name}/{pin} is covered: "
+                    + ", ".join(f"{layer} of {net}" for layer, net in sorted(covered[number])))
+    print(f"spares: open pins under power Metal2: {len(power)} (for information)")
+    return pins, covered
+
+
+def list_open_pins(path):
+    """Print each open pin's Metal1 boxes in um, one line per box."""
+    print(f"spares: reading {path}", file=sys.stderr, flush=True)
+    layout = Layout(path)
+    pins = open_pins(layout, netlist.lef_pins(netlist.CELL_LEFS), pin_shapes(netlist.CELL_LEFS),
+                     read_lef_sizes(netlist.CELL_LEFS))
+    for name, pin, boxes, _ in pins:
+        for x1, y1, x2, y2 in boxes:
+            print(f"{name} {pin} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}")
+    print(f"spares: {len(pins)} open pins, {sum(len(boxes) for _, _, boxes, _ in pins)} Metal1 boxes",
+          file=sys.stderr)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cells and revision ties of a layout against "
                                                  "the stages that placed them.")
-    parser.add_argument("--def", dest="final", required=True, help="layout to judge, such as the final DEF")
-    parser.add_argument("--plan", required=True, help="floorplan DEF that placed the spares")
-    parser.add_argument("--revision-plan", required=True, help="global placement DEF that placed the revision ties")
-    parser.add_argument("--config", required=True, help="layout settings with SPARE_MAX_DISTANCE and "
-                                                        "REVISION_READER_DISTANCE")
+    parser.add_argument("--def", dest="final", help="layout to judge, such as the final DEF")
+    parser.add_argument("--plan", help="floorplan DEF that placed the spares")
+    parser.add_argument("--revision-plan", help="global placement DEF that placed the revision ties")
+    parser.add_argument("--config", help="layout settings with SPARE_MAX_DISTANCE and REVISION_READER_DISTANCE")
     parser.add_argument("--used", metavar="FILE", help="connection list of a metal-only change (eco_connect "
                                                        "lines), whose spare cells are then in use")
+    parser.add_argument("--open-pins", metavar="DEF", help="only list the Metal1 boxes of the open spare and "
+                                                           "revision pins of a DEF, in um, and judge nothing")
     args = parser.parse_args()
+    if args.open_pins:
+        try:
+            list_open_pins(args.open_pins)
+        except (OSError, AccessError, AttributeError, KeyError, ValueError) as error:
+            print(f"spares: FAIL, cannot list the open pins of {args.open_pins}: {error}", file=sys.stderr)
+            return 1
+        return 0
+    missing = [option for option, value in (("--def", args.final), ("--plan", args.plan),
+                                            ("--revision-plan", args.revision_plan), ("--config", args.config))
+               if not value]
+    if missing:
+        parser.error(f"{', '.join(missing)} required")
 
     listed = None
     if args.used:
@@ -629,6 +997,12 @@ def main():
         check_chain_kept(report, design, stitched, change)
     check_revision(report, design, sizes, [name for name in revision if name in final.components],
                    reader_distance, lambda nets: routed_layers(final_text, nets, vias))
+
+    # Keep room over every open pin for a later metal-only change
+    try:
+        check_access(report, final, final_text, directions, sizes)
+    except (AccessError, KeyError, ValueError) as error:
+        report.fail(f"cannot judge the access to the open pins: {error}")
 
     # Count the spares among the standard cells, fill left out
     spent = set(change.used) if change else set()

@@ -3,10 +3,15 @@
 
 import argparse
 import functools
+import os
 import re
 import sys
 
 from def_edit import moved, net_with, unpinned, write
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "checks"))
+import netlist  # noqa: E402
+import spares  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Write bad copies of a DEF with spare cells, one fault each, and of "
                                              "the revision plan where a fault is in the placement itself.")
@@ -85,3 +90,20 @@ if not start:
 x, y = int(start.group(1)), int(start.group(2))
 raised = good[:end - 1] + f"\n      NEW Metal4 ( {x} {y} ) ( {x} {y + 4000} ) ;" + good[end:]
 write("spares_revision_metal4.def", raised, "revision bit 2's net given a 4 um Metal4 wire")
+
+# Run one other net's Metal2 over an open spare output, from end to end of
+# its tallest Metal1 box
+layout = spares.Layout(args.good)
+pins = spares.open_pins(layout, netlist.lef_pins(netlist.CELL_LEFS), spares.pin_shapes(netlist.CELL_LEFS),
+                        spares.read_lef_sizes(netlist.CELL_LEFS))
+target = [boxes for name, pin, boxes, _ in pins if (name, pin) == ("spare_g09_inv_1_0", "Y")]
+if not target:
+    sys.exit(f"bad input: spare_g09_inv_1_0/Y is not an open pin in {args.good}")
+x1, y1, x2, y2 = (round(value * layout.units) for value in max(target[0], key=lambda box: box[3] - box[1]))
+x = (x1 + x2) // 2
+start = good.index("\nNETS ")
+net = re.compile(r"^    - (\S+) [^;]*?\+ ROUTED [^;]*;", re.M).search(good, start)
+if not net:
+    sys.exit(f"bad input: no routed net in {args.good}")
+covered = good[:net.end() - 1] + f"\n      NEW Metal2 ( {x} {y1} ) ( {x} {y2} ) ;" + good[net.end():]
+write("spares_pin_covered.def", covered, f"Metal2 of {spares.Layout.unescape(net.group(1))} over spare_g09_inv_1_0/Y")

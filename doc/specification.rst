@@ -433,24 +433,28 @@ therefore stitched by clock branch first. A branch is the clock gate that
 clocks a flop, or the ungated clock for the flops behind no gate (the
 spare registers among them). The stitcher takes the flops after the first
 global placement and groups them by branch. It sorts the branches by their
-centres into 8 bands of equal flop counts from north to south, walks each
-band from west to east, and orders each branch's flops nearest first. The sequence is then cut into 8 chains of equal length. One
-flop that reset clears is taken out for each chain's end, the one nearest
-the chain's cut. The reset synchronizer's later stages ride behind its
-first stage.
+centres from north to south and cuts them into 8 bands of equal flop count,
+one a chain, so that a branch is split between two chains at most where a
+band ends. Each chain walks its branches from west to east, as its ports
+lie, and each branch's flops nearest first, with stretches of that path
+reversed where the reversal saves wire. A flop that reset clears ends each
+chain, the one nearest the east edge at the middle of its band, taken out
+of the bands before they are cut again. The reset synchronizer's later
+stages ride behind its first stage, and the chain that holds them is cut
+shorter by as many flops.
 
-With B branches and C chains, the walk changes branch at most B - 1 times.
-A flop taken out for a chain's end joins no new branches where it leaves,
-and adds at most one link between branches where it ends its chain. The
-synchronizer's stages add at most two, so at most (B - 1) + C + 2 links join
-two branches. The design has 228 branches (227 gates and the ungated
-clock), so the bound is 237 of about 7,075 links. The bands follow the
-flop count, so each chain runs from the west edge toward the east edge, as
-its ports do. ``make check-scan-order`` follows every chain from
-``scan_in[k]`` to ``scan_out[k]`` and fails when the chains are not 8, their
-lengths differ by more than one flop, a flop is on no chain, or the links
-between branches exceed the bound. It also reports the links between the
-tree's leaf buffers, which the tree builder decides, for information.
+With B branches and C chains, the chains hold at most B + C - 1 runs of one
+branch, since each band's end splits at most one branch, so the walks change
+branch at most B - 1 times. A flop taken out for a chain's end joins no new
+branches where it leaves, and adds at most one link between branches where
+it ends its chain. The synchronizer's stages add at most two, so at most
+(B - 1) + C + 2 links join two branches. The design has 228 branches (227
+gates and the ungated clock), so the bound is 237 of about 7,075 links.
+``make check-scan-order`` follows every chain from ``scan_in[k]`` to
+``scan_out[k]`` and fails when the chains are not 8, their lengths differ by
+more than one flop, a flop is on no chain, or the links between branches
+exceed the bound. It also reports the links between the tree's leaf
+buffers, which the tree builder decides, for information.
 
 Hold margins
 ~~~~~~~~~~~~

@@ -89,24 +89,82 @@ proc nearest_flop {flops x y} {
   return $best
 }
 
-# Order flops nearest first from a point, and return the order and the
-# last flop's place. The ungated branch holds flops spread over the block,
-# the spare registers among them, which columns would cross many times.
+# Order flops nearest first from a point, then shorten the path by
+# reversing stretches of it while that saves wire, and return the order and
+# the last flop's place. Nearest first alone leaves long hops back to the
+# flops that it passed by.
 proc nearest_order {flops x y} {
-  set order {}
+  set path {}
   while {[llength $flops] > 0} {
     set best [nearest_flop $flops $x $y]
-    lassign [lindex $flops $best] inst x y
-    lappend order $inst
+    set flop [lindex $flops $best]
+    lappend path $flop
+    lassign $flop inst x y
     set flops [lreplace $flops $best $best]
   }
-  return [list $order $x $y]
+  set path [shorten_path $path]
+  lassign [lindex $path end] inst x y
+  return [list [lmap flop $path { lindex $flop 0 }] $x $y]
+}
+
+proc hop {from to} {
+  expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
+}
+
+# Reverse a stretch of an open path where that makes it shorter, keeping its
+# first flop, until no reversal helps
+proc shorten_path {path} {
+  set last [expr {[llength $path] - 1}]
+  for {set round 0} {$round < 10} {incr round} {
+    set changed 0
+    for {set first 1} {$first < $last} {incr first} {
+      set before [lindex $path [expr {$first - 1}]]
+      for {set end [expr {$first + 1}]} {$end <= $last} {incr end} {
+        set old [hop $before [lindex $path $first]]
+        set new [hop $before [lindex $path $end]]
+        if {$end < $last} {
+          set after [lindex $path [expr {$end + 1}]]
+          set old [expr {$old + [hop [lindex $path $end] $after]}]
+          set new [expr {$new + [hop [lindex $path $first] $after]}]
+        }
+        if {$new < $old} {
+          set path [concat [lrange $path 0 [expr {$first - 1}]] [lreverse [lrange $path $first $end]] \
+            [lrange $path [expr {$end + 1}] end]]
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} break
+  }
+  return $path
+}
+
+# Cut a sequence of flops into bands of the given lengths, the band that
+# holds the synchronizer's first stage shorter by its later stages
+proc cut_bands {sequence lengths first_stage followers} {
+  set holder -1
+  for {set round 0} {$round < 3} {incr round} {
+    set bands {}
+    set first 0
+    set chain 0
+    foreach length $lengths {
+      if {$chain == $holder} { incr length -$followers }
+      lappend bands [lrange $sequence $first [expr {$first + $length - 1}]]
+      incr first $length
+      incr chain
+    }
+    set found [lsearch -exact [lmap band $bands { expr {[lsearch -exact -index 0 $band $first_stage] >= 0} }] 1]
+    if {$found == $holder} { return $bands }
+    set holder $found
+  }
+  error "scan: the synchronizer's band moves with each cut"
 }
 
 # Stitch the chains by clock branch, then by location. A hop between two
 # branches sees their skew on a path with almost no delay, so the flops of
-# one branch follow each other, and the sequence of branches is cut into
-# chains of equal length.
+# one branch follow each other. The branches are sorted north to south and
+# cut into bands of equal flop counts, one a chain, and each chain walks its
+# branches west to east, from scan_in's edge toward scan_out's.
 proc scan_stitch {} {
   set block [ord::get_db_block]
   set chains $::env(SCAN_CHAINS)
@@ -124,66 +182,78 @@ proc scan_stitch {} {
     dict lappend branches [clock_branch $inst] [list $inst $x $y]
   }
 
-  # Walk the branches west to east in bands of equal flop counts, north to
-  # south, so that each chain runs from the west edge's scan_in toward the
-  # east edge's scan_out
+  # Sort the branches by their centres from north to south, and each
+  # branch's flops likewise, so that a branch cut between two bands is cut
+  # across
   set keyed {}
-  set count 0
   dict for {branch flops} $branches {
-    set sum_x 0.0
     set sum_y 0.0
-    foreach flop $flops {
-      set sum_x [expr {$sum_x + [lindex $flop 1]}]
-      set sum_y [expr {$sum_y + [lindex $flop 2]}]
-    }
-    lappend keyed [list $branch [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] [llength $flops]]
-    incr count [llength $flops]
-  }
-  set banded {}
-  set before 0
-  foreach item [lsort -real -decreasing -index 2 $keyed] {
-    lassign $item branch centre_x centre_y size
-    lappend banded [list $branch [expr {int(($before + $size / 2.0) * $chains / $count)}] $centre_x]
-    incr before $size
+    foreach flop $flops { set sum_y [expr {$sum_y + [lindex $flop 2]}] }
+    lappend keyed [list $branch [expr {$sum_y / [llength $flops]}]]
   }
   set sequence {}
-  set x 0
-  set y 0
-  foreach item [lsort -integer -index 1 [lsort -real -index 2 $banded]] {
-    lassign [nearest_order [dict get $branches [lindex $item 0]] $x $y] order x y
-    lappend sequence {*}$order
-  }
-  set at [lsearch -exact $sequence [lindex $stages 0]]
-  set sequence [linsert $sequence [expr {$at + 1}] {*}$followers]
-
-  # Take out a flop that reset clears for each chain's end, so that scan_out
-  # is known after reset in function mode. Each is the nearest such flop to
-  # where its chain would end, and a flop taken out joins no new branches.
-  set count [llength $sequence]
-  set length [expr {$count - $chains}]
-  set candidates {}
-  foreach inst $sequence {
-    if {$inst ni $stages && [reset_cleared $inst]} {
-      lassign [$inst getLocation] x y
-      lappend candidates [list $inst $x $y]
+  foreach item [lsort -real -decreasing -index 1 $keyed] {
+    foreach flop [lsort -integer -decreasing -index 2 [dict get $branches [lindex $item 0]]] {
+      lappend sequence [list {*}$flop [lindex $item 0]]
     }
   }
-  if {[llength $candidates] < $chains} { error "scan: [llength $candidates] flops that reset clears for $chains chains" }
-  set ends {}
+
+  # Cut the bands so that every chain, the synchronizer's stages counted,
+  # holds the same number of flops to within one
+  set count [expr {[llength $sequence] + [llength $followers]}]
+  set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set tail [lindex $sequence [expr {($chain + 1) * $length / $chains - 1}]]
-    lassign [$tail getLocation] x y
-    set at [nearest_flop $candidates $x $y]
+    lappend lengths [expr {($chain + 1) * $count / $chains - $chain * $count / $chains}]
+  }
+  set bands [cut_bands $sequence $lengths [lindex $stages 0] [llength $followers]]
+
+  # Take out a flop that reset clears for each chain's end, so that scan_out
+  # is known after reset in function mode: the one nearest the east end of
+  # the band's middle. Then cut again without them.
+  set core [$block getCoreArea]
+  set candidates [lmap flop $sequence {
+    set inst [lindex $flop 0]
+    if {$inst in $stages || ![reset_cleared $inst]} continue
+    set flop
+  }]
+  set ends {}
+  foreach band $bands {
+    set sum_y 0.0
+    foreach flop $band { set sum_y [expr {$sum_y + [lindex $flop 2]}] }
+    set at [nearest_flop $candidates [$core xMax] [expr {round($sum_y / [llength $band])}]]
     lappend ends [lindex $candidates $at 0]
     set candidates [lreplace $candidates $at $at]
   }
-  foreach end $ends {
-    set at [lsearch -exact $sequence $end]
-    set sequence [lreplace $sequence $at $at]
-  }
+  set sequence [lmap flop $sequence { if {[lindex $flop 0] in $ends} continue; set flop }]
+  set bands [cut_bands $sequence [lmap length $lengths { expr {$length - 1} }] [lindex $stages 0] \
+    [llength $followers]]
 
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set order [lrange $sequence [expr {$chain * $length / $chains}] [expr {($chain + 1) * $length / $chains - 1}]]
+    set band [lindex $bands $chain]
+
+    # Walk the band's branches west to east, each nearest first
+    set parts [dict create]
+    set sum_y 0.0
+    foreach flop $band {
+      dict lappend parts [lindex $flop 3] [lrange $flop 0 2]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set keyed {}
+    dict for {branch flops} $parts {
+      set sum_x 0.0
+      foreach flop $flops { set sum_x [expr {$sum_x + [lindex $flop 1]}] }
+      lappend keyed [list $branch [expr {$sum_x / [llength $flops]}]]
+    }
+    set order {}
+    set x [$core xMin]
+    set y [expr {round($sum_y / [llength $band])}]
+    foreach item [lsort -real -index 1 $keyed] {
+      lassign [nearest_order [dict get $parts [lindex $item 0]] $x $y] part x y
+      lappend order {*}$part
+    }
+    set at [lsearch -exact $order [lindex $stages 0]]
+    if {$at >= 0} { set order [linsert $order [expr {$at + 1}] {*}$followers] }
+
     connect_chain $chain [concat $order [list [lindex $ends $chain]]]
   }
   puts "scan: $count flops in $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}],\

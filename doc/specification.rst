@@ -541,7 +541,7 @@ requirement is 85% of those flops, and the design gates all of them. The
 other registers are gated by their own load enables.
 
 The clock tree is built by the router's tree builder, with clusters of at
-most 8 sinks (the kit's fanout limit), a skew bound of 0.3 ns and the
+most 8 sinks (the kit's fanout limit), a skew bound of 0.25 ns and the
 transition limit of 0.18 ns. Every clock gate stands at the centre of the
 flops that it clocks, and each gated net gets a subtree of its own with the
 gate as its root. The tree's root stands at the centre of the registers. An

@@ -53,15 +53,15 @@ set ::env(PLACE_DENSITY) 0.62
 
 # Clock tree and hold
 set ::env(CTS_CLUSTER_SIZE) 8
-set ::env(CTS_MAX_SKEW) 0.3
+set ::env(CTS_MAX_SKEW) 0.25
 
 # A repeater every 350 um or so on the trunk from the clock pin to the root
 set ::env(CLOCK_TRUNK_SPACING) 350
 
 # Clock slew that the routed design's ECO aims at. Its extraction reads clock
-# slews about 20% under sign-off's at the slow corner, so it aims at 0.14 ns
-# for the limit of 0.18 ns.
-set ::env(CLOCK_SLEW_AIM) 0.14
+# slews about 20% under sign-off's at the slow corner, so 0.13 ns keeps
+# sign-off's worst near 0.15 ns, under the limit of 0.18 ns.
+set ::env(CLOCK_SLEW_AIM) 0.13
 
 # Hold repair margins by endpoint class, derived in the specification's
 # section on hold margins from the gap between the flow's extraction and

@@ -598,3 +598,114 @@ runs and the mutant runs were not part of the review.
      - note
      - 0x01 is listed as used. The message check is stated as it is.
      - --
+
+Release 1.5: scan order, hold margins and open pins
+---------------------------------------------------
+
+The plan of release 1.5 (specification, Scan order, Hold margins and Spare
+cells) was read by a reviewer who had no part in it before the first routed
+layout, together with the flow changes that carry it out. The reviewer was
+asked how the new chain order, the class margins or the keep-outs could
+break shift mode, a reset, a hold path at the fast corner or a later ECO.
+It read the flow scripts, the constraints, release 1.3's layout and sign-off
+tables and a trial of the new flow through the clock tree, checked pin
+access on the cells' LEF views and ran the check scripts. No layout flow or
+sign-off run was part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV15-1
+     - The keep-out over an open output took the pin's bounding box, which
+       holds the tied inputs of the same cell (nand2 A, nand4 A to C and
+       others), so the tie nets could not reach them. A trial route of the
+       same plan stopped on 30 nand4 A pins without access.
+     - major
+     - Each Metal1 shape of the open pin is obstructed on its own, not the
+       box.
+     - release run: 0 router violations, and the spare check's 0 covered
+       pins
+   * - RV15-2
+     - The unused tie of each revision pair sits alone on a net of its own,
+       so the keep-out, which took only pins without a net, left all eight
+       open, among them bit 1's tie-low that release 1.3 covered.
+     - major
+     - A pin alone on its net counts as open. The flow obstructs 578 open
+       pins, the number that the spare check finds.
+     - release run: route log and ``make checks-spares`` both at 578
+   * - RV15-3
+     - A metal-only ECO would route into the release's keep-outs over the
+       pins that it uses, and leave a keep-out under its new Via1.
+     - major
+     - The patch step takes the keep-out off every pin that the change
+       connects, and moves a revision pair's keep-out to the tie left open.
+     - none yet: no metal-only ECO has run on release 1.5
+   * - RV15-4
+     - The functional ECO repaired hold to 0.1 ns at every endpoint, which
+       would pad the release's scan and data inputs between their new
+       margins and 0.1 ns, and the narrowly met ones.
+     - major
+     - The functional ECO repairs hold by class, with the release's margins,
+       and pads only endpoints under them.
+     - none yet: no functional ECO has run on release 1.5
+   * - RV15-5
+     - The margins took the largest gap of one layout, leaving 1 to 6 ps
+       over the bar. Clock gate enables and the slow corner were described
+       wrongly.
+     - major
+     - 10 ps are added for the sample, the population is the endpoints near
+       hold, and the text gives the median and the slow corner as measured.
+       The release's own sign-off repeats the measurement.
+     - release run: ``make hold-gap`` and the worst hold slack by class
+   * - RV15-6
+     - A later class's hold cell can speed up a net that an earlier class
+       shares, and the last pass catches only negative slack.
+     - minor
+     - The flow reports each class's worst slack after its repair.
+     - release run: 8_eco log, every class at or over its margin
+   * - RV15-7
+     - Hold repair moved off global routes, so all of it after the tree
+       runs on the routed design.
+     - minor
+     - Kept. The hold cells, the nets that the ECO stage touches and the
+       router's violations are compared with release 1.3.
+     - release run record
+   * - RV15-8
+     - The first branch-first order walked the whole block nearest first:
+       246 mm of chain wire against 166 mm, hops up to 1.2 mm, and chain
+       ends far from the scan ports.
+     - minor
+     - Each chain is a band of equal flop count, walked west to east, its
+       branches nearest first and shortened by reversals, its end flop the
+       one that reset clears nearest the east edge.
+     - release run record: chain wire and hops
+   * - RV15-9
+     - The tied inputs of the spare cells have no access check, and a
+       metal-only change must cut one from its tie net to use it.
+     - minor
+     - Not fixed. Listed as open in the README.
+     - --
+   * - RV15-10
+     - The SRAM class holds every SRAM input, the tied-off ones too, which
+       the false-path lists name without a path.
+     - minor
+     - Kept: the warnings name pins that no path reaches.
+     - --
+   * - RV15-11
+     - The text gave one link for each chain's end while the bound counted
+       two.
+     - note
+     - The bound is (B - 1) + C + 2, 237, in the text and in the check.
+     - ``make check-scan-order``
+   * - RV15-12
+     - The GDS merge drops the keep-outs, as it must, with a warning for
+       each.
+     - note
+     - Stated.
+     - --

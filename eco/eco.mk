@@ -17,16 +17,15 @@ ECO_REGISTERS ?=
 ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
-# final DEF's SHA-256 (run 27)
-RELEASE := 1.3
-RELEASE_DEF_SHA ?= 6f8249ae8b89
+# final DEF's SHA-256 (run 34)
+RELEASE := 1.5
+RELEASE_DEF_SHA ?= db4de0a6a089
 
-# Only release 1.3's sources rebuild that layout: the first 12 digits of the
-# SHA-256 of design.json's RTL files, in its order, at commits b1e283c and
-# 11c9c98. These sources hold release 1.4's function and another REVISION,
-# so every target that needs the start stops here, before any layout step,
-# and names the commit that builds it.
-RELEASE_RTL_SHA := 27c0baeb060d
+# Only release 1.5's sources rebuild that layout: the first 12 digits of the
+# SHA-256 of design.json's RTL files, in its order. On other sources every
+# target that needs the start stops here, before any layout step, and names
+# the commits that build the earlier releases.
+RELEASE_RTL_SHA := b2d108653a86
 ECO_NEEDS_START := eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout \
   eco-signoff eco-signoff-ci eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest \
   eco-mutants eco-masks eco-metal-picture eco-metal-release
@@ -36,24 +35,27 @@ ifneq ($(SOURCES_RTL_SHA),$(RELEASE_RTL_SHA))
 $(error eco: the sources are not release $(RELEASE)'s (RTL SHA-256 $(SOURCES_RTL_SHA), release $(RELEASE)'s \
 $(RELEASE_RTL_SHA)), so they cannot rebuild the layout that an ECO starts from. Release 1.4 builds at commit \
 11c9c98: git worktree add ../tsp-1.4 11c9c98, then make eco-metal-release SIGNOFF_ARGS="-j 10" in ../tsp-1.4. \
-Release 1.2 builds at commit 0734145 with make eco-release. An ECO of these sources starts from their own base \
-layout, once it is signed off)
+Release 1.3 builds at commit b1e283c with make release, and release 1.2 at commit 0734145 with make eco-release)
 endif
 endif
 
-# The stop must hold on these sources, naming the commit, and must let an
-# ECO through where the sources are release 1.3's (here, by naming their own
-# SHA-256 as the release's)
+# The stop must hold on other sources (here, a copy of the RTL package with
+# one more line), naming the commit of release 1.4, and must let an ECO
+# through on these
+GUARD_DIR := build/eco_guard
+GUARD_RTL = $(patsubst rtl/tsp_pkg.sv,$(GUARD_DIR)/tsp_pkg.sv,$(RTL_FILES))
+
 eco-guard-selftest:
-	@mkdir -p build
-	@if $(MAKE) --no-print-directory -n eco-start > build/eco_guard.log 2>&1; then \
-	  echo "eco: eco-start was not stopped on these sources"; exit 1; fi
-	@grep -q "git worktree add ../tsp-1.4 11c9c98" build/eco_guard.log \
-	  || (cat build/eco_guard.log; echo "eco: eco-start stopped without naming the commit"; exit 1)
-	@echo "eco: eco-start stops on these sources and names commit 11c9c98"
-	@$(MAKE) --no-print-directory -n eco-start RELEASE_RTL_SHA=$$(cat $(RTL_FILES) | sha256sum | cut -c1-12) \
-	  > build/eco_guard_control.log 2>&1 || (tail -3 build/eco_guard_control.log; echo "eco: the control was stopped"; exit 1)
-	@echo "eco: with the sources' own SHA-256 as the release's, eco-start goes on"
+	@mkdir -p $(GUARD_DIR)
+	@cp rtl/tsp_pkg.sv $(GUARD_DIR)/tsp_pkg.sv && echo "// other sources" >> $(GUARD_DIR)/tsp_pkg.sv
+	@if $(MAKE) --no-print-directory -n eco-start RTL_FILES="$(GUARD_RTL)" > $(GUARD_DIR)/stop.log 2>&1; then \
+	  echo "eco: eco-start was not stopped on other sources"; exit 1; fi
+	@grep -q "git worktree add ../tsp-1.4 11c9c98" $(GUARD_DIR)/stop.log \
+	  || (cat $(GUARD_DIR)/stop.log; echo "eco: eco-start stopped without naming the commit"; exit 1)
+	@echo "eco: eco-start stops on other sources and names commit 11c9c98"
+	@$(MAKE) --no-print-directory -n eco-start > $(GUARD_DIR)/control.log 2>&1 \
+	  || (tail -3 $(GUARD_DIR)/control.log; echo "eco: the control was stopped"; exit 1)
+	@echo "eco: on release $(RELEASE)'s own sources, eco-start goes on"
 
 # ID.REVISION values that signed-off layouts have read, released or not
 # (releases 1.0 to 1.2 without the field, release 1.3, the metal-only dry run

@@ -1,6 +1,7 @@
-# Functional ECO on the routed release. The frozen exceptions and the
-# targets below are release 1.2's change (the clip flag on release 1.1); a
-# new change states its own.
+# Functional ECO on the routed release, release 1.5. No change on release
+# 1.5 is planned yet, so this file waits for one: the frozen exceptions and
+# the targets below are release 1.2's change (the clip flag on release 1.1),
+# and a change on release 1.5 states its own.
 include = "signoff/tsp.common.toml"
 design = "$eco/design.json"
 

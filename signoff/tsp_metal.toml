@@ -1,5 +1,8 @@
-# Metal-only ECO on the routed release: STATUS.ROW_CLIPPED from spare cells
-# and the revision field stepped
+# Metal-only ECO on the routed release, release 1.5. No change on release
+# 1.5 is planned yet, so this file waits for one: the frozen exceptions and
+# the targets below are release 1.4's change (STATUS.ROW_CLIPPED from spare
+# cells and the revision field stepped, on release 1.3), and a change on
+# release 1.5 states its own.
 include = "signoff/tsp.common.toml"
 design = "$eco/design.json"
 

@@ -66,12 +66,15 @@ signoff: $(BUILD)/final.gds
 
 # Release: the revision check, the bench at both lane counts, the layout
 # signed off at the release bars with its views and own checks, then the die,
-# rows and pins against release 1.2, the hold cells, the spare picture and
-# the kit's extra DRC rules, which the release bars leave out at this size
+# rows and pins against release 1.2, the scan order of the final netlist, the
+# hold cells, the area by class, the hold gap to sign-off by class, the spare
+# picture and the kit's extra DRC rules, which the release bars leave out at
+# this size
 release:
 	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
-	$(MAKE) --no-print-directory check-pins hold-cells area-classes
+	$(MAKE) --no-print-directory check-pins hold-cells area-classes hold-gap
+	$(MAKE) --no-print-directory check-scan-order SCAN_ORDER_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png
 	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc $(SIGNOFF_ARGS) --out build/signoff/tsp_drc_extra
 

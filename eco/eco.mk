@@ -17,9 +17,9 @@ ECO_REGISTERS ?=
 ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
-# final DEF's SHA-256 (run 34)
+# final DEF's SHA-256 (run 35)
 RELEASE := 1.5
-RELEASE_DEF_SHA ?= db4de0a6a089
+RELEASE_DEF_SHA ?= 22af0d5bbce9
 
 # Only release 1.5's sources rebuild that layout: the first 12 digits of the
 # SHA-256 of design.json's RTL files, in its order. On other sources every

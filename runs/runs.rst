@@ -43,6 +43,8 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 30   ECO sign-off   +0.845    0.00      +0.127     --             0             1,353,186 (57.4%)        `ROW_CLIPPED on spare cells <r30_row_clipped_eco.rst>`_
 31   ECO sign-off   +0.845    0.00      +0.127     --             0 (0 in DRC)  1,353,186 (57.4%)        `release 1.4 <r31_release.rst>`_
 32   placement      +0.53     0.00      --         --             --            1,298,217 (55%)          `release 1.4's function folded in <r32_fold.rst>`_
+33   read           --        --        --         --             --            --                       `release 1.3's area by class, hold gap <r33_area_classes.rst>`_
+34   sign-off       +0.874    0.00      +0.088     --             0             1,330,652 (56.5%)        `trial layouts of 1.5, record <r34_trials.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -54,10 +56,12 @@ brackets the count from sign-off's DRC deck where it ran.
 
 ``signoff.csv`` holds sign-off's main figures for its record check. Its
 ``tsp`` rows are written by ``signoff run signoff/tsp.toml --record`` (run
-16), its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml --record``
+34, trial J, every check but the DRC decks, whose figures the record does
+not hold), its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml --record``
 (run 23) and its ``tsp_metal`` rows by ``signoff run signoff/tsp_metal.toml
---record`` (run 28), never by hand. Release 1.3's figures are within the
-record check's bounds of release 1.1's ``tsp`` rows, which were kept.
+--record`` (run 28), never by hand. Release 1.3's figures were within the
+record check's bounds of release 1.1's ``tsp`` rows, which were kept until
+run 34.
 
 Runs 25 to 29 are release 1.3's, from the sources with the clip flag folded
 in and the revision field. Runs 25 and 29 signed off only some groups

@@ -4,20 +4,20 @@ tsp,bench_lanes,8
 tsp,bench_row_latency_max,45
 tsp,bench_row_latency_min,45
 tsp,burst_lane_cycles,8192
-tsp,cell_area_um2,742926
+tsp,cell_area_um2,730242
 tsp,core_area_um2,2.35632e+06
 tsp,die_area_um2,2.4279e+06
-tsp,excepted_endpoints,1386
+tsp,excepted_endpoints,1388
 tsp,exceptions,6
-tsp,hold_slack_ns,0.129555
+tsp,hold_slack_ns,0.088117
 tsp,max_delays_ns,4
 tsp,period_ns,8.333
-tsp,power_mw,28.3336
+tsp,power_mw,28.6165
 tsp,row_latency_spread,0
-tsp,setup_slack_ns,0.790852
-tsp,synth_cells,29024
-tsp,timed_endpoints,30443
-tsp,wire_length_um,2.09362e+06
+tsp,setup_slack_ns,0.873795
+tsp,synth_cells,29123
+tsp,timed_endpoints,30513
+tsp,wire_length_um,2.19555e+06
 tsp_eco,bench_burst_cycles,1024
 tsp_eco,bench_lanes,8
 tsp_eco,bench_row_latency_max,45

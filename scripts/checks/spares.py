@@ -831,14 +831,18 @@ def access_inputs(def_text, units):
 
 def covering(boxes, near, spacing):
     """Nets whose shapes come nearer a pin's Metal1 boxes than the minimum
-    spacing of their own layer, by layer. A shape at exactly that spacing
-    does not count."""
+    spacing of their own layer, by layer, measured as the kit's rules
+    measure it: corner to corner across the diagonal. A shape at exactly
+    that spacing does not count."""
     found = set()
     for layer, net, _, shape in near:
-        grow = spacing[layer]
-        if any(shape[0] < box[2] + grow and box[0] - grow < shape[2] and shape[1] < box[3] + grow
-               and box[1] - grow < shape[3] for box in boxes):
-            found.add((layer, net))
+        limit = spacing[layer]
+        for box in boxes:
+            gap_x = max(0, box[0] - shape[2], shape[0] - box[2])
+            gap_y = max(0, box[1] - shape[3], shape[1] - box[3])
+            if gap_x * gap_x + gap_y * gap_y < limit * limit:
+                found.add((layer, net))
+                break
     return found
 
 

@@ -779,8 +779,8 @@ tie cells. Each bit has a tie-high and a tie-low cell side by side, and the
 bit's net is wired to one of them. The other cell's output stays open.
 Release 1.3 reads 0x13, and every later signed-off layout takes the next
 unused value, a functional or metal-only ECO included (interface, Registers).
-The sources take 0x16, which is reserved for their next signed-off base
-layout, so an ECO of release 1.4 would take 0x17. A new value moves the net
+Release 1.5, the base layout of the sources after release 1.4, reads
+0x16, so an ECO of release 1.5 takes 0x17. A new value moves the net
 of each bit that changes from one cell to the other, which is a change of
 Metal1 to Metal3 and their vias near the pair, and of no other layer or
 cell.
@@ -899,8 +899,9 @@ spacing from each obstruction, and the obstructions stay in the final DEF,
 so that a later change's own routing keeps the other pins clear too. The
 tied inputs are not obstructed, since their tie nets must reach them.
 ``make checks-spares`` reports each open pin as covered where another
-net's Metal1, Via1 or Metal2 lies within the Metal2 spacing of the pin's
-Metal1 shape, and fails on any covered pin. Release 1.3 had covered pins,
+net's Metal1, Via1 or Metal2 lies within that layer's spacing of the pin's
+Metal1 shapes, measured corner to corner as the kit's rules measure it, and
+fails on any covered pin. Release 1.3 had covered pins,
 among them the bit-1 tie-low under net ``_06273_`` and a NOR2 output of
 group 28.
 
@@ -1113,17 +1114,19 @@ hold slack is among the closest. The block's worst paths lie elsewhere.
        blocked during routing. Metal1 may change where a Via1 lands outside
        a pin, so the frozen check allows it.
 
-Sources after release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.5
+~~~~~~~~~~~
 
 The sources hold release 1.4's function: the patch of commit ``11c9c98`` is
 in the RTL, the model, the testbench and its cases, apart from the revision.
-The sources take ID.REVISION 0x16, reserved for their next signed-off base
-layout, and no layout of them has been released. The expected readback
-lines no longer hold the revision (Revision field), so a later revision step
-leaves the testbench and its cases as they are.
+The expected readback lines no longer hold the revision (Revision field),
+so a later revision step leaves the testbench and its cases as they are.
+Release 1.5 is their base layout, on release 1.2's outline, rows and pins,
+and reads ID.REVISION 0x16. It stitches the chains by clock branch (Scan
+order), repairs hold by endpoint class (Hold margins), and keeps the open
+pins of its spare cells and revision ties clear for metal-only changes
+(Spare cells).
 
-Only release 1.3's sources rebuild the layout that the ECO flow starts from,
-so every ECO target stops before any layout step on these sources and names
-the commit to build instead. An ECO of these sources will start from their
-own base layout once it is signed off.
+Every ECO starts from release 1.5's routed layout, which only its sources
+rebuild, so every ECO target stops before any layout step on other sources
+and names the commits that build the earlier releases.

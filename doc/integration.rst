@@ -50,12 +50,17 @@ release. Firmware tells the releases apart by that field:
      - 0x54535015
      - 0x15
      - clip flag, and STATUS bit 5 ROW_CLIPPED
+   * - 1.5
+     - 0x54535016
+     - 0x16
+     - clip flag, and STATUS bit 5 ROW_CLIPPED
 
 Releases 1.0 to 1.2 had no revision field, so the register does not tell
 them apart from each other. Every signed-off layout after release 1.3 takes
 the next unused REVISION, whether it is a new layout or an ECO. The first,
 0x14, went to a signed-off dry run that was not released, so release 1.4
-reads 0x15. The next base layout will read 0x16, which no ECO may take.
+reads 0x15. Release 1.5, the next base layout, reads 0x16, so an ECO of
+release 1.5 takes 0x17.
 
 Release 1.4
 -----------

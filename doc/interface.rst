@@ -238,10 +238,9 @@ layout, whether a new base, a functional ECO or a metal-only ECO, takes the
 next unused value. Values never wrap, so 0x01 to 0x12 are never used again.
 A value counts as used once a layout that reads it has passed sign-off,
 released or not. The metal-only dry run on release 1.3 passed sign-off with
-0x14, so release 1.4 reads 0x15. The sources after release 1.4 take 0x16,
-which is reserved for their next signed-off base layout: no ECO may take
-it, so an ECO of release 1.4 would take 0x17. The register table gives the
-sources' value.
+0x14, so release 1.4 reads 0x15. Release 1.5, a new base layout of the
+sources after release 1.4, reads 0x16, so an ECO of release 1.5 takes
+0x17. The register table gives the sources' value.
 
 .. list-table:: Revision values
    :header-rows: 1
@@ -256,7 +255,7 @@ sources' value.
      - 0x54535014
    * - release 1.4
      - 0x54535015
-   * - the sources after release 1.4, reserved for their next base layout (not yet signed off)
+   * - release 1.5
      - 0x54535016
 
 When registers take effect

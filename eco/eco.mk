@@ -59,10 +59,10 @@ eco-guard-selftest:
 
 # ID.REVISION values that signed-off layouts have read, released or not
 # (releases 1.0 to 1.2 without the field, release 1.3, the metal-only dry run
-# of run 28, release 1.4), and the value
-# that the sources take, reserved for their next signed-off base layout
-REVISIONS_USED := 0x01,0x13,0x14,0x15
-REVISION_RESERVED := 0x16
+# of run 28, release 1.4, release 1.5). No value is reserved, since the
+# sources are release 1.5's, so an ECO takes 0x17.
+REVISIONS_USED := 0x01,0x13,0x14,0x15,0x16
+REVISION_RESERVED :=
 
 ifeq ($(ECO_KIND),metal)
 ECO_LAST := 9_metal

@@ -603,8 +603,10 @@ Release 1.5: scan order, hold margins and open pins
 ---------------------------------------------------
 
 The plan of release 1.5 (specification, Scan order, Hold margins and Spare
-cells) was read by a reviewer who had no part in it before the first routed
-layout, together with the flow changes that carry it out. The reviewer was
+cells) was read by a reviewer who had no part in it, together with the flow
+changes that carry it out. The review ran while the first trial layouts
+were built: trial A of run 34 and one more trial routed before its report,
+and every trial from B on carries its fixes. The reviewer was
 asked how the new chain order, the class margins or the keep-outs could
 break shift mode, a reset, a hold path at the fast corner or a later ECO.
 It read the flow scripts, the constraints, release 1.3's layout and sign-off

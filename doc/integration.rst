@@ -6,8 +6,23 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run of release 1.3 (run 27 of the runs table) unless
+come from the release run of release 1.5 (run 35 of the runs table) unless
 they name another run.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the block with release 1.4's function
+(STATUS bit 5, ROW_CLIPPED), and ID reads 0x54535016. The outline, signal
+pins, pin order and supply pins are those of releases 1.1 to 1.4, and
+``make check-pins`` found the die, rows and all pins equal to release
+1.2's. Every cell was synthesized and placed again, so you must replace
+every view of release 1.4 with release 1.5's, and check any chip script
+that names a cell or net inside the block against the new netlist. The scan
+chains keep their ports and lengths but hold their flops in another order
+(see Scan and test). The DEF carries Metal2 blockages over the open pins of
+the spare cells and revision ties, which keep them reachable for a later
+metal-only change. The GDS and the abstract hold no trace of them.
 
 Release 1.3
 -----------
@@ -75,7 +90,7 @@ reads 0x54535015. Seven spare cells are now in use (five of group 12, two of
 group 28), and the ECO's own views (``make eco-metal-signoff`` at commit
 ``11c9c98`` writes them into ``build/eco/views/``) replace release 1.3's. The LEF's pins are release
 1.3's. Timing, power and IR drop are release 1.3's within their last digit
-(README, Status).
+(README, Release 1.4).
 
 Hand-off views
 --------------
@@ -83,8 +98,8 @@ Hand-off views
 ``make release`` and ``make signoff`` build the block from RTL to GDS, sign
 it off, and then write every view from the same final database into
 ``build/tsp/views/`` (``$(BUILD)/views`` for another build folder). ``make
-views`` writes them alone from an existing layout. Release 1.3's views come
-from ``make release`` in run 27.
+views`` writes them alone from an existing layout. Release 1.5's views come
+from ``make release`` in run 35.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +145,8 @@ its read-backs fails on a bad copy of its view:
   ``tsp.v`` at both corners with no warning. Only ``rst_core_n`` has no input
   delay, because it is bounded by ``set_max_delay``.
 
-Every read-back passed in run 27. Release 1.3's ``tsp.gds`` has the
-SHA-256 ``da26b2de5636ebd7d4c3c82b46c018c2ec5a63bbe4da42c53fb4f6d54a33d861``,
+Every read-back passed in run 35. Release 1.5's ``tsp.gds`` has the
+SHA-256 ``d28465acd61579e5e2f6f9caae8d15bcf67e782167cf8224f83b57d1ae021192``,
 as its sign-off report records, so you can check your copy against it.
 
 Outline and origin
@@ -183,9 +198,9 @@ TopMetal2 carries nothing over the block, so the chip can run its own straps
 and signals across it. Keep the kit's TopMetal2 rules there, including 5 um
 between lines wider than 5 um that run side by side for more than 50 um.
 
-The static drop inside the block is 0.075% (0.89 mV) on VDD and 0.061%
-(0.74 mV) on VSS at 28.86 mW, on a grid fed at every TopMetal1 strap (run
-27). Each rail has 3% of drop in total, so the chip's grid may take up to
+The static drop inside the block is 0.08% (0.93 mV) on VDD and 0.06%
+(0.70 mV) on VSS at 28.62 mW, on a grid fed at every TopMetal1 strap (run
+35). Each rail has 3% of drop in total, so the chip's grid may take up to
 2.92% from its pads to the block's pins.
 
 Clock
@@ -194,14 +209,14 @@ Clock
 ``clk_core`` enters in the middle of the west edge and drives one
 ``sg13g2_buf_16`` at the pin. A trunk with two repeaters carries the clock
 along the middle of the block to the root of the block's own tree. With
-them the tree has 1,538 buffers, 8 to 11 levels deep to the registers and 9
-to the SRAMs, and 227 clock gates, each the root of its own subtree. It
-clocks 7,082 registers, the 30 spare registers among them, and the four
+them the tree has 1,562 buffers, 8 to 11 levels deep to the registers and 9
+to 10 to the SRAMs, and 227 clock gates, each the root of its own subtree.
+It clocks 7,083 registers, the 30 spare registers among them, and the four
 SRAMs. No pin of the clock network sees a transition over 0.18 ns (the
-worst is 0.153 ns, at slow). Balance the chip's tree to the block's
+worst is 0.147 ns, at slow). Balance the chip's tree to the block's
 insertion delay:
 
-.. list-table:: Insertion delay from ``clk_core`` (run 27, ``make measure`` on its sign-off database; the release run's clock check gives the same mean, first and last arrival)
+.. list-table:: Insertion delay from ``clk_core`` (run 35, ``make measure`` on its sign-off database; the release run's clock check gives the same mean, first and last arrival)
    :header-rows: 1
 
    * - Corner
@@ -209,13 +224,13 @@ insertion delay:
      - Registers, min to max
      - SRAM clock pins
    * - slow 1.08 V 125 C
-     - 1.703 ns
-     - 1.585 to 1.790 ns
-     - 1.422 to 1.433 ns
+     - 1.646 ns
+     - 1.525 to 1.751 ns
+     - 1.414 to 1.467 ns
    * - fast 1.32 V -40 C
-     - 0.745 ns
-     - 0.682 to 0.784 ns
-     - 0.616 to 0.659 ns
+     - 0.732 ns
+     - 0.680 to 0.769 ns
+     - 0.644 to 0.647 ns
 
 The timing views carry the same tree as their clock-tree-path arcs. The mean
 is also the reference of every port budget: in the flattened SDC the delays
@@ -239,28 +254,26 @@ rises once the logic behind the port has left reset. In scan shift
 Scan and test
 -------------
 
-Every flop is a scan flop, in 8 chains stitched by location, from
-``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge. The
-chains hold 7,082 flops, of which 30 are spare registers (see Spare cells):
+Every flop is a scan flop, in 8 chains stitched by clock branch and then
+by location, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the
+east edge. The chains hold 7,083 flops, of which 30 are spare registers
+(see Spare cells):
 
-.. list-table:: Scan chains of release 1.3's final layout (run 27)
+.. list-table:: Scan chains of release 1.5's final layout (run 35)
    :header-rows: 1
 
    * - Chains
      - Flops in each
      - Spare registers in each
-   * - 0, 3
-     - 885
-     - 8
-   * - 1, 6
-     - 885
-     - 3
-   * - 2, 4, 5
+   * - 0, 1, 4, 6
      - 885
      - none
-   * - 7
-     - 887
-     - 8
+   * - 2, 5, 7
+     - 886
+     - none
+   * - 3
+     - 885
+     - 30
 
 Shift with a clock period of 40 ns or longer (25 MHz), with ``scan_en`` and
 ``test_mode`` both held at 1. All flops use the rising edge of
@@ -294,13 +307,14 @@ beside the gate that reads the bit. The cell that a bit does not use has
 its output open. In all, 578 cell outputs of the block drive nothing: 570
 of the spare cells and 8 of the revision ties. Keep every one of these
 cells in the chip's netlist and layout, and let the chip's checks accept
-their open outputs.
+their open outputs. In the block's DEF each open output carries a Metal2
+blockage over its shapes, so that no wire of the block covers it.
 
 A later change of the block may be made in metal alone, with the spare
 cells and the revision ties. It changes only metal and via layers and
 keeps every cell, the base layers, the outline and the pins, so wafers held
 after the base layers can still take it. It still comes with a new set of
-views, which replace all of release 1.3's, and a new ID.REVISION.
+views, which replace all of release 1.5's, and a new ID.REVISION.
 
 SRAMs
 -----
@@ -320,7 +334,7 @@ function constraints without the port driving cells, on the SPEF of that
 corner.
 
 Time the view as follows, which is how it was compared with the block's own
-sign-off timing (run 27):
+sign-off timing (run 35):
 
 * Propagate the clock from the chip's tree to ``clk_core``. The view's arcs
   hold the block's tree, so an ideal clock at the pin would take that delay
@@ -334,7 +348,7 @@ sign-off timing (run 27):
   tables already hold the block's derates.
 
 Timed so in a wrapper at slow and fast, every port group's worst setup and
-hold slack came out 3 to 8 ps below the block's own (run 27). The views
+hold slack came out 3 to 8 ps below the block's own (run 35). The views
 carry a guard band of 5 ps for this: every setup and hold check is 5 ps
 harder than written, and each output has one clock-to-output arc 5 ps later
 and one 5 ps earlier than the block, so that setup and hold are both
@@ -350,25 +364,25 @@ Power
 -----
 
 On the workload of the testbench (a sustained stream of bursts over 103 us)
-the block draws 28.86 mW at the typical corner (run 27):
+the block draws 28.62 mW at the typical corner (run 35):
 
-.. list-table:: Power on the workload by part (run 27, ``scripts/power_table.py``)
+.. list-table:: Power on the workload by part (run 35, ``scripts/power_table.py``)
    :header-rows: 1
 
    * - Part
      - mW
-   * - clock tree (1,538 buffers) and clock gates (227)
-     - 6.286
-   * - flops of the design (7,052)
-     - 15.366
+   * - clock tree (1,562 buffers) and clock gates (227)
+     - 6.214
+   * - flops of the design (7,053)
+     - 15.281
    * - logic cells, data buffers and inverters
-     - 6.817
+     - 6.728
    * - SRAMs
-     - 0.240
+     - 0.239
    * - spare cells and their ties (810), the spare registers' clock pins included
-     - 0.156
+     - 0.155
    * - total
-     - 28.864
+     - 28.617
 
 The accumulator entries are clocked only on the steps that write them, so
 the figure follows the share of cycles with a step, 96% on this workload
@@ -382,11 +396,11 @@ block. ``make density`` measures each layer of the kit's density rules on
 the final GDS, over the die and in the rules' windows of 800 um at a step of
 400 um. No layer reaches a maximum density anywhere, so nothing needs to be
 taken out of the block. Activ, Metal1 to Metal5 and both top metals lie
-below their minimums over the die, and Metal2 to Metal5 also lie below the
-window minimum in every window. The chip's fill must make up the
-difference:
+below their minimums over the die, Metal2 to Metal5 also lie below the
+window minimum in every window, and Metal1 in its emptiest window. The
+chip's fill must make up the difference:
 
-.. list-table:: Density of release 1.3's final GDS in % (run 27's GDS, ``make density``)
+.. list-table:: Density of release 1.5's final GDS in % (run 35's GDS, ``make density``)
    :header-rows: 1
 
    * - Layer
@@ -397,54 +411,54 @@ difference:
      - Fill to reach the die's minimum
      - Fill to reach the window minimum in the emptiest window
    * - Activ
-     - 33.05
-     - 32.59 to 35.30
+     - 32.97
+     - 32.39 to 35.32
      - 35 to 55
      - 25 to 65
-     - 47,312 um2
+     - 49,197 um2
      - none
    * - GatPoly
-     - 23.79
-     - 22.15 to 25.17
+     - 24.05
+     - 22.55 to 25.69
      - at least 15
      - none
      - none
      - none
    * - Metal1
-     - 27.04
-     - 25.50 to 30.15
+     - 26.81
+     - 24.86 to 30.12
      - 35 to 60
      - 25 to 75
-     - 193,205 um2
-     - none
+     - 198,925 um2
+     - 898 um2
    * - Metal2
-     - 13.50
-     - 8.43 to 14.60
+     - 13.72
+     - 8.94 to 14.62
      - 35 to 60
      - 25 to 75
-     - 521,900 um2
-     - 106,031 um2
+     - 516,534 um2
+     - 102,767 um2
    * - Metal3
-     - 16.21
-     - 11.03 to 18.14
+     - 16.04
+     - 11.22 to 17.32
      - 35 to 60
      - 25 to 75
-     - 456,196 um2
-     - 89,417 um2
+     - 460,395 um2
+     - 88,208 um2
    * - Metal4
-     - 15.98
-     - 8.47 to 17.68
+     - 16.32
+     - 9.08 to 17.49
      - 35 to 60
      - 25 to 75
-     - 461,886 um2
-     - 105,821 um2
+     - 453,597 um2
+     - 101,867 um2
    * - Metal5
-     - 15.62
-     - 10.17 to 17.48
+     - 15.76
+     - 10.80 to 17.16
      - 35 to 60
      - 25 to 75
-     - 470,610 um2
-     - 94,937 um2
+     - 467,184 um2
+     - 90,880 um2
    * - TopMetal1
      - 5.70
      - 5.70 to 5.97
@@ -468,17 +482,15 @@ difference:
      - none
 
 The emptiest windows of Metal2 to Metal5 lie at the west end of the block
-(x 0 to 800 um, 8 to 11%). The emptiest of Metal1 and Activ lie at the east
-end, above their window minimum. The kit's own density deck, run through
-sign-off on the same GDS (``make density-rules``, on the GDS of run 27 by
-its SHA-256), flagged exactly these minimums in 48 markers: the global
-rules of Activ, Metal1 to Metal5 and both top metals, and the window rules
-of Metal2 to Metal5 in all 10 windows. It flagged no maximum and no other
-rule.
+(x 0 to 800 um, 9 to 11%). The emptiest of Metal1 lies at the east end, 0.14
+points under its window minimum, and Activ's is above its own. The kit's
+own density deck was run through sign-off on release 1.3's GDS (``make
+density-rules``, run 27), where it flagged exactly the minimums that ``make
+density`` found, and no maximum. It was not run on release 1.5's GDS.
 
 The abstract's obstructions cover the core for routing only, so the fill
 inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
-the chip again once it is filled. The block has 0.845 ns of setup slack and
-0.127 ns of hold slack to absorb the added coupling (run 27).
+the chip again once it is filled. The block has 0.874 ns of setup slack and
+0.088 ns of hold slack to absorb the added coupling (run 35).

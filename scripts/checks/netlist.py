@@ -363,6 +363,28 @@ class Netlist:
             stream.write(text)
 
 
+def fanout(design, net, inverted=False):
+    """Pins reached from a net through buffers and inverters, with their
+    inversion, and the nets passed on the way."""
+    reached = []
+    pending = [(net, inverted)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design.loads.get(net, []):
+            cell = design.cells[instance]
+            if BUFFER.match(cell):
+                pending.append((design.pin_net(instance, "X"), inverted))
+            elif INVERTER.match(cell):
+                pending.append((design.pin_net(instance, "Y"), not inverted))
+            else:
+                reached.append((instance, pin, inverted))
+    return reached, seen
+
+
 def verilog_name(net):
     if net.startswith("1'b") or re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", net):
         return net

@@ -41,27 +41,6 @@ def leaf_branch(design, net):
     return driver[0] if driver else net
 
 
-def reached(design, net):
-    """Pins and nets reached from a net through buffers and inverters."""
-    pins = []
-    nets = set()
-    pending = [net]
-    while pending:
-        net = pending.pop()
-        if net is None or net in nets:
-            continue
-        nets.add(net)
-        for instance, pin in design.loads.get(net, []):
-            cell = design.cells[instance]
-            if netlist.BUFFER.match(cell):
-                pending.append(design.pin_net(instance, "X"))
-            elif netlist.INVERTER.match(cell):
-                pending.append(design.pin_net(instance, "Y"))
-            else:
-                pins.append((instance, pin))
-    return pins, nets
-
-
 def port_buffer(design, port, buffer):
     """Whether the port is driven by the buffer, through the router's buffers."""
     net = design.net(port)
@@ -91,8 +70,8 @@ def trace_chain(design, chain, fails):
 
     net = design.net(f"scan_in[{chain}]")
     while True:
-        pins, nets = reached(design, net)
-        scan_inputs = [instance for instance, pin in pins if pin == "SCD"]
+        pins, nets = netlist.fanout(design, net)
+        scan_inputs = [instance for instance, pin, _ in pins if pin == "SCD"]
         following = [instance for instance in scan_inputs if not SPARE.match(instance)]
 
         # A spare flop may listen on a chain net, and is then followed only

@@ -24,34 +24,13 @@ def kit_models():
             os.path.join(root, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_512x64_c2_bm_bist.v")]
 
 
-def fanout(design, net, inverted=False):
-    """Pins reached from a net through buffers and inverters, with their inversion."""
-    reached = []
-    pending = [(net, inverted)]
-    seen = set()
-    while pending:
-        net, inverted = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for instance, pin in design.loads.get(net, []):
-            cell = design.cells[instance]
-            if netlist.BUFFER.match(cell):
-                pending.append((design.pin_net(instance, "X"), inverted))
-            elif netlist.INVERTER.match(cell):
-                pending.append((design.pin_net(instance, "Y"), not inverted))
-            else:
-                reached.append((instance, pin, inverted))
-    return reached, seen
-
-
 def trace_chain(design, chain, ports):
     """Scan flops from scan_in[chain] to scan_out[chain], and the chain's inversion."""
     flops = []
     net = design.net(f"scan_in[{chain}]")
     inverted = False
     while True:
-        reached, nets = fanout(design, net, inverted)
+        reached, nets = netlist.fanout(design, net, inverted)
         following = [(instance, parity) for instance, pin, parity in reached
                      if pin == "SCD" and netlist.SCAN_FLOP.match(design.cells[instance])]
         ends = [port for port, port_net in ports.items() if port_net in nets]

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
+from check_floorplan import read_lef_sizes  # noqa: E402
 from hold_cells import chain_ends  # noqa: E402
 from netlist import Netlist, NetlistError  # noqa: E402
 
@@ -83,15 +84,8 @@ class AreaError(Exception):
 
 def cell_areas(path):
     """Area of each cell in nm2, so that sums stay exact."""
-    areas = {}
-    cell = None
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                cell = words[1]
-            elif len(words) >= 4 and words[0] == "SIZE" and cell is not None:
-                areas[cell] = round(float(words[1]) * 1000) * round(float(words[3]) * 1000)
+    areas = {cell: round(width * 1000) * round(height * 1000)
+             for cell, (width, height) in read_lef_sizes([path]).items()}
     if not areas:
         raise AreaError(f"no cell size read from {path}")
     return areas

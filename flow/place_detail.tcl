@@ -20,7 +20,6 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # gives every tied-off BIST and delay pin a tie of its own, about 800 cells
 # along the pin edges.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set groups [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -73,6 +73,13 @@ proc clock_branch {inst} {
   return ""
 }
 
+# The mean x (index 1) or y (index 2) of a list of {inst x y ...}
+proc mean_place {flops index} {
+  set sum 0.0
+  foreach flop $flops { set sum [expr {$sum + [lindex $flop $index]}] }
+  return [expr {$sum / [llength $flops]}]
+}
+
 # The index of the flop nearest a point, of a list of {inst x y}
 proc nearest_flop {flops x y} {
   set best 0
@@ -187,9 +194,7 @@ proc scan_stitch {} {
   # across
   set keyed {}
   dict for {branch flops} $branches {
-    set sum_y 0.0
-    foreach flop $flops { set sum_y [expr {$sum_y + [lindex $flop 2]}] }
-    lappend keyed [list $branch [expr {$sum_y / [llength $flops]}]]
+    lappend keyed [list $branch [mean_place $flops 2]]
   }
   set sequence {}
   foreach item [lsort -real -decreasing -index 1 $keyed] {
@@ -218,9 +223,7 @@ proc scan_stitch {} {
   }]
   set ends {}
   foreach band $bands {
-    set sum_y 0.0
-    foreach flop $band { set sum_y [expr {$sum_y + [lindex $flop 2]}] }
-    set at [nearest_flop $candidates [$core xMax] [expr {round($sum_y / [llength $band])}]]
+    set at [nearest_flop $candidates [$core xMax] [expr {round([mean_place $band 2])}]]
     lappend ends [lindex $candidates $at 0]
     set candidates [lreplace $candidates $at $at]
   }
@@ -233,20 +236,12 @@ proc scan_stitch {} {
 
     # Walk the band's branches west to east, each nearest first
     set parts [dict create]
-    set sum_y 0.0
-    foreach flop $band {
-      dict lappend parts [lindex $flop 3] [lrange $flop 0 2]
-      set sum_y [expr {$sum_y + [lindex $flop 2]}]
-    }
+    foreach flop $band { dict lappend parts [lindex $flop 3] [lrange $flop 0 2] }
     set keyed {}
-    dict for {branch flops} $parts {
-      set sum_x 0.0
-      foreach flop $flops { set sum_x [expr {$sum_x + [lindex $flop 1]}] }
-      lappend keyed [list $branch [expr {$sum_x / [llength $flops]}]]
-    }
+    dict for {branch flops} $parts { lappend keyed [list $branch [mean_place $flops 1]] }
     set order {}
     set x [$core xMin]
-    set y [expr {round($sum_y / [llength $band])}]
+    set y [expr {round([mean_place $band 2])}]
     foreach item [lsort -real -index 1 $keyed] {
       lassign [nearest_order [dict get $parts [lindex $item 0]] $x $y] part x y
       lappend order {*}$part

@@ -22,6 +22,9 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# The constraints take the speed grade's period from TSP_PERIOD, which the
+# SDC reader sees as a variable of the script
+set ::TSP_PERIOD $::env(TSP_PERIOD)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out_dir/stages

@@ -18,6 +18,8 @@ define synthesize
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef STDCELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  SRAM_LEF=$(PLATFORM_DIR)/lef/$(SRAM).lef DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(1)/logs/1_synth.log 2>&1 || (tail -20 $(1)/logs/1_synth.log; exit 1)
+	@if grep -q "SDC-002" $(1)/logs/1_synth.log; then grep "SDC-002" $(1)/logs/1_synth.log | head -5; \
+	  echo "synthesis: a constraint line was not applied"; rm -f $(1)/synth/$(TOP).v; exit 1; fi
 	@grep -E "FLOW-040|^cells|^registers|^area" $(1)/logs/1_synth.log
 endef
 SYNTH_INPUTS := $(FUNC_SDC) constraints/tsp_clock.sdc constraints/tsp_ports.sdc tools/synth.tcl tools/tools.mk

@@ -10,6 +10,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Speed grades: the layout is built for the 140 MHz grade and signed off at
+# 120 MHz and at 140 MHz. Every session that reads the function-mode
+# constraints takes the period from TSP_PERIOD (constraints/tsp_grade.sdc).
+LAYOUT_PERIOD := 7.143
+TSP_PERIOD ?= $(LAYOUT_PERIOD)
+export TSP_PERIOD
+
 FUNC_SDC := constraints/tsp_func.sdc
 SHIFT_SDC := constraints/tsp_shift.sdc
 LAYOUT_SDC := constraints/tsp_layout.sdc
@@ -18,7 +25,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
+.PHONY: ci signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap grade-timing synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -344,6 +351,28 @@ SPARES_PICTURE ?= runs/tsp_spares.png
 
 spares-picture: $(BUILD)/final.def
 	$(PYTHON) scripts/picture_spares.py --def $(BUILD)/final.def --out $(SPARES_PICTURE)
+
+# Late paths of the signed-off layout at a speed grade's period (GRADE_PERIOD),
+# slow corner, by endpoint class: every endpoint's worst path on the extracted
+# wires, then each class's worst path again without wires for its wire share.
+# A report with a line that the classifier does not understand must fail.
+GRADE_DIR ?= $(BUILD)/grade
+GRADE_PERIOD ?= 7.143
+
+grade-timing: SELFTEST_DIR := $(GRADE_DIR)/bad
+grade-timing:
+	@mkdir -p $(GRADE_DIR) $(SELFTEST_DIR)
+	DEF=$(DEF) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef TSP_PERIOD=$(GRADE_PERIOD) GRADE_REPORT=$(GRADE_DIR)/paths.rpt \
+	  $(CHECK_TIMER) scripts/grade_timing.tcl > $(GRADE_DIR)/paths.log 2>&1 || (tail -20 $(GRADE_DIR)/paths.log; exit 1)
+	$(PYTHON) scripts/grade_classes.py $(GRADE_DIR)/paths.rpt --write-paths $(GRADE_DIR)/worst.tcl \
+	  --paths-report $(GRADE_DIR)/worst_no_wire.rpt > /dev/null
+	DEF=$(DEF) SPEF=none TSP_PERIOD=$(GRADE_PERIOD) GRADE_PATHS=$(GRADE_DIR)/worst.tcl \
+	  $(CHECK_TIMER) scripts/grade_timing.tcl > $(GRADE_DIR)/no_wire.log 2>&1 || (tail -20 $(GRADE_DIR)/no_wire.log; exit 1)
+	$(PYTHON) scripts/grade_classes.py $(GRADE_DIR)/paths.rpt --no-wire $(GRADE_DIR)/worst_no_wire.rpt \
+	  --label "$(DEF) at $(GRADE_PERIOD) ns" | tee $(GRADE_DIR)/classes.txt
+	@awk '/clock network delay/ && !done {print; print "    1  0.1  0.2  garbled ^ data point"; done=1; next} {print}' \
+	  $(GRADE_DIR)/paths.rpt > $(SELFTEST_DIR)/garbled.rpt
+	$(call must_fail,grade_garbled,$(PYTHON) scripts/grade_classes.py $(SELFTEST_DIR)/garbled.rpt,not understood)
 
 # Placement colored by unit, and the clock tree and advance gates of the
 # signed-off layout, timed on its extracted wires at slow and fast

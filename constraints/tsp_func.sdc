@@ -1,6 +1,9 @@
 # tsp function mode
 
-set ::tsp_period 8.333
+# The functional period is the speed grade's: 8.333 ns at 120 MHz, 7.143 ns
+# at 140 MHz. Sign-off's modes pass it as TSP_PERIOD, and the build sets it in
+# the environment (the layout's grade, or the one that a target names).
+source constraints/tsp_grade.sdc
 set ::tsp_scan_in_max 3.3
 set ::tsp_scan_out_max 4.2
 source constraints/tsp_clock.sdc

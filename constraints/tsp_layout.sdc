@@ -1,6 +1,6 @@
 # tsp layout constraints
 
-set ::tsp_period 8.333
+source constraints/tsp_grade.sdc
 set ::tsp_scan_in_max 3.3
 set ::tsp_scan_out_max 4.2
 source constraints/tsp_clock.sdc

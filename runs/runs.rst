@@ -46,6 +46,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 33   read           --        --        --         --             --            --                       `release 1.3's area by class, hold gap <r33_area_classes.rst>`_
 34   sign-off       +0.874    0.00      +0.088     --             0             1,330,652 (56.5%)        `trial layouts of 1.5, record <r34_trials.rst>`_
 35   sign-off       +0.874    0.00      +0.088     --             0 (0 in DRC)  1,330,652 (56.5%)        `release 1.5 <r35_release.rst>`_
+36   read           -0.290    -55.82    --         --             --            --                       `release 1.5 at 140 MHz <r36_grade_cause.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is

@@ -25,7 +25,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap grade-timing synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
+.PHONY: ci design-grade signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap grade-timing synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -45,7 +45,7 @@ include eco/eco.mk
 # sign-off's early checks, the metal ECO's splice check, the revision check
 # and the ECO targets' stop on these sources. Every step runs, and the last
 # line counts the passed and failed ones.
-CI_STEPS := model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
+CI_STEPS := design-grade model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
   ci-flow check-scan-order equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
   eco-guard-selftest
 
@@ -63,6 +63,17 @@ ci:
 # Sign-off's CI groups, with mutants and coverage from RTL freeze on
 signoff-ci:
 	signoff run signoff/tsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/tsp_140.toml --only lock,design,bench --out build/signoff/ci_140
+
+# The 140 MHz grade's design description is design.json at 7.143 ns, written
+# by scripts/design_grade.py; the committed file must be what it writes, and
+# a copy at another period must fail
+design-grade:
+	$(PYTHON) scripts/design_grade.py --period 7.143 --out design_140.json --check
+	@mkdir -p build/checks
+	@sed 's/"period_ns": 7.143/"period_ns": 7.0/' design_140.json > build/checks/design_140_bad.json
+	@if $(PYTHON) scripts/design_grade.py --period 7.143 --out build/checks/design_140_bad.json --check; then \
+	  echo "design-grade: a copy at 7.0 ns passed"; exit 1; fi
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks on what it judged. SIGNOFF_ARGS=--record renews runs/signoff.csv.

@@ -1,14 +1,6 @@
-# Modes, memories, scan and crossings of tsp, shared by the block's layout
-# and its ECO
-include = "signoff/tsp.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tsp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsp_shift.sdc"]
+# Memories, scan and crossings of tsp, shared by both speed grades and by
+# the block's ECOs. The modes come with each grade's configuration, since
+# they pass the grade's period to the function-mode constraints.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,4 +1,6 @@
-include = "signoff/tsp.common.toml"
+# tsp at its 120 MHz grade: the layout, which is built for the 140 MHz
+# grade, signed off at 8.333 ns
+include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "design.json"
 
 [vars]
@@ -8,3 +10,13 @@ build = "build/tsp"
 synth = "$build/synth/tsp.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# The function mode's constraints take the grade's period
+[[mode]]
+name = "func"
+sdc = ["constraints/tsp_func.sdc"]
+vars = { TSP_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsp_shift.sdc"]

@@ -2,7 +2,7 @@
 # 1.5 is planned yet, so this file waits for one: the frozen exceptions and
 # the targets below are release 1.2's change (the clip flag on release 1.1),
 # and a change on release 1.5 states its own.
-include = "signoff/tsp.common.toml"
+include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "$eco/design.json"
 
 [vars]
@@ -42,3 +42,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# The change is signed off at the 120 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/tsp_func.sdc"]
+vars = { TSP_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsp_shift.sdc"]

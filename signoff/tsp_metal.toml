@@ -3,7 +3,7 @@
 # the targets below are release 1.4's change (STATUS.ROW_CLIPPED from spare
 # cells and the revision field stepped, on release 1.3), and a change on
 # release 1.5 states its own.
-include = "signoff/tsp.common.toml"
+include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "$eco/design.json"
 
 [vars]
@@ -46,3 +46,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# The change is signed off at the 120 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/tsp_func.sdc"]
+vars = { TSP_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsp_shift.sdc"]

@@ -132,7 +132,7 @@ $(BUILD)/4_global.odb $(BUILD)/4_global.v &: $(BUILD)/3_pdn.odb flow/place_globa
 $(BUILD)/5_place.odb: $(BUILD)/4_global.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call stage,flow/place_detail.tcl)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/hold.tcl $(FLOW_COMMON)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/hold.tcl flow/sram_clock.tcl $(FLOW_COMMON)
 	$(call stage,flow/cts.tcl)
 
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/spares.tcl $(FLOW_COMMON)

@@ -6,8 +6,9 @@ controller for industrial and automotive displays. It takes sample beats from
 the receive AFE on its west edge, demodulates every Rx channel against the Tx
 drive, rebuilds each row from its channel differences and sends the finished
 row to the touch processor on its east edge. It is one hard macro in IHP
-SG13G2, level and top module ``tsp``, with one clock (``clk_core``, 120 MHz)
-and four 512x64 single-port SRAMs.
+SG13G2, level and top module ``tsp``, with one clock (``clk_core``) and four
+512x64 single-port SRAMs. One layout serves two speed grades, 120 MHz and
+140 MHz (Speed grades).
 
 The ports, packets, registers and the outcome of every collision are given in
 the interface description (``doc/interface.rst``). This document gives the
@@ -378,7 +379,8 @@ Clocks, reset and modes
    * - Item
      - Value
    * - Clock
-     - ``clk_core`` on its port, 8.333 ns in mode ``func``, 40 ns in mode ``shift``
+     - ``clk_core`` on its port; in mode ``func`` 8.333 ns at the 120 MHz grade and 7.143 ns at
+       the 140 MHz grade (Speed grades), 40 ns in mode ``shift`` at both
    * - Uncertainty
      - setup 0.25 ns, hold 0.05 ns, every mode
    * - Derate
@@ -732,6 +734,195 @@ with its flops counted as scan flops, at 53% utilization and an aspect of
 2,359,000 um2, which was snapped to 4,525 sites of 0.48 um and 287 rows of
 3.78 um. The die area is then 2,427,905 um2, within the bound of
 2,430,000 um2 on the outline.
+
+Speed grades
+------------
+
+The block is built once and signed off at two speed grades. The 120 MHz
+grade is the original product's. The 140 MHz grade serves panels that are
+scanned at a higher report rate: the AFE converts at 8.75 MS/s, and
+``clk_core`` runs at sixteen times that rate, 140 MHz, a period of 1 /
+(16 x 8.75 MHz) = 7.143 ns. Every count in cycles is the same at both
+grades: one beat a cycle at LANES = 8, 1,024 cycles per 256-instant burst,
+and the row latency of Row timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 120 MHz grade
+     - 140 MHz grade
+   * - Function period
+     - 8.333 ns
+     - 7.143 ns
+   * - Shift period
+     - 40 ns
+     - 40 ns
+   * - Uncertainty, derates, corners
+     - as in Clocks, reset and modes
+     - the same
+   * - Port budgets (outside the block)
+     - west inputs 3.3 ns, ``afe_ready`` 3.75 ns, east outputs 4.2 ns
+     - the same, since the AFE's and the touch processor's delays do not
+       scale with the clock
+   * - Power on the workload
+     - at most 29.5 mW
+     - at most 37 mW
+   * - Sign-off configuration
+     - ``signoff/tsp.toml``
+     - ``signoff/tsp_140.toml``
+
+Each mode has one constraint file. The function mode's reads its period from
+``TSP_PERIOD`` (``constraints/tsp_grade.sdc``), which each grade's sign-off
+configuration passes to the mode, and which the build sets to 7.143 ns for
+synthesis and layout: the layout is built for the 140 MHz grade and signed
+off at both, on the same final DEF, GDS and netlist. A session without
+``TSP_PERIOD``, or with a period that is no grade's, stops. The 140 MHz
+grade's bench and power workload run at 7.143 ns (``design_140.json``, which
+``scripts/design_grade.py`` writes from ``design.json``).
+
+The flow repairs setup against an uncertainty of 0.35 ns, 0.10 ns above
+sign-off's, so that the gap between its extraction and sign-off's does not
+reach the target of +0.05 ns. On the first 140 MHz layout that gap was
+0.03 ns on the SRAM reads (run 37).
+
+Endpoint classes
+~~~~~~~~~~~~~~~~
+
+Late paths are read by the class of their endpoint, in this order, the first
+that applies (``make grade-timing``):
+
+#. reset recovery: recovery checks on the flops' asynchronous pins, and the
+   bound on ``rst_core_n``;
+#. west and east port paths: paths from an input port or to an output port;
+#. SRAM read capture: paths that start at an SRAM;
+#. SRAM inputs: paths that end at an SRAM pin;
+#. the advance enable and the cos/sin broadcast: paths from
+   ``demod_advance`` or from the NCO's cos/sin registers;
+#. the demodulator lanes and snapshot: paths into the differencer, the
+   lanes, the edge lane and the snapshot (products, accumulators and their
+   copies);
+#. the reintegration: paths into ``u_reint`` (projection, running sum,
+   closing-error spread, baseline, average and saturation);
+#. control and configuration: paths into the rest.
+
+Release 1.5's layout, timed at 7.143 ns, misses in three classes (run 36):
+the SRAM read captures by up to 0.290 ns, the lanes' accumulators by up to
+0.203 ns and the reintegration by up to 0.240 ns. The SRAM reads miss
+because the SRAM's own clock to output takes nearly the whole period; the
+two others are 29 and 33 logic cells deep, adders that synthesis built for
+8.333 ns.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+From the SRAM's slow table (``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+slow_1p08V_125C), ``A_CLK`` to ``A_DOUT`` takes 6.452 ns rising at a clock
+transition of 0.083 ns and a load of 3.6 fF (the capture flop and a short
+wire), and 6.331 ns falling. The read path then needs:
+
+.. list-table:: SRAM read path at the slow corner
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Clock to output, 6.452 ns with the 5% late derate
+     - 6.774
+   * - Wire and pin of the capture flop beside the SRAM's pins
+     - 0.050
+   * - Capture flop's setup (``sg13g2_sdfrbpq_1``, data transition about 0.1 ns)
+     - 0.350
+   * - Setup uncertainty
+     - 0.250
+   * - Total
+     - 7.424
+   * - Period at 140 MHz
+     - 7.143
+   * - Clock term needed (capture clock later than the SRAM's), at zero slack
+     - 0.281
+   * - The same for the target of +0.05 ns
+     - 0.331
+
+The clock term is read with the derates: the SRAM's clock path late (x1.05)
+and the capture flop's early (x0.95), less the common path's pessimism. On
+the first 140 MHz layout an advance of 0.496 ns without derate gave a clock
+term of 0.319 ns with it, a loss of about 0.15 ns. The advance that the
+budget needs is therefore 0.331 + 0.15 = 0.48 ns without derate.
+
+The plan is an advance of 0.65 ns (``SRAM_CLOCK_ADVANCE``), without derate,
+at the slow corner, measured from each SRAM's ``A_CLK`` to the mean arrival
+of its 64 read-capture flops ``u_mem_X.read_data[*]``. The margin of about
+0.17 ns over the budget covers the spread of the flow's estimate after the
+tree (each SRAM came within 0.06 ns of the aim) and a capture buffer that a
+later repair may add. ``make checks`` (the clock check) measures each SRAM's
+advance on the signed-off layout in both modes and fails outside 0.55 to
+0.80 ns at the slow corner.
+
+What the advance leaves the SRAM inputs: with the SRAM's clock early, its
+input checks move 0.65 ns earlier, and by the derates (SRAM early, launch
+late) about 0.80 ns. The SRAM's input setup at the slow corner is 0.31 to
+0.41 ns at transitions under 0.1 ns (address, data, enables). The launching
+flop's clock to output, logic and wire into an SRAM input then have 7.143 -
+0.80 - 0.25 - 0.41 = 5.68 ns at 140 MHz, where release 1.5's worst such path
+takes 1.13 ns. Hold at the SRAM inputs gains the same 0.65 ns.
+
+The advance is built after the clock tree. The tree gives the SRAM clock
+pins leaf buffers of their own (one for the two frame memories, one for
+the baseline and image memories). Each such leaf buffer is moved up its
+clock path: its input leaves its parent's net for the net of an earlier
+stage, the one whose arrival brings the SRAMs nearest to the planned
+advance, among nets that drive fewer than 8 pins; a parent left without
+loads is removed. The leaf buffers are then kept out of later repairs. The
+flow stops if an SRAM shares its leaf with a register.
+
+Clock spread
+~~~~~~~~~~~~
+
+The SRAMs lead by plan, so the clock spread is the registers' alone: at
+most 0.6 ns over every register clock pin, at each corner and in both modes
+(``make checks``). The SRAMs are held to their planned advance instead.
+
+Port budgets at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays stay in ns, so the time left inside the block shrinks by the
+whole change of period, 1.190 ns. Budgets count from the mean clock arrival
+at the registers (Clocks, reset and modes), before the uncertainty and the
+capture flop's setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Outside
+     - Inside at 120 MHz
+     - Inside at 140 MHz
+   * - West inputs (``afe_valid``, ``afe_cfg``, ``afe_data``) and ``scan_in`` in function
+     - 3.3 ns
+     - 5.033 ns
+     - 3.843 ns
+   * - ``afe_ready``
+     - 3.75 ns
+     - 4.583 ns
+     - 3.393 ns
+   * - East outputs (``tp_*``) and ``scan_out`` in function
+     - 4.2 ns
+     - 4.133 ns
+     - 2.943 ns
+
+On release 1.5's layout at 7.143 ns the port class kept +1.005 ns (run 36),
+so the port paths need no change.
+
+Power at 140 MHz
+~~~~~~~~~~~~~~~~
+
+Release 1.5 takes 28.617 mW on the workload at 120 MHz (run 35): 0.011 mW of
+leakage, and 28.606 mW of internal, switching and SRAM power, which scale
+with the clock for the same work per cycle. At 140 MHz that is 28.606 x 140
+/ 120 + 0.011 = 33.38 mW, under the grade's 37 mW, before what synthesis
+and repair at the faster target add (about 1% more cells on the first
+140 MHz synthesis). The workload runs the same cycles in 6/7 of the time, so
+its energy stays about 2.96 uJ.
 
 Late changes
 ------------

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/hold.tcl
+source flow/sram_clock.tcl
 load_stage 5_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -61,6 +62,9 @@ set_dont_touch [get_cells -filter "ref_name == sg13g2_sdfrbpq_1" spare_*]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+
+# Clock the SRAMs ahead of their read-capture flops by the planned advance
+advance_sram_clocks
 
 # Repair setup, then hold at both corners, each endpoint class to its own
 # margin

@@ -6,6 +6,7 @@ BUILD ?= build/tsp
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECKS := scripts/checks
+comma := ,
 CHECKS_DIR ?= build/checks
 CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
 CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/tsp.v
@@ -50,9 +51,15 @@ checks-advance:
 	$(PYTHON) $(CHECKS)/advance.py --netlist $(NETLIST) --sdc $(CHECK_SDC_FILES) --def $(DEF) \
 	  --spef-dir '$(SPEF_DIR)' --timer '$(CHECK_TIMER)' --folder $(CHECKS_DIR)/advance
 
+# Clock arrivals and slews in both modes at the three corners. The same
+# arrivals judged against an SRAM lead that the layout does not have must fail.
+checks-clocks: SELFTEST_DIR := $(CHECKS_DIR)/clocks_bad
 checks-clocks:
 	$(PYTHON) $(CHECKS)/clocks.py --def $(DEF) --spef-dir '$(SPEF_DIR)' --timer '$(CHECK_TIMER)' \
 	  --folder $(CHECKS_DIR)/clocks --jobs 3
+	@mkdir -p $(SELFTEST_DIR)
+	$(call must_fail,clocks_sram_lead,$(PYTHON) $(CHECKS)/clocks.py --def $(DEF) --spef-dir '$(SPEF_DIR)' \
+	  --timer '$(CHECK_TIMER)' --folder $(CHECKS_DIR)/clocks --reuse --sram-lead 1.5$(comma)2.0,SRAM lead FAIL)
 
 checks-layout:
 	$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(DEF) --gds $(GDS)

@@ -18,6 +18,9 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 GATE = "sg13g2_slgcp_1"
 MAX_SKEW = 0.6
+# Planned SRAM clock advance at the slow corner, ahead of the mean of each
+# SRAM's read-capture flops (specification, Speed grades)
+SRAM_LEAD = (0.55, 0.80)
 ROLES = ("buffer", "inverter", "gate", "sink")
 LISTED_OVER = 10
 
@@ -139,6 +142,16 @@ def session(args, mode, role):
     folder = os.path.join(args.folder, f"{mode}_{role}")
     os.makedirs(folder, exist_ok=True)
     report = os.path.join(folder, "arrivals.tsv")
+    if args.reuse:
+        # Judge the arrivals that an earlier run of the same layout wrote
+        environment = dict(os.environ)
+        environment.update(timer_inputs(args.def_file, args.spef_dir, role))
+        if not os.path.exists(report):
+            raise CheckError(f"{mode} {role}: no {report} to reuse")
+        result = read_report(report, mode, role, environment["CHECK_SPEF"])
+        check_network(result, report)
+        result["folder"] = folder
+        return result
     for old in (report, os.path.join(folder, "slew_over.tsv")):
         if os.path.exists(old):
             os.remove(old)
@@ -218,6 +231,26 @@ def check_network(result, path):
                          f"{result['gates']} {GATE} in the layout")
 
 
+def sram_leads(result):
+    """Each SRAM's lead: the mean arrival of its read-capture flops
+    (u_mem_X.read_data[*] for u_mem_X.u_ram) less its own clock arrival."""
+    leads = {}
+    for pin, arrival in result["memories"]:
+        prefix = pin.split("/")[0].rsplit(".", 1)[0] + ".read_data["
+        capture = [value for name, value in result["flops"] if name.startswith(prefix)]
+        if not capture:
+            raise CheckError(f"{result['mode']} {result['role']}: no read-capture flops {prefix}*] for {pin}")
+        leads[pin.split("/")[0]] = sum(capture) / len(capture) - arrival
+    return leads
+
+
+def lead_bounds(text):
+    low, high = (float(value) for value in text.split(","))
+    if not 0 <= low <= high:
+        raise argparse.ArgumentTypeError(f"bad SRAM lead bounds {text}")
+    return low, high
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure clock arrival at every register and SRAM clock pin.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -225,6 +258,9 @@ def main():
     parser.add_argument("--timer", required=True, help="timing tool command that runs a Tcl file")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--reuse", action="store_true", help="judge the arrivals that the folder holds")
+    parser.add_argument("--sram-lead", type=lead_bounds, default=SRAM_LEAD, metavar="LOW,HIGH",
+                        help="planned SRAM clock advance at the slow corner, in ns")
     args = parser.parse_args()
 
     runs = [(mode, role) for mode in MODES for role in CORNERS]
@@ -246,22 +282,37 @@ def main():
         print("clocks: FAIL")
         return 1
 
-    # Table of arrivals, one row a mode and corner
-    print("clocks: mode   corner  pins  min ns  max ns  spread ns  flop spread ns  mean ins ns  max ins ns  "
-          "SRAM lead ns")
+    # Table of arrivals, one row a mode and corner. The spread is the
+    # registers'; the SRAMs lead by plan, each measured against the mean of
+    # its own read-capture flops.
+    print("clocks: mode   corner  pins  min ns  max ns  all spread ns  register spread ns  mean ins ns  "
+          "SRAM lead ns (least, most)")
     for result in results:
         arrivals = [arrival for _, arrival in result["flops"] + result["memories"]]
         flop_arrivals = [arrival for _, arrival in result["flops"]]
-        flop_mean = sum(flop_arrivals) / len(flop_arrivals)
-        lead = flop_mean - min(arrival for _, arrival in result["memories"])
-        spread = max(arrivals) - min(arrivals)
-        result["spread"] = spread
+        result["spread"] = max(flop_arrivals) - min(flop_arrivals)
+        result["leads"] = sram_leads(result)
+        leads = list(result["leads"].values())
         print(f"clocks: {result['mode']:6s} {result['role']:6s} {len(arrivals):5d} {min(arrivals):7.3f} "
-              f"{max(arrivals):7.3f} {spread:10.3f} {max(flop_arrivals) - min(flop_arrivals):15.3f} "
-              f"{sum(arrivals) / len(arrivals):12.3f} {max(arrivals):11.3f} {lead:13.3f}")
+              f"{max(arrivals):7.3f} {max(arrivals) - min(arrivals):14.3f} {result['spread']:19.3f} "
+              f"{sum(arrivals) / len(arrivals):12.3f} {min(leads):9.3f} {max(leads):6.3f}")
+
+    # The planned SRAM clock advance, at the slow corner
+    low, high = args.sram_lead
+    off_plan = []
+    for result in results:
+        if result["role"] != "slow":
+            continue
+        for sram, lead in sorted(result["leads"].items()):
+            inside = low <= lead <= high
+            print(f"clocks: {result['mode']} slow {sram} leads its read-capture flops by {lead:.3f} ns, "
+                  f"planned {low} to {high} ns{'' if inside else ', FAIL'}")
+            if not inside:
+                off_plan.append(sram)
+    print(f"clocks: SRAM lead {'FAIL' if off_plan else 'PASS'}, {len(off_plan)} SRAM clock pins off the plan at slow")
 
     worst = max(results, key=lambda result: result["spread"])
-    ordered = sorted(worst["flops"] + worst["memories"], key=lambda item: item[1])
+    ordered = sorted(worst["flops"], key=lambda item: item[1])
     for label, (name, arrival) in (("earliest", ordered[0]), ("latest", ordered[-1])):
         print(f"clocks: {worst['mode']} {worst['role']} {label} arrival {arrival:.3f} ns at {name}")
 
@@ -301,15 +352,16 @@ def main():
 
     over = [result for result in results if result["spread"] > MAX_SKEW]
     for result in over:
-        print(f"clocks: {result['mode']} {result['role']} spread {result['spread']:.3f} ns is over {MAX_SKEW} ns")
-    print(f"clocks: spread {'FAIL' if over else 'PASS'}, worst {worst['spread']:.3f} ns "
+        print(f"clocks: {result['mode']} {result['role']} register spread {result['spread']:.3f} ns is over "
+              f"{MAX_SKEW} ns")
+    print(f"clocks: spread {'FAIL' if over else 'PASS'}, worst {worst['spread']:.3f} ns over the registers "
           f"({worst['mode']} {worst['role']}), limit {MAX_SKEW} ns")
     slowest = max(results, key=lambda result: result["worst slew"]["slew"])
     over_slew = sum(len(result["over slew"]) for result in results)
     print(f"clocks: slew {'FAIL' if over_slew else 'PASS'}, worst {slowest['worst slew']['slew']:.3f} ns at "
           f"{slowest['worst slew']['pin']} ({slowest['mode']} {slowest['role']}), {over_slew} pins over the limit "
           f"in all modes and corners")
-    failed = bool(over) or bool(over_slew)
+    failed = bool(over) or bool(over_slew) or bool(off_plan)
     print(f"clocks: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

@@ -1,0 +1,153 @@
+# SRAM clock advance (specification, Speed grades)
+#
+# An SRAM's read path needs more than a period at 140 MHz, so the SRAMs are
+# clocked ahead of the flops that capture their outputs. The tree builder
+# balances the SRAM clock pins against the registers, and gives them leaf
+# buffers of their own. Each such leaf buffer is then moved up its clock
+# path: its input leaves its parent's net for the net of an earlier stage,
+# the one that brings the SRAMs' arrival nearest to the planned advance
+# (SRAM_CLOCK_ADVANCE, in ns, ahead of the mean arrival of the capture flops
+# at the slow corner, placement parasitics). A parent that is left without
+# loads is removed, and so on up the path.
+
+# Arrival at a pin, late, at the corner with the latest one
+proc sram_clock_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  return [get_property $pin arrival_max_rise]
+}
+
+# The read-capture flops' clock pins of an SRAM instance u_mem_X.u_ram are
+# those of the flops u_mem_X.read_data[*]
+proc sram_capture_clock_pins {sram_name} {
+  set prefix [string range $sram_name 0 [expr {[string last . $sram_name] - 1}]]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    # The database keeps the brackets of a bus bit escaped
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "$prefix.read_data\[" $name] == 0 && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "sram clock: no read-capture flops named $prefix.read_data\[*\]"
+  }
+  return $pins
+}
+
+proc sram_clock_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [sram_clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Driver instance of a net, or NULL
+proc sram_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc sram_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc advance_sram_clocks {} {
+  set block [ord::get_db_block]
+  set aim $::env(SRAM_CLOCK_ADVANCE)
+  estimate_parasitics -placement
+
+  # The SRAMs' leaf nets, each with the SRAMs that it clocks
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    dict lappend leaves [$net getName] [$inst getName]
+  }
+  if {[llength [dict keys $leaves]] == 0} {
+    error "sram clock: no SRAM clock nets"
+  }
+
+  dict for {leaf_name srams} $leaves {
+    set leaf_net [$block findNet $leaf_name]
+    foreach iterm [sram_clock_loads $leaf_net] {
+      if {[[[$iterm getInst] getMaster] getName] ne $::sram} {
+        error "sram clock: $leaf_name also clocks [[$iterm getInst] getName]; the SRAMs need a leaf of their own"
+      }
+    }
+    set leaf [sram_clock_driver $leaf_net]
+    if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      error "sram clock: $leaf_name is not driven by a clock buffer"
+    }
+
+    # The advance that the leaf has now, the least over its SRAMs
+    set lead {}
+    set sram_arrival {}
+    foreach sram $srams {
+      set arrival [sram_clock_arrival $sram/A_CLK]
+      set mean [sram_clock_mean [sram_capture_clock_pins $sram]]
+      lappend lead [expr {$mean - $arrival}]
+      lappend sram_arrival $arrival
+    }
+    set lead [tcl::mathfunc::min {*}$lead]
+
+    # Walk up from the leaf's input: each earlier net gains the arrival
+    # between its driver's output and the leaf's input
+    set leaf_input [sram_clock_arrival "[$leaf getName]/A"]
+    set best_net [[$leaf findITerm A] getNet]
+    set best_gain 0.0
+    set net $best_net
+    while {1} {
+      set driver [sram_clock_driver $net]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      set gain [expr {$leaf_input - [sram_clock_arrival "[$driver getName]/A"]}]
+      if {abs($lead + $gain - $aim) < abs($lead + $best_gain - $aim) && [llength [sram_clock_loads $upstream]] < 8} {
+        set best_net $upstream
+        set best_gain $gain
+      }
+      set net $upstream
+    }
+    puts [format "sram clock: %s (%s) leads its capture flops by %.3f ns; taps %s for about %.3f ns more" \
+      [$leaf getName] [join $srams ", "] $lead [$best_net getName] $best_gain]
+
+    set old_net [[$leaf findITerm A] getNet]
+    if {$best_net eq $old_net} continue
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $best_net
+
+    # Remove the buffers that the move left without loads
+    set net $old_net
+    while {[llength [sram_clock_loads $net]] == 0} {
+      set driver [sram_clock_driver $net]
+      if {$driver eq "NULL"} break
+      set upstream [[$driver findITerm A] getNet]
+      puts "sram clock: removed [$driver getName], which drove nothing"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upstream
+    }
+    set_dont_touch [get_cells [$leaf getName]]
+  }
+
+  # The advance as built
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram} continue
+    set sram [$inst getName]
+    set mean [sram_clock_mean [sram_capture_clock_pins $sram]]
+    set arrival [sram_clock_arrival $sram/A_CLK]
+    puts [format "sram clock: %s at %.3f ns, its capture flops at %.3f ns on average, advance %.3f ns (aim %.2f)" \
+      $sram $arrival $mean [expr {$mean - $arrival}] $aim]
+  }
+}

@@ -75,6 +75,9 @@ set ::env(HOLD_MARGIN_DATA) 0.10
 set ::env(HOLD_MARGIN_SCAN) 0.10
 set ::env(HOLD_MARGIN_PORT) 0.09
 
+# Diode for the antenna repair after detailed routing
+set ::env(ANTENNA_DIODE) sg13g2_antennanp
+
 # Fill cells only: decap cells break the kit's Metal1 rules
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -28,7 +28,7 @@ check_placement -verbose
 # Unroute the nets whose pins changed or moved, and route them again
 puts "eco: [llength [unroute_changed $before]] nets touched"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt
+route_detail $build_dir/reports/8_eco_drc.rpt
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)

@@ -26,7 +26,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Detailed route and fill
-detailed_route -output_drc $build_dir/reports/7_route_drc.rpt
+route_detail $build_dir/reports/7_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

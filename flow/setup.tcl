@@ -61,3 +61,22 @@ proc extract_routed {name} {
   write_spef $::build_dir/$name.spef
   read_spef $::build_dir/$name.spef
 }
+
+# Detailed route, then cure the antenna violations that it left with
+# bridges and diodes, and route again where they changed the wires. A
+# tighter clock lifts more nets to Metal4 and Metal5, and at 140 MHz the
+# route alone left about 125 long Metal4 wires on gates.
+proc route_detail {report} {
+  detailed_route -output_drc $report
+  for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    puts "antenna: $violations nets over the antenna rules after detailed route $round"
+    if {$violations == 0} {
+      return
+    }
+    repair_antennas $::env(ANTENNA_DIODE)
+    detailed_route -output_drc $report
+  }
+  puts "antenna: [check_antennas] nets over the antenna rules after the last route"
+}
+

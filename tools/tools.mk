@@ -22,7 +22,8 @@ define synthesize
 	  echo "synthesis: a constraint line was not applied"; rm -f $(1)/synth/$(TOP).v; exit 1; fi
 	@grep -E "FLOW-040|^cells|^registers|^area" $(1)/logs/1_synth.log
 endef
-SYNTH_INPUTS := $(FUNC_SDC) constraints/tsp_clock.sdc constraints/tsp_ports.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(FUNC_SDC) constraints/tsp_clock.sdc constraints/tsp_ports.sdc constraints/tsp_grade.sdc \
+  tools/synth.tcl tools/tools.mk $(PERIOD_STAMP)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS)
 	$(call synthesize,$(BUILD),$(RTL_FILES))

@@ -55,9 +55,12 @@ set ::env(PLACE_DENSITY) 0.62
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_MAX_SKEW) 0.25
 
-# SRAM clock advance: the SRAM clock pins lead the mean of their read-capture
-# flops by about this much at the slow corner (specification, Speed grades)
+# SRAM clock advance: the SRAM clock pins lead the earliest of their
+# read-capture flops by about this much at the slow corner, without derate,
+# within the bounds below (specification, Speed grades)
 set ::env(SRAM_CLOCK_ADVANCE) 0.65
+set ::env(SRAM_CLOCK_ADVANCE_MIN) 0.55
+set ::env(SRAM_CLOCK_ADVANCE_MAX) 0.80
 
 # A repeater every 350 um or so on the trunk from the clock pin to the root
 set ::env(CLOCK_TRUNK_SPACING) 350

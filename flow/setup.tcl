@@ -46,6 +46,7 @@ proc save_stage {name} {
 proc report_stage {name} {
   set reports $::build_dir/reports
   file mkdir $reports
+  puts [format "period: clk_core %.3f ns" [get_property [get_clocks clk_core] period]]
   report_design_area
   report_worst_slack -max
   report_worst_slack -min

@@ -6,9 +6,10 @@
 # buffers of their own. Each such leaf buffer is then moved up its clock
 # path: its input leaves its parent's net for the net of an earlier stage,
 # the one that brings the SRAMs' arrival nearest to the planned advance
-# (SRAM_CLOCK_ADVANCE, in ns, ahead of the mean arrival of the capture flops
-# at the slow corner, placement parasitics). A parent that is left without
-# loads is removed, and so on up the path.
+# (SRAM_CLOCK_ADVANCE, in ns, ahead of the earliest of their capture flops
+# at the slow corner, without derate, on placement parasitics). A parent
+# that is left without loads is removed, and so on up the path. The stage
+# stops if an SRAM's advance ends outside SRAM_CLOCK_ADVANCE_MIN to _MAX.
 
 # Arrival at a pin, late, at the corner with the latest one
 proc sram_clock_arrival {pin_name} {
@@ -34,12 +35,12 @@ proc sram_capture_clock_pins {sram_name} {
   return $pins
 }
 
-proc sram_clock_mean {pins} {
-  set sum 0.0
+proc sram_clock_earliest {pins} {
+  set earliest {}
   foreach pin $pins {
-    set sum [expr {$sum + [sram_clock_arrival $pin]}]
+    lappend earliest [sram_clock_arrival $pin]
   }
-  return [expr {$sum / [llength $pins]}]
+  return [tcl::mathfunc::min {*}$earliest]
 }
 
 # Driver instance of a net, or NULL
@@ -65,6 +66,9 @@ proc sram_clock_loads {net} {
 proc advance_sram_clocks {} {
   set block [ord::get_db_block]
   set aim $::env(SRAM_CLOCK_ADVANCE)
+
+  # Measure the tree without the on-chip derate, as the clock check does
+  unset_timing_derate
   estimate_parasitics -placement
 
   # The SRAMs' leaf nets, each with the SRAMs that it clocks
@@ -95,8 +99,8 @@ proc advance_sram_clocks {} {
     set sram_arrival {}
     foreach sram $srams {
       set arrival [sram_clock_arrival $sram/A_CLK]
-      set mean [sram_clock_mean [sram_capture_clock_pins $sram]]
-      lappend lead [expr {$mean - $arrival}]
+      set earliest [sram_clock_earliest [sram_capture_clock_pins $sram]]
+      lappend lead [expr {$earliest - $arrival}]
       lappend sram_arrival $arrival
     }
     set lead [tcl::mathfunc::min {*}$lead]
@@ -122,7 +126,10 @@ proc advance_sram_clocks {} {
       [$leaf getName] [join $srams ", "] $lead [$best_net getName] $best_gain]
 
     set old_net [[$leaf findITerm A] getNet]
-    if {$best_net eq $old_net} continue
+    if {$best_net eq $old_net} {
+      set_dont_touch [get_cells [$leaf getName]]
+      continue
+    }
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $best_net
 
@@ -140,14 +147,26 @@ proc advance_sram_clocks {} {
     set_dont_touch [get_cells [$leaf getName]]
   }
 
-  # The advance as built
+  # Report the advance as built, and stop outside the plan
   estimate_parasitics -placement
+  set off_plan {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram} continue
     set sram [$inst getName]
-    set mean [sram_clock_mean [sram_capture_clock_pins $sram]]
+    set earliest [sram_clock_earliest [sram_capture_clock_pins $sram]]
     set arrival [sram_clock_arrival $sram/A_CLK]
-    puts [format "sram clock: %s at %.3f ns, its capture flops at %.3f ns on average, advance %.3f ns (aim %.2f)" \
-      $sram $arrival $mean [expr {$mean - $arrival}] $aim]
+    set lead [expr {$earliest - $arrival}]
+    puts [format "sram clock: %s at %.3f ns, its earliest capture flop at %.3f ns, advance %.3f ns (aim %.2f)" \
+      $sram $arrival $earliest $lead $aim]
+    if {$lead < $::env(SRAM_CLOCK_ADVANCE_MIN) || $lead > $::env(SRAM_CLOCK_ADVANCE_MAX)} {
+      lappend off_plan $sram
+    }
   }
+  if {[llength $off_plan] > 0} {
+    error "sram clock: [join $off_plan {, }] outside $::env(SRAM_CLOCK_ADVANCE_MIN) to $::env(SRAM_CLOCK_ADVANCE_MAX) ns"
+  }
+
+  # Restore the constraints' derates for the repairs
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
 }

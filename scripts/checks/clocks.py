@@ -18,8 +18,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 GATE = "sg13g2_slgcp_1"
 MAX_SKEW = 0.6
-# Planned SRAM clock advance at the slow corner, ahead of the mean of each
-# SRAM's read-capture flops (specification, Speed grades)
+# Planned SRAM clock advance at the slow corner, ahead of the earliest of
+# each SRAM's read-capture flops (specification, Speed grades)
 SRAM_LEAD = (0.55, 0.80)
 ROLES = ("buffer", "inverter", "gate", "sink")
 LISTED_OVER = 10
@@ -232,7 +232,7 @@ def check_network(result, path):
 
 
 def sram_leads(result):
-    """Each SRAM's lead: the mean arrival of its read-capture flops
+    """Each SRAM's lead: the earliest arrival at its read-capture flops
     (u_mem_X.read_data[*] for u_mem_X.u_ram) less its own clock arrival."""
     leads = {}
     for pin, arrival in result["memories"]:
@@ -240,7 +240,7 @@ def sram_leads(result):
         capture = [value for name, value in result["flops"] if name.startswith(prefix)]
         if not capture:
             raise CheckError(f"{result['mode']} {result['role']}: no read-capture flops {prefix}*] for {pin}")
-        leads[pin.split("/")[0]] = sum(capture) / len(capture) - arrival
+        leads[pin.split("/")[0]] = min(capture) - arrival
     return leads
 
 
@@ -283,8 +283,8 @@ def main():
         return 1
 
     # Table of arrivals, one row a mode and corner. The spread is the
-    # registers'; the SRAMs lead by plan, each measured against the mean of
-    # its own read-capture flops.
+    # registers'; the SRAMs lead by plan, each measured against the earliest
+    # of its own read-capture flops.
     print("clocks: mode   corner  pins  min ns  max ns  all spread ns  register spread ns  mean ins ns  "
           "SRAM lead ns (least, most)")
     for result in results:

@@ -13,8 +13,10 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 # Speed grades: the layout is built for the 140 MHz grade and signed off at
 # 120 MHz and at 140 MHz. Every session that reads the function-mode
 # constraints takes the period from TSP_PERIOD (constraints/tsp_grade.sdc).
+# A period left in the environment is not taken: only a TSP_PERIOD on make's
+# command line overrides the layout's grade.
 LAYOUT_PERIOD := 7.143
-TSP_PERIOD ?= $(LAYOUT_PERIOD)
+TSP_PERIOD := $(LAYOUT_PERIOD)
 export TSP_PERIOD
 
 FUNC_SDC := constraints/tsp_func.sdc
@@ -22,10 +24,20 @@ SHIFT_SDC := constraints/tsp_shift.sdc
 LAYOUT_SDC := constraints/tsp_layout.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
+FLOW_COMMON = flow/config.tcl flow/setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(PERIOD_STAMP)
 FLOW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: ci design-grade signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap grade-timing synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
+# The period that synthesis and layout were built for. The file changes only
+# when the period does, so that a build at another period starts again.
+PERIOD_STAMP = $(BUILD)/period
+
+$(PERIOD_STAMP): FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(TSP_PERIOD)" | cmp -s - $@ || echo "$(TSP_PERIOD)" > $@
+
+FORCE:
+
+.PHONY: FORCE ci design-grade signoff-ci signoff release check-pins check-pins-placed hold-cells area-classes hold-gap grade-timing synth floorplan pdn global place cts route final gds eco views views-check pin-table ci-flow equivalence early check-floorplan picture spares-picture measure mutant-proofs clean-flow
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -75,19 +87,39 @@ design-grade:
 	@if $(PYTHON) scripts/design_grade.py --period 7.143 --out build/checks/design_140_bad.json --check; then \
 	  echo "design-grade: a copy at 7.0 ns passed"; exit 1; fi
 
-# Whole sign-off: the layout to GDS, the sign-off command, then the project's
-# own checks on what it judged. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off: the layout to GDS, the sign-off command at both speed
+# grades side by side (one after the other with --record, since both write
+# runs/signoff.csv), each with SIGNOFF_ARGS and its log beside its report,
+# then the views of both grades and the project's own checks. The checks
+# run at 140 MHz, and the views' timing, the one check that the period
+# moves, at 120 MHz too. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_GRADES := tsp tsp_140
+
 signoff: $(BUILD)/final.gds
-	signoff run signoff/tsp.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	@mkdir -p build/signoff
+	@status=0; pids=""; for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: $$grade, log in build/signoff/$$grade.log"; \
+	  if [ -n "$(filter --record,$(SIGNOFF_ARGS))" ]; then \
+	    signoff run signoff/$$grade.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 || status=1; \
+	  else \
+	    signoff run signoff/$$grade.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do echo "signoff: $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
+	test $$status -eq 0
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks TSP_PERIOD=7.143 SIGNOFF_DIR=build/signoff/tsp_140 CHECKS_DIR=build/checks/tsp_140
+	$(MAKE) --no-print-directory checks-view-timing TSP_PERIOD=8.333 SIGNOFF_DIR=build/signoff/tsp \
+	  CHECKS_DIR=build/checks/tsp
 
 # Release: the revision check, the bench at both lane counts, the layout
-# signed off at the release bars with its views and own checks, then the die,
+# signed off at both grades at the release bars with its views and own
+# checks, then the die,
 # rows and pins against release 1.2, the scan order of the final netlist, the
 # hold cells, the area by class, the hold gap to sign-off by class, the spare
-# picture and the kit's extra DRC rules, which the release bars leave out at
-# this size
+# picture, the kit's extra DRC rules, which the release bars leave out at
+# this size, and the endpoint classes at 140 MHz
 release:
 	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
@@ -95,6 +127,7 @@ release:
 	$(MAKE) --no-print-directory check-scan-order SCAN_ORDER_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png
 	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc $(SIGNOFF_ARGS) --out build/signoff/tsp_drc_extra
+	$(MAKE) --no-print-directory grade-timing SIGNOFF_DIR=build/signoff/tsp_140 GRADE_PERIOD=7.143
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -165,9 +198,11 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 # view needs, and a timing view has its own corner alone.
 VIEWS := $(BUILD)/views
 VIEW_LIBS := $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib
+# Constraints of each grade and mode
+VIEW_MODES := func_120 shift_120 func_140 shift_140
+VIEW_SDCS := $(foreach view,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(view).sdc)
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
-  $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-  $(VIEWS)/$(TOP).pins
+  $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEW_SDCS) $(VIEWS)/$(TOP).pins
 MODEL_SDC := $(BUILD)/views_model.sdc
 
 views: $(VIEW_FILES)
@@ -175,7 +210,7 @@ views: $(VIEW_FILES)
 define view_session
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	@echo "views: $(1)"
-	VIEW=$(1) VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) NOMINAL_SPEF=$(NOMINAL_SPEF) $(FLOW_ENV) $(LAYOUT_RUN) flow/views.tcl \
+	$(2) VIEW=$(1) VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) NOMINAL_SPEF=$(NOMINAL_SPEF) $(FLOW_ENV) $(LAYOUT_RUN) flow/views.tcl \
 	  > $(BUILD)/logs/views_$(1).log 2>&1 || (tail -20 $(BUILD)/logs/views_$(1).log; exit 1)
 endef
 
@@ -189,11 +224,15 @@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v &: $(BUILD)/final.def flow/views.tc
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.def flow/views.tcl
 	$(call view_session,abstract)
 
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.def flow/views.tcl $(SDC_FILES)
-	$(call view_session,$*)
+$(VIEWS)/$(TOP)_%_120.sdc: $(BUILD)/final.def flow/views.tcl $(SDC_FILES)
+	$(call view_session,$*_120,TSP_PERIOD=8.333)
 
-# The timing views read the function constraints without set_driving_cell
-$(MODEL_SDC): $(VIEWS)/$(TOP)_func.sdc
+$(VIEWS)/$(TOP)_%_140.sdc: $(BUILD)/final.def flow/views.tcl $(SDC_FILES)
+	$(call view_session,$*_140,TSP_PERIOD=7.143)
+
+# The timing views read the function constraints without set_driving_cell.
+# Their arcs do not depend on the period.
+$(MODEL_SDC): $(VIEWS)/$(TOP)_func_140.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -q driving_cell $@; then echo "views: set_driving_cell is left in $@"; rm $@; exit 1; fi
 
@@ -232,10 +271,10 @@ $(VIEWS)/$(TOP).pins: $(BUILD)/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< -o $@
 
 # Pin table of the integration notes, from the views of the run named by RUN
-pin-table: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+pin-table: $(VIEWS)/$(TOP)_func_140.sdc $(VIEWS)/$(TOP)_shift_140.sdc
 	@test -n "$(RUN)" || (echo "pin-table: name the run, as RUN='run 10'"; exit 1)
-	$(PYTHON) scripts/pin_table.py --def $(BUILD)/final.def --func-sdc $(VIEWS)/$(TOP)_func.sdc \
-	  --shift-sdc $(VIEWS)/$(TOP)_shift.sdc --run "$(RUN)" -o doc/pins.rst
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/final.def --func-sdc $(VIEWS)/$(TOP)_func_140.sdc \
+	  --shift-sdc $(VIEWS)/$(TOP)_shift_140.sdc --run "$(RUN)" -o doc/pins.rst
 
 # Read every view back against the layout that sign-off judged, then one bad
 # copy of each, which must fail on its fault
@@ -248,12 +287,12 @@ views-check: SELFTEST_DIR := $(VIEW_CHECKS)
 views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/checks/views_bad.py
 	@rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
 	@echo "views: reading the netlist, parasitics and constraints in the timer"
-	@for corner in slow fast; do for mode in func shift; do \
+	@for corner in slow fast; do for mode in $(VIEW_MODES); do \
 	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_$${corner}_$$mode.log 2>&1 & \
 	done; done; wait
 	$(VIEW_READ) --views $(VIEWS) --report $(SIGNOFF_DIR)/report.json \
-	  $(foreach corner,slow fast,$(foreach mode,func shift,--timer-log $(VIEW_CHECKS)/timer_$(corner)_$(mode).log))
+	  $(foreach corner,slow fast,$(foreach mode,$(VIEW_MODES),--timer-log $(VIEW_CHECKS)/timer_$(corner)_$(mode).log))
 	@echo "views: bad copies in $(VIEW_CHECKS)/bad must fail"
 	@$(KLAYOUT_PYTHON) tests/checks/views_bad.py $(VIEWS) $(SIGNOFF_DIR)/report.json $(VIEW_CHECKS)/bad
 	$(call must_fail,source,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only source --report $(VIEW_CHECKS)/bad/report.json,final.def is not the file that sign-off judged)
@@ -262,10 +301,10 @@ views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/che
 	$(call must_fail,liberty,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only liberty,afe_data.5. lacks its setup_rising arc)
 	$(call must_fail,netlist,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only netlist,tsp.v differs from the layout: 1 instances missing)
 	$(call must_fail,pins,$(VIEW_READ) --views $(VIEW_CHECKS)/bad --only pins,pin order has tp_kind at ..north)
-	@VIEW_CORNER=slow VIEW_SPEF=$(VIEW_CHECKS)/bad/$(TOP)_slow_bad.spef VIEW_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	@VIEW_CORNER=slow VIEW_SPEF=$(VIEW_CHECKS)/bad/$(TOP)_slow_bad.spef VIEW_SDC=$(VIEWS)/$(TOP)_func_140.sdc \
 	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_spef.log 2>&1 || true
 	$(call must_fail,spef,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_spef.log,afe_cfg_renamed)
-	@VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEW_CHECKS)/bad/$(TOP)_func_bad.sdc \
+	@VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEW_CHECKS)/bad/$(TOP)_func_140_bad.sdc \
 	  $(VIEW_TIMER) > $(VIEW_CHECKS)/timer_bad_sdc.log 2>&1 || true
 	$(call must_fail,sdc,$(VIEW_READ) --views $(VIEWS) --only timer --timer-log $(VIEW_CHECKS)/timer_bad_sdc.log,sources another file)
 	$(call must_fail,pin_order,$(PYTHON) scripts/pin_order.py tests/checks/pin_order_bad.def -o $(VIEW_CHECKS)/bad/pins,touches no edge)

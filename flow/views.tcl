@@ -63,9 +63,15 @@ switch $view {
     write_verilog -remove_cells $spacers $views_dir/tsp.v
     write_verilog $views_dir/tsp_physical.v
   }
-  func - shift {
-    # Flatten the mode's constraints against the routed clock tree
-    read_sdc constraints/tsp_$view.sdc
+  func_120 - shift_120 - func_140 - shift_140 {
+    # Flatten the mode's constraints at the grade's period against the
+    # routed clock tree
+    lassign [split $view _] mode grade
+    set period [dict get {120 8.333 140 7.143} $grade]
+    if {$::env(TSP_PERIOD) != $period} {
+      error "views: $view needs TSP_PERIOD $period, not $::env(TSP_PERIOD)"
+    }
+    read_sdc constraints/tsp_$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views_dir/tsp_$view.sdc
 

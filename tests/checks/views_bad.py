@@ -79,8 +79,8 @@ spef = replace_once(spef, r"^(\*\d+ )(afe_cfg)$", r"\1afe_cfg_renamed", "net afe
 write("tsp_slow_bad.spef", spef, "net afe_cfg renamed")
 
 # Constraints: a file sourced from outside
-sdc = read("tsp_func.sdc")
-write("tsp_func_bad.sdc", "source /usr/local/share/helpers.tcl\n" + sdc, "sources a file from outside")
+sdc = read("tsp_func_140.sdc")
+write("tsp_func_140_bad.sdc", "source /usr/local/share/helpers.tcl\n" + sdc, "sources a file from outside")
 
 # Sign-off report: another layout judged
 report = json.load(open(args.report))

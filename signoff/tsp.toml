@@ -20,3 +20,18 @@ vars = { TSP_PERIOD = "8.333" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsp_shift.sdc"]
+
+# The 120 MHz grade's own targets at release 1.6 (specification, Speed
+# grades), tighter than the locked limits
+[[goal]]
+figure = "power_mw"
+max = 29.5
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
+# The function mode must be timed at this grade's own period
+[[goal]]
+figure = "period_ns"
+min = 8.333

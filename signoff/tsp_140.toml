@@ -21,3 +21,17 @@ vars = { TSP_PERIOD = "7.143" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsp_shift.sdc"]
+
+# The 140 MHz grade's setup and hold targets (specification, Speed grades)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
+# The function mode must be timed at this grade's own period
+[[goal]]
+figure = "period_ns"
+min = 7.143

@@ -19,8 +19,12 @@ wire, so that the wire share is the part of that path's data delay that the
 wires cause: their RC and the load that they add to each driver. Logic
 counts the cells on the data path other than buffers and inverters, the
 launching register or SRAM included; cells counts all of them. Clock is the
-capture clock's latency less the launch clock's, with the derates.
+capture clock's latency less the launch clock's, with the derates and with
+the credit for the common part of the two clock paths.
 
+The first reading of this run gave the clock column without that credit,
+and took 30 endpoints of the spare registers, whose names carry no unit,
+for port paths; the table is the corrected reading of the same report.
 The same session at 8.333 ns gives +0.900 ns for the worst path, sign-off's
 own figure for run 35, so the timer and the extraction agree with sign-off.
 
@@ -32,14 +36,14 @@ Failing endpoints by class
 ====================================  =====  ====  ======  =====  =====  =====  =====  ======
 Class                                 Ends   Fail  Worst   Logic  Cells  Data   Wire   Clock
 ====================================  =====  ====  ======  =====  =====  =====  =====  ======
-SRAM read capture                     256    256   -0.290  1      2      6.988  2%     +0.056
-SRAM inputs                           304    0     +5.098  1      2      1.130  11%    -0.314
-demodulator lanes and snapshot        7865   139   -0.203  29     35     6.631  10%    -0.183
-reintegration                         2753   27    -0.240  33     36     6.706  13%    -0.157
-advance enable and cos/sin broadcast  212    0     +1.687  2      8      4.229  70%    -0.676
-control and configuration             3137   0     +0.462  10     19     5.932  42%    -0.149
-west and east port paths              226    0     +1.005  4      5      5.306  25%    -0.259
-reset recovery                        656    0     +2.682  2      19     3.933  32%    -0.051
+SRAM read capture                     256    256   -0.290  1      2      6.988  2%     +0.155
+SRAM inputs                           304    0     +5.098  1      2      1.130  11%    -0.214
+demodulator lanes and snapshot        7865   139   -0.203  29     35     6.631  10%    -0.094
+reintegration                         2754   27    -0.240  33     36     6.706  13%    -0.080
+advance enable and cos/sin broadcast  212    0     +1.687  2      8      4.229  70%    -0.623
+control and configuration             3166   0     +0.462  10     19     5.932  42%    -0.051
+west and east port paths              196    0     +1.005  4      5      5.306  25%    -0.259
+reset recovery                        656    0     +2.682  2      19     3.933  32%    +0.002
 ====================================  =====  ====  ======  =====  =====  =====  =====  ======
 
 Worst paths:
@@ -48,13 +52,14 @@ Worst paths:
   The SRAM's clock to output takes 6.774 ns (its slow table, 6.452 ns at a
   clock slew of 0.083 ns and 3.6 fF, with the 5% derate), one buffer 0.210 ns,
   and the capture flop's setup 0.351 ns. The SRAM is clocked only 0.056 ns
-  ahead of the capture flop.
+  ahead of the capture flop, 0.155 ns with the common path's credit.
 * SRAM inputs: ``u_mem_sched.memory_write[0]`` to the write enable of
   ``u_mem_frame_i``, with 5 ns to spare.
 * Lanes: ``g_lane[5].u_lane.accumulate_load`` to the top bit of accumulator
   entry 1, through the load multiplexer and the 29-bit adder, which
   synthesis at 8.333 ns built as a ripple of ``a21o`` cells (29 logic
-  cells). The entry's gated clock arrives 0.183 ns before the launch.
+  cells). The entry's gated clock arrives 0.183 ns before the launch
+  (0.094 ns with the common path's credit).
 * Reintegration: ``u_reint.row_cycle[0]`` to ``u_reint.running_sum[23]``,
   through the row cycle's decode and the running sum's adder, 33 logic
   cells.

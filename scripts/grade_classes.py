@@ -49,7 +49,7 @@ def parse(path):
                 if current is not None:
                     raise SystemExit(f"grade: line {number}: a path without a slack")
                 current = {"start": text.split()[1], "points": [], "line": number, "check": "setup",
-                           "launch": None, "arrival": None, "capture": None}
+                           "launch": None, "arrival": None, "capture": None, "crpr": 0.0}
                 section = "head"
                 continue
             if current is None:
@@ -71,6 +71,8 @@ def parse(path):
                 section = "data"
             elif "clock network delay" in text and section == "required":
                 current["capture"] = float(text.split()[0])
+            elif "clock reconvergence pessimism" in text and section == "required":
+                current["crpr"] = float(text.split()[0])
             elif "data arrival time" in text and section == "data":
                 current["arrival"] = float(text.split()[0])
                 section = "required"
@@ -101,9 +103,7 @@ def classify(path):
     start, end = path["start"], path["end"]
     if path["check"] in ("recovery", "removal") or path["group"] in ("asynchronous", "path delay"):
         return "recovery"
-    if "/" not in start and "." not in start and not start.startswith("u_"):
-        return "ports"
-    if path["points"] and path["points"][-1]["cell"] == "out":
+    if path["points"] and (path["points"][0]["cell"] == "in" or path["points"][-1]["cell"] == "out"):
         return "ports"
     if SRAM.match(start):
         return "sram_read"
@@ -212,7 +212,7 @@ def main():
                 raise SystemExit(f"grade: {args.no_wire} lacks the path from {path['start']} to {path['end']}")
             share = f"{1.0 - data_delay(bare[(path['start'], path['end'])]) / delay:5.0%}"
         clock = "-" if path["capture"] is None or path["launch"] is None else \
-            f"{path['capture'] - path['launch']:+6.3f}"
+            f"{path['capture'] + path['crpr'] - path['launch']:+6.3f}"
         print(f"{names[key]:38s} {count[key]:5d} {failing[key]:4d} {path['slack']:7.3f} {logic:5d} {cells:5d} "
               f"{delay:6.3f} {share:>5s} {clock:>6s}  {path['start']} -> {path['end']}")
     return 0

@@ -711,3 +711,140 @@ sign-off run was part of the review.
      - note
      - Stated.
      - --
+
+Release 1.6: the 140 MHz speed grade
+------------------------------------
+
+The plan of the 140 MHz grade (specification, Speed grades: the cause
+record of run 36, the budgets, the SRAM clock advance, the constraints and
+the two sign-off configurations) was read by a reviewer who had no part in
+it, before the release layout. The reviewer read the specification's
+sections, the cause record and its scripts, the advance in the flow, the
+constraints, the sign-off configurations, the clock check and the
+synthesis script, and recomputed the budgets from the kit's slow tables.
+No layout flow or sign-off run was part of the review. The first two trial
+layouts of run 37 were built before it, and every later trial carries its
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV16-1
+     - The build signed off only the 120 MHz grade. The 140 MHz grade ran
+       only its bench in CI, and the project's checks never read a 140 MHz
+       sign-off.
+     - major
+     - ``make signoff`` and ``make release`` sign off both grades side by
+       side, run the checks on the 140 MHz sign-off and the views' timing
+       on both.
+     - release run: SIGNOFF PASS for ``tsp`` and ``tsp_140``
+   * - RV16-2
+     - The 120 MHz power target of 29.5 mW was enforced nowhere, since the
+       locked bar is 32 mW.
+     - major
+     - A goal of 29.5 mW in the 120 MHz configuration tightens the bar.
+     - release run: the 120 MHz sign-off's goals
+   * - RV16-3
+     - No configuration held setup to +0.05 ns or hold to +0.03 ns.
+     - minor
+     - Goals on both grades' worst setup (140 MHz) and hold slack.
+     - release run: both sign-offs' goals
+   * - RV16-4
+     - The read budget allowed 0.05 ns of wire to the capture flop where a
+       buffer of 0.21 ns stood on release 1.5, and its derate loss was
+       computed from a clock term without the common path's credit.
+     - minor
+     - The budget carries 0.15 ns for the buffer and wire and the loss
+       measured with the credit (0.085 ns), and gives the need as 0.53 ns.
+     - release run: setup at 140 MHz, and ``make grade-timing`` by class
+   * - RV16-5
+     - The cause script's clock column left out the common path's credit,
+       so run 36's rows did not add up to their slack.
+     - minor
+     - The script reads the credit, and run 36's table is the corrected
+       reading of the same report.
+     - run 36; no self-test sums each row to its slack
+   * - RV16-6
+     - The advance was measured to the mean of the capture flops, where
+       setup binds at the earliest.
+     - minor
+     - The flow aims at, and the clock check measures, the earliest
+       capture flop.
+     - ``make checks`` (clock check, SRAM lead)
+   * - RV16-7
+     - The flow measured the advance with the derate, did not stop off the
+       plan, and left a leaf that did not move open to repair. A later clock
+       slew repair could move the tap's driver.
+     - minor
+     - The flow measures without derate, stops outside 0.55 to 0.80 ns, and
+       keeps every SRAM leaf. The signed-off layout is measured again.
+     - ``make checks`` (clock check) on the release layout
+   * - RV16-8
+     - The tap's wire loads an earlier stage of the tree, which slows its
+       other branches and its edge.
+     - minor
+     - Kept, since the stage keeps its fanout under 8.
+     - ``make checks`` (register spread and clock slews), sign-off's clocks
+   * - RV16-9
+     - A period left in the environment could build synthesis and layout
+       at 120 MHz, and a change of grade rebuilt nothing.
+     - minor
+     - The build takes the layout's grade unless make's command line names
+       another, a period file makes synthesis and every stage depend on it,
+       and each stage's report prints the period.
+     - stage logs; sign-off's period goals
+   * - RV16-10
+     - The hand-off views and the view timing check took the exported
+       period while comparing with the 120 MHz sign-off.
+     - minor
+     - The views give each grade's constraints by mode, and the view timing
+       check runs against each grade's sign-off at its period.
+     - ``make views-check``, ``make checks-view-timing`` at both grades
+   * - RV16-11
+     - The ECO configurations sign off at 120 MHz only, the ECO flows do
+       not use the antenna rounds, and the ECO base kept release 1.5's DEF
+       hash.
+     - minor
+     - The hash is release 1.6's once its release run has made it. The
+       140 MHz sign-off of an ECO and its antenna rounds are left to the
+       first change on release 1.6, and listed as open in the README.
+     - --
+   * - RV16-12
+     - The SRAM input setup was quoted low, and the hold gain at the slow
+       corner only.
+     - note
+     - The text gives 0.31 to 0.51 ns and about 0.3 ns of hold gain at
+       the fast corner.
+     - --
+   * - RV16-13
+     - No record of the trial layouts, and the clock gating section still
+       gave run 16's SRAM clocking.
+     - note
+     - Run 37 records the trials, and the clock gating section points to
+       the speed grades.
+     - run 37
+   * - RV16-14
+     - The power estimate left out the flow's tighter setup target and the
+       hold cells.
+     - note
+     - Stated, and measured on the release layout at both grades.
+     - release run: power, hold cells and area by class
+   * - RV16-15
+     - A 120 MHz session timed at 7.143 ns would pass sign-off's period
+       check.
+     - note
+     - Each grade's configuration requires its own period as the least.
+     - both sign-offs' goals
+   * - RV16-16
+     - The cause script took spare registers for port paths, and the SRAM's
+       minimum cycle time was not cited.
+     - note
+     - Port paths are told by their port points. The kit's view gives no
+       minimum cycle time, only a pulse width of 0.4 ns, and the text says so.
+     - run 36

@@ -601,8 +601,9 @@ unfenced.
      - 9 um and 14 um
      -
 
-The SRAMs are clocked about 0.31 ns before the registers' mean at the slow
-corner. Their read paths gain from it, and their inputs get hold buffers.
+In the layout of run 16 the SRAMs were clocked about 0.31 ns before the
+registers' mean at the slow corner. From release 1.6 on, they lead their
+read-capture flops by a planned advance (Speed grades).
 
 Floorplan
 ---------
@@ -783,8 +784,8 @@ grade's bench and power workload run at 7.143 ns (``design_140.json``, which
 
 The flow repairs setup against an uncertainty of 0.35 ns, 0.10 ns above
 sign-off's, so that the gap between its extraction and sign-off's does not
-reach the target of +0.05 ns. On the first 140 MHz layout that gap was
-0.03 ns on the SRAM reads (run 37).
+reach the target of +0.05 ns. On the first 140 MHz trial layout that gap
+was 0.03 ns on the SRAM reads (run 37).
 
 Endpoint classes
 ~~~~~~~~~~~~~~~~
@@ -819,7 +820,9 @@ SRAM read budget
 From the SRAM's slow table (``RM_IHPSG13_1P_512x64_c2_bm_bist``,
 slow_1p08V_125C), ``A_CLK`` to ``A_DOUT`` takes 6.452 ns rising at a clock
 transition of 0.083 ns and a load of 3.6 fF (the capture flop and a short
-wire), and 6.331 ns falling. The read path then needs:
+wire), and 6.331 ns falling. The kit's view gives the SRAM no minimum cycle
+time, only a clock pulse width of 0.4 ns, so the read path alone bounds the
+period. It needs:
 
 .. list-table:: SRAM read path at the slow corner
    :header-rows: 1
@@ -828,52 +831,59 @@ wire), and 6.331 ns falling. The read path then needs:
      - ns
    * - Clock to output, 6.452 ns with the 5% late derate
      - 6.774
-   * - Wire and pin of the capture flop beside the SRAM's pins
-     - 0.050
-   * - Capture flop's setup (``sg13g2_sdfrbpq_1``, data transition about 0.1 ns)
+   * - Buffer and wire to the capture flop (0.112 ns on the layout of run 37, 0.210 ns on release 1.5)
+     - 0.150
+   * - Capture flop's setup (``sg13g2_sdfrbpq_1``, 0.315 to 0.351 ns seen)
      - 0.350
    * - Setup uncertainty
      - 0.250
    * - Total
-     - 7.424
+     - 7.524
    * - Period at 140 MHz
      - 7.143
    * - Clock term needed (capture clock later than the SRAM's), at zero slack
-     - 0.281
+     - 0.381
    * - The same for the target of +0.05 ns
-     - 0.331
+     - 0.431
 
 The clock term is read with the derates: the SRAM's clock path late (x1.05)
-and the capture flop's early (x0.95), less the common path's pessimism. On
-the first 140 MHz layout an advance of 0.496 ns without derate gave a clock
-term of 0.319 ns with it, a loss of about 0.15 ns. The advance that the
-budget needs is therefore 0.331 + 0.15 = 0.48 ns without derate.
+and the capture flop's early (x0.95), with the credit for the common part
+of the two paths. On the layout of run 37 the worst read path's SRAM led
+its capture flop by 0.649 ns without derate and by 0.564 ns in the clock
+term, a loss of 0.085 ns. With 0.10 ns for that loss, the advance that the
+budget needs is 0.431 + 0.10 = 0.53 ns without derate.
 
-The plan is an advance of 0.65 ns (``SRAM_CLOCK_ADVANCE``), without derate,
-at the slow corner, measured from each SRAM's ``A_CLK`` to the mean arrival
-of its 64 read-capture flops ``u_mem_X.read_data[*]``. The margin of about
-0.17 ns over the budget covers the spread of the flow's estimate after the
-tree (each SRAM came within 0.06 ns of the aim) and a capture buffer that a
-later repair may add. ``make checks`` (the clock check) measures each SRAM's
-advance on the signed-off layout in both modes and fails outside 0.55 to
-0.80 ns at the slow corner.
+The advance is measured without derate at the slow corner, from each
+SRAM's ``A_CLK`` to the earliest of its 64 read-capture flops
+``u_mem_X.read_data[*]``, where setup binds. The plan aims at 0.65 ns
+(``SRAM_CLOCK_ADVANCE``) and holds each SRAM between 0.55 and 0.80 ns. The
+lower bound is the need with 0.02 ns to spare, over budget terms that are
+themselves above what the layouts show (a buffer of 0.112 ns and a setup of
+0.315 ns on run 37's worst read path, against 0.150 and 0.350 ns). The flow
+taps whole tree stages, so an SRAM lands up to about 0.07 ns from the aim. The flow stops at the tree if an SRAM's advance falls
+outside the bounds on its placement estimate, and ``make checks`` (the clock
+check) holds each SRAM to them on the signed-off layout, in both modes.
 
-What the advance leaves the SRAM inputs: with the SRAM's clock early, its
-input checks move 0.65 ns earlier, and by the derates (SRAM early, launch
-late) about 0.80 ns. The SRAM's input setup at the slow corner is 0.31 to
-0.41 ns at transitions under 0.1 ns (address, data, enables). The launching
-flop's clock to output, logic and wire into an SRAM input then have 7.143 -
-0.80 - 0.25 - 0.41 = 5.68 ns at 140 MHz, where release 1.5's worst such path
-takes 1.13 ns. Hold at the SRAM inputs gains the same 0.65 ns.
+With the SRAM's clock early, its input checks move earlier by the advance,
+and by about 0.15 ns more with the derates (SRAM early, launch late). The
+SRAM's input setup at the slow corner is 0.31 to 0.51 ns over the
+transitions of the layout (address, data and enables). The launching
+flop's clock to output, logic and wire into an SRAM input then have about
+7.143 - 0.83 - 0.25 - 0.51 = 5.55 ns at 140 MHz, where the worst such path
+of release 1.5 takes 1.13 ns. Hold at the SRAM inputs gains the advance at
+the slow corner, and about 0.3 ns at the fast corner, where the tree is
+faster.
 
 The advance is built after the clock tree. The tree gives the SRAM clock
 pins leaf buffers of their own (one for the two frame memories, one for
 the baseline and image memories). Each such leaf buffer is moved up its
 clock path: its input leaves its parent's net for the net of an earlier
-stage, the one whose arrival brings the SRAMs nearest to the planned
-advance, among nets that drive fewer than 8 pins; a parent left without
-loads is removed. The leaf buffers are then kept out of later repairs. The
-flow stops if an SRAM shares its leaf with a register.
+stage, the one whose arrival brings its SRAMs nearest to the aim, among
+nets that drive fewer than 8 pins, and a parent left without loads is
+removed. The leaf buffers are kept out of later repairs. The flow stops if
+an SRAM shares its leaf with a register. The earlier stage's net then
+drives a longer wire, which the clock check's spread and transition
+figures and sign-off's clock checks cover.
 
 Clock spread
 ~~~~~~~~~~~~
@@ -921,8 +931,9 @@ leakage, and 28.606 mW of internal, switching and SRAM power, which scale
 with the clock for the same work per cycle. At 140 MHz that is 28.606 x 140
 / 120 + 0.011 = 33.38 mW, under the grade's 37 mW, before what synthesis
 and repair at the faster target add (about 1% more cells on the first
-140 MHz synthesis). The workload runs the same cycles in 6/7 of the time, so
-its energy stays about 2.96 uJ.
+140 MHz synthesis), and before the hold cells and repairs that the
+tighter setup target of the flow adds. The workload runs the same cycles in
+6/7 of the time, so its energy stays about 2.96 uJ.
 
 Late changes
 ------------

@@ -1,7 +1,8 @@
-# Functional ECO on the routed release, release 1.5. No change on release
-# 1.5 is planned yet, so this file waits for one: the frozen exceptions and
+# Functional ECO on the routed release, release 1.6. No change on release
+# 1.6 is planned yet, so this file waits for one: the frozen exceptions and
 # the targets below are release 1.2's change (the clip flag on release 1.1),
-# and a change on release 1.5 states its own.
+# and a change on release 1.6 states its own, with a sign-off at the 140 MHz
+# grade beside this one at 120 MHz.
 include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "$eco/design.json"
 

@@ -1,8 +1,9 @@
-# Metal-only ECO on the routed release, release 1.5. No change on release
-# 1.5 is planned yet, so this file waits for one: the frozen exceptions and
+# Metal-only ECO on the routed release, release 1.6. No change on release
+# 1.6 is planned yet, so this file waits for one: the frozen exceptions and
 # the targets below are release 1.4's change (STATUS.ROW_CLIPPED from spare
 # cells and the revision field stepped, on release 1.3), and a change on
-# release 1.5 states its own.
+# release 1.6 states its own, with a sign-off at the 140 MHz
+# grade beside this one at 120 MHz.
 include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "$eco/design.json"
 

@@ -1329,6 +1329,18 @@ order), repairs hold by endpoint class (Hold margins), and keeps the open
 pins of its spare cells and revision ties clear for metal-only changes
 (Spare cells).
 
-Every ECO starts from release 1.5's routed layout, which only its sources
-rebuild, so every ECO target stops before any layout step on other sources
-and names the commits that build the earlier releases.
+An ECO of release 1.5 started from its routed layout, which only its
+sources rebuild, so every ECO target stopped before any layout step on
+other sources and named the commits that build the earlier releases.
+Release 1.6 takes that role over.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is the base layout of the same function for both speed grades
+(Speed grades), on release 1.2's outline, rows and pins, and reads
+ID.REVISION 0x17 at either grade. Its RTL differs from release 1.5's only in
+REVISION. Synthesis and layout target 140 MHz, and the SRAMs lead their
+read-capture flops by the planned advance. Every ECO starts from release
+1.6's routed layout, which only its sources rebuild, and is signed off at
+both grades.

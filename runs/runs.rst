@@ -47,6 +47,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 34   sign-off       +0.874    0.00      +0.088     --             0             1,330,652 (56.5%)        `trial layouts of 1.5, record <r34_trials.rst>`_
 35   sign-off       +0.874    0.00      +0.088     --             0 (0 in DRC)  1,330,652 (56.5%)        `release 1.5 <r35_release.rst>`_
 36   read           -0.290    -55.82    --         --             --            --                       `release 1.5 at 140 MHz <r36_grade_cause.rst>`_
+37   sign-off       +0.162    0.00      +0.091     --             0             1,328,866 (56.4%)        `trial layouts at 140 MHz <r37_grade_trials.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is

@@ -529,6 +529,51 @@ extraction, and not on global routes. A last pass at a margin of zero
 catches any endpoint that a later class's repair left short, and the log
 gives each class's worst slack after the repair.
 
+The gap was measured on release 1.5's layout (run 35) and again on release
+1.6's (run 37, trial D, which release 1.6 builds), a third sample, with the
+SRAMs clocked ahead by the planned advance:
+
+.. list-table:: Largest gap near hold at the fast corner, by layout
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 (run 33)
+     - Release 1.5 (run 35)
+     - Release 1.6 (run 37)
+     - Margin
+   * - SRAM inputs
+     - 0.064 ns
+     - 0.032 ns
+     - 0.038 ns
+     - 0.11 ns
+   * - Register data inputs
+     - 0.059 ns
+     - 0.044 ns
+     - 0.035 ns
+     - 0.10 ns
+   * - Scan inputs
+     - 0.058 ns
+     - 0.046 ns
+     - 0.052 ns
+     - 0.10 ns
+   * - Paths from input ports
+     - 0.046 ns
+     - 0.055 ns
+     - 0.036 ns
+     - 0.09 ns
+   * - Paths to output ports
+     - -0.042 ns
+     - -0.036 ns
+     - -0.032 ns
+     - 0.09 ns
+
+Every margin still covers the bar of 0.03 ns plus the largest gap of every
+sample, by at least 0.005 ns (input ports, release 1.5) and by at least
+0.018 ns on release 1.6 (scan inputs), so the margins stay. The SRAM
+inputs' gap fell, since their early clock leaves 299 of 304 near hold with
+more room than before. At the slow corner no register endpoint is near
+hold, and the largest gap of any class near hold is 0.009 ns.
+
 Clock gating
 ~~~~~~~~~~~~
 

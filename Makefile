@@ -115,18 +115,20 @@ signoff: $(BUILD)/final.gds
 
 # Release: the revision check, the bench at both lane counts, the layout
 # signed off at both grades at the release bars with its views and own
-# checks, then the die,
-# rows and pins against release 1.2, the scan order of the final netlist, the
-# hold cells, the area by class, the hold gap to sign-off by class, the spare
-# picture, the kit's extra DRC rules, which the release bars leave out at
-# this size, and the endpoint classes at 140 MHz
+# checks, then the die, rows and pins against release 1.2, the scan order of
+# the final netlist, the hold cells, the area by class, the hold gap to
+# sign-off by class, the spare picture, the kit's extra DRC rules, which the
+# release bars leave out at this size (DRC_JOBS rule decks at a time), and
+# the endpoint classes at 140 MHz
+DRC_JOBS ?= 12
+
 release:
 	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory check-pins hold-cells area-classes hold-gap
 	$(MAKE) --no-print-directory check-scan-order SCAN_ORDER_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png
-	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc $(SIGNOFF_ARGS) --out build/signoff/tsp_drc_extra
+	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc -j $(DRC_JOBS) --out build/signoff/tsp_drc_extra
 	$(MAKE) --no-print-directory grade-timing SIGNOFF_DIR=build/signoff/tsp_140 GRADE_PERIOD=7.143
 
 synth: $(SYNTH_NETLIST)

@@ -80,3 +80,23 @@ sign-off runs were stopped once their timing, power and antenna items had
 reported, C's after its power at both grades (33.865 and 29.031 mW). B's
 mutant, power and gate-level items failed because the revision file had
 changed under the running bench, which is no finding on the layout.
+
+Record
+------
+
+Trial D's layout then renewed ``runs/signoff.csv`` for both grades, one
+after the other, with every check but the DRC decks (whose figures the
+record does not hold):
+
+::
+
+  signoff run signoff/tsp.toml -D build=<trial D> --only <all but drc> --record -j 10 --out build/signoff/rec_tsp
+  SIGNOFF PARTIAL tsp (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+  signoff run signoff/tsp_140.toml -D build=<trial D> --only <all but drc> --record -j 10 --out build/signoff/rec_tsp_140
+  SIGNOFF PARTIAL tsp_140 (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+
+The ``tsp`` rows moved from release 1.5's (setup +0.874 to +1.157 ns, power
+28.617 to 28.961 mW, synthesized cells 29,123 to 29,501), and the
+``tsp_140`` rows are new (setup +0.162 ns, power 33.783 mW). The release run
+must rebuild trial D's final DEF byte for byte for these rows to be its
+own.

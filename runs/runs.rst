@@ -58,9 +58,10 @@ corners and both modes. DRC gives the router's own violation count, and in
 brackets the count from sign-off's DRC deck where it ran.
 
 ``signoff.csv`` holds sign-off's main figures for its record check. Its
-``tsp`` rows are written by ``signoff run signoff/tsp.toml --record`` (run
-34, trial J, every check but the DRC decks, whose figures the record does
-not hold), its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml --record``
+``tsp`` and ``tsp_140`` rows are written by ``signoff run signoff/tsp.toml
+--record`` and ``signoff run signoff/tsp_140.toml --record`` (run 37, trial
+D, every check but the DRC decks, whose figures the record does not hold),
+its ``tsp_eco`` rows by ``signoff run signoff/tsp_eco.toml --record``
 (run 23) and its ``tsp_metal`` rows by ``signoff run signoff/tsp_metal.toml
 --record`` (run 28), never by hand. Release 1.3's figures were within the
 record check's bounds of release 1.1's ``tsp`` rows, which were kept until

@@ -6,8 +6,24 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run of release 1.5 (run 35 of the runs table) unless
+come from the release run of release 1.6 (run 38 of the runs table) unless
 they name another run.
+
+Release 1.6
+-----------
+
+Release 1.6 is one layout for two speed grades: ``clk_core`` at 120 MHz
+(8.333 ns) or at 140 MHz (7.143 ns, for an AFE that converts at 8.75 MS/s),
+and ID reads 0x54535017 at both. Every cycle count and port budget in ns is
+release 1.5's, so the chip's AFE and touch-processor timing is the same at
+either grade, with 1.190 ns less time inside the block at 140 MHz. The
+outline, signal pins, pin order and supply pins are unchanged, and ``make
+check-pins`` found the die, rows and all pins equal to release 1.2's. Every
+cell was synthesized and placed again, so you must replace every view of
+release 1.5 with release 1.6's. Use the constraints of the grade that the
+chip runs (see Hand-off views). The four SRAMs are clocked about 0.6 ns
+ahead of the registers on purpose (see Clock), which the timing views
+already hold.
 
 Release 1.5
 -----------
@@ -99,7 +115,7 @@ Hand-off views
 it off, and then write every view from the same final database into
 ``build/tsp/views/`` (``$(BUILD)/views`` for another build folder). ``make
 views`` writes them alone from an existing layout. Release 1.5's views come
-from ``make release`` in run 35.
+from ``make release`` in run 38.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +136,12 @@ from ``make release`` in run 35.
      - the final netlist, without and with the physical-only filler cells
    * - ``tsp_slow.spef``, ``tsp_fast.spef``
      - parasitics at max RC and at min RC
-   * - ``tsp_func.sdc``, ``tsp_shift.sdc``
-     - the block's constraints by mode, flattened against the routed clock
-       tree, self-contained
+   * - ``tsp_func_120.sdc``, ``tsp_shift_120.sdc``
+     - the block's constraints by mode at the 120 MHz grade, flattened
+       against the routed clock tree, self-contained
+   * - ``tsp_func_140.sdc``, ``tsp_shift_140.sdc``
+     - the same at the 140 MHz grade (the shift files of both grades are
+       equal)
    * - ``tsp.pins``
      - the signal pins edge by edge, each with its layer and the offset of
        its centre in um
@@ -145,8 +164,8 @@ its read-backs fails on a bad copy of its view:
   ``tsp.v`` at both corners with no warning. Only ``rst_core_n`` has no input
   delay, because it is bounded by ``set_max_delay``.
 
-Every read-back passed in run 35. Release 1.5's ``tsp.gds`` has the
-SHA-256 ``d28465acd61579e5e2f6f9caae8d15bcf67e782167cf8224f83b57d1ae021192``,
+Every read-back passed in run 38. Release 1.6's ``tsp.gds`` has the
+SHA-256 ``@GDSSHA@``,
 as its sign-off report records, so you can check your copy against it.
 
 Outline and origin
@@ -209,14 +228,16 @@ Clock
 ``clk_core`` enters in the middle of the west edge and drives one
 ``sg13g2_buf_16`` at the pin. A trunk with two repeaters carries the clock
 along the middle of the block to the root of the block's own tree. With
-them the tree has 1,562 buffers, 8 to 11 levels deep to the registers and 9
-to 10 to the SRAMs, and 227 clock gates, each the root of its own subtree.
+them the tree has 1,532 buffers, 10 to 12 levels deep to the registers and 7
+to 8 to the SRAMs, and 227 clock gates, each the root of its own subtree.
 It clocks 7,083 registers, the 30 spare registers among them, and the four
-SRAMs. No pin of the clock network sees a transition over 0.18 ns (the
-worst is 0.147 ns, at slow). Balance the chip's tree to the block's
-insertion delay:
+SRAMs. The SRAMs' leaf buffers tap an earlier stage of the tree, so that
+each SRAM leads the earliest of its read-capture flops by 0.627 to 0.721 ns
+at the slow corner, which its read path needs at 140 MHz. No pin of the
+clock network sees a transition over 0.18 ns (the worst is 0.170 ns, at
+slow). Balance the chip's tree to the registers' insertion delay:
 
-.. list-table:: Insertion delay from ``clk_core`` (run 35, ``make measure`` on its sign-off database; the release run's clock check gives the same mean, first and last arrival)
+.. list-table:: Insertion delay from ``clk_core`` (run 37, trial D, the layout that release 1.6 builds, ``make measure`` on its 140 MHz sign-off database)
    :header-rows: 1
 
    * - Corner
@@ -224,13 +245,13 @@ insertion delay:
      - Registers, min to max
      - SRAM clock pins
    * - slow 1.08 V 125 C
-     - 1.646 ns
-     - 1.525 to 1.751 ns
-     - 1.414 to 1.467 ns
+     - 1.798 ns
+     - 1.695 to 1.890 ns
+     - 1.059 to 1.166 ns
    * - fast 1.32 V -40 C
-     - 0.732 ns
-     - 0.680 to 0.769 ns
-     - 0.644 to 0.647 ns
+     - 0.790 ns
+     - 0.749 to 0.842 ns
+     - 0.483 to 0.522 ns
 
 The timing views carry the same tree as their clock-tree-path arcs. The mean
 is also the reference of every port budget: in the flattened SDC the delays
@@ -259,7 +280,7 @@ by location, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the
 east edge. The chains hold 7,083 flops, of which 30 are spare registers
 (see Spare cells):
 
-.. list-table:: Scan chains of release 1.5's final layout (run 35)
+.. list-table:: Scan chains of release 1.6's final layout (run 37, trial D, which release 1.6 builds)
    :header-rows: 1
 
    * - Chains
@@ -329,12 +350,13 @@ Timing views
 ------------
 
 The Liberty views describe the block in function mode, with ``scan_en`` and
-``test_mode`` held at 0. Each was written with its own corner alone, from the
-function constraints without the port driving cells, on the SPEF of that
-corner.
+``test_mode`` held at 0, and serve both grades, since their arcs do not
+depend on the period. Each was written with its own corner alone, from the
+140 MHz function constraints without the port driving cells, on the SPEF of
+that corner.
 
 Time the view as follows, which is how it was compared with the block's own
-sign-off timing (run 35):
+sign-off timing at each grade (run 38):
 
 * Propagate the clock from the chip's tree to ``clk_core``. The view's arcs
   hold the block's tree, so an ideal clock at the pin would take that delay
@@ -348,7 +370,7 @@ sign-off timing (run 35):
   tables already hold the block's derates.
 
 Timed so in a wrapper at slow and fast, every port group's worst setup and
-hold slack came out 3 to 8 ps below the block's own (run 35). The views
+hold slack came out @VT@ ps below the block's own at both grades (run 38). The views
 carry a guard band of 5 ps for this: every setup and hold check is 5 ps
 harder than written, and each output has one clock-to-output arc 5 ps later
 and one 5 ps earlier than the block, so that setup and hold are both
@@ -363,26 +385,32 @@ same for the chip's own wires.
 Power
 -----
 
-On the workload of the testbench (a sustained stream of bursts over 103 us)
-the block draws 28.62 mW at the typical corner (run 35):
+On the workload of the testbench (a sustained stream of bursts, 103 us at
+120 MHz and 89 us at 140 MHz) the block draws 28.96 mW at 120 MHz and
+33.78 mW at 140 MHz at the typical corner (run 38). The energy of the
+workload is the same at both, 2.99 uJ, since it runs the same cycles.
 
-.. list-table:: Power on the workload by part (run 35, ``scripts/power_table.py``)
+.. list-table:: Power on the workload by part (run 38, sign-off's figures)
    :header-rows: 1
 
    * - Part
-     - mW
-   * - clock tree (1,562 buffers) and clock gates (227)
-     - 6.214
-   * - flops of the design (7,053)
-     - 15.281
+     - 120 MHz, mW
+     - 140 MHz, mW
+   * - clock tree and clock gates
+     - 6.477
+     - 7.556
+   * - flops
+     - 15.486
+     - 18.065
    * - logic cells, data buffers and inverters
-     - 6.728
+     - 6.758
+     - 7.883
    * - SRAMs
      - 0.239
-   * - spare cells and their ties (810), the spare registers' clock pins included
-     - 0.155
-   * - total
-     - 28.617
+     - 0.279
+   * - total, leakage included
+     - 28.961
+     - 33.783
 
 The accumulator entries are clocked only on the steps that write them, so
 the figure follows the share of cycles with a step, 96% on this workload
@@ -396,11 +424,11 @@ block. ``make density`` measures each layer of the kit's density rules on
 the final GDS, over the die and in the rules' windows of 800 um at a step of
 400 um. No layer reaches a maximum density anywhere, so nothing needs to be
 taken out of the block. Activ, Metal1 to Metal5 and both top metals lie
-below their minimums over the die, Metal2 to Metal5 also lie below the
-window minimum in every window, and Metal1 in its emptiest window. The
-chip's fill must make up the difference:
+below their minimums over the die, and Metal2 to Metal5 also lie below the
+window minimum in every window. The chip's fill must make up the
+difference:
 
-.. list-table:: Density of release 1.5's final GDS in % (run 35's GDS, ``make density``)
+.. list-table:: Density of release 1.6's final GDS in % (run 37, trial D's GDS, ``make density``)
    :header-rows: 1
 
    * - Layer
@@ -411,54 +439,54 @@ chip's fill must make up the difference:
      - Fill to reach the die's minimum
      - Fill to reach the window minimum in the emptiest window
    * - Activ
-     - 32.97
-     - 32.39 to 35.32
+     - 32.99
+     - 32.57 to 35.10
      - 35 to 55
      - 25 to 65
-     - 49,197 um2
+     - 48,867 um2
      - none
    * - GatPoly
-     - 24.05
-     - 22.55 to 25.69
+     - 24.07
+     - 22.90 to 25.34
      - at least 15
      - none
      - none
      - none
    * - Metal1
-     - 26.81
-     - 24.86 to 30.12
+     - 26.79
+     - 25.37 to 29.66
      - 35 to 60
      - 25 to 75
-     - 198,925 um2
-     - 898 um2
+     - 199,254 um2
+     - none
    * - Metal2
-     - 13.72
-     - 8.94 to 14.62
+     - 13.50
+     - 8.52 to 14.25
      - 35 to 60
      - 25 to 75
-     - 516,534 um2
-     - 102,767 um2
+     - 522,035 um2
+     - 105,460 um2
    * - Metal3
-     - 16.04
-     - 11.22 to 17.32
+     - 16.30
+     - 11.15 to 18.06
      - 35 to 60
      - 25 to 75
-     - 460,395 um2
-     - 88,208 um2
+     - 453,925 um2
+     - 88,606 um2
    * - Metal4
-     - 16.32
-     - 9.08 to 17.49
+     - 16.16
+     - 8.44 to 17.40
      - 35 to 60
      - 25 to 75
-     - 453,597 um2
-     - 101,867 um2
+     - 457,312 um2
+     - 105,992 um2
    * - Metal5
-     - 15.76
-     - 10.80 to 17.16
+     - 15.88
+     - 10.70 to 17.51
      - 35 to 60
      - 25 to 75
-     - 467,184 um2
-     - 90,880 um2
+     - 464,246 um2
+     - 91,549 um2
    * - TopMetal1
      - 5.70
      - 5.70 to 5.97
@@ -482,15 +510,17 @@ chip's fill must make up the difference:
      - none
 
 The emptiest windows of Metal2 to Metal5 lie at the west end of the block
-(x 0 to 800 um, 9 to 11%). The emptiest of Metal1 lies at the east end, 0.14
-points under its window minimum, and Activ's is above its own. The kit's
+(x 0 to 800 um, 8 to 11%). Metal1's and Activ's emptiest windows are above
+their window minimums. The kit's
 own density deck was run through sign-off on release 1.3's GDS (``make
 density-rules``, run 27), where it flagged exactly the minimums that ``make
-density`` found, and no maximum. It was not run on release 1.5's GDS.
+density`` found, and no maximum. It was not run on release 1.5's or
+release 1.6's GDS.
 
 The abstract's obstructions cover the core for routing only, so the fill
 inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
-the chip again once it is filled. The block has 0.874 ns of setup slack and
-0.088 ns of hold slack to absorb the added coupling (run 35).
+the chip again once it is filled. The block has 0.162 ns of setup slack at
+140 MHz (1.157 ns at 120 MHz) and 0.091 ns of hold slack to absorb the
+added coupling (run 38).

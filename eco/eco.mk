@@ -17,10 +17,9 @@ ECO_REGISTERS ?=
 ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
-# final DEF's SHA-256 (run 35 for release 1.5; release 1.6's is written here
-# once its release run has made it)
+# final DEF's SHA-256 (run 38)
 RELEASE := 1.6
-RELEASE_DEF_SHA ?= 22af0d5bbce9
+RELEASE_DEF_SHA ?= 0e987833be8d
 
 # Only release 1.6's sources rebuild that layout: the first 12 digits of the
 # SHA-256 of design.json's RTL files, in its order. On other sources every
@@ -61,10 +60,10 @@ eco-guard-selftest:
 
 # ID.REVISION values that signed-off layouts have read, released or not
 # (releases 1.0 to 1.2 without the field, release 1.3, the metal-only dry run
-# of run 28, release 1.4, release 1.5). 0x17 is reserved for release 1.6,
-# the base layout of these sources.
-REVISIONS_USED := 0x01,0x13,0x14,0x15,0x16
-REVISION_RESERVED := 0x17
+# of run 28, releases 1.4, 1.5 and 1.6). No value is reserved, since the
+# sources are release 1.6's, so an ECO takes 0x18.
+REVISIONS_USED := 0x01,0x13,0x14,0x15,0x16,0x17
+REVISION_RESERVED :=
 
 ifeq ($(ECO_KIND),metal)
 ECO_LAST := 9_metal

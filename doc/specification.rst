@@ -1027,7 +1027,8 @@ bit's net is wired to one of them. The other cell's output stays open.
 Release 1.3 reads 0x13, and every later signed-off layout takes the next
 unused value, a functional or metal-only ECO included (interface, Registers).
 Release 1.5, the base layout of the sources after release 1.4, reads
-0x16, so an ECO of release 1.5 takes 0x17. A new value moves the net
+0x16, and release 1.6, their base layout for both speed grades, reads 0x17,
+so an ECO of release 1.6 takes 0x18. A new value moves the net
 of each bit that changes from one cell to the other, which is a change of
 Metal1 to Metal3 and their vias near the pair, and of no other layer or
 cell.

@@ -165,7 +165,7 @@ its read-backs fails on a bad copy of its view:
   delay, because it is bounded by ``set_max_delay``.
 
 Every read-back passed in run 38. Release 1.6's ``tsp.gds`` has the
-SHA-256 ``@GDSSHA@``,
+SHA-256 ``047c87420c334f96db847321238573c2cdb8f94812ab6b3d73503dbe090ceb67``,
 as its sign-off report records, so you can check your copy against it.
 
 Outline and origin
@@ -370,7 +370,7 @@ sign-off timing at each grade (run 38):
   tables already hold the block's derates.
 
 Timed so in a wrapper at slow and fast, every port group's worst setup and
-hold slack came out @VT@ ps below the block's own at both grades (run 38). The views
+hold slack came out 3 to 8 ps below the block's own at both grades (run 38). The views
 carry a guard band of 5 ps for this: every setup and hold check is 5 ps
 harder than written, and each output has one clock-to-output arc 5 ps later
 and one 5 ps earlier than the block, so that setup and hold are both

@@ -530,8 +530,8 @@ catches any endpoint that a later class's repair left short, and the log
 gives each class's worst slack after the repair.
 
 The gap was measured on release 1.5's layout (run 35) and again on release
-1.6's (run 37, trial D, which release 1.6 builds), a third sample, with the
-SRAMs clocked ahead by the planned advance:
+1.6's (run 38, and trial D of run 37, which is the same layout), a third
+sample, with the SRAMs clocked ahead by the planned advance:
 
 .. list-table:: Largest gap near hold at the fast corner, by layout
    :header-rows: 1
@@ -539,7 +539,7 @@ SRAMs clocked ahead by the planned advance:
    * - Class
      - Release 1.3 (run 33)
      - Release 1.5 (run 35)
-     - Release 1.6 (run 37)
+     - Release 1.6 (run 38)
      - Margin
    * - SRAM inputs
      - 0.064 ns

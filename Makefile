@@ -272,11 +272,12 @@ $(VIEWS)/$(TOP).pins: $(BUILD)/final.def scripts/pin_order.py
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/pin_order.py $< -o $@
 
-# Pin table of the integration notes, from the views of the run named by RUN
-pin-table: $(VIEWS)/$(TOP)_func_140.sdc $(VIEWS)/$(TOP)_shift_140.sdc
+# Pin table of the integration notes, from the views of both grades of the
+# run named by RUN
+pin-table: $(VIEWS)/$(TOP)_func_120.sdc $(VIEWS)/$(TOP)_func_140.sdc $(VIEWS)/$(TOP)_shift_140.sdc
 	@test -n "$(RUN)" || (echo "pin-table: name the run, as RUN='run 10'"; exit 1)
-	$(PYTHON) scripts/pin_table.py --def $(BUILD)/final.def --func-sdc $(VIEWS)/$(TOP)_func_140.sdc \
-	  --shift-sdc $(VIEWS)/$(TOP)_shift_140.sdc --run "$(RUN)" -o doc/pins.rst
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/final.def --func-sdc $(VIEWS)/$(TOP)_func_120.sdc \
+	  --func-sdc $(VIEWS)/$(TOP)_func_140.sdc --shift-sdc $(VIEWS)/$(TOP)_shift_140.sdc --run "$(RUN)" -o doc/pins.rst
 
 # Read every view back against the layout that sign-off judged, then one bad
 # copy of each, which must fail on its fault

@@ -35,6 +35,26 @@ def read_budgets(path):
     return budgets
 
 
+def merge_grades(grades):
+    """One text for each port over the grades' constraints, the texts that
+    differ (the clock's period) joined with "or"."""
+    ports = set().union(*grades)
+    merged = {}
+    for port in ports:
+        texts = []
+        for budgets in grades:
+            if port not in budgets:
+                sys.exit(f"pin_table: FAIL, {port} has no budget in one grade's function constraints")
+            if budgets[port] not in texts:
+                texts.append(budgets[port])
+        periods = [re.fullmatch(r"clock, period (\S+) ns", text) for text in texts]
+        if len(texts) > 1 and all(periods):
+            merged[port] = f"clock, period {' or '.join(match.group(1) for match in periods)} ns"
+        else:
+            merged[port] = " or ".join(texts)
+    return merged
+
+
 def group_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
@@ -42,7 +62,8 @@ def group_name(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--func-sdc", required=True)
+    parser.add_argument("--func-sdc", required=True, action="append",
+                        help="function-mode constraints, once for each speed grade")
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--run", required=True, help="the run that built the views")
     parser.add_argument("-o", "--output", required=True)
@@ -51,7 +72,8 @@ def main():
     # Read pins, directions and budgets
     die, pins = pin_order.read_def(args.def_file)
     directions = pin_order.read_directions(args.def_file)
-    budgets = {"function": read_budgets(args.func_sdc), "shift": read_budgets(args.shift_sdc)}
+    budgets = {"function": merge_grades([read_budgets(path) for path in args.func_sdc]),
+               "shift": read_budgets(args.shift_sdc)}
     print(f"pin_table: {len(pins)} signal pins in {args.def_file}")
 
     # Group the bits of each bus

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (LANES = 8). Setup and
+Each row is one run of the flow on the full design (LANES = 8). From run 37
+on, setup is the 140 MHz grade's (7.143 ns). Setup and
 hold are read at the slow and fast corners with 5% OCV and the layout
 constraints, whose clock is still ideal before the clock tree. Overflow is
 that of a global route of the placed design with the flow's layer
@@ -48,6 +49,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 35   sign-off       +0.874    0.00      +0.088     --             0 (0 in DRC)  1,330,652 (56.5%)        `release 1.5 <r35_release.rst>`_
 36   read           -0.290    -55.82    --         --             --            --                       `release 1.5 at 140 MHz <r36_grade_cause.rst>`_
 37   sign-off       +0.162    0.00      +0.091     --             0             1,328,866 (56.4%)        `trial layouts at 140 MHz <r37_grade_trials.rst>`_
+38   sign-off       +0.162    0.00      +0.091     --             0 (0 in DRC)  1,328,866 (56.4%)        `release 1.6 <r38_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is

@@ -811,6 +811,12 @@ and the row latency of Row timing.
      - west inputs 3.3 ns, ``afe_ready`` 3.75 ns, east outputs 4.2 ns
      - the same, since the AFE's and the touch processor's delays do not
        scale with the clock
+   * - Setup at the slow corner, both modes
+     - at least 0
+     - at least +0.05 ns
+   * - Hold at the fast and slow corners, both modes
+     - at least +0.03 ns
+     - at least +0.03 ns
    * - Power on the workload
      - at most 29.5 mW
      - at most 37 mW

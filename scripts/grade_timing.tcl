@@ -26,14 +26,7 @@ set_propagated_clock [all_clocks]
 
 if {$::env(SPEF) ne "none"} {
   source [file join [file dirname [info script]] checks annotation.tcl]
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(SPEF)] 1]
-  if {$divider ne "/"} {
-    sta::set_path_divider $divider
-  }
-  read_spef $::env(SPEF)
-  if {$divider ne "/"} {
-    sta::set_path_divider /
-  }
+  read_extracted $::env(SPEF)
   lassign [report_annotation] missing partial
   if {$missing != 0 || $partial != 0} {
     error "grade: $::env(SPEF) does not annotate every driver of $::env(DEF): $missing without parasitics,\

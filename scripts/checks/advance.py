@@ -170,23 +170,9 @@ def advance_gates(design, flop, functions):
 
 def clocked_flops(design, gate):
     """Flops that a gate clocks, through the clock buffers after it."""
-    flops = []
-    pending = [(design.pin_net(gate, "GCLK"), False)]
-    seen = set()
-    while pending:
-        net, inverted = pending.pop()
-        if net is None or net in seen:
-            continue
-        seen.add(net)
-        for instance, pin in design.loads.get(net, []):
-            cell = design.cells[instance]
-            if netlist.BUFFER.match(cell):
-                pending.append((design.pin_net(instance, "X"), inverted))
-            elif netlist.INVERTER.match(cell):
-                pending.append((design.pin_net(instance, "Y"), not inverted))
-            elif netlist.FLOP.match(cell) and pin == "CLK" and not inverted:
-                flops.append(instance)
-    return flops
+    reached, _ = netlist.fanout(design, design.pin_net(gate, "GCLK"))
+    return [instance for instance, pin, inverted in reached
+            if netlist.FLOP.match(design.cells[instance]) and pin == "CLK" and not inverted]
 
 
 def group_name(instance):

@@ -1,5 +1,18 @@
 # Parasitic annotation of a timing session
 
+# Read a SPEF. Hierarchical names hold dots, so a SPEF whose divider is not
+# a slash is read with its own divider.
+proc read_extracted {spef} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  if {$divider ne "/"} {
+    sta::set_path_divider $divider
+  }
+  read_spef $spef
+  if {$divider ne "/"} {
+    sta::set_path_divider /
+  }
+}
+
 # Count the drivers that the SPEF leaves without parasitics. Spare cells and
 # unused revision ties drive no load, on no net or on a net of their own
 # pin, which extraction leaves out and the timer counts as unannotated

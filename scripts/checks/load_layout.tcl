@@ -17,16 +17,7 @@ set_propagated_clock [all_clocks]
 
 # Extracted parasitics, or an estimate from placement
 if {$::env(CHECK_SPEF) ne ""} {
-  # Hierarchical names hold dots, so a SPEF whose divider is not a slash is
-  # read with its own divider.
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
-  if {$divider ne "/"} {
-    sta::set_path_divider $divider
-  }
-  read_spef $::env(CHECK_SPEF)
-  if {$divider ne "/"} {
-    sta::set_path_divider /
-  }
+  read_extracted $::env(CHECK_SPEF)
   set ::annotation [report_annotation]
 } else {
   source $::env(CHECK_RC)

@@ -96,12 +96,10 @@ proc advance_sram_clocks {} {
 
     # The advance that the leaf has now, the least over its SRAMs
     set lead {}
-    set sram_arrival {}
     foreach sram $srams {
       set arrival [sram_clock_arrival $sram/A_CLK]
       set earliest [sram_clock_earliest [sram_capture_clock_pins $sram]]
       lappend lead [expr {$earliest - $arrival}]
-      lappend sram_arrival $arrival
     }
     set lead [tcl::mathfunc::min {*}$lead]
 
@@ -126,23 +124,21 @@ proc advance_sram_clocks {} {
       [$leaf getName] [join $srams ", "] $lead [$best_net getName] $best_gain]
 
     set old_net [[$leaf findITerm A] getNet]
-    if {$best_net eq $old_net} {
-      set_dont_touch [get_cells [$leaf getName]]
-      continue
-    }
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $best_net
+    if {$best_net ne $old_net} {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $best_net
 
-    # Remove the buffers that the move left without loads
-    set net $old_net
-    while {[llength [sram_clock_loads $net]] == 0} {
-      set driver [sram_clock_driver $net]
-      if {$driver eq "NULL"} break
-      set upstream [[$driver findITerm A] getNet]
-      puts "sram clock: removed [$driver getName], which drove nothing"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $upstream
+      # Remove the buffers that the move left without loads
+      set net $old_net
+      while {[llength [sram_clock_loads $net]] == 0} {
+        set driver [sram_clock_driver $net]
+        if {$driver eq "NULL"} break
+        set upstream [[$driver findITerm A] getNet]
+        puts "sram clock: removed [$driver getName], which drove nothing"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+      }
     }
     set_dont_touch [get_cells [$leaf getName]]
   }

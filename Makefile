@@ -15,7 +15,9 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 # constraints takes the period from TSP_PERIOD (constraints/tsp_grade.sdc).
 # A period left in the environment is not taken: only a TSP_PERIOD on make's
 # command line overrides the layout's grade.
-LAYOUT_PERIOD := 7.143
+PERIOD_120 := 8.333
+PERIOD_140 := 7.143
+LAYOUT_PERIOD := $(PERIOD_140)
 TSP_PERIOD := $(LAYOUT_PERIOD)
 export TSP_PERIOD
 
@@ -81,10 +83,10 @@ signoff-ci:
 # by scripts/design_grade.py; the committed file must be what it writes, and
 # a copy at another period must fail
 design-grade:
-	$(PYTHON) scripts/design_grade.py --period 7.143 --out design_140.json --check
+	$(PYTHON) scripts/design_grade.py --period $(PERIOD_140) --out design_140.json --check
 	@mkdir -p build/checks
 	@sed 's/"period_ns": 7.143/"period_ns": 7.0/' design_140.json > build/checks/design_140_bad.json
-	@if $(PYTHON) scripts/design_grade.py --period 7.143 --out build/checks/design_140_bad.json --check; then \
+	@if $(PYTHON) scripts/design_grade.py --period $(PERIOD_140) --out build/checks/design_140_bad.json --check; then \
 	  echo "design-grade: a copy at 7.0 ns passed"; exit 1; fi
 
 # Whole sign-off: the layout to GDS, the sign-off command at both speed
@@ -109,8 +111,8 @@ signoff: $(BUILD)/final.gds
 	for grade in $(SIGNOFF_GRADES); do echo "signoff: $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
 	test $$status -eq 0
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory checks TSP_PERIOD=7.143 SIGNOFF_DIR=build/signoff/tsp_140 CHECKS_DIR=build/checks/tsp_140
-	$(MAKE) --no-print-directory checks-view-timing TSP_PERIOD=8.333 SIGNOFF_DIR=build/signoff/tsp \
+	$(MAKE) --no-print-directory checks TSP_PERIOD=$(PERIOD_140) SIGNOFF_DIR=build/signoff/tsp_140 CHECKS_DIR=build/checks/tsp_140
+	$(MAKE) --no-print-directory checks-view-timing TSP_PERIOD=$(PERIOD_120) SIGNOFF_DIR=build/signoff/tsp \
 	  CHECKS_DIR=build/checks/tsp
 
 # Release: the revision check, the bench at both lane counts, the layout
@@ -129,7 +131,7 @@ release:
 	$(MAKE) --no-print-directory check-scan-order SCAN_ORDER_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory spares-picture SPARES_PICTURE=$(BUILD)/tsp_spares.png
 	signoff run signoff/tsp.toml -D build=$(BUILD) --only drc -j $(DRC_JOBS) --out build/signoff/tsp_drc_extra
-	$(MAKE) --no-print-directory grade-timing SIGNOFF_DIR=build/signoff/tsp_140 GRADE_PERIOD=7.143
+	$(MAKE) --no-print-directory grade-timing SIGNOFF_DIR=build/signoff/tsp_140 GRADE_PERIOD=$(PERIOD_140)
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -227,10 +229,10 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/final.def flow/views.tcl
 	$(call view_session,abstract)
 
 $(VIEWS)/$(TOP)_%_120.sdc: $(BUILD)/final.def flow/views.tcl $(SDC_FILES)
-	$(call view_session,$*_120,TSP_PERIOD=8.333)
+	$(call view_session,$*_120,TSP_PERIOD=$(PERIOD_120))
 
 $(VIEWS)/$(TOP)_%_140.sdc: $(BUILD)/final.def flow/views.tcl $(SDC_FILES)
-	$(call view_session,$*_140,TSP_PERIOD=7.143)
+	$(call view_session,$*_140,TSP_PERIOD=$(PERIOD_140))
 
 # The timing views read the function constraints without set_driving_cell.
 # Their arcs do not depend on the period.
@@ -410,7 +412,7 @@ spares-picture: $(BUILD)/final.def
 # wires, then each class's worst path again without wires for its wire share.
 # A report with a line that the classifier does not understand must fail.
 GRADE_DIR ?= $(BUILD)/grade
-GRADE_PERIOD ?= 7.143
+GRADE_PERIOD ?= $(PERIOD_140)
 
 grade-timing: SELFTEST_DIR := $(GRADE_DIR)/bad
 grade-timing:

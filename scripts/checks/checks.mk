@@ -20,10 +20,10 @@ SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 GDS ?= $(BUILD)/final.gds
 
 .PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares checks-view-timing \
-  checks-selftest check-commands
+  checks-selftest check-commands checks-spare-access
 
-CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares views-check \
-  checks-view-timing
+CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares checks-spare-access \
+  views-check checks-view-timing
 
 # Run every check, and list the results at the end
 checks:
@@ -114,6 +114,19 @@ ifneq ($(SPARES_USED),)
 	  --revision-plan $(SPARES_REVISION_PLAN) --def $(DEF),spares_used_unreadable.tcl line [0-9]+ cannot be read)
 endif
 	@echo "selftest: every bad copy of the spares failed on its own fault alone"
+
+# Room for a metal-only change to reach every tied input and open output of
+# the spare cells and revision ties on Metal1 to Metal3, then a copy with
+# Metal2 and Metal3 planted over two of those pins, which must fail on them
+# alone
+SPARE_ACCESS_LEFS = --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --cell-lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+checks-spare-access: SELFTEST_DIR := $(CHECKS_DIR)/spare_access_bad
+checks-spare-access:
+	$(PYTHON) $(CHECKS)/spare_access.py --def $(DEF) $(SPARE_ACCESS_LEFS)
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) tests/checks/spare_access_bad.py $(DEF) $(SELFTEST_DIR) $(SPARE_ACCESS_LEFS)
 
 # Abstract and timing views in a wrapper, against the block's sign-off slack
 # at its ports

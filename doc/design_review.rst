@@ -89,9 +89,16 @@ that covers it.
      - An SRAM clock lead on top of the register spread exceeds the 0.6 ns skew
        target, and the hold on about 300 SRAM inputs was not in the area.
      - moderate
-     - The lead is limited by the measured spread, SRAM clock pins are counted
-       by the skew script, and hold delay is budgeted.
-     - skew script on the routed layout; hold in sign-off
+     - Through release 1.5 the lead was limited by the measured spread, the
+       SRAM clock pins were counted in the clock check's spread, and hold
+       delay was budgeted. From release 1.6 the SRAMs lead by a planned
+       advance of 0.55 to 0.80 ns, which the 140 MHz read path needs, and
+       the check holds the spread of the registers alone to 0.6 ns and each
+       SRAM's lead to its plan. The spread over every clock pin is reported
+       beside it and is 0.831 ns at the slow corner on release 1.6, a
+       departure from the target (specification, Clock spread).
+     - clock check on the routed layout (register spread, SRAM leads, spread
+       over every pin); hold in sign-off
    * - DR-12
      - The middle band is 672 um, and nine 75 um strips left no room for the
        cells along the SRAM pin edges.

@@ -181,7 +181,7 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
    * - 0x00
      - ID
      - RO
-     - 0x54535016
+     - 0x54535017
      - [31:8] block identifier 0x545350, [7:0] REVISION (revision values below)
    * - 0x01
      - LANES
@@ -218,7 +218,9 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
        [3] BAD_PACKET (sticky, write 1 to clear); [4] BURST_OPEN (read-only,
        1 from the cycle after a burst-start packet is accepted until the
        burst's last sample beat); [5] ROW_CLIPPED (sticky, write 1 to
-       clear, from release 1.4), set by each row word sent with tag bit 4
+       clear, from release 1.4), set by each row word sent with tag bit 4; [6] QUEUE_STALL (sticky, write 1 to clear,
+       from release 1.7), set by each cycle in which ``afe_valid`` is high
+       while the request queue holds ``afe_ready`` low
    * - 0x07
      - DROPPED_BEATS
      - RW
@@ -257,6 +259,10 @@ sources after release 1.4, reads 0x16, so an ECO of release 1.5 takes
      - 0x54535015
    * - release 1.5
      - 0x54535016
+   * - release 1.6
+     - 0x54535017
+   * - release 1.7 (metal-only ECO on release 1.6)
+     - 0x54535018
 
 When registers take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,6 +288,42 @@ When registers take effect
   write sets bit 5 regardless. To lose no word, write back exactly the
   sticky bits that the read returned as 1.
 * Layouts with REVISION 0x15 or later have ROW_CLIPPED. Before them, bit 5
+  reads 0 and a write to it is ignored.
+
+STATUS.QUEUE_STALL tells the firmware that readback traffic held the AFE. A
+cycle is a queue stall when ``afe_valid`` is high and ``afe_ready`` is low
+because the cycle starts with 4 requests queued or 4 readback words owed
+(the last cause in the table of the West link). Each queue stall sets the bit
+at the clock edge that ends the cycle.
+
+* Only the queue cause sets the bit. A cycle in which ``afe_ready`` is low
+  for reset, a burst-start packet, LANES = 4 or a burst's last sample beat
+  leaves it as it is, with ``afe_valid`` high or low. The queue cause counts
+  whatever else holds ``afe_ready`` low in the same cycle, but with these
+  rules it never shares a cycle with another cause. The queue and the owed
+  words fill only through an accepted request, and a cycle that follows an
+  accepted request is free of the other causes, which each follow an
+  accepted packet or beat, or reset, which empties the queue.
+* A register read takes its value when it is accepted, and no transfer is
+  accepted in a queue stall. A STATUS read accepted in any cycle after a
+  queue stall returns the bit set, so the first read that reports a stall is
+  the first one accepted when ``afe_ready`` is high again.
+* A STATUS read accepted before the stall returns the bit as it was then,
+  although its readback word waits in the queue behind the requests that
+  caused the stall and reaches the east port after it. This holds for the
+  request whose acceptance filled the queue, too. The next STATUS read
+  reports the stall.
+* A STATUS write with bit 6 set, accepted in cycle t, clears the stalls up
+  to cycle t, which are those that a read accepted in cycle t would report.
+  Cycle t + 1 cannot be a stall, because a register write is not a request,
+  so the earliest stall after the write is in cycle t + 2, and it sets the
+  bit again. A set and a clear therefore never fall on the same clock edge.
+  The logic lets the set win, as for ROW_CLIPPED. A write with bit 6 clear
+  leaves the bit as it is.
+* Reset clears the bit. The queue is empty after reset, so the first access
+  after reset finds the bit clear: a STATUS read returns 0 in bit 6, even if
+  ``afe_valid`` was high while ``afe_ready`` was held low by the reset.
+* Layouts with REVISION 0x18 or later have QUEUE_STALL. Before them, bit 6
   reads 0 and a write to it is ignored.
 
 Configuration requests
@@ -382,6 +424,8 @@ Collisions and their outcome
      - The row words are sent on their cycles; the readback word waits.
    * - full request queue or 4 readback words owed
      - ``afe_ready`` is low until there is room. Nothing is dropped.
+       From release 1.7 each such cycle with ``afe_valid`` high sets
+       STATUS.QUEUE_STALL.
    * - packet during priming
      - At LANES = 8 and 4, the cycle after a burst-start packet accepts
        nothing. A packet in the second priming cycle is handled normally.

@@ -942,6 +942,44 @@ Clock spread
 The SRAMs lead by plan, so the clock spread is the registers' alone: at
 most 0.6 ns over every register clock pin, at each corner and in both modes
 (``make checks``). The SRAMs are held to their planned advance instead.
+Through release 1.5 the check counted the SRAM clock pins in the spread as
+well. The check still reports the spread over every clock pin, SRAMs
+included, beside the registers':
+
+.. list-table:: Clock spread over every clock pin and over the registers (own clock check, func and shift alike)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Release 1.5, every pin
+     - Release 1.5, registers
+     - Release 1.6, every pin
+     - Release 1.6, registers
+   * - slow
+     - 0.336 ns
+     - 0.225 ns
+     - 0.831 ns
+     - 0.195 ns
+   * - typical
+     - 0.192 ns
+     - 0.118 ns
+     - 0.529 ns
+     - 0.130 ns
+   * - fast
+     - 0.125 ns
+     - 0.089 ns
+     - 0.359 ns
+     - 0.093 ns
+
+At the slow corner the spread over every clock pin of release 1.6 is
+0.831 ns, over the 0.6 ns skew target, because the SRAMs lead their
+read-capture flops by 0.63 to 0.72 ns. This is a departure from the skew
+target at the 120 MHz grade too, where the read path would not need the
+lead, since both grades share one layout. The 140 MHz read path needs it
+(SRAM read budget). Release 1.5 (commit ``d9cf9ae``) is the layout whose
+spread over every clock pin is within 0.6 ns. Release 1.5's figures come
+from its release run's arrivals (run 35), read again by the clock check,
+and release 1.6's from run 38.
 
 Port budgets at 140 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1396,3 +1434,160 @@ REVISION. Synthesis and layout target 140 MHz, and the SRAMs lead their
 read-capture flops by the planned advance. Every ECO starts from release
 1.6's routed layout, which only its sources rebuild, and is signed off at
 both grades.
+
+Release 1.7: STATUS.QUEUE_STALL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 adds STATUS bit 6, QUEUE_STALL, to release 1.6 as a metal-only
+ECO, and steps ID.REVISION to 0x18. The interface (When registers take
+effect) defines the bit. The sources in ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` stay release 1.6's, so that make rebuilds release 1.6's layout
+byte for byte. The change is the patch ``eco/queue_stall.patch`` (RTL,
+model, testbench and cases), which make applies to a copy, and the
+connection list ``eco/queue_stall.tcl``, which the metal-only flow applies to
+the rebuilt database.
+
+In the RTL, ``queue_hold``, which holds ``afe_ready`` low in the next cycle,
+is registered without reset. Its copy is the queue cause of the current
+cycle, and ``afe_valid`` with that copy sets the sticky bit. The copy needs
+no reset, because ``queue_hold`` is low throughout reset (nothing can be
+accepted) and the reset synchronizer holds the block in reset for two clock
+edges after ``rst_core_n`` rises, which load it. The sticky bit has the
+asynchronous reset of every status bit. A STATUS read takes the bit among
+the register terms of data bit 6, where the released logic reads 0 for
+STATUS.
+
+The release 1.6 netlist has no net for ``queue_hold`` itself, which synthesis
+merged into ``afe_ready``'s logic. It is rebuilt from three released nets:
+``_22571_``, low for a request at the pins that makes the third queued
+request or owed word the fourth, and ``_22354_`` and ``_22363_``, bit 2 of
+the next queue and owed counts. The design nets were found by their
+function in release 1.6's netlist, with the ECO planner's comparison on
+random patterns, and every one of them is proved by the equivalence check of
+the patched netlist.
+
+.. list-table:: Gates of QUEUE_STALL
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Net
+     - Cell
+     - Function
+   * - queue_full
+     - MUX2, group 11
+     - ``_22363_`` or ``_22354_`` (bit 2 of the next owed or queue count),
+       as the select picks the tie-high when ``_22363_`` is 1
+   * - queue_hold
+     - MUX2, group 11
+     - queue_full when ``_22571_`` is 1, else the tie-high, that is
+       ``queue_hold``
+   * - cause
+     - register, group 11
+     - queue_hold at each rising edge of the ungated clock, no reset (the
+       reset pin stays on the group's tie-high)
+   * - set_n
+     - NAND2, group 11
+     - not (afe_valid and cause)
+   * - keep_n
+     - O21AI, group 11
+     - not (q and not (write_status and register_data[6]))
+   * - next
+     - NAND2, group 11
+     - (q and keep) or set, so a set wins over a clear
+   * - q
+     - register, group 24
+     - next at each rising edge of the ungated clock, 0 in reset
+   * - nco_step_read
+     - inverter, group 11
+     - NCO_STEP's term of data bit 6 (``_06973_`` inverted)
+   * - read
+     - AO21, group 11
+     - (q and address 0x06) or NCO_STEP's term
+   * - read_n
+     - inverter, group 11
+     - read inverted, in place of ``_06973_`` at the NAND3 that gathers
+       data bit 6's register terms
+
+.. list-table:: Design nets joined and cut
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Function
+     - Net
+     - Change
+   * - request at the pins that fills the queue or the owed words
+     - ``_22571_``
+     - gains the select of the second MUX2
+   * - bit 2 of the next owed and queue counts
+     - ``_22363_``, ``_22354_``
+     - gain the first MUX2's select and input
+   * - ``afe_valid`` after its input buffer
+     - ``net7001``
+     - gains the NAND2 set_n
+   * - not write_status, not register_data[6]
+     - ``_07611_``, ``net6487``
+     - gain the O21AI's inputs
+   * - address 0x06 decode of the read terms
+     - ``_06698_``
+     - gains the AO21's input
+   * - NCO_STEP's term of data bit 6
+     - ``_06973_``
+     - loses the NAND3 ``_29180_`` to the inverter read_n, and feeds the
+       inverter nco_step_read
+   * - reset leaf near group 24
+     - ``net6008``
+     - gains the sticky register's RESET_B (5 loads before)
+   * - spare registers' scan outputs
+     - ``spare_g11_sdfrbpq_1_0_scan_q``, ``spare_g24_sdfrbpq_1_0_scan_q``
+     - gain the new loads; the scan chains stay as laid
+
+Group 11 (x 976 um, y 552 um) lies within 79 to 136 um of a pin of every
+design net that the change joins (``net7001`` 79 um, ``net6487`` 81 um,
+``_22571_`` 109 um, ``_07611_`` 112 um, ``_22363_`` and ``_22354_`` 129 um,
+``_06698_`` 133 um, ``_06973_`` 136 um), so all the gates and the cause
+register stand there. Each group has one register, so the sticky register
+takes the next group that is free of the change's other nets, group 24 (x
+1,116 um, y 374 um, 318 um from group 11, 68 um from its reset leaf
+``net6008``). Two nets cross between the groups: next, and the sticky bit's
+q. Within group 11 the gates are taken from three tie-low nets and the
+tie-high (the MUX2s' constant 1 and the cause register's reset), and in
+group 24 from one tie-low net and the tie-high.
+
+The readback term could not take the NAND3's sibling ``_29181_``, where
+release 1.6's Metal2 of three held nets covers the input pin, so the change
+enters one level earlier, at the NAND3's input C, which only its own net
+covers. ID.REVISION steps from 0x17 to 0x18, which changes bits 0 to 3: the
+four bit nets ``_06701_``, ``_06783_``, ``_06824_`` and ``_06872_`` move to
+the other tie cell of their pairs.
+
+The change may touch Metal1 to Metal3, Via1 and Via2. Every new Via1 is
+meant to land inside a cell's own Metal1 pin, so the Metal1 mask should not
+change, and the masks that do change are listed by ``make eco-masks``. The
+patch step checks the patched netlist against the synthesis of the changed
+RTL with the planner and with the formal equivalence proof before routing,
+with the cause and sticky registers compared under the RTL's names.
+
+.. list-table:: Targets of release 1.7
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Target
+     - Reason
+   * - cells added, removed, resized, moved
+     - 0
+     - the spare cells and the revision ties are in the base layout
+   * - nets rerouted
+     - at most 30
+     - the plan changes 29: 8 new nets, 7 design nets that gain a branch,
+       ``_06973_``, ``net6008``, the two spare scan outputs, 6 tie nets and
+       the 4 revision bit nets
+   * - masks changed
+     - Metal2, Via1, Via2, Metal3 expected
+     - Via3 and above are blocked while the change is routed
+   * - setup, hold
+     - +0.05 ns at 140 MHz, +0.03 ns at both grades
+     - the grades' targets (Speed grades)
+   * - power on the workload
+     - 29.5 mW at 120 MHz, 37 mW at 140 MHz
+     - the grades' targets

@@ -8,13 +8,15 @@ ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 # The change: its patch to the sources, and its kind (metal or functional).
 # A metal change lists its new connections on the start's cells, the
 # spare registers that it puts to use under the reference's names, and the
-# points whose timing the patch step estimates. Release 1.4's change is in
-# the sources now, and no change is named.
-ECO_PATCH ?=
+# points whose timing the patch step estimates. Release 1.7's change is
+# STATUS.QUEUE_STALL on release 1.6.
+ECO_PATCH ?= eco/queue_stall.patch
 ECO_KIND ?= metal
-ECO_CONNECTIONS ?=
-ECO_REGISTERS ?=
-ECO_ESTIMATE ?=
+ECO_CONNECTIONS ?= eco/queue_stall.tcl
+ECO_REGISTERS ?= spare_g11_sdfrbpq_1_0=u_config.queue_stall_cause$$_DFF_P_ \
+  spare_g24_sdfrbpq_1_0=u_config.queue_stall_sticky$$_DFF_PP0_
+ECO_ESTIMATE ?= spare_g11_sdfrbpq_1_0/D spare_g24_sdfrbpq_1_0/D u_config.g_entry*.entry?6?$$_SDFF_PP0_/D \
+  u_link_rx.afe_ready$$_DFF_PP0_/D
 
 # The release that every ECO starts from, and the first 12 digits of its
 # final DEF's SHA-256 (run 38)
@@ -65,17 +67,21 @@ eco-guard-selftest:
 REVISIONS_USED := 0x01,0x13,0x14,0x15,0x16,0x17
 REVISION_RESERVED :=
 
+# A metal change is signed off at both grades, the 120 MHz configuration
+# first. The functional flow has its 120 MHz configuration alone until a
+# change needs it.
 ifeq ($(ECO_KIND),metal)
 ECO_LAST := 9_metal
-ECO_SIGNOFF_CONFIG := signoff/tsp_metal.toml
-ECO_SIGNOFF_DIR := build/signoff/tsp_metal
+ECO_GRADES := tsp_metal tsp_metal_140
 else ifeq ($(ECO_KIND),functional)
 ECO_LAST := 10_repair
-ECO_SIGNOFF_CONFIG := signoff/tsp_eco.toml
-ECO_SIGNOFF_DIR := build/signoff/tsp_eco
+ECO_GRADES := tsp_eco
 else
 $(error ECO_KIND is $(ECO_KIND), not metal or functional)
 endif
+ECO_SIGNOFF_CONFIG := signoff/$(firstword $(ECO_GRADES)).toml
+ECO_SIGNOFF_DIR := build/signoff/$(firstword $(ECO_GRADES))
+ECO_SIGNOFF_140_DIR := build/signoff/$(firstword $(ECO_GRADES))_140
 
 ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIST=$(ECO_SYNTH) BUILD_DIR=$(ECO_BUILD) \
   THREADS=$(THREADS) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_CONNECTIONS='$(ECO_CONNECTIONS)' \
@@ -87,7 +93,14 @@ ECO_ENV = ECO_START=$(BUILD)/final.odb ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_NETLIS
 
 # Patched copy of the sources and its design file. The release's own
 # sources stay as they are, so that $(BUILD) rebuilds its database.
-eco-source: $(ECO_DESIGN)
+eco-source: $(ECO_DESIGN) $(ECO_DESIGN_140)
+
+# The 140 MHz grade's design file of the copy: its bench and power workload
+# at that grade's period
+ECO_DESIGN_140 := $(ECO_BUILD)/design_140.json
+
+$(ECO_DESIGN_140): $(ECO_DESIGN) scripts/design_grade.py
+	$(PYTHON) scripts/design_grade.py --source $(ECO_DESIGN) --period $(PERIOD_140) --out $@
 
 $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revision.py \
   $(shell git ls-files rtl model tb tests/cases tests/mutants tests/checks 2>/dev/null)
@@ -95,9 +108,6 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revisi
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases tests/mutants tests/checks $(ECO_SRC)/tests/
 	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH))
-	@# Keep the testbench and its cases as they stand, since a revision step needs neither
-	@diff -rq tb $(ECO_SRC)/tb && diff -rq tests/cases $(ECO_SRC)/tests/cases \
-	  || (echo "eco: the change edits the testbench or its cases"; exit 1)
 	$(PYTHON) scripts/eco_revision.py change --package $(ECO_SRC)/rtl/tsp_pkg.sv --model $(ECO_SRC)/model/revision.hex \
 	  --used '$(REVISIONS_USED)' --reserved '$(REVISION_RESERVED)'
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) -o $@
@@ -299,12 +309,31 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_STAGES=no ECO_
   CHECK_DESIGN=$(ECO_DESIGN) SPARES_PLAN=$(BUILD)/2_floorplan.def SPARES_REVISION_PLAN=$(BUILD)/4_global.def \
   SPARES_USED=$(if $(filter metal,$(ECO_KIND)),$(ECO_CONNECTIONS))
 
-eco-signoff: $(ECO_BUILD)/final.gds $(ECO_SYNTH)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_DIR) \
-	  $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS)
+# Each grade in its own run, side by side, or one after the other for
+# --record, which writes the shared table of figures
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_SYNTH) $(ECO_DESIGN_140)
+	@mkdir -p build/signoff
+	@status=0; pids=""; for grade in $(ECO_GRADES); do \
+	  echo "signoff: $$grade, log in build/signoff/$$grade.log"; \
+	  if [ -n "$(filter --record,$(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS))" ]; then \
+	    signoff run signoff/$$grade.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out build/signoff/$$grade \
+	      $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 || status=1; \
+	  else \
+	    signoff run signoff/$$grade.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out build/signoff/$$grade \
+	      $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(ECO_GRADES); do echo "signoff: $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
+	test $$status -eq 0
 	$(if $(filter functional,$(ECO_KIND)),$(MAKE) --no-print-directory eco-paths eco-picture)
 	$(ECO_MAKE) views
+ifeq ($(ECO_KIND),metal)
+	$(ECO_MAKE) checks TSP_PERIOD=$(PERIOD_140) SIGNOFF_DIR=$(ECO_SIGNOFF_140_DIR) CHECKS_DIR=$(ECO_BUILD)/checks/tsp_metal_140
+	$(ECO_MAKE) checks-view-timing TSP_PERIOD=$(PERIOD_120) CHECKS_DIR=$(ECO_BUILD)/checks/tsp_metal
+else
 	$(ECO_MAKE) checks
+endif
 
 # The change's worst paths in sign-off's timing: into the endpoints that it
 # names, then every path through the scan links of each register it adds
@@ -358,11 +387,15 @@ eco-metal-picture: $(ECO_BUILD)/final.def
 	$(KLAYOUT_PYTHON) scripts/picture_metal_eco.py --start $(BUILD)/final.def --def $(ECO_BUILD)/final.def \
 	  --out $(ECO_BUILD)/tsp_metal_eco.png
 
-# Release 1.4 from a clean clone: the change's bench and mutants, the start
-# and its check, the layout signed off at the release bars with its views
-# and own checks, the metal path's checks, the masks and the picture, then
-# the kit's density deck and its extra DRC rules, which the release bars
-# leave out at this size and which run beside the rest
+# Release 1.7 from a clean clone: the change's bench and mutants, release
+# 1.6 rebuilt and its start checked, the ECO routed, then the four sign-offs
+# at the release bars side by side (release 1.6 and the ECO, each at both
+# grades), the ECO's views and own checks, the metal path's checks, the pins,
+# masks and picture, and the kit's density deck and extra DRC rules on the
+# ECO's GDS, which the release bars leave out at this size and which run
+# beside the rest. SIGNOFF_ARGS sets each sign-off's jobs.
+ECO_DRC_JOBS ?= 3
+
 eco-metal-release:
 	$(MAKE) --no-print-directory revision-selftest
 	$(MAKE) --no-print-directory eco-bench
@@ -371,13 +404,21 @@ eco-metal-release:
 	$(MAKE) --no-print-directory eco-start
 	$(MAKE) --no-print-directory $(ECO_BUILD)/final.gds
 	@mkdir -p build/signoff
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --only drc -j 4 \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --only drc -j $(ECO_DRC_JOBS) \
 	  --out build/signoff/tsp_metal_drc_extra > build/signoff/tsp_metal_drc_extra.log 2>&1 & echo $$! > build/signoff/drc_extra.pid
-	$(MAKE) --no-print-directory eco-metal-signoff ECO_SIGNOFF_ARGS="--release $(ECO_SIGNOFF_ARGS)"
+	@status=0; pids=""; for grade in tsp tsp_140; do \
+	  echo "signoff: release $(RELEASE) as $$grade, log in build/signoff/$$grade.log"; \
+	  signoff run signoff/$$grade.toml -D build=$(BUILD) --release $(SIGNOFF_ARGS) \
+	    > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(MAKE) --no-print-directory eco-metal-signoff ECO_SIGNOFF_ARGS=--release || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in tsp tsp_140; do echo "signoff: release $(RELEASE) as $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
+	test $$status -eq 0
 	$(MAKE) --no-print-directory eco-metal-selftest
 	$(ECO_MAKE) check-pins PIN_FRAME_DEF=$(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory eco-masks eco-metal-picture
-	signoff run signoff/tsp_density.toml -D build=$(ECO_BUILD) --only drc -j 4 --out build/signoff/density_metal \
+	signoff run signoff/tsp_density.toml -D build=$(ECO_BUILD) --only drc -j $(ECO_DRC_JOBS) --out build/signoff/density_metal \
 	  > build/signoff/density_metal.log 2>&1 || true
 	@grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/density_metal.log || (echo "release: the density deck did not run"; exit 1)
 	@echo "release: waiting for the extra DRC rules"

@@ -1,9 +1,6 @@
-# Metal-only ECO on the routed release, release 1.6. No change on release
-# 1.6 is planned yet, so this file waits for one: the frozen exceptions and
-# the targets below are release 1.4's change (STATUS.ROW_CLIPPED from spare
-# cells and the revision field stepped, on release 1.3), and a change on
-# release 1.6 states its own, with a sign-off at the 140 MHz
-# grade beside this one at 120 MHz.
+# Metal-only ECO on release 1.6 at the 120 MHz grade: STATUS.QUEUE_STALL
+# from spare cells, and the revision field stepped to 0x18. The same layout
+# is signed off at 140 MHz by signoff/tsp_metal_140.toml.
 include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "$eco/design.json"
 
@@ -18,16 +15,15 @@ synth = "$eco/synth/tsp.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
+# The start is release 1.6's final DEF (SHA-256 0e987833be8d), rebuilt from
+# its sources. Only Metal1 to Metal3 and Via1 and Via2 may change.
 [frozen]
 start = "$build/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The layers that stay as released. Metal1 to Metal3 and their vias may
-# change, since the changed nets are routed on Metal2 and Metal3 and reach
-# the cells' pins on Metal1.
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change wires spare cells into the design for STATUS.ROW_CLIPPED, moves each changed revision bit's net to the other tie cell of its pair, and routes only the changed nets on Metal1 to Metal3"
+reason = "a metal-only change wires spare cells of groups 11 and 24 into the design for STATUS.QUEUE_STALL, moves each changed revision bit's net to the other tie cell of its pair, and routes only the changed nets on Metal1 to Metal3"
 
-# The change's own targets (specification, Metal-only ECO)
+# The change's own targets (specification, Release 1.7)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -48,7 +44,7 @@ max = 0
 figure = "nets_rerouted"
 max = 30
 
-# The change is signed off at the 120 MHz grade
+# The function mode's constraints take the grade's period
 [[mode]]
 name = "func"
 sdc = ["constraints/tsp_func.sdc"]
@@ -57,3 +53,16 @@ vars = { TSP_PERIOD = "8.333" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsp_shift.sdc"]
+
+# The 120 MHz grade's targets
+[[goal]]
+figure = "power_mw"
+max = 29.5
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
+[[goal]]
+figure = "period_ns"
+min = 8.333

@@ -855,3 +855,111 @@ fixes.
      - Port paths are told by their port points. The kit's view gives no
        minimum cycle time, only a pulse width of 0.4 ns, and the text says so.
      - run 36
+
+Release 1.7: STATUS.QUEUE_STALL as a metal-only ECO
+---------------------------------------------------
+
+The definition of QUEUE_STALL (interface, When registers take effect) and
+the ECO plan (specification, Release 1.7) were read by a reviewer who had no
+part in them. The reviewer read the definition against the RTL, traced
+every tapped net in release 1.6's netlist and compared its function on
+random and exhaustive patterns, timed the development layout with its own
+extraction, and ran a four-state gate-level simulation of it. The review
+came after the metal stage's development runs of run 39 and before any
+sign-off run of the change at the release bars, and every later run carries
+its fixes. R17-1 is a finding on the clock record that came with the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - Through release 1.5 the clock check counted the SRAM clock pins in the
+       0.6 ns spread, as DR-11 said. Release 1.6 counts the registers
+       alone, because the SRAMs lead by plan, and DR-11 was not corrected.
+     - moderate
+     - DR-11 corrected. The spread over every clock pin is given beside the
+       registers' at each corner (specification, Clock spread), and its
+       0.831 ns at the slow corner is stated as a departure.
+     - clock check, release runs 38 and 40
+   * - RV17-1
+     - The patch held the RTL and the revision alone, and the bench failed
+       the existing config and memory cases, whose queue stalls set bit 6
+       before a STATUS read.
+     - serious
+     - The patch carries the model, the testbench and the cases.
+     - ``make eco-bench``
+   * - RV17-2
+     - The interface said that two flops see the west inputs of the
+       current cycle. The cause register and the sticky bit are two more.
+     - moderate
+     - Stated in the interface and the integration notes.
+     - --
+   * - RV17-3
+     - The change loads ``_22571_``, ``_22354_`` and ``_06698_`` with 110 to
+       130 um branches, which costs ``afe_ready`` and the STATUS read path
+       about 0.5 and 1.3 ns of setup slack.
+     - moderate
+     - The slack of those endpoints is given beside release 1.6's.
+     - run 40, sign-off at both grades
+   * - RV17-4
+     - The interface said that layouts with REVISION 0x18 or later have
+       the bit, but the sources do not hold it, and the next base layout
+       would lose it.
+     - moderate
+     - The bit is release 1.7's, and the patch must be folded into the
+       sources before the next base layout.
+     - --
+   * - RV17-5
+     - The first read after a stall returns 1 unless a write with bit 6 set
+       was accepted after the stall, which the text left out.
+     - note
+     - Stated.
+     - ``make eco-bench`` (queue_stall case)
+   * - RV17-6
+     - The reason that no stall follows a write in the next cycle named only
+       that a write is not a request.
+     - note
+     - The reason now also names the write's own acceptance.
+     - --
+   * - RV17-7
+     - The plan's reason for group 24 did not single it out: groups 10 and
+       12 are nearer group 11.
+     - note
+     - The plan says why group 24 was taken and what the nearer groups
+       would change.
+     - --
+   * - RV17-8
+     - 33 net records differ between the two final DEFs: the 29 rerouted
+       nets and the four unused tie outputs of the changed revision bits,
+       which have no wire.
+     - note
+     - Sign-off counts 29 rerouted nets, as the plan does.
+     - sign-off's goals
+   * - RV17-9
+     - Neither the equivalence proof nor the reset check covers a minimum
+       reset with ``afe_valid`` high and unknown AFE data.
+     - note
+     - The review's four-state gate-level run of the development layout
+       read STATUS as 0 with no unknown after such a reset. It is not a
+       project check.
+     - the review's simulation only
+   * - RV17-10
+     - The spare registers' D inputs now carry function, so the scan
+       patterns of release 1.6 no longer hold.
+     - note
+     - The integration notes say that the patterns must be generated again.
+       The chains' order and their SCD and SCE nets are unchanged.
+     - scan shift check on the ECO netlist
+   * - RV17-11
+     - The metal stage's own DRC report holds about 200,000 violations.
+     - note
+     - They lie between held wiring and the session's blockages alone, the
+       stage fails on any violation of a routed net, and the sign-off DRC
+       of the final GDS is the judge.
+     - sign-off ``routing`` and ``drc``

@@ -8,7 +8,9 @@ flop. All signals are sampled and driven on the rising edge of ``clk_core``.
 
 Two flops also see the west inputs of the current cycle: ``afe_ready`` and the
 demodulator's step enable take ``afe_valid``, ``afe_cfg``, the opcode and the
-row bits [5:3] through a few gates. The rules for ``afe_ready`` below answer a
+row bits [5:3] through a few gates. From release 1.7 two more do: the
+register of STATUS.QUEUE_STALL's cause takes ``afe_valid``, ``afe_cfg`` and
+the opcode as ``afe_ready`` does, and the sticky bit takes ``afe_valid``. The rules for ``afe_ready`` below answer a
 transfer in the very next cycle, which leaves no time for a pin flop in
 between. ``scan_en`` and ``test_mode`` drive the clock gates, scan muxes and
 reset bypass directly, and ``rst_core_n`` enters the reset synchronizer.
@@ -218,9 +220,10 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
        [3] BAD_PACKET (sticky, write 1 to clear); [4] BURST_OPEN (read-only,
        1 from the cycle after a burst-start packet is accepted until the
        burst's last sample beat); [5] ROW_CLIPPED (sticky, write 1 to
-       clear, from release 1.4), set by each row word sent with tag bit 4; [6] QUEUE_STALL (sticky, write 1 to clear,
-       from release 1.7), set by each cycle in which ``afe_valid`` is high
-       while the request queue holds ``afe_ready`` low
+       clear, from release 1.4), set by each row word sent with tag bit 4;
+       [6] QUEUE_STALL (sticky, write 1 to clear, release 1.7's layout
+       only), set by each cycle in which ``afe_valid`` is high while the
+       request queue holds ``afe_ready`` low
    * - 0x07
      - DROPPED_BEATS
      - RW
@@ -306,8 +309,9 @@ at the clock edge that ends the cycle.
   accepted packet or beat, or reset, which empties the queue.
 * A register read takes its value when it is accepted, and no transfer is
   accepted in a queue stall. A STATUS read accepted in any cycle after a
-  queue stall returns the bit set, so the first read that reports a stall is
-  the first one accepted when ``afe_ready`` is high again.
+  queue stall returns the bit set, unless a STATUS write with bit 6 set was
+  accepted after the stall, so the first read that reports a stall is the
+  first one accepted when ``afe_ready`` is high again.
 * A STATUS read accepted before the stall returns the bit as it was then,
   although its readback word waits in the queue behind the requests that
   caused the stall and reaches the east port after it. This holds for the
@@ -315,16 +319,20 @@ at the clock edge that ends the cycle.
   reports the stall.
 * A STATUS write with bit 6 set, accepted in cycle t, clears the stalls up
   to cycle t, which are those that a read accepted in cycle t would report.
-  Cycle t + 1 cannot be a stall, because a register write is not a request,
-  so the earliest stall after the write is in cycle t + 2, and it sets the
-  bit again. A set and a clear therefore never fall on the same clock edge.
+  Cycle t + 1 cannot be a stall: ``afe_ready`` was high in cycle t, so
+  cycle t started with fewer than 4 requests queued and 4 words owed, and
+  the write is not a request, so cycle t + 1 starts with no more. The
+  earliest stall after the write is in cycle t + 2, and it sets the bit
+  again. A set and a clear therefore never fall on the same clock edge.
   The logic lets the set win, as for ROW_CLIPPED. A write with bit 6 clear
   leaves the bit as it is.
 * Reset clears the bit. The queue is empty after reset, so the first access
   after reset finds the bit clear: a STATUS read returns 0 in bit 6, even if
   ``afe_valid`` was high while ``afe_ready`` was held low by the reset.
-* Layouts with REVISION 0x18 or later have QUEUE_STALL. Before them, bit 6
-  reads 0 and a write to it is ignored.
+* Release 1.7 (REVISION 0x18) has QUEUE_STALL. Earlier layouts read 0 in
+  bit 6 and ignore a write to it. The sources hold the bit as a patch
+  (specification, Release 1.7), which must be folded into them before the
+  next base layout, as release 1.4's was.
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~

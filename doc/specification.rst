@@ -1546,9 +1546,11 @@ design net that the change joins (``net7001`` 79 um, ``net6487`` 81 um,
 ``_22571_`` 109 um, ``_07611_`` 112 um, ``_22363_`` and ``_22354_`` 129 um,
 ``_06698_`` 133 um, ``_06973_`` 136 um), so all the gates and the cause
 register stand there. Each group has one register, so the sticky register
-takes the next group that is free of the change's other nets, group 24 (x
-1,116 um, y 374 um, 318 um from group 11, 68 um from its reset leaf
-``net6008``). Two nets cross between the groups: next, and the sticky bit's
+stands in another group, group 24 (x 1,116 um, y 374 um, 318 um from group
+11, 68 um from its reset leaf ``net6008``). Group 24 lies 111 to 204 um from
+the queue counts' nets, where a first plan put the cause register. Groups 10
+and 12 lie 38 um nearer group 11, and would shorten the two nets that cross
+between the groups by about that much, which changes no target. Two nets cross between the groups: next, and the sticky bit's
 q. Within group 11 the gates are taken from three tie-low nets and the
 tie-high (the MUX2s' constant 1 and the cause register's reset), and in
 group 24 from one tie-low net and the tie-high.

@@ -106,17 +106,18 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revisi
   $(shell git ls-files rtl model tb tests/cases tests/mutants tests/checks 2>/dev/null)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests && cp -r tests/cases tests/mutants tests/checks $(ECO_SRC)/tests/
+	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/scripts && cp -r tests/cases tests/mutants tests/checks tests/proofs $(ECO_SRC)/tests/
+	cp scripts/eco_revision.py $(ECO_SRC)/scripts/
 	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH))
 	$(PYTHON) scripts/eco_revision.py change --package $(ECO_SRC)/rtl/tsp_pkg.sv --model $(ECO_SRC)/model/revision.hex \
 	  --used '$(REVISIONS_USED)' --reserved '$(REVISION_RESERVED)'
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) -o $@
 
 # The patched bench, in the copy: the model's tests, the cases against the
-# model, and every case at 8 and at 4 lanes
+# model, and every case at 8 and at 4 lanes at both grades' periods
 eco-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk model-test cases bench bench-lanes4 bench-selfcheck \
-	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench
+	  bench-period BENCH_PERIOD=$(PERIOD_140) BENCH_DIR=$(abspath $(ECO_BUILD))/bench
 
 # The start: the rebuilt release layout, which must be the released one
 eco-start: $(ECO_BUILD)/start.checked
@@ -366,11 +367,12 @@ eco-release:
 	$(MAKE) --no-print-directory eco-signoff ECO_KIND=functional ECO_SIGNOFF_ARGS=--release
 
 # The change's mutants in the patched copy, at 8 and at 4 lanes, and the
-# proof that answers the one that survives
+# proof that answers the two that no case can kill
 eco-mutants: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk row-clipped-mutants \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk queue-stall-mutants \
 	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench MUTANT_JOBS=12
-	$(MAKE) --no-print-directory east-proof PROOFS_DIR=$(ECO_BUILD)/proofs
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/proofs/proofs.mk queue-stall-proof \
+	  PROOFS_DIR=$(abspath $(ECO_BUILD))/proofs
 
 # The masks that the change altered: its GDS against the release's,
 # layer by layer, and a bad copy that must be refused. Metal1 may change

@@ -56,12 +56,12 @@ include eco/eco.mk
 # flag and of STATUS.ROW_CLIPPED with the east port's proof, then the flow
 # through global placement with its checks, the scan order by clock branch,
 # the equivalence proof,
-# sign-off's early checks, the metal ECO's splice check, the revision check
-# and the ECO targets' stop on these sources. Every step runs, and the last
-# line counts the passed and failed ones.
+# sign-off's early checks, the metal ECO's splice check, the revision check,
+# the ECO targets' stop on these sources and the ECO's patched bench. Every
+# step runs, and the last line counts the passed and failed ones.
 CI_STEPS := design-grade model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
   ci-flow check-scan-order equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
-  eco-guard-selftest
+  eco-guard-selftest eco-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \

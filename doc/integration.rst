@@ -7,7 +7,30 @@ finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
 come from the release run of release 1.6 (run 38 of the runs table) unless
-they name another run.
+they name another run, and release 1.7's from its release run (run 40).
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's layout with one metal-only change: STATUS bit
+6, QUEUE_STALL, which tells the firmware that readback traffic held the AFE
+(interface description, When registers take effect), and ID reads
+0x54535018. Only the Via1, Metal2, Via2 and Metal3 masks change, and every
+cell, pin and supply is where release 1.6 has it, so the floorplan, power
+and clock of release 1.6 below hold as they stand. Replace the netlist,
+DEF, SPEF, GDS, timing views and constraints with release 1.7's, since 29
+nets are routed again and two more flops take ``afe_valid`` (the cause
+register of QUEUE_STALL also takes ``afe_cfg`` and the opcode). The port
+budgets in ns are release 1.6's at both grades.
+
+Two spare registers now carry function: ``spare_g11_sdfrbpq_1_0`` (the
+cause, without reset) and ``spare_g24_sdfrbpq_1_0`` (the sticky bit). Both
+stay on their scan chains in the same order, with the same scan input and
+scan enable, but their D inputs are no longer tied, so you must generate
+the scan patterns again from release 1.7's netlist. Nine spare cells of group
+11 and one of group 24 are in use, and 1,932 open and tied spare and
+revision pins are left for later changes, every one of them reachable on
+Metal1 to Metal3 (``make checks-spare-access``).
 
 Release 1.6
 -----------

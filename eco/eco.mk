@@ -404,7 +404,7 @@ eco-metal-release:
 	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory eco-start-selftest
 	$(MAKE) --no-print-directory eco-start
-	$(MAKE) --no-print-directory $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	@mkdir -p build/signoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) --only drc -j $(ECO_DRC_JOBS) \
 	  --out build/signoff/tsp_metal_drc_extra > build/signoff/tsp_metal_drc_extra.log 2>&1 & echo $$! > build/signoff/drc_extra.pid

@@ -113,5 +113,29 @@ The new spare access check reached 1,958 of 1,958 tied and open pins on
 release 1.6's final DEF and 1,932 of 1,932 on this layout, whose used pins
 are no longer tied or open.
 
-Not run here: the decks, power and IR drop, the views' read-back and the
-own checks; the record runs and the release run do them.
+Record runs
+-----------
+
+With the whole patch in place, the working layout (the same final DEF,
+``4b1fcc1b1e33``) was signed off for the record at each grade, on every
+check but the DRC decks, whose figures the record does not hold. They
+renewed the ``tsp_metal`` rows of ``runs/signoff.csv`` and wrote the first
+``tsp_metal_140`` rows:
+
+::
+
+  signoff run signoff/tsp_metal.toml --only <all but drc> --record -j 10 --out build/signoff/rec_tsp_metal
+  PASS  goals        13 of 13 items passed, 0 s
+  figures: ... synth_cells=29404 ... power_mw=28.963 period_ns=8.333 setup_slack_ns=1.1571 hold_slack_ns=0.090758 ...
+  SIGNOFF PARTIAL tsp_metal (not signed off): 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc
+  signoff run signoff/tsp_metal_140.toml --only <all but drc> --record -j 10 --out build/signoff/rec_tsp_metal_140
+  figures: ... power_mw=33.785 period_ns=7.143 setup_slack_ns=0.13203 hold_slack_ns=0.090758 ...
+  SIGNOFF PARTIAL tsp_metal_140 (not signed off): 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc
+
+The first try of the record runs stopped at sign-off's design check, which
+allows at most 12 bench runs: the patched design file listed 13. The queue
+stall case took the third reset seed's place in the list, and the bench
+runs that seed beside it.
+
+Not run here: the decks, the views' read-back and the own checks; the
+release run does them.

@@ -50,6 +50,8 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 36   read           -0.290    -55.82    --         --             --            --                       `release 1.5 at 140 MHz <r36_grade_cause.rst>`_
 37   sign-off       +0.162    0.00      +0.091     --             0             1,328,866 (56.4%)        `trial layouts at 140 MHz <r37_grade_trials.rst>`_
 38   sign-off       +0.162    0.00      +0.091     --             0 (0 in DRC)  1,328,866 (56.4%)        `release 1.6 <r38_release.rst>`_
+39   ECO sign-off   +0.132    0.00      +0.091     --             0             1,328,866 (56.4%)        `QUEUE_STALL on spare cells <r39_queue_stall_eco.rst>`_
+40   ECO sign-off   +0.132    0.00      +0.091     --             0 (0 in DRC)  1,328,866 (56.4%)        `release 1.7 <r40_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is
@@ -77,6 +79,10 @@ layout of ``make signoff`` at the release bars, whose final DEF run 27
 rebuilt byte for byte (SHA-256 ``6f8249ae8b89``). Run 28 is a metal-only
 ECO on run 27's layout, recorded and not released. The area counts the
 spare cells.
+
+Runs 39 and 40 are release 1.7, a metal-only ECO on run 38's layout, so
+they have no global route of their own. Run 39 is the working layout and
+the record runs, and run 40 is the release run from a clean clone.
 
 Runs 30 and 31 are release 1.4, a metal-only ECO on run 27's layout, so
 they have no global route of their own. Run 30 is the working layout, whose

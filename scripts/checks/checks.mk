@@ -93,9 +93,9 @@ checks-spares:
 	$(call spares_must_fail,spares_retied,--revision-plan $(SPARES_REVISION_PLAN) \
 	  --def $(SELFTEST_DIR)/spares_retied.def,spare_g07_nor2_1_0/A)
 	$(call spares_must_fail,spares_tie_removed,--revision-plan $(SPARES_REVISION_PLAN) \
-	  --def $(SELFTEST_DIR)/spares_tie_removed.def,spare_g11_tielo_2 is missing|is on spare_g11_low_2[^0-9])
+	  --def $(SELFTEST_DIR)/spares_tie_removed.def,spare_g11_tielo_2 is missing|is on spare_g11_low_2[^0-9],spare_g11_[a-z0-9_]+/[A-Z0-9]+ is covered)
 	$(call spares_must_fail,spares_revision_parted,--revision-plan $(SELFTEST_DIR)/spares_revision_parted.plan.def \
-	  --def $(SELFTEST_DIR)/spares_revision_parted.def,revision bit 3: .* not abutted)
+	  --def $(SELFTEST_DIR)/spares_revision_parted.def,revision bit 3: .* not abutted,g_bit\[3\]\.u_[a-z]+/L_[A-Z]+ is covered)
 	$(call spares_must_fail,spares_revision_far,--revision-plan $(SELFTEST_DIR)/spares_revision_far.plan.def \
 	  --def $(SELFTEST_DIR)/spares_revision_far.def,revision bit 5: .* um from its reader .* over,g_bit\[5\]\.u_[a-z]+/L_[A-Z]+ is covered)
 	$(call spares_must_fail,spares_revision_metal4,--revision-plan $(SPARES_REVISION_PLAN) \
@@ -107,9 +107,9 @@ ifneq ($(SPARES_USED),)
 	$(call spares_must_fail,spares_used_unlisted,--revision-plan $(SPARES_REVISION_PLAN) \
 	  --def $(SELFTEST_DIR)/spares_used_unlisted.def,spare_g20_nand2_1_0/A is on _[0-9]+_. not on a tie-low net of group 20)
 	$(call spares_must_fail,spares_used_tied,--revision-plan $(SPARES_REVISION_PLAN) \
-	  --def $(SELFTEST_DIR)/spares_used_tied.def,spare_g28_nor2_1_1/A is on spare_g28_low_1. not on .* as the change)
+	  --def $(SELFTEST_DIR)/spares_used_tied.def,spare_g[0-9]+_[a-z0-9_]+/[A-Z0-9_]+ is on spare_g[0-9]+_low_0. not on .* as the change)
 	$(call spares_must_fail,spares_used_reset,--revision-plan $(SPARES_REVISION_PLAN) \
-	  --def $(SELFTEST_DIR)/spares_used_reset.def,spare_g12_sdfrbpq_1_0/RESET_B is on spare_g12_high. not on .* as the change)
+	  --def $(SELFTEST_DIR)/spares_used_reset.def,spare_g[0-9]+_sdfrbpq_1_0/RESET_B is on spare_g[0-9]+_high. not on .* as the change)
 	$(call must_fail,spares_used_unreadable,$(SPARES_PLAIN_CHECK) --used $(SELFTEST_DIR)/spares_used_unreadable.tcl \
 	  --revision-plan $(SPARES_REVISION_PLAN) --def $(DEF),spares_used_unreadable.tcl line [0-9]+ cannot be read)
 endif

@@ -42,18 +42,21 @@ if design_net is None:
 write("spares_used_unlisted.def", moved(good, pin, design_net, args.good),
       f"spare_g20_nand2_1_0/A moved from {tie} to {design_net}")
 
-# Leave a listed gate input on its tie
-pin = "( spare_g28_nor2_1_1 A )"
-if not re.search(r"^\s*eco_connect spare_g28_nor2_1_1 A \S+", connections, re.M):
-    sys.exit(f"bad input: {args.connections} does not list spare_g28_nor2_1_1/A")
-write("spares_used_tied.def", moved(good, pin, "spare_g28_low_1", args.good), "spare_g28_nor2_1_1/A left on spare_g28_low_1")
+# Leave the first listed gate input on a tie of its group
+listed = re.search(r"^\s*eco_connect (spare_g(\d+)_(?!sdfrbpq)\S+) (A\d?|B\d?|C|D|S|A_N|B_N) \S+", connections, re.M)
+if not listed:
+    sys.exit(f"bad input: {args.connections} lists no input of a spare gate")
+cell, group, input_pin = listed.group(1), listed.group(2), listed.group(3)
+tie = f"spare_g{group}_low_0"
+write("spares_used_tied.def", moved(good, f"( {cell} {input_pin} )", tie, args.good), f"{cell}/{input_pin} left on {tie}")
 
-# Leave the used register's reset on its tie-high
-pin = "( spare_g12_sdfrbpq_1_0 RESET_B )"
-if not re.search(r"^\s*eco_connect spare_g12_sdfrbpq_1_0 RESET_B \S+", connections, re.M):
-    sys.exit(f"bad input: {args.connections} does not list spare_g12_sdfrbpq_1_0/RESET_B")
-write("spares_used_reset.def", moved(good, pin, "spare_g12_high", args.good),
-      "spare_g12_sdfrbpq_1_0/RESET_B left on spare_g12_high")
+# Leave the first listed register reset on its tie-high
+listed = re.search(r"^\s*eco_connect (spare_g(\d+)_sdfrbpq_1_0) RESET_B \S+", connections, re.M)
+if not listed:
+    sys.exit(f"bad input: {args.connections} lists no spare register reset")
+cell, group = listed.group(1), listed.group(2)
+write("spares_used_reset.def", moved(good, f"( {cell} RESET_B )", f"spare_g{group}_high", args.good),
+      f"{cell}/RESET_B left on spare_g{group}_high")
 
 # Drop the net from one line of the list
 lines = connections.splitlines(keepends=True)

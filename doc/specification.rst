@@ -1443,16 +1443,19 @@ ECO, and steps ID.REVISION to 0x18. The interface (When registers take
 effect) defines the bit. The sources in ``rtl/``, ``model/``, ``tb/`` and
 ``tests/`` stay release 1.6's, so that make rebuilds release 1.6's layout
 byte for byte. The change is the patch ``eco/queue_stall.patch`` (RTL,
-model, testbench and cases), which make applies to a copy, and the
-connection list ``eco/queue_stall.tcl``, which the metal-only flow applies to
-the rebuilt database.
+model, testbench, cases, mutants and proof), which make applies to a copy,
+and the connection list ``eco/queue_stall.tcl``, which the metal-only flow
+applies to the rebuilt database.
 
 In the RTL, ``queue_hold``, which holds ``afe_ready`` low in the next cycle,
 is registered without reset. Its copy is the queue cause of the current
 cycle, and ``afe_valid`` with that copy sets the sticky bit. The copy needs
 no reset, because ``queue_hold`` is low throughout reset (nothing can be
 accepted) and the reset synchronizer holds the block in reset for two clock
-edges after ``rst_core_n`` rises, which load it. The sticky bit has the
+edges after ``rst_core_n`` rises, which load it. In test mode the
+synchronizer is bypassed, and the copy keeps its value through a reset
+without clock edges, which the function mode does not see. The sticky bit
+has the
 asynchronous reset of every status bit. A STATUS read takes the bit among
 the register terms of data bit 6, where the released logic reads 0 for
 STATUS.
@@ -1461,10 +1464,10 @@ The release 1.6 netlist has no net for ``queue_hold`` itself, which synthesis
 merged into ``afe_ready``'s logic. It is rebuilt from three released nets:
 ``_22571_``, low for a request at the pins that makes the third queued
 request or owed word the fourth, and ``_22354_`` and ``_22363_``, bit 2 of
-the next queue and owed counts. The design nets were found by their
-function in release 1.6's netlist, with the ECO planner's comparison on
-random patterns, and every one of them is proved by the equivalence check of
-the patched netlist.
+the next queue and owed counts, found in the cone of ``afe_ready``'s D
+input. The other design nets were found by their function in release 1.6's
+netlist with the ECO planner's comparison on random patterns. The
+equivalence proof of the patched netlist covers every one of them.
 
 .. list-table:: Gates of QUEUE_STALL
    :header-rows: 1
@@ -1551,9 +1554,10 @@ stands in another group, group 24 (x 1,116 um, y 374 um, 318 um from group
 the queue counts' nets, where a first plan put the cause register. Groups 10
 and 12 lie 38 um nearer group 11, and would shorten the two nets that cross
 between the groups by about that much, which changes no target. Two nets cross between the groups: next, and the sticky bit's
-q. Within group 11 the gates are taken from three tie-low nets and the
-tie-high (the MUX2s' constant 1 and the cause register's reset), and in
-group 24 from one tie-low net and the tie-high.
+q. Within group 11 the cells are taken from three tie-low nets, and the
+tie-high gives the MUX2s their constant 1 beside the cause register's reset
+pin, which stays on it. Group 24 gives its register, whose D input leaves a
+tie-low net and whose reset leaves the tie-high.
 
 The readback term could not take the NAND3's sibling ``_29181_``, where
 release 1.6's Metal2 of three held nets covers the input pin, so the change

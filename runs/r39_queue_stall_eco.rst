@@ -109,6 +109,15 @@ holds the model, the testbench, the cases, the mutants and the proof, and
 ns. ``make eco-mutants`` caught 35 of 37 mutants at each lane count, and
 the proof answers the other two.
 
+Line and toggle coverage of the new RTL lines was measured once on the
+patched copy, with the simulator's coverage over all 13 cases at 8 and 4
+lanes (26 runs): every line of the cause register, the set term, the sticky
+bit's reset, write and hold branches and the STATUS read-back was hit, and
+``queue_stall_cause``, ``queue_stall``, ``queue_stall_sticky`` and the new
+``afe_valid`` input toggled both ways. That run is not a make target.
+Sign-off's coverage check of the whole patched RTL passed in the record
+runs below.
+
 The new spare access check reached 1,958 of 1,958 tied and open pins on
 release 1.6's final DEF and 1,932 of 1,932 on this layout, whose used pins
 are no longer tied or open.

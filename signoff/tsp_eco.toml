@@ -1,8 +1,9 @@
-# Functional ECO on the routed release, release 1.6. No change on release
-# 1.6 is planned yet, so this file waits for one: the frozen exceptions and
-# the targets below are release 1.2's change (the clip flag on release 1.1),
-# and a change on release 1.6 states its own, with a sign-off at the 140 MHz
-# grade beside this one at 120 MHz.
+# Functional ECO on the routed release, release 1.6. It waits for a
+# functional change: the frozen exceptions and the targets below are release
+# 1.2's change (the clip flag on release 1.1), and a change states its own,
+# with a sign-off at the 140 MHz grade beside this one at 120 MHz. Release
+# 1.7's metal-only change is signed off by signoff/tsp_metal.toml and
+# signoff/tsp_metal_140.toml.
 include = ["signoff/tsp.limits.toml", "signoff/tsp.common.toml"]
 design = "$eco/design.json"
 

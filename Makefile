@@ -97,19 +97,25 @@ design-grade:
 # moves, at 120 MHz too. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_GRADES := tsp tsp_140
 
-signoff: $(BUILD)/final.gds
+# Sign off each configuration $(1) with the arguments $(2), side by side, or
+# one after the other for --record, which writes the shared table of figures
+define signoff_grades
 	@mkdir -p build/signoff
-	@status=0; pids=""; for grade in $(SIGNOFF_GRADES); do \
+	@status=0; pids=""; for grade in $(1); do \
 	  echo "signoff: $$grade, log in build/signoff/$$grade.log"; \
-	  if [ -n "$(filter --record,$(SIGNOFF_ARGS))" ]; then \
-	    signoff run signoff/$$grade.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 || status=1; \
+	  if [ -n "$(filter --record,$(2))" ]; then \
+	    signoff run signoff/$$grade.toml $(2) > build/signoff/$$grade.log 2>&1 || status=1; \
 	  else \
-	    signoff run signoff/$$grade.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	    signoff run signoff/$$grade.toml $(2) > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
 	  fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(SIGNOFF_GRADES); do echo "signoff: $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
+	for grade in $(1); do echo "signoff: $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
 	test $$status -eq 0
+endef
+
+signoff: $(BUILD)/final.gds
+	$(call signoff_grades,$(SIGNOFF_GRADES),-D build=$(BUILD) $(SIGNOFF_ARGS))
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks TSP_PERIOD=$(PERIOD_140) SIGNOFF_DIR=build/signoff/tsp_140 CHECKS_DIR=build/checks/tsp_140
 	$(MAKE) --no-print-directory checks-view-timing TSP_PERIOD=$(PERIOD_120) SIGNOFF_DIR=build/signoff/tsp \

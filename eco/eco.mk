@@ -103,7 +103,7 @@ $(ECO_DESIGN_140): $(ECO_DESIGN) scripts/design_grade.py
 	$(PYTHON) scripts/design_grade.py --source $(ECO_DESIGN) --period $(PERIOD_140) --out $@
 
 $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py scripts/eco_revision.py \
-  $(shell git ls-files rtl model tb tests/cases tests/mutants tests/checks 2>/dev/null)
+  $(shell git ls-files rtl model tb tests/cases tests/mutants tests/checks tests/proofs 2>/dev/null)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/scripts && cp -r tests/cases tests/mutants tests/checks tests/proofs $(ECO_SRC)/tests/
@@ -310,23 +310,9 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_STAGES=no ECO_
   CHECK_DESIGN=$(ECO_DESIGN) SPARES_PLAN=$(BUILD)/2_floorplan.def SPARES_REVISION_PLAN=$(BUILD)/4_global.def \
   SPARES_USED=$(if $(filter metal,$(ECO_KIND)),$(ECO_CONNECTIONS))
 
-# Each grade in its own run, side by side, or one after the other for
-# --record, which writes the shared table of figures
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_SYNTH) $(ECO_DESIGN_140)
-	@mkdir -p build/signoff
-	@status=0; pids=""; for grade in $(ECO_GRADES); do \
-	  echo "signoff: $$grade, log in build/signoff/$$grade.log"; \
-	  if [ -n "$(filter --record,$(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS))" ]; then \
-	    signoff run signoff/$$grade.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out build/signoff/$$grade \
-	      $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 || status=1; \
-	  else \
-	    signoff run signoff/$$grade.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out build/signoff/$$grade \
-	      $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
-	  fi; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(ECO_GRADES); do echo "signoff: $$grade"; grep -vE "^ +note:" build/signoff/$$grade.log; done; \
-	test $$status -eq 0
+	$(call signoff_grades,$(ECO_GRADES),-D build=$(BUILD) -D eco=$(ECO_BUILD) --out build/signoff/$$grade \
+	  $(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS))
 	$(if $(filter functional,$(ECO_KIND)),$(MAKE) --no-print-directory eco-paths eco-picture)
 	$(ECO_MAKE) views
 ifeq ($(ECO_KIND),metal)

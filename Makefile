@@ -45,6 +45,7 @@ FORCE:
 
 include tools/tools.mk
 include tb/bench.mk
+include tests/bench_more.mk
 include scripts/checks/checks.mk
 include scripts/checks/scan_order.mk
 include tests/proofs/proofs.mk
@@ -57,11 +58,13 @@ include eco/eco.mk
 # through global placement with its checks, the scan order by clock branch,
 # the equivalence proof,
 # sign-off's early checks, the metal ECO's splice check, the revision check,
-# the ECO targets' stop on these sources and the ECO's patched bench. Every
-# step runs, and the last line counts the passed and failed ones.
+# the ECO targets' stop on other sources, and the runs beside the bench's
+# list: the third reset seed, every run at the 140 MHz grade's period and the
+# queue stall case's bad copy. Every step runs, and the last line counts the
+# passed and failed ones.
 CI_STEPS := design-grade model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
   ci-flow check-scan-order equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
-  eco-guard-selftest eco-bench
+  eco-guard-selftest bench-also bench-period bench-stall-selfcheck
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -121,7 +124,9 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory checks-view-timing TSP_PERIOD=$(PERIOD_120) SIGNOFF_DIR=build/signoff/tsp \
 	  CHECKS_DIR=build/checks/tsp
 
-# Release: the revision check, the bench at both lane counts, the layout
+# Release: the revision check, the bench at both lane counts and at the
+# 140 MHz grade's period with its runs beside the list and its bad inputs,
+# the mutants of STATUS.QUEUE_STALL and their proof, the layout
 # signed off at both grades at the release bars with its views and own
 # checks, then the die, rows and pins against release 1.2, the scan order of
 # the final netlist, the hold cells, the area by class, the hold gap to
@@ -132,6 +137,7 @@ DRC_JOBS ?= 12
 
 release:
 	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
+	$(MAKE) --no-print-directory bench-also bench-period bench-stall-selfcheck queue-stall-mutants queue-stall-proof
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory check-pins hold-cells area-classes hold-gap
 	$(MAKE) --no-print-directory check-scan-order SCAN_ORDER_NETLIST=$(BUILD)/final.v

@@ -38,10 +38,10 @@
       "+test=first_frame",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=reset +seed=3",
       "+test=clipping",
       "+test=clip_reset",
-      "+test=row_clipped"
+      "+test=row_clipped",
+      "+test=queue_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,15 +8,15 @@ ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 # The change: its patch to the sources, and its kind (metal or functional).
 # A metal change lists its new connections on the start's cells, the
 # spare registers that it puts to use under the reference's names, and the
-# points whose timing the patch step estimates. Release 1.7's change is
-# STATUS.QUEUE_STALL on release 1.6.
-ECO_PATCH ?= eco/queue_stall.patch
+# points whose timing the patch step estimates. No change waits on the
+# latest release. Release 1.7's change (STATUS.QUEUE_STALL on release 1.6,
+# eco/queue_stall.patch and eco/queue_stall.tcl) is in the sources since,
+# and its files run at commit d2a4128 (make eco-metal-release).
+ECO_PATCH ?=
 ECO_KIND ?= metal
-ECO_CONNECTIONS ?= eco/queue_stall.tcl
-ECO_REGISTERS ?= spare_g11_sdfrbpq_1_0=u_config.queue_stall_cause$$_DFF_P_ \
-  spare_g24_sdfrbpq_1_0=u_config.queue_stall_sticky$$_DFF_PP0_
-ECO_ESTIMATE ?= spare_g11_sdfrbpq_1_0/D spare_g24_sdfrbpq_1_0/D u_config.g_entry*.entry?6?$$_SDFF_PP0_/D \
-  u_link_rx.afe_ready$$_DFF_PP0_/D
+ECO_CONNECTIONS ?=
+ECO_REGISTERS ?=
+ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
 # final DEF's SHA-256 (run 38)
@@ -352,13 +352,13 @@ eco-release:
 	$(MAKE) --no-print-directory eco-plan-selftest ECO_KIND=functional
 	$(MAKE) --no-print-directory eco-signoff ECO_KIND=functional ECO_SIGNOFF_ARGS=--release
 
-# The change's mutants in the patched copy, at 8 and at 4 lanes, and the
-# proof that answers the two that no case can kill
+# The change's mutants in the patched copy: the bench targets that the
+# change names in ECO_MUTANTS
+ECO_MUTANTS ?=
 eco-mutants: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk queue-stall-mutants \
+	@test -n '$(ECO_MUTANTS)' || (echo "eco: name the change's mutant targets in ECO_MUTANTS"; exit 1)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk $(ECO_MUTANTS) \
 	  BENCH_DIR=$(abspath $(ECO_BUILD))/bench MUTANT_JOBS=12
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/proofs/proofs.mk queue-stall-proof \
-	  PROOFS_DIR=$(abspath $(ECO_BUILD))/proofs
 
 # The masks that the change altered: its GDS against the release's,
 # layer by layer, and a bad copy that must be refused. Metal1 may change

@@ -35,6 +35,12 @@ FLAG_MEETS_CLIP = 16
 READBACK_LANES = 1
 READBACK_ID = 2
 
+# A STATUS line with this flag holds the model's QUEUE_STALL in bit 6, which
+# the bench must also find from the stalls that it sees. In a case that does
+# not build its stalls, bit 6 is 0 and the bench alone decides it, because
+# the stalls there depend on the lane count and on random reset times.
+READBACK_STALL = 4
+
 # First cycle after a row's last beat in which afe_ready is high, at 8 and 4 lanes
 READY_AFTER_ROW = {8: 5, 4: 6}
 
@@ -134,6 +140,9 @@ class Case:
         self.requests = 0
         self.last_tags = None
 
+        # Set by a case that tells the model of each queue stall it builds
+        self.stalls_known = False
+
     # Stimulus entries
 
     def emit(self, op, param=0, flags=0, cfg=0, data=0):
@@ -190,8 +199,15 @@ class Case:
                 self.row_words += list(zip(row.tags, row.words))
             self.clock = dict.fromkeys(m.ROW_LATENCY, 0)
             self.last_tags = rows[-1].tags
+        status_read = cfg and data >> 92 == m.OP_REGISTER_READ \
+            and ((data >> 80) & 0xFF) == m.REG_STATUS
         for readback in readbacks:
-            if readback.ident:
+            if status_read:
+                if not self.stalls_known and readback.data & m.QUEUE_STALL:
+                    raise ValueError("QUEUE_STALL set in a case that does not build its stalls")
+                self.readbacks.append((READBACK_STALL if self.stalls_known else 0, readback.tag,
+                                       readback.data))
+            elif readback.ident:
                 if readback.data != m.ID_VALUE:
                     raise ValueError(f"an ID read gave {readback.data:#x}, not {m.ID_VALUE:#x}")
                 self.readbacks.append((READBACK_ID, readback.tag, readback.data & ~0xFF))
@@ -1332,6 +1348,167 @@ def bad_row_clipped():
     return case
 
 
+def queue_stall_case(name, seed):
+    """STATUS.QUEUE_STALL against queue stalls that the case builds on purpose.
+    Four register reads back to back owe four readback words in the two cycles
+    after the fourth, and memory writes accepted after a row's last beat wait
+    in the queue until the row's memory window ends. A transfer offered at
+    once then meets afe_ready held low by the queue, at 4 and at 8 lanes.
+
+    A STATUS write and a queue stall never reach the bit at one edge. The
+    write is not a request, so the cycle after it cannot start with a full
+    queue or four words owed. The case comes as close as the ports allow
+    from both sides: a clear that is the first transfer accepted after a
+    stall, and a stall two cycles after a clear."""
+    case = Case(name, seed)
+    case.stalls_known = True
+    rng = case.rng
+    row = 23
+    start, step = 0x1000, 0x0400
+    case.status_reads = []
+
+    def status(gap=0):
+        case.read_register(m.REG_STATUS, gap)
+        case.status_reads.append(len(case.readbacks) - 1)
+
+    def clear(value=m.QUEUE_STALL, gap=0):
+        case.write_register(m.REG_STATUS, value, gap)
+
+    def fill_owed(drain=True):
+        if drain:
+            case.drain(0)
+        for _ in range(4):
+            status()
+        case.model.queue_stall()
+
+    def send_row():
+        case.write_register(m.REG_BURST_LENGTH, 64)
+        case.write_register(m.REG_NCO_START, start)
+        case.write_register(m.REG_NCO_STEP, step)
+        instants = random_instants(rng, 64, 300)
+        preview = case.preview(row, instants, start, step, [0] * m.VALUES)
+        case.write_baselines(row, case.baseline_near(preview), gap=1)
+        case.drain(0)
+        for result in case.burst(row, instants):
+            if any(tag & 0x10 for tag in result.tags):
+                raise ValueError("the row clips, so STATUS reads would need their cycles")
+
+    # First access after reset, offered while the reset holds afe_ready low
+    case.emit(OP_RESET, 4)
+    case.estimate += 8
+    status()
+    case.read_register(m.REG_LANES)
+    case.read_register(m.REG_ID)
+    case.drain()
+
+    # Burst start, beats at 4 lanes and the last beat hold afe_ready low
+    # while afe_valid stays high, and leave the bit clear
+    send_row()
+    status()
+    case.drain(0)
+    status()
+
+    # Reads accepted before the stall, the fourth too, return the old value
+    fill_owed()
+    status()
+    case.drain(0)
+    status()
+
+    # Writes that leave the bit set
+    for value in (0, m.ROW_CLIPPED, 0xFFFFFFBF, m.BURST_OPEN):
+        clear(value)
+        status()
+    for address in (m.REG_ID, m.REG_CONTROL, m.REG_NCO_START, m.REG_DROPPED_BEATS):
+        case.write_register(address, 0xFFFFFFFE)
+    case.write_memory(m.BASELINE, 500, m.MASK64)
+    status()
+
+    # Write 1 clears, write 0 keeps it clear
+    clear()
+    status()
+    clear(0)
+    status()
+    case.drain(0)
+
+    # afe_valid low through the hold cycles is no stall, high in the last one is
+    for _ in range(4):
+        status()
+    status(gap=2)
+    case.drain(0)
+    fill_owed()
+    status(gap=1)
+    case.drain(0)
+
+    # Clear as the first transfer accepted after a stall
+    clear()
+    status()
+    case.drain(0)
+    fill_owed()
+    clear()
+    status()
+    case.drain(0)
+
+    # Stall two cycles after a clear: the read after the clear fills the
+    # owed words and returns 0, the next read is held and returns 1
+    fill_owed()
+    status()
+    case.drain(0)
+    for _ in range(3):
+        status()
+    clear()
+    status()
+    case.model.queue_stall()
+    status()
+    case.drain(0)
+
+    # Stall in a row's memory window, where memory writes wait in the queue
+    clear()
+    status()
+    send_row()
+    for address in range(448, 451):
+        case.write_memory(m.BASELINE, address, rng.bits(64))
+    status()
+    case.model.queue_stall()
+    status()
+    case.drain(0)
+    status()
+
+    # Reset clears it, and the first access after reset reads 0
+    case.reset(2)
+    status()
+
+    # Reset in the middle of a stall
+    fill_owed()
+    status()
+    case.drain(0)
+    case.arm(4, 5)
+    fill_owed(drain=False)
+    status()
+    case.mark()
+    status()
+
+    # Set again after the reset
+    fill_owed()
+    status()
+    case.drain()
+    return case
+
+
+def queue_stall():
+    return queue_stall_case("queue_stall", 17)
+
+
+def bad_queue_stall():
+    """The first STATUS read after a queue stall expected with QUEUE_STALL
+    clear, so the bench must fail on the case against its own count."""
+    case = queue_stall_case("bad_queue_stall", 17)
+    index = next(index for index in case.status_reads
+                 if case.readbacks[index][2] & m.QUEUE_STALL)
+    flags, tag, data = case.readbacks[index]
+    case.readbacks[index] = (flags, tag, data & ~m.QUEUE_STALL)
+    return case
+
+
 def bad_expect():
     """A short run whose expected results are wrong on purpose, so the bench must fail."""
     case = Case("bad_expect", 8)
@@ -1384,7 +1561,8 @@ def main():
 
 
 RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, clip_reset,
-        row_clipped, bad_expect, bad_clip_reset, bad_row_clipped, bad_id_part]
+        row_clipped, queue_stall, bad_expect, bad_clip_reset, bad_row_clipped, bad_queue_stall,
+        bad_id_part]
 
 if __name__ == "__main__":
     main()

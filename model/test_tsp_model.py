@@ -361,6 +361,96 @@ class RowClipped(unittest.TestCase):
         self.assertEqual(model.read_register(m.REG_ID), m.ID_VALUE)
 
 
+class QueueStall(unittest.TestCase):
+
+    SET = m.QUEUE_STALL
+
+    def read(self, model):
+        model.accept(1, m.register_read(m.REG_STATUS, 0x20, ONES))
+        return model.readbacks[-1].data
+
+    def write(self, model, value):
+        model.accept(1, m.register_write(m.REG_STATUS, value, ONES))
+
+    def test_bit_position(self):
+        self.assertEqual(self.SET, 0x40)
+        self.assertTrue(m.STATUS_CLEARED & self.SET)
+        self.assertFalse(self.SET & (m.ROW_CLIPPED | m.BURST_OPEN | 0xF))
+
+    def test_clear_after_reset(self):
+        model = m.TspModel()
+        self.assertEqual(self.read(model), 0)
+
+    def test_set_by_a_stall_and_kept(self):
+        model = m.TspModel()
+        self.assertEqual(self.read(model), 0)
+        model.queue_stall()
+        self.assertEqual(self.read(model), self.SET)
+        self.assertEqual(self.read(model), self.SET)
+        model.queue_stall()
+        self.assertEqual(self.read(model), self.SET)
+
+    def test_read_before_the_stall_keeps_the_old_value(self):
+        model = m.TspModel()
+        for _ in range(4):
+            model.accept(1, m.register_read(m.REG_STATUS, 0x21))
+        model.queue_stall()
+        model.accept(1, m.register_read(m.REG_STATUS, 0x22))
+        self.assertEqual([r.data for r in model.readbacks], [0, 0, 0, 0, self.SET])
+
+    def test_write_one_clears_and_zero_keeps(self):
+        model = m.TspModel()
+        model.queue_stall()
+        for value in (0, 0xFFFFFFBF, m.ROW_CLIPPED, m.BURST_OPEN):
+            self.write(model, value)
+            self.assertEqual(self.read(model), self.SET, f"write {value:#x}")
+        self.write(model, self.SET)
+        self.assertEqual(self.read(model), 0)
+        self.write(model, 0)
+        self.assertEqual(self.read(model), 0)
+        model.queue_stall()
+        self.write(model, 0xFFFFFFFF)
+        self.assertEqual(self.read(model), 0)
+
+    def test_other_writes_keep_it(self):
+        model = m.TspModel()
+        model.queue_stall()
+        for address in (m.REG_ID, m.REG_CONTROL, m.REG_NCO_START, m.REG_DROPPED_BEATS):
+            model.accept(1, m.register_write(address, 0xFFFFFFFF & ~1))
+        model.accept(1, m.memory_write(m.BASELINE, 500, self.SET))
+        self.assertEqual(self.read(model), self.SET)
+
+    def test_stall_after_a_clear_sets_it_again(self):
+        model = m.TspModel()
+        model.queue_stall()
+        self.write(model, self.SET)
+        self.assertEqual(self.read(model), 0)
+        model.queue_stall()
+        self.assertEqual(self.read(model), self.SET)
+
+    def test_reset_clears_it(self):
+        for quiet in (True, False):
+            model = m.TspModel()
+            model.queue_stall()
+            model.reset(quiet=quiet)
+            self.assertEqual(self.read(model), 0)
+
+    def test_with_the_other_sticky_bits(self):
+        model = m.TspModel()
+        model.accept(1, m.register_write(m.REG_BURST_LENGTH, 63))
+        model.accept(1, m.burst_start(60))
+        model.accept(1, m.raw_packet(9))
+        model.queue_stall()
+        every = m.LENGTH_REJECTED | m.ROW_REJECTED | m.BAD_PACKET | self.SET
+        self.assertEqual(self.read(model), every)
+        model.accept(1, m.burst_start(5))
+        self.assertEqual(self.read(model), every | m.BURST_OPEN)
+        self.write(model, 0xF)
+        self.assertEqual(self.read(model), self.SET | m.BURST_OPEN)
+        self.write(model, self.SET)
+        self.assertEqual(self.read(model), m.BURST_OPEN)
+
+
 class Framing(unittest.TestCase):
 
     def test_beats_outside_a_burst(self):

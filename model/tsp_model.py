@@ -70,7 +70,9 @@ ROW_REJECTED = 1 << 2
 BAD_PACKET = 1 << 3
 BURST_OPEN = 1 << 4
 ROW_CLIPPED = 1 << 5
-STATUS_CLEARED = LENGTH_REJECTED | BURST_ABANDONED | ROW_REJECTED | BAD_PACKET | ROW_CLIPPED
+QUEUE_STALL = 1 << 6
+STATUS_CLEARED = (LENGTH_REJECTED | BURST_ABANDONED | ROW_REJECTED | BAD_PACKET | ROW_CLIPPED
+                  | QUEUE_STALL)
 
 # Cycles from a row's last beat to its word 0 on the east port
 ROW_LATENCY = {8: 45, 4: 46}
@@ -388,6 +390,12 @@ class TspModel:
         if len(due) < len(self.clipped_cycles):
             self.status |= ROW_CLIPPED
         self.clipped_cycles = due
+
+    def queue_stall(self):
+        """Record a queue stall: a cycle in which afe_valid is high while the
+        request queue holds afe_ready low. The model has no cycles, so the case
+        that builds the stall calls this between the transfers around it."""
+        self.status |= QUEUE_STALL
 
     def _status_access(self, cycle):
         if self.clipped_cycles and cycle is None:

@@ -292,6 +292,7 @@ module tsp
     .clk             (clk_core),
     .rst_n           (rst_n_sync),
     .scan_en         (scan_en),
+    .afe_valid       (afe_valid),
     .pin_transfer    (pin_transfer),
     .pin_cfg         (pin_cfg),
     .pin_data        (pin_data),

@@ -10,6 +10,7 @@ module tsp_config
   input  logic                     scan_en,
 
   // West link
+  input  logic                     afe_valid,
   input  logic                     pin_transfer,
   input  logic                     pin_cfg,
   input  logic [95:0]              pin_data,
@@ -77,6 +78,9 @@ module tsp_config
   logic [REVISION_WIDTH-1:0] revision;
   logic [3:0]                status_sticky;
   logic                      row_clipped_sticky;
+  logic                      queue_stall_cause;
+  logic                      queue_stall;
+  logic                      queue_stall_sticky;
   logic [15:0]               dropped_beats;
   logic [3:0]                status_events;
 
@@ -185,6 +189,27 @@ module tsp_config
     end
   end
 
+  // STATUS.QUEUE_STALL. queue_hold keeps afe_ready low in the next cycle,
+  // so its registered copy is the queue cause of that cycle. The copy needs
+  // no reset, because queue_hold is low throughout reset and the reset
+  // synchronizer holds the block in reset for two edges after rst_core_n
+  // rises, which clear it.
+  always_ff @(posedge clk) begin
+    queue_stall_cause <= queue_hold;
+  end
+
+  assign queue_stall = afe_valid & queue_stall_cause;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_stall_sticky <= 1'b0;
+    end else if (write_status) begin
+      queue_stall_sticky <= (queue_stall_sticky & ~register_data[STATUS_QUEUE_STALL]) | queue_stall;
+    end else begin
+      queue_stall_sticky <= queue_stall_sticky | queue_stall;
+    end
+  end
+
   // Drive phase registers, gated by their writes. The gates also open in
   // reset, as a simulation that starts with the reset already low sees no
   // falling edge and needs a clock to clear them.
@@ -266,7 +291,8 @@ module tsp_config
         REG_BURST_LENGTH: register_value = REGISTER_WIDTH'(burst_length);
         REG_NCO_START: register_value = REGISTER_WIDTH'(nco_start_phase);
         REG_NCO_STEP: register_value = REGISTER_WIDTH'(nco_step);
-        REG_STATUS: register_value = REGISTER_WIDTH'({row_clipped_sticky, burst_open, status_sticky});
+        REG_STATUS: register_value = REGISTER_WIDTH'({queue_stall_sticky, row_clipped_sticky, burst_open,
+                                                       status_sticky});
         REG_DROPPED_BEATS: register_value = REGISTER_WIDTH'(dropped_beats);
         default: register_value = '0;
       endcase

@@ -27,6 +27,12 @@ module tsp_tb;
   localparam int READBACK_ID = 81;
   localparam logic [31:8] ID_BLOCK = 24'h545350;
 
+  // Readback flag of a STATUS line whose bit 6 the case knows. Without it the
+  // bench alone decides bit 6, from the queue stalls that it counts.
+  localparam int READBACK_STALL = 82;
+  localparam int STATUS_QUEUE_STALL = 6;
+  localparam logic [7:0] REGISTER_STATUS = 8'h06;
+
   localparam int FLAG_ROW = 0;
   localparam int FLAG_MEASURE_FIRST = 1;
   localparam int FLAG_MEASURE_LAST = 2;
@@ -59,6 +65,8 @@ module tsp_tb;
     longint accepted;
     int record;
     int request;
+    bit status;
+    bit queue_stall;
   } pending_readback_t;
 
   typedef struct {
@@ -137,6 +145,12 @@ module tsp_tb;
   longint clip_meeting_at = 0;
   int clip_meetings = 0;
 
+  // STATUS.QUEUE_STALL as the port rules give it
+  bit queue_held = 0;
+  bit rule_held = 0;
+  bit queue_stall = 0;
+  longint free_of_stall = -1;
+
   pending_row_t rows_pending[$];
   pending_readback_t readbacks_pending[$];
   int row_next = 0;
@@ -159,7 +173,12 @@ module tsp_tb;
   bit measuring = 0;
 
   int errors = 0;
+  int queue_holds = 0;
   int queue_stalls = 0;
+  int other_low_valid = 0;
+  int status_reads = 0;
+  int status_stall_reads = 0;
+  int status_stall_checks = 0;
   int rows_checked = 0;
   int readbacks_checked = 0;
   int transfers = 0;
@@ -204,7 +223,10 @@ module tsp_tb;
     timed = 1'b0;
     clip_meeting_at = 0;
     resets++;
-    $display("progress: cycle %0d, reset for %0d cycles", cycle, length);
+    $display("progress: cycle %0d, reset for %0d cycles%s", cycle, length,
+             queue_held ? ", while the queue holds afe_ready low" : "");
+    queue_held = 1'b0;
+    queue_stall = 1'b0;
   endfunction
 
   function automatic void skip_to_mark();
@@ -235,6 +257,7 @@ module tsp_tb;
 
   function automatic void accept(logic [127:0] accepted);
     logic [3:0] opcode;
+    bit status_read;
     transfers++;
     if (accepted[97 + FLAG_MEETS_CLIP])
       clip_meeting_at = cycle + 1;
@@ -270,12 +293,20 @@ module tsp_tb;
         requests_accepted++;
       if (opcode == 4'd4 || opcode == 4'd5)
         last_memory_request = requests_accepted;
+      status_read = opcode == 4'd3 && accepted[87:80] == REGISTER_STATUS;
       if (opcode == 4'd3 || opcode == 4'd5) begin
-        readbacks_pending.push_back('{cycle, readback_next, requests_accepted});
+        readbacks_pending.push_back('{cycle, readback_next, requests_accepted, status_read,
+                                      queue_stall});
         readback_next++;
         reads_accepted++;
       end
+      if (opcode == 4'd2 && accepted[87:80] == REGISTER_STATUS && accepted[STATUS_QUEUE_STALL])
+        queue_stall = 1'b0;
     end
+
+    // Only a request can fill the queue, so the next cycle is no queue stall
+    if (!accepted[96] || !(accepted[95:92] inside {4'd3, 4'd4, 4'd5}))
+      free_of_stall = cycle + 1;
   endfunction
 
   // West link checks
@@ -287,14 +318,29 @@ module tsp_tb;
       void'(settles.pop_front());
     end
     if (cycle <= ready_low_until) begin
+      rule_held = 1'b1;
       if (afe_ready)
         fail("afe_ready is high in a cycle where the interface holds it low");
     end else if (!afe_ready) begin
-      queue_stalls++;
+      queue_holds++;
+      queue_held = 1'b1;
       if (requests_accepted - requests_done < 4 && reads_accepted - readbacks_seen < 4)
         fail($sformatf("afe_ready is low with %0d requests and %0d readbacks outstanding",
                        requests_accepted - requests_done, reads_accepted - readbacks_seen));
     end
+  endfunction
+
+  // A queue stall sets STATUS.QUEUE_STALL at the edge that ends its cycle.
+  // The bench offers after the ready check, so afe_valid is known only here.
+  function automatic void note_queue_stall();
+    if (rule_held && afe_valid && rst_core_n)
+      other_low_valid++;
+    if (!queue_held || !afe_valid)
+      return;
+    queue_stalls++;
+    if (cycle == free_of_stall)
+      fail("queue stall in the cycle after a transfer that is not a request");
+    queue_stall = 1'b1;
   endfunction
 
   // East link checks
@@ -327,6 +373,29 @@ module tsp_tb;
     end
   endfunction
 
+  // Bit 6 comes from the bench's own count, and must also match the case
+  // where the case knows it
+  function automatic void check_status(pending_readback_t request, logic [83:0] expected);
+    logic [63:0] value;
+    status_reads++;
+    if (expected[READBACK_STALL]) begin
+      status_stall_checks++;
+      if (expected[STATUS_QUEUE_STALL] != request.queue_stall)
+        fail($sformatf("STATUS tag %03h: the case expects QUEUE_STALL %0d, the queue stalls seen give %0d",
+                       expected[75:64], expected[STATUS_QUEUE_STALL], request.queue_stall));
+    end else if (expected[STATUS_QUEUE_STALL]) begin
+      fail($sformatf("STATUS line of tag %03h sets bit 6 without the QUEUE_STALL flag",
+                     expected[75:64]));
+    end
+    value = expected[63:0];
+    value[STATUS_QUEUE_STALL] = request.queue_stall;
+    if (tp_tag != expected[75:64] || tp_data != value)
+      fail($sformatf("STATUS readback: expected tag %03h data %016h (QUEUE_STALL %0d from the queue stalls seen), seen tag %03h data %016h",
+                     expected[75:64], value, request.queue_stall, tp_tag, tp_data));
+    if (tp_data[STATUS_QUEUE_STALL])
+      status_stall_reads++;
+  endfunction
+
   function automatic void check_readback();
     pending_readback_t request;
     logic [83:0] expected;
@@ -351,6 +420,11 @@ module tsp_tb;
     end else if (expected[63:32] == 32'd0 && expected[31:8] == ID_BLOCK) begin
       fail($sformatf("readback line of tag %03h holds an ID value without the ID flag",
                      expected[75:64]));
+    end else if (expected[READBACK_STALL] && !request.status) begin
+      fail($sformatf("readback line of tag %03h has the QUEUE_STALL flag, but its read is not of STATUS",
+                     expected[75:64]));
+    end else if (request.status) begin
+      check_status(request, expected);
     end else if (expected[READBACK_LANES]) begin
       if (tp_tag != expected[75:64] || (tp_data != 64'd8 && tp_data != 64'd4)) begin
         fail($sformatf("LANES readback: tag %03h data %0d", tp_tag, tp_data));
@@ -653,9 +727,15 @@ module tsp_tb;
     end
     if (clip_meetings > 0)
       $display("progress: %0d transfers met a clipped row word at the same edge", clip_meetings);
-    $display("summary: test=%s seed=%0d lanes=%0d cycles=%0d transfers=%0d rows=%0d readbacks=%0d resets=%0d queue_stalls=%0d errors=%0d",
+    $display("FIGURE queue_holds %0d", queue_holds);
+    $display("FIGURE queue_stalls %0d", queue_stalls);
+    $display("FIGURE other_low_valid %0d", other_low_valid);
+    $display("FIGURE status_reads %0d", status_reads);
+    $display("FIGURE status_stall_reads %0d", status_stall_reads);
+    $display("FIGURE status_stall_checks %0d", status_stall_checks);
+    $display("summary: test=%s seed=%0d lanes=%0d cycles=%0d transfers=%0d rows=%0d readbacks=%0d resets=%0d queue_holds=%0d queue_stalls=%0d other_low_valid=%0d status_reads=%0d (%0d with QUEUE_STALL) errors=%0d",
              test_name, seed, lanes, cycle, transfers, rows_checked, readbacks_checked, resets,
-             queue_stalls, errors);
+             queue_holds, queue_stalls, other_low_valid, status_reads, status_stall_reads, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -762,9 +842,12 @@ module tsp_tb;
       cycle++;
       if (cycle >= east_checks_from)
         check_east();
+      queue_held = 1'b0;
+      rule_held = 1'b0;
       if (cycle >= ready_checks_from)
         check_ready();
       drive();
+      note_queue_stall();
       // Judge ready from the first reset on, and the east outputs a cycle later
       if (mode == IN_RESET && resets == 1 && ready_checks_from > cycle) begin
         ready_checks_from = cycle + 1;

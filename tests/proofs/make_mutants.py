@@ -121,6 +121,30 @@ def lane_copy(text, module, mutation):
     return text
 
 
+def config_copy(text, module):
+    source = "tsp_config.sv"
+
+    # Rename the module
+    text = replace_once(text, "module tsp_config\n", f"module {module}\n", source)
+
+    # Bring out the STATUS write and the queue stall
+    text = replace_once(
+        text,
+        "  output logic [WORD_WIDTH-1:0]    readback_data\n);\n",
+        "  output logic [WORD_WIDTH-1:0]    readback_data,\n"
+        "  output logic                     observed_write_status,\n"
+        "  output logic                     observed_queue_stall\n);\n",
+        source)
+    text = replace_once(
+        text,
+        "\nendmodule\n",
+        "\n  assign observed_write_status = write_status;\n"
+        "  assign observed_queue_stall = queue_stall;\n"
+        "\nendmodule\n",
+        source)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the original and mutated copies for the proofs.")
     parser.add_argument("--rtl", default="rtl")
@@ -133,6 +157,8 @@ def main():
         sched = stream.read()
     with open(os.path.join(args.rtl, "tsp_demod_lane.sv")) as stream:
         lane = stream.read()
+    with open(os.path.join(args.rtl, "tsp_config.sv")) as stream:
+        config = stream.read()
 
     try:
         copies = {
@@ -143,6 +169,7 @@ def main():
             "sched_mutant.sv": sched_copy(sched, "tsp_mem_sched_mutant", "mutant"),
             "lane_original.sv": lane_copy(lane, "tsp_demod_lane_original", "original"),
             "lane_mutant.sv": lane_copy(lane, "tsp_demod_lane_mutant", "mutant"),
+            "config_observed.sv": config_copy(config, "tsp_config_observed"),
         }
     except EditError as error:
         print(f"make_mutants: {error}", file=sys.stderr)

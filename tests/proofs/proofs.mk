@@ -40,3 +40,13 @@ east-proof:
 	@mkdir -p $(PROOFS_DIR)
 	$(call run_proof,east,proof,PASS,east port idle words)
 	$(call run_proof,east,control,FAIL,east port control,east_check\.no_readback)
+
+# STATUS.QUEUE_STALL's set term in the write branch is 0 whenever a STATUS
+# write takes effect, so a mutant that drops it or lets the clear win fails
+# no case
+queue-stall-proof:
+	@mkdir -p $(PROOFS_DIR)
+	$(PYTHON) tests/proofs/make_mutants.py --rtl rtl --out $(PROOF_COPIES)
+	$(call run_proof,queue_stall,lanes8,PASS,queue stall lanes 8)
+	$(call run_proof,queue_stall,lanes4,PASS,queue stall lanes 4)
+	$(call run_proof,queue_stall,control,FAIL,queue stall control,queue_stall_check\.no_stall_after_transfer)

@@ -11,7 +11,8 @@ source constraints/tsp_clock.sdc
 # Hold the test controls at their function values: scan muxes select
 # functional data, clock gates follow their enables, the reset is synchronized.
 set_case_analysis 0 [get_ports scan_en]
-# test_mode low keeps the reset synchronizer in the reset path.
+# test_mode low keeps the reset synchronizer in the reset path and its stages'
+# test-mode clear off.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/tsp_ports.sdc

@@ -29,8 +29,10 @@ set_output_delay {*}$outside -max $::tsp_scan_out_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset
-# rst_core_n is asynchronous to clk_core: its assertion needs no timing, and its
-# release is bounded here and retimed by tsp_reset_sync (or by the tester in shift).
+# rst_core_n is asynchronous to clk_core. In func it reaches only the first
+# stage of tsp_reset_sync, which takes its fall and its rise at clock edges;
+# in shift test_mode bypasses the synchronizer, and the tester changes it only
+# while clk_core is stopped. Both are bounded here.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n]
-# No hold check on the asynchronous reset, whose release the synchronizer retimes.
+# No hold check on the asynchronous reset, which the synchronizer retimes.
 set_false_path -hold -from [get_ports rst_core_n]

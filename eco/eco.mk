@@ -19,15 +19,15 @@ ECO_REGISTERS ?=
 ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
-# final DEF's SHA-256 (run 38)
-RELEASE := 1.6
-RELEASE_DEF_SHA ?= 0e987833be8d
+# final DEF's SHA-256 (run 42)
+RELEASE := 1.8
+RELEASE_DEF_SHA ?= RELEASE_DEF_PENDING
 
-# Only release 1.6's sources rebuild that layout: the first 12 digits of the
+# Only release 1.8's sources rebuild that layout: the first 12 digits of the
 # SHA-256 of design.json's RTL files, in its order. On other sources every
 # target that needs the start stops here, before any layout step, and names
 # the commits that build the earlier releases.
-RELEASE_RTL_SHA := 8ce53ace5b1a
+RELEASE_RTL_SHA := c7e9cb0e3259
 ECO_NEEDS_START := eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout \
   eco-signoff eco-signoff-ci eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest \
   eco-mutants eco-masks eco-metal-picture eco-metal-release
@@ -35,7 +35,9 @@ ifneq ($(filter $(ECO_NEEDS_START) $(ECO_BUILD)/%,$(MAKECMDGOALS)),)
 SOURCES_RTL_SHA := $(shell cat $(RTL_FILES) | sha256sum | cut -c1-12)
 ifneq ($(SOURCES_RTL_SHA),$(RELEASE_RTL_SHA))
 $(error eco: the sources are not release $(RELEASE)'s (RTL SHA-256 $(SOURCES_RTL_SHA), release $(RELEASE)'s \
-$(RELEASE_RTL_SHA)), so they cannot rebuild the layout that an ECO starts from. Release 1.5 builds at commit \
+$(RELEASE_RTL_SHA)), so they cannot rebuild the layout that an ECO starts from. Release 1.7 builds at commit \
+d2a4128: git worktree add ../tsp-1.7 d2a4128, then make eco-metal-release THREADS=8 SIGNOFF_ARGS="-j 3" in ../tsp-1.7. \
+Release 1.6 builds at commit e9c2dab with make release THREADS=8. Release 1.5 builds at commit \
 d9cf9ae: git worktree add ../tsp-1.5 d9cf9ae, then make release THREADS=8 in ../tsp-1.5. Release 1.4 builds at \
 commit 11c9c98: git worktree add ../tsp-1.4 11c9c98, then make eco-metal-release SIGNOFF_ARGS="-j 10" in ../tsp-1.4. \
 Release 1.3 builds at commit b1e283c with make release, and release 1.2 at commit 0734145 with make eco-release)
@@ -43,7 +45,7 @@ endif
 endif
 
 # The stop must hold on other sources (here, a copy of the RTL package with
-# one more line), naming the commit of release 1.5, and must let an ECO
+# one more line), naming the commit of release 1.7, and must let an ECO
 # through on these
 GUARD_DIR := build/eco_guard
 GUARD_RTL = $(patsubst rtl/tsp_pkg.sv,$(GUARD_DIR)/tsp_pkg.sv,$(RTL_FILES))
@@ -53,19 +55,19 @@ eco-guard-selftest:
 	@cp rtl/tsp_pkg.sv $(GUARD_DIR)/tsp_pkg.sv && echo "// other sources" >> $(GUARD_DIR)/tsp_pkg.sv
 	@if $(MAKE) --no-print-directory -n eco-start RTL_FILES="$(GUARD_RTL)" > $(GUARD_DIR)/stop.log 2>&1; then \
 	  echo "eco: eco-start was not stopped on other sources"; exit 1; fi
-	@grep -q "git worktree add ../tsp-1.5 d9cf9ae" $(GUARD_DIR)/stop.log \
+	@grep -q "git worktree add ../tsp-1.7 d2a4128" $(GUARD_DIR)/stop.log \
 	  || (cat $(GUARD_DIR)/stop.log; echo "eco: eco-start stopped without naming the commit"; exit 1)
-	@echo "eco: eco-start stops on other sources and names commit d9cf9ae"
+	@echo "eco: eco-start stops on other sources and names commit d2a4128"
 	@$(MAKE) --no-print-directory -n eco-start > $(GUARD_DIR)/control.log 2>&1 \
 	  || (tail -3 $(GUARD_DIR)/control.log; echo "eco: the control was stopped"; exit 1)
 	@echo "eco: on release $(RELEASE)'s own sources, eco-start goes on"
 
 # ID.REVISION values that signed-off layouts have read, released or not
 # (releases 1.0 to 1.2 without the field, release 1.3, the metal-only dry run
-# of run 28, releases 1.4, 1.5 and 1.6). No value is reserved, since the
-# sources are release 1.6's, so an ECO takes 0x18.
-REVISIONS_USED := 0x01,0x13,0x14,0x15,0x16,0x17
-REVISION_RESERVED :=
+# of run 28, releases 1.4 to 1.7), and the value that the sources take,
+# reserved for their base layout, release 1.8
+REVISIONS_USED := 0x01,0x13,0x14,0x15,0x16,0x17,0x18
+REVISION_RESERVED := 0x19
 
 # A metal change is signed off at both grades, the 120 MHz configuration
 # first. The functional flow has its 120 MHz configuration alone until a

@@ -27,32 +27,37 @@ proc scan_swap {} {
   puts "scan: [llength $flops] flops swapped for scan flops"
 }
 
-# The flops of the reset synchronizer in stage order: those that the raw reset
-# clears, each read by the next.
+# The flops of the reset synchronizer in stage order: the one flop whose D
+# input rst_core_n reaches, through buffers only, then each flop whose D
+# input is the previous stage's output and nothing else's
 proc reset_sync_stages {} {
   set block [ord::get_db_block]
-  set reset [[$block findBTerm rst_core_n] getNet]
-  set cleared {}
-  foreach iterm [$reset getITerms] {
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend cleared [$iterm getInst] }
-  }
-  if {[llength $cleared] == 0} { error "scan: no flop is cleared by rst_core_n" }
-
-  set next {}
-  set first $cleared
-  foreach inst $cleared {
-    set q [[$inst findITerm Q] getNet]
-    foreach other $cleared {
-      if {$other ne $inst && [[$other findITerm D] getNet] eq $q} {
-        dict set next $inst $other
-        set first [lsearch -all -inline -not -exact $first $other]
+  set nets [list [[$block findBTerm rst_core_n] getNet]]
+  set firsts {}
+  for {set at 0} {$at < [llength $nets]} {incr at} {
+    foreach iterm [[lindex $nets $at] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm Q] ne "NULL"} {
+        lappend firsts $inst
       }
     }
   }
-  if {[llength $first] != 1} { error "scan: rst_core_n clears [llength $cleared] flops that form no single synchronizer" }
+  if {[llength $firsts] != 1} { error "scan: rst_core_n reaches the D input of [llength $firsts] flops, not of one synchronizer" }
 
-  set stages [lindex $first 0]
-  while {[dict exists $next [lindex $stages end]]} { lappend stages [dict get $next [lindex $stages end]] }
+  set stages $firsts
+  while {true} {
+    set next {}
+    foreach iterm [[[[lindex $stages end] findITerm Q] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm Q] ne "NULL" && $inst ni $stages} { lappend next $inst }
+    }
+    if {[llength $next] != 1} break
+    lappend stages [lindex $next 0]
+  }
+  if {[llength $stages] < 2} { error "scan: the reset synchronizer has [llength $stages] stage" }
   return $stages
 }
 

@@ -24,6 +24,7 @@ module tsp
   localparam int ENTRIES = CHANNELS / LANES;
   localparam int POSITION_WIDTH = $clog2(ENTRIES);
 
+  logic                                rst_n_req;
   logic                                rst_n_sync;
 
   // West link
@@ -114,6 +115,7 @@ module tsp
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
+    .rst_n_req  (rst_n_req),
     .rst_n_sync (rst_n_sync)
   );
 
@@ -122,6 +124,7 @@ module tsp
   ) u_link_rx (
     .clk              (clk_core),
     .rst_n            (rst_n_sync),
+    .rst_n_req        (rst_n_req),
     .scan_en          (scan_en),
     .afe_valid        (afe_valid),
     .afe_cfg          (afe_cfg),
@@ -325,6 +328,7 @@ module tsp
   tsp_mem_sched u_mem_sched (
     .clk             (clk_core),
     .rst_n           (rst_n_sync),
+    .rst_n_req       (rst_n_req),
     .scan_en         (scan_en),
     .row             (row),
     .frame_write     (frame_write),
@@ -411,6 +415,7 @@ module tsp
   tsp_tx_east u_tx_east (
     .clk            (clk_core),
     .rst_n          (rst_n_sync),
+    .rst_n_req      (rst_n_req),
     .scan_en        (scan_en),
     .row_valid      (result_valid),
     .row_tag        (result_tag),

@@ -7,6 +7,7 @@ module tsp_link_rx
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_req,
   input  logic        scan_en,
 
   input  logic        afe_valid,
@@ -66,13 +67,15 @@ module tsp_link_rx
     end
   end
 
+  // A reset request takes afe_ready low at the next edge, the edge at which
+  // the logic behind the port enters reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       afe_ready <= 1'b0;
       valid_pin <= 1'b0;
       ready_pin <= 1'b0;
     end else begin
-      afe_ready <= ready_next;
+      afe_ready <= ready_next & rst_n_req;
       valid_pin <= afe_valid;
       ready_pin <= afe_ready;
     end

@@ -5,6 +5,7 @@ module tsp_mem_sched
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     rst_n_req,
   input  logic                     scan_en,
 
   // Row accesses
@@ -90,15 +91,18 @@ module tsp_mem_sched
     end
   end
 
+  // A reset request closes every memory at the next edge, the edge at which
+  // the logic enters reset: an access that the logic issued before it is
+  // made whole, and none is issued after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= '0;
       memory_write <= '0;
       memory_read <= '0;
     end else begin
-      memory_enable <= write_next | read_next;
-      memory_write <= write_next;
-      memory_read <= read_next;
+      memory_enable <= (write_next | read_next) & {4{rst_n_req}};
+      memory_write <= write_next & {4{rst_n_req}};
+      memory_read <= read_next & {4{rst_n_req}};
     end
   end
 

@@ -81,7 +81,7 @@ package tsp_pkg;
   // testbench reads; a revision step changes the two together.
   localparam logic [23:0] ID_BLOCK = 24'h54_5350;
   localparam int REVISION_WIDTH = 8;
-  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h18;
+  localparam logic [REVISION_WIDTH-1:0] REVISION = 8'h19;
   localparam logic [10:0] BURST_LENGTH_RESET = 11'd256;
   localparam int MIN_BURST = 64;
   localparam int MAX_BURST = 1024;

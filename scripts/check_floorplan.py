@@ -267,10 +267,10 @@ def check_chains(check, layout, config):
                     found.append((inst, pin))
         return found
 
-    # The reset synchronizer: the flops that the raw reset clears, in stage order
-    cleared = {inst for inst, pin in reach(port_net.get("rst_core_n")) if pin == "RESET_B" and inst in flops}
-    first_stages = {n for n in cleared if not any(pins_of[n].get("D") == pins_of[m].get("Q") for m in cleared if m != n)}
-    check.expect(len(first_stages) == 1, f"one reset synchronizer found ({len(cleared)} flops cleared by rst_core_n)")
+    # The reset synchronizer's first stage: the flop whose D input the raw
+    # reset reaches
+    first_stages = {inst for inst, pin in reach(port_net.get("rst_core_n")) if pin == "D" and inst in flops}
+    check.expect(len(first_stages) == 1, f"one reset synchronizer found ({len(first_stages)} flops take rst_core_n at D)")
 
     # Walk each chain from scan_in through SCD and Q, passing repeaters
     seen = set()

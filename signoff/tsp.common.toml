@@ -12,12 +12,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after the first global placement"
 
-# Reset release through tsp_reset_sync
+# Reset assertion and release through tsp_reset_sync
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous outside reset, released through the two-flop reset synchronizer"
+reason = "asynchronous, asserted and released through the two-flop reset synchronizer, which takes rst_core_n at clock edges only"
 
 # Shift bypasses the synchronizer
 [[crossing]]

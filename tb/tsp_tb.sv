@@ -139,6 +139,13 @@ module tsp_tb;
   int scan_entries = 0;
   bit armed = 0;
   longint reset_at = 0;
+  // A reset takes effect at the third rising edge after rst_core_n falls, and
+  // afe_ready may rise at the fourth after it rises (interface, West link)
+  localparam int RESET_ASSERT_CYCLES = 3;
+  localparam int RESET_RELEASE_CYCLES = 3;
+  longint reset_effect_at = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint released_at = 0;
+  bit reset_pending = 1'b0;
   longint ready_low_until = 0;
   longint last_row_beat = 0;
   bit timed = 0;
@@ -203,14 +210,33 @@ module tsp_tb;
 
   // Reset entry and exit
 
-  function automatic void begin_reset(int length);
+  // The reset synchronizer takes rst_core_n at the rising edges: a reset
+  // asserted in cycle c reaches the ports and the logic at the third edge
+  // after it, so the block works as before through cycles c + 1 and c + 2,
+  // and the reset takes effect from cycle c + 3 on. In test mode the reset
+  // acts at once.
+  function automatic void begin_reset(int length, bit at_once = 1'b0);
     rst_core_n = 1'b0;
     afe_valid = 1'b0;
     afe_cfg = 1'b0;
     afe_data = '0;
     count = length;
     mode = IN_RESET;
-    ready_low_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    released_at = 0;
+    reset_effect_at = at_once ? cycle : cycle + RESET_ASSERT_CYCLES;
+    reset_pending = 1'b1;
+    if (at_once)
+      reset_effect();
+    resets++;
+    $display("progress: cycle %0d, reset for %0d cycles%s", cycle, length,
+             queue_held ? ", while the queue holds afe_ready low" : "");
+  endfunction
+
+  // From the edge at which the reset takes effect, afe_ready is low until
+  // RESET_RELEASE_CYCLES after rst_core_n rises, the east outputs are zero,
+  // and every transfer in flight is dropped
+  function automatic void reset_effect();
+    ready_low_until = released_at != 0 ? released_at + RESET_RELEASE_CYCLES : 64'h7FFF_FFFF_FFFF_FFFF;
     rows_pending.delete();
     readbacks_pending.delete();
     settles.delete();
@@ -222,11 +248,9 @@ module tsp_tb;
     measuring = 1'b0;
     timed = 1'b0;
     clip_meeting_at = 0;
-    resets++;
-    $display("progress: cycle %0d, reset for %0d cycles%s", cycle, length,
-             queue_held ? ", while the queue holds afe_ready low" : "");
     queue_held = 1'b0;
     queue_stall = 1'b0;
+    reset_pending = 1'b0;
   endfunction
 
   function automatic void skip_to_mark();
@@ -506,14 +530,6 @@ module tsp_tb;
     end
   endfunction
 
-  // Look at the east outputs shortly after reset is asserted, ahead of the next
-  // clock edge, because they must be cleared asynchronously and not by that edge
-  always @(negedge rst_core_n) begin
-    #(period_ns / 8.0);
-    if (cycle >= east_checks_from && (tp_valid || tp_kind || tp_tag != '0 || tp_data != '0))
-      fail($sformatf("east outputs not cleared as reset is asserted: valid %0b tag %03h",
-                     tp_valid, tp_tag));
-  end
 
   // Stimulus
 
@@ -651,11 +667,19 @@ module tsp_tb;
           end
         end
         IN_RESET: begin
-          count--;
+          if (count > 0)
+            count--;
           if (count > 0)
             return;
-          rst_core_n = 1'b1;
-          ready_low_until = cycle + 2;
+          if (!rst_core_n) begin
+            rst_core_n = 1'b1;
+            released_at = cycle;
+            if (!reset_pending)
+              ready_low_until = released_at + RESET_RELEASE_CYCLES;
+          end
+          // Offer nothing before the reset has taken effect
+          if (reset_pending)
+            return;
           mode = FETCH;
         end
         WAIT_RESET: begin
@@ -683,7 +707,7 @@ module tsp_tb;
           test_mode = 1'b0;
           scan_in = '0;
           pointer = scan_first + scan_entries;
-          begin_reset(2);
+          begin_reset(2, 1'b1);
           ready_checks_from = cycle + 1;
           east_checks_from = cycle + 1;
           return;
@@ -840,6 +864,8 @@ module tsp_tb;
     forever begin
       @(negedge clk_core);
       cycle++;
+      if (reset_pending && cycle == reset_effect_at)
+        reset_effect();
       if (cycle >= east_checks_from)
         check_east();
       queue_held = 1'b0;
@@ -848,10 +874,11 @@ module tsp_tb;
         check_ready();
       drive();
       note_queue_stall();
-      // Judge ready from the first reset on, and the east outputs a cycle later
-      if (mode == IN_RESET && resets == 1 && ready_checks_from > cycle) begin
-        ready_checks_from = cycle + 1;
-        east_checks_from = cycle + 2;
+      // Judge ready from the first reset's effect on, and the east outputs a
+      // cycle later
+      if (mode == IN_RESET && resets == 1 && ready_checks_from == 64'h7FFF_FFFF_FFFF_FFFF) begin
+        ready_checks_from = reset_effect_at;
+        east_checks_from = reset_effect_at + 1;
       end
       if (cycle % 20000 == 0)
         $display("progress: cycle %0d, %0d rows and %0d readbacks checked", cycle, rows_checked,

@@ -286,13 +286,20 @@ Reset
 -----
 
 ``rst_core_n`` is active low and asynchronous, and may come from any clock
-domain. Hold it low for at least 2 cycles of ``clk_core``. Its assertion
-clears every control flop at once through the two-flop synchronizer
-``tsp_reset_sync``, and its release reaches the logic two rising edges later.
-The path from the pin to the synchronizer is at most 4 ns. ``afe_ready`` and
-every east output are low while the reset is asserted, and ``afe_ready``
-rises once the logic behind the port has left reset. In scan shift
-(``test_mode`` high) the synchronizer is bypassed, and the tester must change
+domain. You may assert it alone, at any moment, while the AFE and the touch
+processor run. Hold it low for at least 2 cycles of ``clk_core``. The
+two-flop synchronizer ``tsp_reset_sync`` takes it at rising edges of
+``clk_core`` only, as it falls and as it rises, and the path from the pin to
+the synchronizer is at most 4 ns. The reset takes effect at the third rising
+edge after ``rst_core_n`` falls: ``afe_ready`` and every east output are low
+from that edge, and the memories' enable, write and read pins are low from
+it, so every memory keeps its words. A reset in a row's memory window leaves
+each frame and image word of that row with its old value or the row's new
+one. Until that edge the block works normally, and the AFE and the touch
+processor see no change between edges. After ``rst_core_n`` rises,
+``afe_ready`` can rise at the fourth rising edge (specification, Clocks,
+reset and modes). In scan shift (``test_mode`` high) the synchronizer is
+bypassed and the reset acts at once, and the tester must change
 ``rst_core_n`` only while ``clk_core`` is stopped.
 
 Scan and test
@@ -323,8 +330,12 @@ Shift with a clock period of 40 ns or longer (25 MHz), with ``scan_en`` and
 ``test_mode`` both held at 1. All flops use the rising edge of
 ``clk_core``, so the chains hold no lockup latch. Hold ``scan_en`` and
 ``test_mode`` low in function mode. The SRAMs are disabled while either is
-high, so scan never changes a memory word. After test mode, apply a reset
-and reload the baselines before rows are used. The east link is not defined
+high, so scan never changes a memory word. To leave test mode, assert
+``rst_core_n`` while ``test_mode`` is still high, with ``clk_core`` stopped,
+and hold it while ``scan_en`` and ``test_mode`` fall. Every memory then keeps
+its words. After any other exit, a ``clk_core`` edge before the reset takes
+effect can change any memory word and put undefined words on the east port,
+and the baselines must then be written again. The east link is not defined
 while ``scan_en`` or ``test_mode`` is high.
 
 A spare register has its data input tied low and its reset tied inactive,

@@ -33,7 +33,7 @@ Ports
    * - ``rst_core_n``
      - in
      - west
-     - reset, active low, asserted asynchronously, at least 2 cycles
+     - reset, active low, asynchronous, acts at rising edges of ``clk_core``, at least 2 cycles
    * - ``afe_valid``
      - in
      - west
@@ -104,8 +104,9 @@ of the burst). A burst of N instants is 4N beats.
    * - Cause
      - Cycles
    * - reset
-     - while ``rst_core_n`` is low, and until the third rising edge of
-       ``clk_core`` after it rises
+     - from the third rising edge of ``clk_core`` after ``rst_core_n`` falls
+       to the fourth rising edge after it rises (specification, Clocks, reset
+       and modes)
    * - burst-start packet with a row of 0 to 55 accepted in cycle c
      - c + 1 (a rejected burst-start packet leaves ``afe_ready`` high)
    * - LANES = 4, any sample beat accepted in cycle c, inside a burst or not
@@ -183,7 +184,7 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
    * - 0x00
      - ID
      - RO
-     - 0x54535017
+     - 0x54535019
      - [31:8] block identifier 0x545350, [7:0] REVISION (revision values below)
    * - 0x01
      - LANES
@@ -245,7 +246,8 @@ A value counts as used once a layout that reads it has passed sign-off,
 released or not. The metal-only dry run on release 1.3 passed sign-off with
 0x14, so release 1.4 reads 0x15. Release 1.5, a new base layout of the
 sources after release 1.4, reads 0x16, so an ECO of release 1.5 takes
-0x17. The register table gives the sources' value.
+0x17. Release 1.8, a new base layout of the sources after release 1.7,
+reads 0x19. The register table gives the sources' value.
 
 .. list-table:: Revision values
    :header-rows: 1
@@ -266,6 +268,8 @@ sources after release 1.4, reads 0x16, so an ECO of release 1.5 takes
      - 0x54535017
    * - release 1.7 (metal-only ECO on release 1.6)
      - 0x54535018
+   * - release 1.8
+     - 0x54535019
 
 When registers take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,10 +333,8 @@ at the clock edge that ends the cycle.
 * Reset clears the bit. The queue is empty after reset, so the first access
   after reset finds the bit clear: a STATUS read returns 0 in bit 6, even if
   ``afe_valid`` was high while ``afe_ready`` was held low by the reset.
-* Release 1.7 (REVISION 0x18) has QUEUE_STALL. Earlier layouts read 0 in
-  bit 6 and ignore a write to it. The sources hold the bit as a patch
-  (specification, Release 1.7), which must be folded into them before the
-  next base layout, as release 1.4's was.
+* Layouts with REVISION 0x18 or later have QUEUE_STALL. Earlier layouts read
+  0 in bit 6 and ignore a write to it.
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -348,11 +350,15 @@ time. ``afe_ready`` is low in any cycle that starts with 4 requests queued or
 4 readback words owed, so no request is ever lost and the AFE waits instead.
 
 A request counts as queued from the cycle after its handshake to the cycle in
-which it leaves the queue for its memory access or its readback. A read counts
+which it leaves the queue for its memory access or its readback. A request
+leaves the queue in the second cycle after its handshake at the earliest.
+Requests leave one a cycle, in the order of acceptance, each in the first
+cycle that the memory window and the row words allow. A read counts
 as owed from the cycle after its handshake to the cycle before its readback
 word is on the east port. A readback word reaches the east port 4
-cycles after its request leaves the queue, whatever its kind, and register
-reads leave the queue only when that cycle is free of row words.
+cycles after its request leaves the queue, whatever its kind. A read leaves
+the queue only when the cycle 4 later, in which its word reaches the east
+port, holds no row word.
 
 The outcome is fixed by the order of acceptance on the west link:
 
@@ -373,8 +379,11 @@ East link
 
 The east link has no backpressure, and the touch processor takes every word.
 ``tp_kind``, ``tp_tag`` and ``tp_data`` are zero in every cycle in which
-``tp_valid`` is low. The east output flops are cleared asynchronously by
-reset, so every east output is zero while ``rst_core_n`` is low.
+``tp_valid`` is low. A reset clears the east outputs at the rising edge at
+which it takes effect, the third after ``rst_core_n`` falls, so they change
+only at rising edges of ``clk_core``. Words launched before that edge are
+sent as usual, and every east output is zero from it until the block sends
+again after the reset.
 
 A row is sent as 8 row words on consecutive cycles, word 0 first, 45 cycles
 after the handshake of the burst's last sample beat (46 at LANES = 4). Word w
@@ -458,5 +467,8 @@ Collisions and their outcome
      - A row is averaged only once its own image has been written since the
        reset. Until then tag bit 3 is 0 and the row is not averaged.
    * - reset during a row
-     - The row is lost. Words already sent stay sent, and no further word of
-       it is sent. Queued requests and owed readback words are dropped.
+     - The row is lost. Words sent before the reset takes effect stay sent,
+       and no further word of it is sent. Queued requests and owed readback
+       words are dropped. Each frame and image word of the row keeps its old
+       value or takes the row's new one, and every other memory word keeps
+       its value.

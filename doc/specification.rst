@@ -363,12 +363,23 @@ A read is registered by flops at the memory's output pins in the cycle after
 it is issued. The memory window of a row runs from its snapshot to its last
 image write. Configuration accesses are performed only outside it.
 
-The memories are not cleared by reset. Each row has an image-valid flag,
+The memories are not cleared by reset, and a reset keeps every word. Their
+enable, write and read pins come from flops that the reset request clears at
+a clock edge (Clocks, reset and modes), so an access issued before the edge
+at which the reset takes effect is completed and none is issued after it. A
+reset in a row's memory window leaves each frame and image word of that row
+with its old value or the row's new one. Each row has an image-valid flag,
 cleared by reset and set when the row's last image word is written back. A row
 is averaged only when its flag is set, so a row is never averaged with an image
 that was not written since reset, whatever the order of the rows after reset.
-Baselines must be written by configuration before rows are valid. Leaving test
-mode requires a reset and a baseline reload.
+Baselines must be written by configuration before rows are valid.
+
+To leave test mode, assert ``rst_core_n`` while ``test_mode`` is still high,
+with ``clk_core`` stopped, and hold it while ``scan_en`` and ``test_mode``
+fall. Every memory then keeps its words. After any other exit, a ``clk_core``
+edge before the reset takes effect can change any memory word and put
+undefined words on the east port, and the baselines must then be written
+again.
 
 Clocks, reset and modes
 -----------------------
@@ -406,17 +417,61 @@ wire slows the edges ahead of the leaves. ``make checks`` reads the transition
 at each of these pins on the final layout in both modes and at all three
 corners, and fails where one is over.
 
-``rst_core_n`` is active low. Its assertion clears every control flop at once,
-through the asynchronous clear of the reset synchronizer ``tsp_reset_sync``
-(two flops), and its release reaches the logic two rising edges later. It must
-be held low for at least 2 cycles of ``clk_core``. A shorter pulse still clears
-the control state, but it can end while the synchronizer is releasing, and
-two cycles make the release clean. A reset clears the burst state, the request
-and readback queues, every register (to its reset value) and every image-valid
-flag. A row whose output has not finished is lost, and words already sent stay
-sent. ``afe_ready`` is low during reset and rises in the cycle after the
-logic leaves reset, so no transfer is accepted while the logic behind the port
-is in reset.
+In function mode ``clk_core`` may stop at either level between any two edges,
+and the block keeps its state until the next edge.
+
+``rst_core_n`` is active low and asynchronous to ``clk_core``. In function
+mode it acts only at rising edges of ``clk_core``, as it falls and as it
+rises, so that no flop, memory pin or output changes between edges. The
+reset synchronizer ``tsp_reset_sync`` takes it in two stages. The second
+stage is the reset request, which the flops that drive ``afe_ready``, the
+east outputs and the memories' enable, write and read pins take as a
+synchronous clear. A third flop follows the request and drives the
+asynchronous clear of every control flop, so that the clear reaches the
+flops just after an edge, on a path whose recovery and removal are timed.
+
+.. list-table:: Reset timing in function mode, counted in rising edges of ``clk_core``
+   :header-rows: 1
+
+   * - Event
+     - After ``rst_core_n`` falls
+     - After ``rst_core_n`` rises
+   * - first stage takes the new level
+     - edge 1
+     - edge 1
+   * - reset request changes
+     - edge 2
+     - edge 2
+   * - ``afe_ready``, east outputs and memory pins go low, the clear is asserted
+     - edge 3
+     - --
+   * - the clear is released
+     - --
+     - edge 3
+   * - ``afe_ready`` can rise
+     - --
+     - edge 4
+
+A level change that arrives within the first stage's setup time before an
+edge may be taken one edge later. Until edge 3 after the fall the block works
+as before: a transfer accepted up to that edge is dropped with the rest of
+the pipeline, an east word launched before it is sent as usual, and a memory
+access issued before it is completed. ``rst_core_n`` must be held low for at
+least 2 cycles of ``clk_core``, so that at least one edge takes it low
+cleanly. The request and the clear then each last as many cycles as the
+first stage saw the reset, so every reset that an edge takes is a whole one.
+A reset asserted while ``clk_core`` is stopped takes effect at the third edge
+after the clock starts again. A reset clears the burst state, the request
+and readback queues, every register (to its reset value) and every
+image-valid flag. A row whose output has not finished is lost, and words
+already sent stay sent. ``afe_ready`` is low from the edge at which the
+reset takes effect until the logic has left reset, so no transfer is
+accepted while the logic behind the port is in reset.
+
+In mode ``shift`` (``test_mode`` high) the synchronizer is bypassed and
+``rst_core_n`` clears the control flops at once. It then also clears the
+synchronizer's three flops, so that a reset held while ``test_mode`` falls
+stays in force and is released through the synchronizer.
 
 Scan is full. Every flop is a scan flop, in 8 chains of 885 or 886 flops,
 ``scan_in`` on the west edge and ``scan_out`` on the east edge. All flops use
@@ -1440,19 +1495,18 @@ Release 1.7: STATUS.QUEUE_STALL
 
 Release 1.7 adds STATUS bit 6, QUEUE_STALL, to release 1.6 as a metal-only
 ECO, and steps ID.REVISION to 0x18. The interface (When registers take
-effect) defines the bit. The sources in ``rtl/``, ``model/``, ``tb/`` and
-``tests/`` stay release 1.6's, so that make rebuilds release 1.6's layout
-byte for byte. The change is the patch ``eco/queue_stall.patch`` (RTL,
-model, testbench, cases, mutants and proof), which make applies to a copy,
-and the connection list ``eco/queue_stall.tcl``, which the metal-only flow
-applies to the rebuilt database.
+effect) defines the bit. The change is the patch ``eco/queue_stall.patch``
+(RTL, model, testbench, cases, mutants and proof) and the connection list
+``eco/queue_stall.tcl``, which the metal-only flow applies to release 1.6's
+rebuilt database. Both run at commit ``d2a4128``, whose sources are release
+1.6's. The sources hold the change since release 1.8.
 
 In the RTL, ``queue_hold``, which holds ``afe_ready`` low in the next cycle,
 is registered without reset. Its copy is the queue cause of the current
 cycle, and ``afe_valid`` with that copy sets the sticky bit. The copy needs
 no reset, because ``queue_hold`` is low throughout reset (nothing can be
-accepted) and the reset synchronizer holds the block in reset for two clock
-edges after ``rst_core_n`` rises, which load it. In test mode the
+accepted) and the reset synchronizer holds the block in reset through the
+third clock edge after ``rst_core_n`` rises, and those edges load it. In test mode the
 synchronizer is bypassed, and the copy keeps its value through a reset
 without clock edges, which the function mode does not see. The sticky bit
 has the
@@ -1597,3 +1651,40 @@ with the cause and sticky registers compared under the RTL's names.
    * - power on the workload
      - 29.5 mW at 120 MHz, 37 mW at 140 MHz
      - the grades' targets
+
+Release 1.8: reset taken at clock edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is a new base layout, on release 1.2's outline, rows and pins,
+and reads ID.REVISION 0x19 at both grades. Its sources hold release 1.7's
+function and take ``rst_core_n`` at clock edges only (Clocks, reset and
+modes). Before it, the synchronizer's asynchronous clear let the fall of
+``rst_core_n`` clear every control flop between edges, untimed, while the
+memories, the AFE and the touch processor sample at edges and are not
+cleared. A fall late in a cycle could move a memory's enable, write or read
+pin inside its setup window and change a word for good, and could change
+``afe_ready`` and the east outputs inside the sampling window at the far
+end.
+
+The mend has three parts:
+
+* The synchronizer's flops have no asynchronous clear in function mode, so
+  the reset request (its second stage) falls at a clock edge. A third flop
+  drives the control flops' asynchronous clear one edge later, and the
+  recovery and removal checks time that path as it is asserted and
+  released.
+* ``afe_ready``, the memories' enable, write and read flops and the east
+  output flops take the request as a synchronous clear, so they are low at
+  the edge at which the clear is asserted and never move between edges.
+  The memories' address and data flops load only on an access, through
+  clock gates, and an access is never issued after the request.
+* In test mode the reset clears the synchronizer's flops at once, so that a
+  reset held while ``test_mode`` falls stays in force through the exit.
+
+The release of the reset reaches the logic one edge later than before, and
+the interface gives the new cycle counts. The logic added is one flop, the
+test-mode clear, an AND term at the D input of ``afe_ready`` and of the
+twelve memory control flops, and one on each of the east outputs' two load
+selects. The ECO scripts of release 1.7 stay in ``eco/`` as its record and
+are not part of the build.
+

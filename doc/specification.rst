@@ -1501,16 +1501,16 @@ effect) defines the bit. The change is the patch ``eco/queue_stall.patch``
 rebuilt database. Both run at commit ``d2a4128``, whose sources are release
 1.6's. The sources hold the change since release 1.8.
 
-In the RTL, ``queue_hold``, which holds ``afe_ready`` low in the next cycle,
-is registered without reset. Its copy is the queue cause of the current
-cycle, and ``afe_valid`` with that copy sets the sticky bit. The copy needs
-no reset, because ``queue_hold`` is low throughout reset (nothing can be
-accepted) and the reset synchronizer holds the block in reset through the
-third clock edge after ``rst_core_n`` rises, and those edges load it. In test mode the
-synchronizer is bypassed, and the copy keeps its value through a reset
-without clock edges, which the function mode does not see. The sticky bit
-has the
-asynchronous reset of every status bit. A STATUS read takes the bit among
+In release 1.7's RTL, ``queue_hold``, which holds ``afe_ready`` low in the
+next cycle, is registered without reset. Its copy is the queue cause of the
+current cycle, and ``afe_valid`` with that copy sets the sticky bit. The
+copy needs no reset there, because ``queue_hold`` is low throughout reset
+(nothing can be accepted) and release 1.6's reset synchronizer holds the
+block in reset for two clock edges after ``rst_core_n`` rises, which load
+it. In test mode the synchronizer is bypassed, and the copy keeps its value
+through a reset without clock edges, which the function mode does not see.
+Release 1.8 clears the copy with the other control flops (Release 1.8). The
+sticky bit has the asynchronous reset of every status bit. A STATUS read takes the bit among
 the register terms of data bit 6, where the released logic reads 0 for
 STATUS.
 
@@ -1680,6 +1680,13 @@ The mend has three parts:
   clock gates, and an access is never issued after the request.
 * In test mode the reset clears the synchronizer's flops at once, so that a
   reset held while ``test_mode`` falls stays in force through the exit.
+* The cause register of QUEUE_STALL, which release 1.7 left without reset,
+  is cleared with the other control flops. The first edge after the clear
+  is asserted can catch the logic behind it unsettled, since the clear
+  reaches the flops well after the edge, and a reset that only one edge
+  takes is released after that edge. Every other flop that the clear does
+  not reach loads only through a clock gate, when its unit takes data, so
+  it carries nothing across a reset.
 
 The release of the reset reaches the logic one edge later than before, and
 the interface gives the new cycle counts. The logic added is one flop, the

@@ -190,12 +190,15 @@ module tsp_config
   end
 
   // STATUS.QUEUE_STALL. queue_hold keeps afe_ready low in the next cycle,
-  // so its registered copy is the queue cause of that cycle. The copy needs
-  // no reset, because queue_hold is low throughout reset and the reset
-  // synchronizer holds the block in reset for two edges after rst_core_n
-  // rises, which clear it.
-  always_ff @(posedge clk) begin
-    queue_stall_cause <= queue_hold;
+  // so its registered copy is the queue cause of that cycle. The copy is
+  // cleared with the rest, because the first edge after the clear can catch
+  // queue_hold unsettled, and a reset that one edge takes ends after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_stall_cause <= 1'b0;
+    end else begin
+      queue_stall_cause <= queue_hold;
+    end
   end
 
   assign queue_stall = afe_valid & queue_stall_cause;

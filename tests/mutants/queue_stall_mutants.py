@@ -10,8 +10,11 @@ CONFIG = "rtl/tsp_config.sv"
 PACKAGE = "rtl/tsp_pkg.sv"
 
 PORT = "    .afe_valid       (afe_valid),\n"
-CAUSE = ("  always_ff @(posedge clk) begin\n"
-         "    queue_stall_cause <= queue_hold;\n")
+CAUSE = ("  always_ff @(posedge clk or negedge rst_n) begin\n"
+         "    if (!rst_n) begin\n"
+         "      queue_stall_cause <= 1'b0;\n"
+         "    end else begin\n"
+         "      queue_stall_cause <= queue_hold;\n")
 SET = "  assign queue_stall = afe_valid & queue_stall_cause;\n"
 RESET = "      queue_stall_sticky <= 1'b0;\n"
 WRITE = ("    end else if (write_status) begin\n"
@@ -36,6 +39,7 @@ MUTANTS = {
     "cause_inverted": edit(CAUSE, "<= queue_hold", "<= ~queue_hold"),
     "cause_sticky": edit(CAUSE, "<= queue_hold", "<= queue_hold | queue_stall_cause"),
     "cause_falling_edge": edit(CAUSE, "posedge clk", "negedge clk"),
+    "cause_reset_value_1": edit(CAUSE, "queue_stall_cause <= 1'b0", "queue_stall_cause <= 1'b1"),
     "set_without_valid": edit(SET, "afe_valid & ", ""),
     "set_without_cause": edit(SET, " & queue_stall_cause", ""),
     "set_valid_inverted": edit(SET, "afe_valid", "~afe_valid"),

@@ -15,7 +15,8 @@ RESET = "      row_clipped_sticky <= 1'b0;\n"
 WRITE = ("      if (write_status) begin\n"
          "        row_clipped_sticky <= (row_clipped_sticky & ~register_data[STATUS_ROW_CLIPPED]) | row_clipped;\n")
 HOLD = "        row_clipped_sticky <= row_clipped_sticky | row_clipped;\n"
-READ = "        REG_STATUS: register_value = REGISTER_WIDTH'({row_clipped_sticky, burst_open, status_sticky});\n"
+READ = ("        REG_STATUS: register_value = REGISTER_WIDTH'({queue_stall_sticky, row_clipped_sticky, burst_open,\n"
+        "                                                       status_sticky});\n")
 BIT = "  localparam int STATUS_ROW_CLIPPED = 5;\n"
 # The revision mutants step the RTL package's REVISION away from the
 # model's, which the bench reads at run time
@@ -59,7 +60,7 @@ MUTANTS = {
     "read_bit_4": edit(READ, "row_clipped_sticky, burst_open", "burst_open, row_clipped_sticky"),
     "read_bit_6": edit(READ, "row_clipped_sticky, burst_open", "row_clipped_sticky, 1'b0, burst_open"),
     "read_missing": edit(READ, "row_clipped_sticky, burst_open", "burst_open"),
-    "read_inverted": edit(READ, "{row_clipped_sticky", "{~row_clipped_sticky"),
+    "read_inverted": edit(READ, " row_clipped_sticky,", " ~row_clipped_sticky,"),
     "revision_minus_1": edit(REVISION, f"8'h{m.REVISION:02x}", f"8'h{m.REVISION - 1:02x}", PACKAGE),
     "revision_minus_2": edit(REVISION, f"8'h{m.REVISION:02x}", f"8'h{m.REVISION - 2:02x}", PACKAGE),
 

@@ -37,7 +37,7 @@
       "+test=framing",
       "+test=first_frame",
       "+test=reset +seed=1",
-      "+test=reset +seed=2",
+      "+test=reset_assert",
       "+test=clipping",
       "+test=clip_reset",
       "+test=row_clipped",

@@ -27,6 +27,16 @@ FLAG_MEASURE_FIRST = 2
 FLAG_MEASURE_LAST = 4
 FLAG_AT_WORD = 8
 FLAG_MEETS_CLIP = 16
+FLAG_ON_ACCESS = 32
+
+# What a reset armed on an access waits for: the kind of access at the pins
+# of each memory in its set, and the kind of word on the east port
+ACCESS_ANY = 0
+ACCESS_READ = 1
+ACCESS_WRITE = 2
+WORD_ANY = 0
+WORD_ROW = 1
+WORD_READBACK = 2
 
 # Readback flags. A LANES read may give 4 or 8. An ID read's line holds the
 # block identifier with the revision byte as 00: the bench takes the revision
@@ -309,6 +319,26 @@ class Case:
         self.clock = None
         self.emit(OP_ARM, 0, 0, 0, earliest | (latest << 20))
         self.estimate += latest + 8
+        self.in_segment = True
+        self.counts["resets"] += 1
+
+    def arm_on_access(self, offset, memories, access, word, earliest, latest, at_word=False):
+        """Arm a reset that the bench asserts offset eighths of a cycle after a
+        rising edge, in the first cycle from earliest to latest with a word of
+        the kind on the east port. The cycles count from the arm, or with
+        at_word from the latest row's word 0 and signed. The window must put
+        that cycle where every memory of the set has an access of the kind at
+        its pins, which the bench checks where it watches the pins."""
+        if not 0 < offset < 8 or offset == 4:
+            raise ValueError("a reset offset lies between the edges, in eighths of a cycle")
+        if at_word and self.last_tags is None:
+            raise ValueError("a window from a row word needs a row before it")
+        mask = sum(1 << memory for memory in memories)
+        data = (earliest & 0xFFFFF) | ((latest & 0xFFFFF) << 20) | (offset << 40) | (mask << 44) \
+            | (access << 48) | (word << 50)
+        self.clock = None
+        self.emit(OP_ARM, 0, FLAG_ON_ACCESS | (FLAG_AT_WORD if at_word else 0), 0, data)
+        self.estimate += latest + 60
         self.in_segment = True
         self.counts["resets"] += 1
 
@@ -1055,6 +1085,116 @@ def reset():
     return case
 
 
+def reset_assert():
+    """Resets asserted between clock edges, each at its own offset within the
+    cycle, while a memory access is at the SRAM pins and a word is on the east
+    port. Every memory word is written first and read back at the end, and no
+    word that the resets cannot reach may change."""
+    case = Case("reset_assert", 19)
+    rng = case.rng
+    case.prologue()
+    start, step = 0x2C65, 0x0937
+    codes = [rng.below(1024) for _ in range(m.VALUES)]
+    amplitudes, phases = panel(rng, 900, 400)
+
+    # Fill every memory
+    for memory in range(4):
+        for address in range(m.MEMORY_DEPTH):
+            case.write_memory(memory, address, rng.bits(64))
+    case.read_memory(m.IMAGE, m.MEMORY_DEPTH - 1)
+    case.drain()
+
+    def setup(average=1):
+        case.write_register(m.REG_BURST_LENGTH, 64)
+        case.write_register(m.REG_NCO_START, start)
+        case.write_register(m.REG_NCO_STEP, step)
+        case.write_codes(codes)
+        case.write_register(m.REG_CONTROL, average)
+
+    def frame(row):
+        return touch_instants(rng, 64, start, step, touched(amplitudes, row % 32, 3, 5), phases)
+
+    def row_reset(row, offset, memories, access, word, earliest, latest, reads=0):
+        """Arm after the row's last beat, then read registers back to back, so
+        that runs of readback words leave during the row's memory window"""
+        case.burst(row, frame(row))
+        case.arm_on_access(offset, memories, access, word, earliest, latest, at_word=True)
+        for _ in range(reads):
+            case.read_register(rng.choice([m.REG_CONTROL, m.REG_NCO_START, m.REG_NCO_STEP]))
+        case.mark()
+
+    def config_reset(memory, offset, access, addresses):
+        """Reads of the memory, each followed by a write of a word with the value
+        that it holds, so that the word is the same whether the write is done or
+        not"""
+        case.arm_on_access(offset, [memory], access, WORD_READBACK, 6, 40)
+        for read_address, write_address in addresses:
+            case.read_memory(memory, read_address)
+            if access == ACCESS_WRITE:
+                case.write_memory(memory, write_address,
+                                  case.model.read_memory(memory, write_address))
+        case.mark()
+
+    def words(first, count):
+        return [(rng.between(first, first + count - 1), rng.between(first, first + count - 1))
+                for _ in range(12)]
+
+    # Row word 0 with the row's baseline read and image write
+    setup(0)
+    case.drain()
+    row_reset(12, 1, [m.BASELINE, m.IMAGE], ACCESS_ANY, WORD_ROW, 0, 8)
+
+    # Row word 2 with the row's baseline read
+    setup()
+    case.burst(20, frame(20))
+    case.drain()
+    row_reset(13, 3, [m.BASELINE], ACCESS_READ, WORD_ROW, 2, 8)
+
+    # A readback word with the row's frame writes
+    setup()
+    case.drain()
+    row_reset(44, 5, [m.FRAME_I, m.FRAME_Q], ACCESS_WRITE, WORD_READBACK, -31, 0, reads=16)
+
+    # A readback word with a baseline write by configuration
+    setup()
+    case.drain()
+    config_reset(m.BASELINE, 7, ACCESS_WRITE, words(0, m.MEMORY_DEPTH))
+
+    # A readback word with a baseline read by configuration
+    setup()
+    case.drain()
+    config_reset(m.BASELINE, 1, ACCESS_READ, words(0, m.MEMORY_DEPTH))
+
+    # A readback word with the image read of an averaged row
+    setup()
+    case.burst(30, frame(30))
+    case.drain()
+    row_reset(30, 3, [m.IMAGE], ACCESS_READ, WORD_READBACK, -27, 0, reads=16)
+
+    # A readback word with an image write by configuration, to words no row uses
+    setup()
+    case.drain()
+    config_reset(m.IMAGE, 5, ACCESS_WRITE, words(8 * m.ROWS, m.MEMORY_DEPTH - 8 * m.ROWS))
+
+    # Row word 6 with its image write, after the baseline reads
+    setup()
+    case.drain()
+    row_reset(12, 7, [m.IMAGE], ACCESS_WRITE, WORD_ROW, 6, 8)
+
+    # Read every word that the resets could not reach
+    setup()
+    case.burst(20, frame(20))
+    case.drain()
+    for memory in range(4):
+        for address in range(m.MEMORY_DEPTH):
+            if case.model.memories[memory][address] is not None:
+                case.read_memory(memory, address)
+            elif memory == m.BASELINE:
+                raise ValueError(f"baseline word {address} is in doubt after the resets")
+    case.drain()
+    return case
+
+
 def signed_instants(rng, signs, count):
     levels = [sign * rng.between(400, 1800) for sign in signs]
     return [[clip12(level + rng.noise(6)) for level in levels] for _ in range(count)]
@@ -1561,7 +1701,7 @@ def main():
 
 
 RUNS = [workload, pacing, config, memory, framing, first_frame, reset, clipping, clip_reset,
-        row_clipped, queue_stall, bad_expect, bad_clip_reset, bad_row_clipped, bad_queue_stall,
+        row_clipped, queue_stall, reset_assert, bad_expect, bad_clip_reset, bad_row_clipped, bad_queue_stall,
         bad_id_part]
 
 if __name__ == "__main__":

@@ -653,6 +653,30 @@ class MemoryOrder(unittest.TestCase):
         with self.assertRaises(m.UnknownMemory):
             model.read_memory(m.IMAGE, 8)
 
+    def test_rewrite_of_the_same_value_after_reset(self):
+        model = m.TspModel()
+        for address, word in ((3, 0x55), (4, 0x66), (5, 0x77)):
+            model.accept(1, m.memory_write(m.BASELINE, address, word))
+        model.accept(1, m.memory_read(m.BASELINE, 5, 0))
+        model.settle()
+        model.accept(1, m.memory_write(m.BASELINE, 3, 0x55))
+        model.accept(1, m.memory_write(m.BASELINE, 4, 0x67))
+        model.accept(1, m.memory_write(m.BASELINE, 5, 0x78))
+        model.accept(1, m.memory_write(m.BASELINE, 5, 0x77))
+        model.reset(quiet=False)
+        self.assertEqual(model.read_memory(m.BASELINE, 3), 0x55)
+        for address in (4, 5):
+            with self.assertRaises(m.UnknownMemory):
+                model.read_memory(m.BASELINE, address)
+
+        # A settled and confirmed change is no longer in doubt
+        model.accept(1, m.memory_write(m.BASELINE, 6, 0x88))
+        model.accept(1, m.memory_read(m.BASELINE, 6, 0))
+        model.settle()
+        model.accept(1, m.memory_write(m.BASELINE, 6, 0x88))
+        model.reset(quiet=False)
+        self.assertEqual(model.read_memory(m.BASELINE, 6), 0x88)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)

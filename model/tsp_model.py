@@ -345,6 +345,7 @@ class TspModel:
         self.readbacks = []
         self.unsettled = set()
         self.unconfirmed = set()
+        self.changed = set()
         self.reset(quiet=True)
 
     # Reset
@@ -355,12 +356,16 @@ class TspModel:
         A quiet reset follows a drain, so only memory writes that no later memory
         read has confirmed are in doubt. Any other reset may cut a row or a queued
         write anywhere, so every word written since the last settle is in doubt.
+        A word in doubt keeps its value when every write to it wrote the value
+        that it already held, since it then ends the same whether they were done
+        or not.
         """
         doubtful = self.unconfirmed if quiet else self.unsettled | self.unconfirmed
-        for memory, address in doubtful:
+        for memory, address in doubtful & self.changed:
             self.memories[memory][address] = None
         self.unsettled = set()
         self.unconfirmed = set()
+        self.changed = set()
         self.control = 0
         self.burst_length = 256
         self.nco_start = 0
@@ -375,10 +380,12 @@ class TspModel:
     def settle(self):
         """Mark rows and confirmed memory writes as done (the testbench drained)."""
         self.unsettled = set()
+        self.changed &= self.unconfirmed
         self._pass_clipped_words(None)
 
     def _confirm(self):
         self.unconfirmed = set()
+        self.changed &= self.unsettled
 
     # Registers
 
@@ -462,6 +469,8 @@ class TspModel:
         return word
 
     def write_memory(self, memory, address, word, by_row=False):
+        if self.memories[memory][address] != word:
+            self.changed.add((memory, address))
         self.memories[memory][address] = word
         self.unsettled.add((memory, address))
         if not by_row:

@@ -38,6 +38,15 @@ module tsp_tb;
   localparam int FLAG_MEASURE_LAST = 2;
   localparam int FLAG_AT_WORD = 3;
   localparam int FLAG_MEETS_CLIP = 4;
+  localparam int FLAG_ON_ACCESS = 5;
+
+  // What an armed reset waits for, at the memories' pins and on the east port
+  localparam int ACCESS_ANY = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_WRITE = 2;
+  localparam int WORD_ANY = 0;
+  localparam int WORD_ROW = 1;
+  localparam int WORD_READBACK = 2;
 
   typedef enum int {
     FETCH,
@@ -146,6 +155,34 @@ module tsp_tb;
   longint reset_effect_at = 64'h7FFF_FFFF_FFFF_FFFF;
   longint released_at = 0;
   bit reset_pending = 1'b0;
+
+  // A reset armed on an SRAM access is asserted by the edge process, at its
+  // offset within the cycle, and taken up by drive() at the next falling edge
+  bit access_armed = 1'b0;
+  bit access_fired = 1'b0;
+  longint access_from = 0;
+  longint access_until = 0;
+  longint access_period = 0;
+  longint access_cycle = 0;
+  int access_offset = 0;
+  logic [3:0] access_memories = '0;
+  int access_kind = ACCESS_ANY;
+  int access_word = WORD_ANY;
+  int access_resets = 0;
+
+  // SRAM pins as the watchers see them, memories in the packets' order. The
+  // watchers are bound only in the runs of make bench-sram-watch, which give
+  // +sram_watch, because sign-off refuses a bench that binds into the design.
+  string sram_keys [4] = '{"frame_i", "frame_q", "baseline", "image"};
+  string sram_names [4] = '{"frame I", "frame Q", "baseline", "image"};
+  int sram_watchers [4] = '{0, 0, 0, 0};
+  bit sram_watch = 1'b0;
+  logic [3:0] sram_enable = '0;
+  logic [3:0] sram_write = '0;
+  logic [3:0] sram_read = '0;
+  realtime last_rise = 0.0;
+  realtime last_fall = 0.0;
+  int edge_faults = 0;
   longint ready_low_until = 0;
   longint last_row_beat = 0;
   bit timed = 0;
@@ -214,8 +251,11 @@ module tsp_tb;
   // asserted in cycle c reaches the ports and the logic at the third edge
   // after it, so the block works as before through cycles c + 1 and c + 2,
   // and the reset takes effect from cycle c + 3 on. In test mode the reset
-  // acts at once.
-  function automatic void begin_reset(int length, bit at_once = 1'b0);
+  // acts at once. A reset that the edge process asserted late in cycle c is
+  // taken up in cycle c + 1, and asserted names c.
+  function automatic void begin_reset(int length, bit at_once = 1'b0, longint asserted = -1);
+    if (asserted < 0)
+      asserted = cycle;
     rst_core_n = 1'b0;
     afe_valid = 1'b0;
     afe_cfg = 1'b0;
@@ -223,7 +263,7 @@ module tsp_tb;
     count = length;
     mode = IN_RESET;
     released_at = 0;
-    reset_effect_at = at_once ? cycle : cycle + RESET_ASSERT_CYCLES;
+    reset_effect_at = at_once ? cycle : asserted + RESET_ASSERT_CYCLES;
     reset_pending = 1'b1;
     if (at_once)
       reset_effect();
@@ -530,6 +570,123 @@ module tsp_tb;
     end
   endfunction
 
+  // Edges of the memory pins and outputs
+
+  // Find the memory of a watcher from its own instance path
+  function automatic int sram_register(string path);
+    string key;
+    for (int memory = 0; memory < 4; memory++) begin
+      key = sram_keys[memory];
+      for (int i = 0; i + key.len() <= path.len(); i++) begin
+        if (path.substr(i, i + key.len() - 1) == key) begin
+          sram_watchers[memory]++;
+          return memory;
+        end
+      end
+    end
+    fail($sformatf("SRAM %s is none of the four memories", path));
+    return -1;
+  endfunction
+
+  function automatic void sram_pins(int memory, logic enable, logic write, logic read);
+    if (memory < 0)
+      return;
+    sram_enable[memory] = enable;
+    sram_write[memory] = write;
+    sram_read[memory] = read;
+  endfunction
+
+  // In function mode, from the first reset's effect on, a watched signal may
+  // change only in the time step of a rising edge of clk_core. The edge
+  // process of this time step may not have run yet, which a clock that is
+  // high with no rise noted since the last fall shows.
+  function automatic void judge_edge(string signal);
+    realtime rise;
+    if (cycle < ready_checks_from || test_mode || scan_en)
+      return;
+    rise = clk_core && last_fall >= last_rise ? $realtime : last_rise;
+    if ($realtime != rise) begin
+      edge_faults++;
+      fail($sformatf("%s changes %0.3f ns after a rising edge of clk_core", signal,
+                     $realtime - rise));
+    end
+  endfunction
+
+  function automatic void judge_sram(int memory, string pin);
+    judge_edge($sformatf("%s of the %s SRAM", pin, memory < 0 ? "unknown" : sram_names[memory]));
+  endfunction
+
+  // An armed reset falls in the first cycle of its window with a word of its
+  // kind on the east port, so that it falls in the same cycle whether the
+  // watchers are bound or not. The case places the window so that this
+  // cycle has the access of the reset's kind at the pins of every memory in
+  // its set, which the watchers confirm.
+  function automatic bit word_met();
+    if (!tp_valid)
+      return 1'b0;
+    if (access_word == WORD_ROW)
+      return !tp_kind;
+    if (access_word == WORD_READBACK)
+      return tp_kind;
+    return 1'b1;
+  endfunction
+
+  function automatic bit access_met();
+    for (int memory = 0; memory < 4; memory++) begin
+      if (!access_memories[memory])
+        continue;
+      if (!sram_enable[memory])
+        return 1'b0;
+      if (access_kind == ACCESS_READ && !sram_read[memory])
+        return 1'b0;
+      if (access_kind == ACCESS_WRITE && !sram_write[memory])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string access_wanted();
+    string text;
+    text = "an access";
+    if (access_kind == ACCESS_WRITE)
+      text = "a write";
+    else if (access_kind == ACCESS_READ)
+      text = "a read";
+    text = {text, " of the"};
+    for (int memory = 0; memory < 4; memory++) begin
+      if (!access_memories[memory])
+        continue;
+      if (access_memories & ((4'b1 << memory) - 4'b1))
+        text = {text, " and"};
+      text = {text, " ", sram_names[memory]};
+    end
+    if ($countones(access_memories) > 1)
+      return {text, " SRAMs"};
+    return {text, " SRAM"};
+  endfunction
+
+  function automatic string accesses_seen();
+    string text;
+    string access;
+    text = "";
+    for (int memory = 0; memory < 4; memory++) begin
+      if (!sram_watch || !sram_enable[memory])
+        continue;
+      access = "an access";
+      if (sram_write[memory])
+        access = "a write";
+      else if (sram_read[memory])
+        access = "a read";
+      text = {text, access, " of the ", sram_names[memory], " SRAM, "};
+    end
+    if (sram_watch && text == "")
+      text = "no SRAM access, ";
+    if (!tp_valid)
+      return {text, "no east word"};
+    if (tp_kind)
+      return {text, "a readback word"};
+    return {text, "a row word"};
+  endfunction
 
   // Stimulus
 
@@ -541,6 +698,15 @@ module tsp_tb;
     logic [19:0] earliest;
     logic [19:0] latest;
     longint target;
+    longint window;
+
+    // Take up a reset that the edge process asserted
+    if (access_fired) begin
+      access_fired = 1'b0;
+      begin_reset(2, 1'b0, access_cycle);
+      skip_to_mark();
+      return;
+    end
 
     // Fire an armed reset
     if (armed && cycle >= reset_at) begin
@@ -582,12 +748,29 @@ module tsp_tb;
             OP_ARM: begin
               earliest = entry[19:0];
               latest = entry[39:20];
-              reset_at = cycle + earliest + next_random() % (latest - earliest + 1);
-              armed = 1'b1;
+              if (entry[97 + FLAG_ON_ACCESS]) begin
+                if (entry[97 + FLAG_AT_WORD]) begin
+                  // Count a signed window from the latest row's word 0
+                  window = last_row_beat + latency_expected;
+                  access_from = window + longint'($signed(earliest));
+                  access_until = window + longint'($signed(latest));
+                end else begin
+                  access_from = cycle + earliest;
+                  access_until = cycle + latest;
+                end
+                access_offset = int'(entry[43:40]);
+                access_memories = entry[47:44];
+                access_kind = int'(entry[49:48]);
+                access_word = int'(entry[51:50]);
+                access_armed = 1'b1;
+              end else begin
+                reset_at = cycle + earliest + next_random() % (latest - earliest + 1);
+                armed = 1'b1;
+              end
               pointer++;
             end
             OP_MARK: begin
-              if (armed) begin
+              if (armed || access_armed) begin
                 mode = WAIT_RESET;
               end else begin
                 fail("stimulus mark without an armed reset");
@@ -751,6 +934,14 @@ module tsp_tb;
     end
     if (clip_meetings > 0)
       $display("progress: %0d transfers met a clipped row word at the same edge", clip_meetings);
+    for (int memory = 0; memory < 4; memory++) begin
+      if (sram_watchers[memory] != int'(sram_watch))
+        fail($sformatf("%0d watchers on the pins of the %s SRAM, expected %0d", sram_watchers[memory],
+                       sram_names[memory], sram_watch));
+    end
+    if (access_resets > 0)
+      $display("progress: %0d resets met an SRAM access and an east word", access_resets);
+    $display("FIGURE edge_faults %0d", edge_faults);
     $display("FIGURE queue_holds %0d", queue_holds);
     $display("FIGURE queue_stalls %0d", queue_stalls);
     $display("FIGURE other_low_valid %0d", other_low_valid);
@@ -821,6 +1012,54 @@ module tsp_tb;
     #1;
   endtask
 
+  // Clock edges, for the judges of the watched signals
+  always @(posedge clk_core)
+    last_rise = $realtime;
+
+  always @(negedge clk_core)
+    last_fall = $realtime;
+
+  always @(afe_ready)
+    judge_edge("afe_ready");
+
+  always @(tp_valid)
+    judge_edge("tp_valid");
+
+  always @(tp_kind)
+    judge_edge("tp_kind");
+
+  always @(tp_tag)
+    judge_edge("tp_tag");
+
+  always @(tp_data)
+    judge_edge("tp_data");
+
+  // Assert an armed reset at its offset after a rising edge, in the first
+  // cycle of its window with its east word. The reset falls in cycle
+  // access_period, whose falling edge is the next one for an offset under
+  // half a cycle and the last one for a later offset.
+  always @(posedge clk_core) begin
+    if (access_armed && cycle + 1 >= access_from) begin
+      access_period = cycle + 1;
+      #(period_ns * access_offset / 8.0);
+      if (access_armed && (word_met() || access_period >= access_until)) begin
+        if (!word_met())
+          fail($sformatf("armed reset met no east word of its kind by cycle %0d (%s)",
+                         access_period, accesses_seen()));
+        else if (sram_watch && !access_met())
+          fail($sformatf("reset in cycle %0d met %s, not %s", access_period, accesses_seen(),
+                         access_wanted()));
+        rst_core_n = 1'b0;
+        access_armed = 1'b0;
+        access_fired = 1'b1;
+        access_cycle = access_period;
+        access_resets++;
+        $display("progress: cycle %0d, reset asserted %0d/8 of a cycle after the rising edge, with %s",
+                 access_period, access_offset, accesses_seen());
+      end
+    end
+  end
+
   initial begin
     int revision_value;
     if (!$value$plusargs("test=%s", test_name))
@@ -833,6 +1072,7 @@ module tsp_tb;
       period_ns = 8.333;
     if (!$value$plusargs("revision_file=%s", revision_file))
       revision_file = "model/revision.hex";
+    sram_watch = $test$plusargs("sram_watch");
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
@@ -894,3 +1134,39 @@ module tsp_tb;
   end
 
 endmodule
+
+// SRAM pin watcher
+
+module tsp_sram_watch (
+  input logic        enable,
+  input logic        write,
+  input logic        read,
+  input logic [8:0]  address,
+  input logic [63:0] data
+);
+
+  int memory = -1;
+
+  initial
+    memory = tsp_tb.sram_register($sformatf("%m"));
+
+  always @(enable or write or read)
+    tsp_tb.sram_pins(memory, enable, write, read);
+
+  always @(enable)
+    tsp_tb.judge_sram(memory, "A_MEN");
+
+  always @(write)
+    tsp_tb.judge_sram(memory, "A_WEN");
+
+  always @(read)
+    tsp_tb.judge_sram(memory, "A_REN");
+
+  always @(address)
+    tsp_tb.judge_sram(memory, "A_ADDR");
+
+  always @(data)
+    tsp_tb.judge_sram(memory, "A_DIN");
+
+endmodule
+

@@ -59,12 +59,13 @@ include eco/eco.mk
 # the equivalence proof,
 # sign-off's early checks, the metal ECO's splice check, the revision check,
 # the ECO targets' stop on other sources, and the runs beside the bench's
-# list: the third reset seed, every run at the 140 MHz grade's period and the
-# queue stall case's bad copy. Every step runs, and the last line counts the
-# passed and failed ones.
+# list: two reset seeds, every run at the 140 MHz grade's period, the queue
+# stall case's bad copy, every run with the SRAM pin watchers and the reset
+# case on the asynchronous reset synchronizer of release 1.7, which must fail.
+# Every step runs, and the last line counts the passed and failed ones.
 CI_STEPS := design-grade model-test cases bench bench-lanes4 bench-selfcheck signoff-ci clip-mutants row-clipped-mutants east-proof \
   ci-flow check-scan-order equivalence early check-floorplan check-pins-placed eco-splice-selftest revision-check revision-selftest \
-  eco-guard-selftest bench-also bench-period bench-stall-selfcheck
+  eco-guard-selftest bench-also bench-period bench-stall-selfcheck bench-sram-watch bench-reset-selfcheck
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -96,8 +97,8 @@ design-grade:
 # grades side by side (one after the other with --record, since both write
 # runs/signoff.csv), each with SIGNOFF_ARGS and its log beside its report,
 # then the views of both grades and the project's own checks. The checks
-# run at 140 MHz, and the views' timing, the one check that the period
-# moves, at 120 MHz too. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# run at 140 MHz, and the views' timing and the reset clear's timing, the
+# checks that the period moves, at 120 MHz too. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_GRADES := tsp tsp_140
 
 # Sign off each configuration $(1) with the arguments $(2), side by side, or
@@ -121,7 +122,7 @@ signoff: $(BUILD)/final.gds
 	$(call signoff_grades,$(SIGNOFF_GRADES),-D build=$(BUILD) $(SIGNOFF_ARGS))
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks TSP_PERIOD=$(PERIOD_140) SIGNOFF_DIR=build/signoff/tsp_140 CHECKS_DIR=build/checks/tsp_140
-	$(MAKE) --no-print-directory checks-view-timing TSP_PERIOD=$(PERIOD_120) SIGNOFF_DIR=build/signoff/tsp \
+	$(MAKE) --no-print-directory checks-view-timing checks-reset-timing TSP_PERIOD=$(PERIOD_120) SIGNOFF_DIR=build/signoff/tsp \
 	  CHECKS_DIR=build/checks/tsp
 
 # Release: the revision check, the bench at both lane counts and at the
@@ -137,7 +138,8 @@ DRC_JOBS ?= 12
 
 release:
 	$(MAKE) --no-print-directory revision-check model-test bench bench-lanes4 bench-selfcheck
-	$(MAKE) --no-print-directory bench-also bench-period bench-stall-selfcheck queue-stall-mutants queue-stall-proof
+	$(MAKE) --no-print-directory bench-also bench-period bench-stall-selfcheck bench-sram-watch bench-reset-selfcheck
+	$(MAKE) --no-print-directory queue-stall-mutants queue-stall-proof
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory check-pins hold-cells area-classes hold-gap
 	$(MAKE) --no-print-directory check-scan-order SCAN_ORDER_NETLIST=$(BUILD)/final.v

@@ -20,10 +20,10 @@ SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 GDS ?= $(BUILD)/final.gds
 
 .PHONY: checks checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares checks-view-timing \
-  checks-selftest check-commands checks-spare-access
+  checks-selftest check-commands checks-spare-access checks-reset-timing
 
 CHECK_TARGETS := checks-shift checks-reset checks-advance checks-clocks checks-layout checks-spares checks-spare-access \
-  views-check checks-view-timing
+  views-check checks-view-timing checks-reset-timing
 
 # Run every check, and list the results at the end
 checks:
@@ -63,6 +63,18 @@ checks-clocks:
 
 checks-layout:
 	$(KLAYOUT_PYTHON) $(CHECKS)/layout.py --def $(DEF) --gds $(GDS)
+
+# Reset clear past the cleared flops, setup at slow and hold at fast. The
+# same layout timed at a 1 ns clock goes first and must fail on its slack,
+# so that the bad input runs even when the layout itself fails.
+RESET_TIMING_CHECK = $(PYTHON) $(CHECKS)/reset_timing.py --def $(DEF) --spef-dir '$(SPEF_DIR)' --timer '$(CHECK_TIMER)'
+
+checks-reset-timing: SELFTEST_DIR := $(CHECKS_DIR)/reset_timing_bad
+checks-reset-timing:
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(call must_fail,reset_timing_fast_clock,$(RESET_TIMING_CHECK) --period 1.0 \
+	  --folder $(SELFTEST_DIR)/reset_timing_fast_clock,slow setup slack is negative on [0-9]+ paths past the clear pins)
+	$(RESET_TIMING_CHECK) --folder $(CHECKS_DIR)/reset_timing
 
 # Spare cells as the floorplan placed them and revision ties as global
 # placement placed them, with the bounds from the layout settings, then a

@@ -5,6 +5,7 @@ module east_check #(
   parameter int WORD_WIDTH = 64
 ) (
   input logic                          rst_n,
+  input logic                          rst_n_req,
   input logic                          row_valid,
   input logic [TAG_WIDTH-1:0] row_tag,
   input logic [WORD_WIDTH-1:0] row_data,
@@ -21,6 +22,7 @@ module east_check #(
   always @($global_clock) begin
     if (!$rose(clk)) begin
       assume ($stable(rst_n));
+      assume ($stable(rst_n_req));
       assume ($stable(row_valid));
       assume ($stable(row_tag));
       assume ($stable(row_data));
@@ -38,6 +40,7 @@ module east_check #(
   tsp_tx_east u_east (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_n_req      (rst_n_req),
     .scan_en        (1'b0),
     .row_valid      (row_valid),
     .row_tag        (row_tag),

@@ -121,6 +121,18 @@ def lane_copy(text, module, mutation):
     return text
 
 
+def capture_copy(text, module):
+    source = "tsp_sram_512x64.sv"
+
+    # Rename the module
+    text = replace_once(text, "module tsp_sram_512x64 (\n", f"module {module} (\n", source)
+
+    # Tie the capture gate's enable to 1
+    text = replace_once(text, "    .enable    (read_pending),\n",
+                        "    .enable    (1'b1),\n", source)
+    return text
+
+
 def config_copy(text, module):
     source = "tsp_config.sv"
 
@@ -159,6 +171,8 @@ def main():
         lane = stream.read()
     with open(os.path.join(args.rtl, "tsp_config.sv")) as stream:
         config = stream.read()
+    with open(os.path.join(args.rtl, "tsp_sram_512x64.sv")) as stream:
+        sram = stream.read()
 
     try:
         copies = {
@@ -170,6 +184,7 @@ def main():
             "lane_original.sv": lane_copy(lane, "tsp_demod_lane_original", "original"),
             "lane_mutant.sv": lane_copy(lane, "tsp_demod_lane_mutant", "mutant"),
             "config_observed.sv": config_copy(config, "tsp_config_observed"),
+            "capture_mutant.sv": capture_copy(sram, "tsp_sram_512x64_mutant"),
         }
     except EditError as error:
         print(f"make_mutants: {error}", file=sys.stderr)

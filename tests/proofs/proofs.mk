@@ -33,6 +33,8 @@ mutant-proofs:
 	$(call run_proof,snapshot,lanes8,PASS,snapshot load lanes 8)
 	$(call run_proof,snapshot,lanes4,PASS,snapshot load lanes 4)
 	$(call run_proof,snapshot,early,FAIL,snapshot load early,snapshot_check\.load_without_step)
+	$(call run_proof,capture,proof,PASS,read capture)
+	$(call run_proof,capture,control,FAIL,read capture control,capture_miter\.read_data_equal)
 
 # STATUS.ROW_CLIPPED's set term reads tp_valid, which a mutant drops without
 # a failing case: with no word on the east port, kind and tag are 0

@@ -2,6 +2,7 @@
 
 module sched_miter (
   input logic        rst_n,
+  input logic        rst_n_req,
   input logic [5:0]  row,
   input logic        frame_write,
   input logic [3:0]  frame_word,
@@ -29,11 +30,19 @@ module sched_miter (
   always @($global_clock) begin
     if (!$fell(clk)) begin
       assume ($stable(rst_n));
+      assume ($stable(rst_n_req));
       assume ($stable({row, frame_write, frame_word, frame_din_i, frame_din_q}));
       assume ($stable({image_read, image_read_word, baseline_read, baseline_word}));
       assume ($stable({result_valid, result_word, result_data}));
       assume ($stable({config_access, config_write, config_memory, config_address, config_data}));
     end
+  end
+
+  // Follow the reset request with the clear one cycle later, as the reset
+  // synchronizer's last stage does
+  always @($global_clock) begin
+    if ($fell(clk))
+      assume (rst_n == $past(rst_n_req));
   end
 
   // Original scheduler and memories
@@ -45,6 +54,7 @@ module sched_miter (
   tsp_mem_sched_original u_sched_original (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_n_req       (rst_n_req),
     .scan_en         (1'b0),
     .row             (row),
     .frame_write     (frame_write),
@@ -91,6 +101,7 @@ module sched_miter (
   tsp_mem_sched_mutant u_sched_mutant (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_n_req       (rst_n_req),
     .scan_en         (1'b0),
     .row             (row),
     .frame_write     (frame_write),

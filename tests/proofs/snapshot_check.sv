@@ -2,6 +2,7 @@
 
 module snapshot_check (
   input logic        rst_n,
+  input logic        rst_n_req,
   input logic        afe_valid,
   input logic        afe_cfg,
   input logic [95:0] afe_data,
@@ -16,6 +17,7 @@ module snapshot_check (
   always @($global_clock) begin
     if (!$rose(clk)) begin
       assume ($stable(rst_n));
+      assume ($stable(rst_n_req));
       assume ($stable(afe_valid));
       assume ($stable(afe_cfg));
       assume ($stable(afe_data));
@@ -36,6 +38,7 @@ module snapshot_check (
   tsp_link_rx u_link_rx (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_n_req        (rst_n_req),
     .scan_en          (1'b0),
     .afe_valid        (afe_valid),
     .afe_cfg          (afe_cfg),

@@ -28,6 +28,7 @@ FLAG_MEASURE_LAST = 4
 FLAG_AT_WORD = 8
 FLAG_MEETS_CLIP = 16
 FLAG_ON_ACCESS = 32
+FLAG_TEST_EXIT = 64
 
 # What a reset armed on an access waits for: the kind of access at the pins
 # of each memory in its set, and the kind of word on the east port
@@ -338,6 +339,25 @@ class Case:
             | (access << 48) | (word << 50)
         self.clock = None
         self.emit(OP_ARM, 0, FLAG_ON_ACCESS | (FLAG_AT_WORD if at_word else 0), 0, data)
+        self.estimate += latest + 60
+        self.in_segment = True
+        self.counts["resets"] += 1
+
+    def arm_test_exit(self, earliest, latest, hold=2):
+        """Arm the exit from test mode: in the first cycle from earliest to latest,
+        counted signed from the latest row's word 0, with a clipped row word on
+        the east port, the bench stops clk_core low, enters test mode, asserts
+        rst_core_n and leaves test mode. The reset is then held for hold cycles
+        after the clock starts again."""
+        if self.last_tags is None:
+            raise ValueError("a window from a row word needs a row before it")
+        if not [w for w in range(m.ROW_WORDS) if earliest <= w <= latest and self.last_tags[w] & 0x10]:
+            raise ValueError("no clipped row word in the window of the exit from test mode")
+        if not 2 <= hold <= 255:
+            raise ValueError("rst_core_n is held for 2 to 255 cycles")
+        data = (earliest & 0xFFFFF) | ((latest & 0xFFFFF) << 20) | (hold << 40)
+        self.clock = None
+        self.emit(OP_ARM, 0, FLAG_TEST_EXIT | FLAG_AT_WORD, 0, data)
         self.estimate += latest + 60
         self.in_segment = True
         self.counts["resets"] += 1
@@ -1088,8 +1108,9 @@ def reset():
 def reset_assert():
     """Resets asserted between clock edges, each at its own offset within the
     cycle, while a memory access is at the SRAM pins and a word is on the east
-    port. Every memory word is written first and read back at the end, and no
-    word that the resets cannot reach may change."""
+    port, and one exit from test mode with clk_core stopped while a clipped
+    row word is on the port. Every memory word is written first and read back
+    at the end, and no word that the resets cannot reach may change."""
     case = Case("reset_assert", 19)
     rng = case.rng
     case.prologue()
@@ -1180,6 +1201,25 @@ def reset_assert():
     setup()
     case.drain()
     row_reset(12, 7, [m.IMAGE], ACCESS_WRITE, WORD_ROW, 6, 8)
+
+    # Leave test mode at a clipped row word, on the clipping case's settings
+    clip_start, clip_step = 0x2000, 0
+    clip_codes = [rng.between(120, 136) for _ in range(m.VALUES)]
+    top, bottom = 32767, -32768
+    clipped_words = [[top, bottom, 1200, -900], [bottom, top, top, bottom], [0, 4000, -4000, 20],
+                     [top] * 4, [bottom] * 4, [-700, 32768, bottom, 900],
+                     [-32769, top, 3000, -32770], [top, bottom, bottom, top]]
+    case.write_register(m.REG_BURST_LENGTH, 64)
+    case.write_register(m.REG_NCO_START, clip_start)
+    case.write_register(m.REG_NCO_STEP, clip_step)
+    case.write_codes(clip_codes)
+    case.write_register(m.REG_CONTROL, 0)
+    instants = aim_row(case, 27, clipped_words, False, clip_start, clip_step, clip_codes)
+    case.read_memory(m.BASELINE, 8 * 27 + 7)
+    case.drain()
+    case.burst(27, instants)
+    case.arm_test_exit(0, 7)
+    case.mark()
 
     # Read every word that the resets could not reach
     setup()

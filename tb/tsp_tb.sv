@@ -39,6 +39,7 @@ module tsp_tb;
   localparam int FLAG_AT_WORD = 3;
   localparam int FLAG_MEETS_CLIP = 4;
   localparam int FLAG_ON_ACCESS = 5;
+  localparam int FLAG_TEST_EXIT = 6;
 
   // What an armed reset waits for, at the memories' pins and on the east port
   localparam int ACCESS_ANY = 0;
@@ -169,6 +170,13 @@ module tsp_tb;
   int access_kind = ACCESS_ANY;
   int access_word = WORD_ANY;
   int access_resets = 0;
+
+  // Exit from test mode with clk_core stopped, armed on a clipped row word
+  bit clock_running = 1'b1;
+  bit exit_armed = 1'b0;
+  longint exit_from = 0;
+  longint exit_until = 0;
+  int exit_hold = 0;
 
   // SRAM pins as the watchers see them, memories in the packets' order. The
   // watchers are bound only in the runs of make bench-sram-watch, which give
@@ -763,6 +771,12 @@ module tsp_tb;
                 access_kind = int'(entry[49:48]);
                 access_word = int'(entry[51:50]);
                 access_armed = 1'b1;
+              end else if (entry[97 + FLAG_TEST_EXIT]) begin
+                window = last_row_beat + latency_expected;
+                exit_from = window + longint'($signed(earliest));
+                exit_until = window + longint'($signed(latest));
+                exit_hold = int'(entry[47:40]);
+                exit_armed = 1'b1;
               end else begin
                 reset_at = cycle + earliest + next_random() % (latest - earliest + 1);
                 armed = 1'b1;
@@ -770,7 +784,7 @@ module tsp_tb;
               pointer++;
             end
             OP_MARK: begin
-              if (armed || access_armed) begin
+              if (armed || access_armed || exit_armed) begin
                 mode = WAIT_RESET;
               end else begin
                 fail("stimulus mark without an armed reset");
@@ -909,6 +923,57 @@ module tsp_tb;
       endcase
     end
   endfunction
+
+  // Exit from test mode
+
+  function automatic bit clipped_word();
+    return tp_valid && !tp_kind && tp_tag[4];
+  endfunction
+
+  // Stop clk_core low after the falling edge of the cycle, then raise scan_en
+  // and test_mode, assert rst_core_n, and lower scan_en and then test_mode, a
+  // half period apart. With the clock stopped only the asynchronous clear can
+  // act, so afe_ready and the east outputs must be zero before the clock runs
+  // again. The reset is then held for exit_hold cycles.
+  task automatic leave_test_mode();
+    realtime stopped;
+    exit_armed = 1'b0;
+    if (clipped_word())
+      $display("progress: cycle %0d, clk_core stopped with clipped row word %03h on the east port",
+               cycle, tp_tag);
+    else
+      fail($sformatf("exit from test mode met no clipped row word by cycle %0d", cycle));
+    clock_running = 1'b0;
+    stopped = $realtime;
+
+    // Enter test mode with the clock stopped
+    #(period_ns);
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+
+    // Assert the reset, which acts at once in test mode
+    #(period_ns / 2.0);
+    begin_reset(exit_hold, 1'b1);
+    skip_to_mark();
+
+    // Leave test mode with the reset held
+    #(period_ns / 2.0);
+    scan_en = 1'b0;
+    #(period_ns / 2.0);
+    test_mode = 1'b0;
+    #(period_ns / 2.0);
+
+    // Check the ports before the clock runs again
+    if (last_rise > stopped || clk_core)
+      fail("clk_core was not stopped low during the exit from test mode");
+    if (afe_ready)
+      fail("afe_ready is high in reset after test mode, with clk_core stopped");
+    if (tp_valid || tp_kind || tp_tag != '0 || tp_data != '0)
+      fail($sformatf("east outputs are not zero in reset after test mode, with clk_core stopped: tp_valid %0d tp_kind %0d tp_tag %03h tp_data %016h",
+                     tp_valid, tp_kind, tp_tag, tp_data));
+    $display("progress: cycle %0d, test mode left, clk_core runs again with rst_core_n low", cycle);
+    clock_running = 1'b1;
+  endtask
 
   // Summary
 
@@ -1094,9 +1159,14 @@ module tsp_tb;
     $display("progress: test=%s seed=%0d period %0.3f ns, %0d row words and %0d readbacks owed from %s, revision %02h from %s",
              test_name, seed, period_ns, rows_total, readbacks_total, cases_dir, revision, revision_file);
 
+    // A stopped clock stays low, and rises half a period after it is let run
     fork
       forever begin
         #(period_ns / 2.0);
+        if (!clk_core && !clock_running) begin
+          wait (clock_running);
+          #(period_ns / 2.0);
+        end
         clk_core = ~clk_core;
       end
     join_none
@@ -1112,7 +1182,10 @@ module tsp_tb;
       rule_held = 1'b0;
       if (cycle >= ready_checks_from)
         check_ready();
-      drive();
+      if (exit_armed && cycle >= exit_from && (clipped_word() || cycle >= exit_until))
+        leave_test_mode();
+      else
+        drive();
       note_queue_stall();
       // Judge ready from the first reset's effect on, and the east outputs a
       // cycle later

@@ -54,7 +54,9 @@ MUTANTS = {
     "tag_release_1_1": edit(TAG, "1'b0, result_clipped, averaged", "2'b00, averaged"),
 
     # Tag bit 4 on the port outlives the reset's assertion: until the first clock
-    # edge in reset, as a flop without asynchronous clear, or for the whole reset
+    # edge in reset, as a flop without asynchronous clear, or for the whole reset.
+    # In function mode the reset request clears the flag first, so only the exit
+    # from test mode in reset_assert, with the clock stopped, shows them.
     "east_flag_without_async_clear": edit(EAST_RESET, "tp_tag <= '0;",
                                           "tp_tag <= word_clk ? '0 : tp_tag & TAG_WIDTH'(12'h010);",
                                           EAST),
@@ -89,4 +91,4 @@ def bad_cases(cases, folder, test):
 
 if __name__ == "__main__":
     main("clip mutants", "the clip flag", MUTANTS, (REINT, EAST), bad_cases, "a wrong tag bit 4",
-         ["clipping", "clip_reset"])
+         ["clipping", "clip_reset", "reset_assert"])

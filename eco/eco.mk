@@ -19,9 +19,9 @@ ECO_REGISTERS ?=
 ECO_ESTIMATE ?=
 
 # The release that every ECO starts from, and the first 12 digits of its
-# final DEF's SHA-256 (run 42)
+# final DEF's SHA-256 (run 41, trial 2, which the release run rebuilt)
 RELEASE := 1.8
-RELEASE_DEF_SHA ?= RELEASE_DEF_PENDING
+RELEASE_DEF_SHA ?= d2a050d15652
 
 # Only release 1.8's sources rebuild that layout: the first 12 digits of the
 # SHA-256 of design.json's RTL files, in its order. On other sources every

@@ -366,9 +366,8 @@ image write. Configuration accesses are performed only outside it.
 The memories are not cleared by reset, and a reset keeps every word. Their
 enable, write and read pins come from flops that the reset request clears at
 a clock edge (Clocks, reset and modes), so an access issued before the edge
-at which the reset takes effect is completed and none is issued after it. A
-reset in a row's memory window leaves each frame and image word of that row
-with its old value or the row's new one. Each row has an image-valid flag,
+at which the reset takes effect is completed and none is issued after it.
+Each row has an image-valid flag,
 cleared by reset and set when the row's last image word is written back. A row
 is averaged only when its flag is set, so a row is never averaged with an image
 that was not written since reset, whatever the order of the rows after reset.
@@ -464,7 +463,9 @@ A reset asserted while ``clk_core`` is stopped takes effect at the third edge
 after the clock starts again. A reset clears the burst state, the request
 and readback queues, every register (to its reset value) and every
 image-valid flag. A row whose output has not finished is lost, and words
-already sent stay sent. ``afe_ready`` is low from the edge at which the
+already sent stay sent. A reset in a row's memory window leaves each frame
+and image word of that row with its old value or the row's new one.
+``afe_ready`` is low from the edge at which the
 reset takes effect until the logic has left reset, so no transfer is
 accepted while the logic behind the port is in reset.
 
@@ -1658,15 +1659,7 @@ Release 1.8: reset taken at clock edges
 Release 1.8 is a new base layout, on release 1.2's outline, rows and pins,
 and reads ID.REVISION 0x19 at both grades. Its sources hold release 1.7's
 function and take ``rst_core_n`` at clock edges only (Clocks, reset and
-modes). Before it, the synchronizer's asynchronous clear let the fall of
-``rst_core_n`` clear every control flop between edges, untimed, while the
-memories, the AFE and the touch processor sample at edges and are not
-cleared. A fall late in a cycle could move a memory's enable, write or read
-pin inside its setup window and change a word for good, and could change
-``afe_ready`` and the east outputs inside the sampling window at the far
-end.
-
-The mend has three parts:
+modes):
 
 * The synchronizer's flops have no asynchronous clear in function mode, so
   the reset request (its second stage) falls at a clock edge. A third flop
@@ -1680,18 +1673,16 @@ The mend has three parts:
   clock gates, and an access is never issued after the request.
 * In test mode the reset clears the synchronizer's flops at once, so that a
   reset held while ``test_mode`` falls stays in force through the exit.
-* The cause register of QUEUE_STALL, which release 1.7 left without reset,
-  is cleared with the other control flops. The first edge after the clear
-  is asserted can catch the logic behind it unsettled, since the clear
-  reaches the flops well after the edge, and a reset that only one edge
-  takes is released after that edge. Every other flop that the clear does
-  not reach loads only through a clock gate, when its unit takes data, so
-  it carries nothing across a reset.
+* The cause register of QUEUE_STALL is cleared with the other control
+  flops. The clear reaches the flops well after the edge at which it is
+  asserted, so the next edge can catch the logic behind them unsettled, and
+  a reset that only one edge takes is released after that edge. Every other
+  flop that the clear does not reach loads only through a clock gate, when
+  its unit takes data, so it carries nothing across a reset.
 
-The release of the reset reaches the logic one edge later than before, and
-the interface gives the new cycle counts. The logic added is one flop, the
-test-mode clear, an AND term at the D input of ``afe_ready`` and of the
+The release of the reset reaches the logic one edge later than in release
+1.7, and the interface gives the cycle counts. The logic added is one flop,
+the test-mode clear, an AND term at the D input of ``afe_ready`` and of the
 twelve memory control flops, and one on each of the east outputs' two load
 selects. The ECO scripts of release 1.7 stay in ``eco/`` as its record and
 are not part of the build.
-

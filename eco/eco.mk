@@ -27,7 +27,7 @@ RELEASE_DEF_SHA ?= d2a050d15652
 # SHA-256 of design.json's RTL files, in its order. On other sources every
 # target that needs the start stops here, before any layout step, and names
 # the commits that build the earlier releases.
-RELEASE_RTL_SHA := c7e9cb0e3259
+RELEASE_RTL_SHA := fce04baca4ef
 ECO_NEEDS_START := eco-source eco-bench eco-start eco-start-selftest eco-plan eco-plan-selftest eco-layout \
   eco-signoff eco-signoff-ci eco-paths eco-picture eco-release eco-metal-layout eco-metal-signoff eco-metal-selftest \
   eco-mutants eco-masks eco-metal-picture eco-metal-release

@@ -13,8 +13,23 @@ proc fail {message} {
 # Every endpoint constrained, every input and output given a delay but the
 # asynchronous inputs, which set_max_delay bounds
 set sdc [file tail $::env(MODE_SDC)]
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
+if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
   fail "timing setup is incomplete in $sdc"
+}
+
+# An endpoint without a clocked path is allowed only where the asynchronous
+# inputs alone reach it: the reset synchronizer's first stage takes rst_core_n
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+foreach line [split $unconstrained "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set starts [lmap start [get_fanin -to [get_pins $name] -startpoints_only -flat] { get_full_name $start }]
+  set others [lmap start $starts { if {$start in $::env(ASYNC_INPUTS)} continue; set start }]
+  if {[llength $starts] == 0 || [llength $others] > 0} {
+    fail "$name is unconstrained in $sdc"
+  } else {
+    puts "check: $name is reached from [join $starts {, }] alone, which set_max_delay bounds"
+  }
 }
 with_output_to_variable missing { check_setup -verbose -no_input_delay }
 foreach line [split $missing "\n"] {

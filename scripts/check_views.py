@@ -497,7 +497,7 @@ def check_pins(path, die, def_pins):
 
 # Timer sessions on the netlist, SPEF and constraints
 
-TIMER_STEPS = ["netlist linked", "parasitics", "constraints", "inputs without an input delay", "slack",
+TIMER_STEPS = ["netlist linked", "parasitics", "constraints", "unconstrained endpoints", "inputs without an input delay", "slack",
                "read-back done"]
 # rst_core_n has a bounded delay (set_max_delay) in place of an input delay
 INPUTS_WITHOUT_DELAY = {"rst_core_n"}

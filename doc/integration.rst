@@ -6,8 +6,27 @@ level. It takes sample beats from the receive AFE on its west edge and sends
 finished rows to the touch processor on its east edge, with one clock, one
 reset and eight scan chains. This note gives what the chip must provide
 around the block, and the figures that the chip's own flow needs. Figures
-come from the release run of release 1.6 (run 38 of the runs table) unless
-they name another run, and release 1.7's from its release run (run 40).
+come from the release run of release 1.8 (run 42 of the runs table) or its
+trial layout, which the release rebuilt byte for byte (run 41, trial 2),
+where they name it, and from earlier releases where they name those runs.
+
+Release 1.8
+-----------
+
+Release 1.8 is a new base layout of release 1.7's function, for both speed
+grades, and ID reads 0x54535019 at both. It takes ``rst_core_n`` at rising
+edges of ``clk_core`` only (see Reset), so a reset never moves
+``afe_ready``, an east output or an SRAM pin between edges, and every memory
+keeps its words through a reset. The reset now takes effect at the third
+rising edge after ``rst_core_n`` falls, and ``afe_ready`` can rise at the
+fourth after it rises, one edge later than in release 1.7. The outline,
+signal pins, pin order and supply pins are unchanged, and ``make
+check-pins`` found the die, rows and all pins equal to release 1.2's. Every
+cell was synthesized and placed again, so you must replace every view of
+release 1.7 with release 1.8's and generate the scan patterns again. The
+port budgets in ns are release 1.6's at both grades. The cause register of
+QUEUE_STALL is now an ordinary control flop, cleared by reset, and no spare
+cell carries function.
 
 Release 1.7
 -----------
@@ -137,8 +156,8 @@ Hand-off views
 ``make release`` and ``make signoff`` build the block from RTL to GDS, sign
 it off, and then write every view from the same final database into
 ``build/tsp/views/`` (``$(BUILD)/views`` for another build folder). ``make
-views`` writes them alone from an existing layout. Release 1.5's views come
-from ``make release`` in run 38.
+views`` writes them alone from an existing layout. Release 1.8's views come
+from ``make release`` in run 42.
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +204,12 @@ its read-backs fails on a bad copy of its view:
   ``tsp.v`` holds no filler cell.
 * Each SPEF annotates every driver of ``tsp.v``, and each SDC reads on
   ``tsp.v`` at both corners with no warning. Only ``rst_core_n`` has no input
-  delay, because it is bounded by ``set_max_delay``.
+  delay, because it is bounded by ``set_max_delay``, and the reset
+  synchronizer's first stage, which only ``rst_core_n`` reaches, is the one
+  endpoint without a clocked path.
 
-Every read-back passed in run 38. Release 1.6's ``tsp.gds`` has the
-SHA-256 ``047c87420c334f96db847321238573c2cdb8f94812ab6b3d73503dbe090ceb67``,
+Every read-back passed in run 42. Release 1.8's ``tsp.gds`` has the
+SHA-256 ``4a5bf58891c06ae8b3070e27f42b46a1f59cd55b4f5e3cef7d73cd708d83de5a``,
 as its sign-off report records, so you can check your copy against it.
 
 Outline and origin
@@ -251,16 +272,16 @@ Clock
 ``clk_core`` enters in the middle of the west edge and drives one
 ``sg13g2_buf_16`` at the pin. A trunk with two repeaters carries the clock
 along the middle of the block to the root of the block's own tree. With
-them the tree has 1,532 buffers, 10 to 12 levels deep to the registers and 7
-to 8 to the SRAMs, and 227 clock gates, each the root of its own subtree.
-It clocks 7,083 registers, the 30 spare registers among them, and the four
+them the tree has 1,520 buffers, 8 to 10 levels deep to the registers and 6
+to the SRAMs, and 227 clock gates, each the root of its own subtree. It
+clocks 7,086 registers, the 30 spare registers among them, and the four
 SRAMs. The SRAMs' leaf buffers tap an earlier stage of the tree, so that
-each SRAM leads the earliest of its read-capture flops by 0.627 to 0.721 ns
-at the slow corner, which its read path needs at 140 MHz. No pin of the
-clock network sees a transition over 0.18 ns (the worst is 0.170 ns, at
-slow). Balance the chip's tree to the registers' insertion delay:
+each SRAM leads the earliest of its read-capture flops by 0.656 to 0.703 ns at
+the slow corner, which its read path needs at 140 MHz. No pin of the clock
+network sees a transition over 0.18 ns (the worst is 0.179 ns,
+at slow). Balance the chip's tree to the registers' insertion delay:
 
-.. list-table:: Insertion delay from ``clk_core`` (run 37, trial D, the layout that release 1.6 builds, ``make measure`` on its 140 MHz sign-off database)
+.. list-table:: Insertion delay from ``clk_core`` (run 41, trial 2, the layout that release 1.8 builds, ``make measure`` on its 140 MHz sign-off database)
    :header-rows: 1
 
    * - Corner
@@ -268,13 +289,13 @@ slow). Balance the chip's tree to the registers' insertion delay:
      - Registers, min to max
      - SRAM clock pins
    * - slow 1.08 V 125 C
-     - 1.798 ns
-     - 1.695 to 1.890 ns
-     - 1.059 to 1.166 ns
+     - 1.611 ns
+     - 1.446 to 1.717 ns
+     - 0.918 to 0.966 ns
    * - fast 1.32 V -40 C
-     - 0.790 ns
-     - 0.749 to 0.842 ns
-     - 0.483 to 0.522 ns
+     - 0.719 ns
+     - 0.641 to 0.765 ns
+     - 0.426 to 0.449 ns
 
 The timing views carry the same tree as their clock-tree-path arcs. The mean
 is also the reference of every port budget: in the flattened SDC the delays
@@ -307,24 +328,18 @@ Scan and test
 
 Every flop is a scan flop, in 8 chains stitched by clock branch and then
 by location, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the
-east edge. The chains hold 7,083 flops, of which 30 are spare registers
+east edge. The chains hold 7,086 flops, of which 30 are spare registers
 (see Spare cells):
 
-.. list-table:: Scan chains of release 1.6's final layout (run 37, trial D, which release 1.6 builds)
+.. list-table:: Scan chains of release 1.8's final layout (run 41, trial 2, ``make check-scan-order`` on its final netlist)
    :header-rows: 1
 
    * - Chains
      - Flops in each
-     - Spare registers in each
-   * - 0, 1, 4, 6
+   * - 0, 4
      - 885
-     - none
-   * - 2, 5, 7
+   * - 1, 2, 3, 5, 6, 7
      - 886
-     - none
-   * - 3
-     - 885
-     - 30
 
 Shift with a clock period of 40 ns or longer (25 MHz), with ``scan_en`` and
 ``test_mode`` both held at 1. All flops use the rising edge of
@@ -404,7 +419,9 @@ sign-off timing at each grade (run 38):
   tables already hold the block's derates.
 
 Timed so in a wrapper at slow and fast, every port group's worst setup and
-hold slack came out 3 to 8 ps below the block's own at both grades (run 38). The views
+hold slack came out 3 to 8 ps below the block's own at both grades (run 38;
+in run 42 the views' timing check found every figure within 50 ps of
+sign-off's and never easier, at both grades). The views
 carry a guard band of 5 ps for this: every setup and hold check is 5 ps
 harder than written, and each output has one clock-to-output arc 5 ps later
 and one 5 ps earlier than the block, so that setup and hold are both
@@ -420,31 +437,31 @@ Power
 -----
 
 On the workload of the testbench (a sustained stream of bursts, 103 us at
-120 MHz and 89 us at 140 MHz) the block draws 28.96 mW at 120 MHz and
-33.78 mW at 140 MHz at the typical corner (run 38). The energy of the
-workload is the same at both, 2.99 uJ, since it runs the same cycles.
+120 MHz and 89 us at 140 MHz) the block draws 28.32 mW at 120 MHz and
+33.04 mW at 140 MHz at the typical corner (run 42). The energy of the
+workload is the same at both, 2.93 uJ, since it runs the same cycles.
 
-.. list-table:: Power on the workload by part (run 38, sign-off's figures)
+.. list-table:: Power on the workload by part (run 42, sign-off's figures)
    :header-rows: 1
 
    * - Part
      - 120 MHz, mW
      - 140 MHz, mW
    * - clock tree and clock gates
-     - 6.477
-     - 7.556
+     - 5.745
+     - 6.701
    * - flops
-     - 15.486
-     - 18.065
+     - 15.544
+     - 18.132
    * - logic cells, data buffers and inverters
-     - 6.758
-     - 7.883
+     - 6.796
+     - 7.928
    * - SRAMs
      - 0.239
      - 0.279
    * - total, leakage included
-     - 28.961
-     - 33.783
+     - 28.324
+     - 33.040
 
 The accumulator entries are clocked only on the steps that write them, so
 the figure follows the share of cycles with a step, 96% on this workload
@@ -462,7 +479,7 @@ below their minimums over the die, and Metal2 to Metal5 also lie below the
 window minimum in every window. The chip's fill must make up the
 difference:
 
-.. list-table:: Density of release 1.6's final GDS in % (run 37, trial D's GDS, ``make density``)
+.. list-table:: Density of release 1.6's final GDS in % (run 37, trial D's GDS, ``make density``; not measured on release 1.8's, whose layers carry about the same wire)
    :header-rows: 1
 
    * - Layer
@@ -555,6 +572,6 @@ The abstract's obstructions cover the core for routing only, so the fill
 inside the block's outline must be added to the chip's merged GDS, spaced
 from the block's own metal by the kit's rules. TopMetal2 is free for the
 chip's straps and fill. The block's SPEF and views hold no fill, so extract
-the chip again once it is filled. The block has 0.162 ns of setup slack at
-140 MHz (1.157 ns at 120 MHz) and 0.091 ns of hold slack to absorb the
-added coupling (run 38).
+the chip again once it is filled. The block has 0.277 ns of setup slack at
+140 MHz (1.467 ns at 120 MHz in function mode) and 0.072 ns of hold slack
+to absorb the added coupling (run 42).

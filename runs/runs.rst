@@ -53,6 +53,7 @@ Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow       DRC           
 39   ECO sign-off   +0.132    0.00      +0.091     --             0             1,328,866 (56.4%)        `QUEUE_STALL on spare cells <r39_queue_stall_eco.rst>`_
 40   ECO sign-off   +0.132    0.00      +0.091     --             0 (0 in DRC)  1,328,866 (56.4%)        `release 1.7 <r40_release.rst>`_
 41   sign-off       +0.277    0.00      +0.072     --             0             1,325,658 (56.3%)        `reset at clock edges, trials <r41_reset_trials.rst>`_
+42   sign-off       +0.277    0.00      +0.072     --             0 (0 in DRC)  1,325,658 (56.3%)        `release 1.8 <r42_release.rst>`_
 ===  =============  ========  ========  =========  =============  ============  =======================  ============================================
 
 Runs 8 to 11 give the overflow of the routing stage's global route. Hold is

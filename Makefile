@@ -303,7 +303,7 @@ VIEW_READ = $(KLAYOUT_PYTHON) scripts/check_views.py --def $(BUILD)/final.def --
 VIEW_TIMER = VIEW_NETLIST=$(VIEWS)/$(TOP).v $(CHECK_TIMER) flow/check_views.tcl
 
 views-check: SELFTEST_DIR := $(VIEW_CHECKS)
-views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/checks/views_bad.py
+views-check: $(VIEW_FILES) flow/check_views.tcl scripts/checks/endpoints.tcl scripts/check_views.py tests/checks/views_bad.py
 	@rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
 	@echo "views: reading the netlist, parasitics and constraints in the timer"
 	@for corner in slow fast; do for mode in $(VIEW_MODES); do \
@@ -331,7 +331,7 @@ views-check: $(VIEW_FILES) flow/check_views.tcl scripts/check_views.py tests/che
 
 # Checks of the flow through global placement: constraints that match
 # nothing or leave endpoints open, macros off the rules, loose supplies
-$(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl tests/checks/layout_check_bad.sdc
+$(BUILD)/4_global.checked: $(BUILD)/4_global.odb flow/check.tcl scripts/checks/endpoints.tcl tests/checks/layout_check_bad.sdc
 	@for mode in func shift; do \
 	  echo "check: $$mode mode"; \
 	  MODE_SDC=constraints/tsp_$$mode.sdc $(FLOW_ENV) $(LAYOUT_RUN) flow/check.tcl > $(BUILD)/logs/check_$$mode.log 2>&1; \

@@ -19,16 +19,13 @@ if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -n
 
 # An endpoint without a clocked path is allowed only where the asynchronous
 # inputs alone reach it: the reset synchronizer's first stage takes rst_core_n
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-foreach line [split $unconstrained "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name]} continue
-  set starts [lmap start [get_fanin -to [get_pins $name] -startpoints_only -flat] { get_full_name $start }]
-  set others [lmap start $starts { if {$start in $::env(ASYNC_INPUTS)} continue; set start }]
-  if {[llength $starts] == 0 || [llength $others] > 0} {
-    fail "$name is unconstrained in $sdc"
-  } else {
+source scripts/checks/endpoints.tcl
+foreach endpoint [unconstrained_endpoints $::env(ASYNC_INPUTS)] {
+  lassign $endpoint name starts allowed
+  if {$allowed} {
     puts "check: $name is reached from [join $starts {, }] alone, which set_max_delay bounds"
+  } else {
+    fail "$name is unconstrained in $sdc"
   }
 }
 with_output_to_variable missing { check_setup -verbose -no_input_delay }

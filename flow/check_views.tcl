@@ -39,15 +39,13 @@ check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generate
 # Accept an endpoint without a clocked path only where rst_core_n alone,
 # which set_max_delay bounds, reaches it (the reset synchronizer's first stage)
 puts "check: unconstrained endpoints"
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-foreach line [split $unconstrained "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name]} continue
-  set starts [lmap start [get_fanin -to [get_pins $name] -startpoints_only -flat] { get_full_name $start }]
-  if {$starts ne "rst_core_n"} {
-    puts "check: FAIL, $name is unconstrained, reached from [join $starts {, }]"
-  } else {
+source scripts/checks/endpoints.tcl
+foreach endpoint [unconstrained_endpoints rst_core_n] {
+  lassign $endpoint name starts allowed
+  if {$allowed} {
     puts "check: $name is reached from rst_core_n alone"
+  } else {
+    puts "check: FAIL, $name is unconstrained, reached from [join $starts {, }]"
   }
 }
 puts "check: inputs without an input delay"

@@ -59,6 +59,20 @@ def check_annotation(log_path, spef):
         raise CheckError(f"{spef} does not annotate every driver of the layout, see {log_path}")
 
 
+def run_timer(timer, script, environment, log_path, report, label):
+    """Run one timing session of a Tcl script of this folder, which must write its report."""
+    command = shlex.split(timer) + [os.path.join(HERE, script)]
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=1800)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{label}: the timing session timed out")
+        except OSError as error:
+            raise CheckError(f"{label}: the timer does not start: {error}")
+    if result.returncode != 0 or not os.path.exists(report):
+        raise CheckError(f"{label}: the timing session ended with {result.returncode}, see {log_path}")
+
+
 def timer_inputs(def_file, spef_dir, role):
     cells, sram = CORNERS[role]
     libs = [os.path.join(PLATFORM, "lib", f"sg13g2_stdcell_{cells}.lib"),
@@ -158,14 +172,7 @@ def session(args, mode, role):
     environment = dict(os.environ, CHECK_SDC=MODES[mode], CHECK_OUT=report)
     environment.update(timer_inputs(args.def_file, args.spef_dir, role))
     log_path = os.path.join(folder, "clocks.log")
-    command = shlex.split(args.timer) + [os.path.join(HERE, "clock_arrivals.tcl")]
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=1800)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{mode} {role}: the timing session timed out")
-    if result.returncode != 0 or not os.path.exists(report):
-        raise CheckError(f"{mode} {role}: the timing session ended with {result.returncode}, see {log_path}")
+    run_timer(args.timer, "clock_arrivals.tcl", environment, log_path, report, f"{mode} {role}")
     check_annotation(log_path, environment["CHECK_SPEF"])
     result = read_report(report, mode, role, environment["CHECK_SPEF"])
     check_network(result, report)

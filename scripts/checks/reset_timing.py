@@ -4,14 +4,12 @@
 import argparse
 import math
 import os
-import shlex
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from clocks import GATE, SRAM, CheckError, check_annotation, timer_inputs  # noqa: E402
+from clocks import GATE, SRAM, CheckError, check_annotation, run_timer, timer_inputs  # noqa: E402
 
 STAGE = "u_reset_sync.stage_hold*"
 
@@ -94,16 +92,7 @@ def session(args, corner):
                        CHECK_GATE_CELL=GATE, CHECK_PERIOD=args.period or "")
     environment.update(timer_inputs(args.def_file, args.spef_dir, corner))
     log_path = os.path.join(folder, "reset_timing.log")
-    command = shlex.split(args.timer) + [os.path.join(HERE, "reset_timing.tcl")]
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=1800)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{corner}: the timing session timed out")
-    if result.returncode != 0:
-        raise CheckError(f"{corner}: the timing session ended with {result.returncode}, see {log_path}")
-    if not os.path.exists(report):
-        raise CheckError(f"{corner}: the timing session wrote no {report}, see {log_path}")
+    run_timer(args.timer, "reset_timing.tcl", environment, log_path, report, corner)
     check_annotation(log_path, environment["CHECK_SPEF"])
     return read_report(report)
 

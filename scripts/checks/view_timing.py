@@ -6,14 +6,12 @@ import hashlib
 import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from clocks import CheckError, check_annotation  # noqa: E402
+from clocks import CheckError, check_annotation, run_timer  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -264,16 +262,7 @@ def run_session(args, corner, side, environment, folder):
         os.remove(report)
     environment = dict(os.environ, VIEW_TIMING_SIDE=side, VIEW_TIMING_OUT=report, VIEW_TIMING_GROUPS=args.groups_file,
                        **environment)
-    command = shlex.split(args.timer) + [os.path.join(HERE, "view_timing.tcl")]
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=1800)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{side} {corner}: the timing session timed out")
-        except OSError as error:
-            raise CheckError(f"{side} {corner}: the timer does not start: {error}")
-    if result.returncode != 0 or not os.path.exists(report):
-        raise CheckError(f"{side} {corner}: the timing session ended with {result.returncode}, see {log_path}")
+    run_timer(args.timer, "view_timing.tcl", environment, log_path, report, f"{side} {corner}")
     if side == "block":
         check_annotation(log_path, environment["VIEW_TIMING_SPEF"])
     return read_session(report, side, corner)

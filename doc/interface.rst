@@ -222,8 +222,8 @@ that is not listed sets STATUS.BAD_PACKET, and such a read returns 0.
        1 from the cycle after a burst-start packet is accepted until the
        burst's last sample beat); [5] ROW_CLIPPED (sticky, write 1 to
        clear, from release 1.4), set by each row word sent with tag bit 4;
-       [6] QUEUE_STALL (sticky, write 1 to clear, release 1.7's layout
-       only), set by each cycle in which ``afe_valid`` is high while the
+       [6] QUEUE_STALL (sticky, write 1 to clear, from release 1.7), set
+       by each cycle in which ``afe_valid`` is high while the
        request queue holds ``afe_ready`` low
    * - 0x07
      - DROPPED_BEATS

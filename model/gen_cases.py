@@ -274,6 +274,15 @@ class Case:
         for v, code in enumerate(codes):
             self.write_register(m.REG_PHASE_CODE + v, code | (self.rng.bits(22) << 10))
 
+    def write_settings(self, start, step, codes, control):
+        """A 64-beat burst length, the NCO's start and step, the phase codes
+        and CONTROL, in that order"""
+        self.write_register(m.REG_BURST_LENGTH, 64)
+        self.write_register(m.REG_NCO_START, start)
+        self.write_register(m.REG_NCO_STEP, step)
+        self.write_codes(codes)
+        self.write_register(m.REG_CONTROL, control)
+
     def write_baselines(self, row, values, gap=0):
         for w in range(m.ROW_WORDS):
             self.write_memory(m.BASELINE, 8 * row + w, m.pack16(values[4 * w:4 * w + 4]), gap)
@@ -772,11 +781,7 @@ def memory():
     codes = [rng.below(1024) for _ in range(m.VALUES)]
     amplitudes, phases = panel(rng, 800, 300)
     rows = list(range(40, 46))
-    case.write_register(m.REG_BURST_LENGTH, 64)
-    case.write_register(m.REG_NCO_START, start)
-    case.write_register(m.REG_NCO_STEP, step)
-    case.write_codes(codes)
-    case.write_register(m.REG_CONTROL, 1)
+    case.write_settings(start, step, codes, 1)
     for row in rows:
         calibration = case.preview(row, touch_instants(Lcg(200 + row), 64, start, step,
                                                        amplitudes, phases), start, step, codes)
@@ -994,11 +999,7 @@ def first_frame():
     amplitudes, phases = panel(rng)
 
     def setup():
-        case.write_register(m.REG_BURST_LENGTH, 64)
-        case.write_register(m.REG_NCO_START, start)
-        case.write_register(m.REG_NCO_STEP, step)
-        case.write_codes(codes)
-        case.write_register(m.REG_CONTROL, 1)
+        case.write_settings(start, step, codes, 1)
 
     def frame(row):
         return touch_instants(rng, 64, start, step, touched(amplitudes, row % 32, 3, 4), phases)
@@ -1126,11 +1127,7 @@ def reset_assert():
     case.drain()
 
     def setup(average=1):
-        case.write_register(m.REG_BURST_LENGTH, 64)
-        case.write_register(m.REG_NCO_START, start)
-        case.write_register(m.REG_NCO_STEP, step)
-        case.write_codes(codes)
-        case.write_register(m.REG_CONTROL, average)
+        case.write_settings(start, step, codes, average)
 
     def frame(row):
         return touch_instants(rng, 64, start, step, touched(amplitudes, row % 32, 3, 5), phases)
@@ -1209,11 +1206,7 @@ def reset_assert():
     clipped_words = [[top, bottom, 1200, -900], [bottom, top, top, bottom], [0, 4000, -4000, 20],
                      [top] * 4, [bottom] * 4, [-700, 32768, bottom, 900],
                      [-32769, top, 3000, -32770], [top, bottom, bottom, top]]
-    case.write_register(m.REG_BURST_LENGTH, 64)
-    case.write_register(m.REG_NCO_START, clip_start)
-    case.write_register(m.REG_NCO_STEP, clip_step)
-    case.write_codes(clip_codes)
-    case.write_register(m.REG_CONTROL, 0)
+    case.write_settings(clip_start, clip_step, clip_codes, 0)
     instants = aim_row(case, 27, clipped_words, False, clip_start, clip_step, clip_codes)
     case.read_memory(m.BASELINE, 8 * 27 + 7)
     case.drain()
@@ -1260,11 +1253,7 @@ def clipping():
     case.prologue()
     start, step = 0x2000, 0
     codes = [rng.between(120, 136) for _ in range(m.VALUES)]
-    case.write_register(m.REG_BURST_LENGTH, 64)
-    case.write_register(m.REG_NCO_START, start)
-    case.write_register(m.REG_NCO_STEP, step)
-    case.write_codes(codes)
-    case.write_register(m.REG_CONTROL, 0)
+    case.write_settings(start, step, codes, 0)
     case.drain()
 
     top, bottom, over, under = 32767, -32768, 32768, -32769
@@ -1318,11 +1307,7 @@ def reset_in_row(name, seed, positions):
     case.rows_after_reset = []
 
     def setup():
-        case.write_register(m.REG_BURST_LENGTH, 64)
-        case.write_register(m.REG_NCO_START, start)
-        case.write_register(m.REG_NCO_STEP, step)
-        case.write_codes(codes)
-        case.write_register(m.REG_CONTROL, 1)
+        case.write_settings(start, step, codes, 1)
 
     def inside():
         return rng.choice([top, bottom, rng.between(-30000, 30000)])
@@ -1393,11 +1378,7 @@ def status_clipped(name, seed):
     case.status_reads = []
 
     def setup():
-        case.write_register(m.REG_BURST_LENGTH, 64)
-        case.write_register(m.REG_NCO_START, start)
-        case.write_register(m.REG_NCO_STEP, step)
-        case.write_codes(codes)
-        case.write_register(m.REG_CONTROL, 0)
+        case.write_settings(start, step, codes, 0)
 
     def words(clipped_words):
         result = []
